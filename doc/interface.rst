@@ -1,0 +1,176 @@
+.. ==========================================================================
+.. interface.rst: ports, registers and ordering rules of rdoq
+.. ==========================================================================
+
+==================================
+Cayuga-RDOQ interface
+==================================
+
+1 Ports
+=======
+
+Every port belongs to one interface and carries its prefix. The stream ports
+are registered at the boundary, so every ready and valid output is a
+flip-flop output and no path runs from an input port to an output port. Data
+formats are given in the block specification, section 3.
+
+1.1 Clocks, resets and test
+---------------------------
+
+The following table gives the clock, reset and test ports.
+
+=============== ===== ======== ===================================================
+Port            Dir   Width    Description
+=============== ===== ======== ===================================================
+``clk``         in    1        compute clock, 1.25 ns
+``rst_n``       in    1        compute reset, active low, synchronous to ``clk``
+``hclk``        in    1        fabric clock, 2.5 ns
+``hrst_n``      in    1        fabric reset, active low, synchronous to ``hclk``
+``scan_en``     in    1        scan shift enable
+``test_mode``   in    1        test mode, 0 in functional operation
+``scan_in``     in    32       scan chain inputs
+``scan_out``    out   32       scan chain outputs (0 until the chains are stitched)
+=============== ===== ======== ===================================================
+
+1.2 Coefficient input (``clk``)
+-------------------------------
+
+The following table gives the coefficient input ports.
+
+=============== ===== ======== ===================================================
+Port            Dir   Width    Description
+=============== ===== ======== ===================================================
+``coef_valid``  in    1        beat valid
+``coef_ready``  out   1        beat taken in a cycle with both high
+``coef_data``   in    128      eight signed 16-bit coefficients
+``coef_first``  in    1        first beat of a unit or a CTU marker
+``coef_last``   in    1        last beat of a unit or a CTU marker
+``coef_ctu``    in    1        the beat is a CTU marker
+``coef_table``  in    2        CTU table number modulo 4 (markers)
+``coef_size``   in    2        log2 of the unit width minus 2
+``coef_comp``   in    2        component
+``coef_qp``     in    6        quantization parameter
+``coef_lambda`` in    16       lambda
+``coef_scan``   in    2        scan order
+``coef_tag``    in    8        unit tag
+=============== ===== ======== ===================================================
+
+1.3 Level output (``clk``)
+--------------------------
+
+The following table gives the level output ports.
+
+=============== ===== ======== ===================================================
+Port            Dir   Width    Description
+=============== ===== ======== ===================================================
+``lvl_valid``   out   1        beat valid
+``lvl_ready``   in    1        beat taken in a cycle with both high
+``lvl_data``    out   128      eight signed 16-bit levels
+``lvl_first``   out   1        first beat of a unit
+``lvl_last``    out   1        last beat of a unit
+``lvl_tag``     out   8        unit tag
+=============== ===== ======== ===================================================
+
+1.4 Context-table input (``clk``)
+---------------------------------
+
+The following table gives the context-table input ports.
+
+=============== ===== ======== ===================================================
+Port            Dir   Width    Description
+=============== ===== ======== ===================================================
+``ctx_valid``   in    1        beat valid
+``ctx_ready``   out   1        beat taken in a cycle with both high
+``ctx_data``    in    64       one table word
+``ctx_first``   in    1        word 0 of a table
+``ctx_last``    in    1        word 63 of a table
+``ctx_table``   in    2        table number modulo 4 (with ``ctx_first``)
+=============== ===== ======== ===================================================
+
+1.5 Cost output (``clk``)
+-------------------------
+
+The following table gives the cost output ports.
+
+=============== ===== ======== ===================================================
+Port            Dir   Width    Description
+=============== ===== ======== ===================================================
+``cost_valid``  out   1        beat valid
+``cost_ready``  in    1        beat taken in a cycle with both high
+``cost_data``   out   64       one unit's cost beat
+=============== ===== ======== ===================================================
+
+1.6 Configuration (``hclk``)
+----------------------------
+
+The AHB-Lite slave has the usual signals with the ``ahb_`` prefix:
+``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+``ahb_hwdata[31:0]``, ``ahb_hready`` as inputs and ``ahb_hreadyout``,
+``ahb_hrdata[31:0]`` and ``ahb_hresp`` as outputs. ``ahb_hburst`` and
+``ahb_hprot`` are ignored. Every transfer completes with zero wait states and
+an OKAY response. Byte and halfword writes update only the addressed bytes.
+Reads and writes of unmapped addresses read 0 and are ignored.
+
+2 Registers
+===========
+
+The following table gives the register map. Offsets are byte addresses.
+
+======= ================ ===== ============ ==========================================
+Offset  Name             Type  Reset        Description
+======= ================ ===== ============ ==========================================
+0x000   ``ID``           RO    0x5244_0103  block identifier and lane count (bits 3:0)
+0x004   ``CTRL``         RW    0x0000_0001  bit 0 ``SDH``: sign-data hiding enable
+0x008   ``STATUS``       RO    see below    crossing and reset state
+0x010   ``UNITS_IN``     RO    0            units accepted
+0x014   ``UNITS_OUT``    RO    0            cost beats sent
+0x018   ``BEATS_DROPPED`` RO   0            coefficient beats discarded
+0x01C   ``LOADS_DROPPED`` RO   0            context beats discarded
+0x020   ``CTUS``         RO    0            CTU markers accepted
+======= ================ ===== ============ ==========================================
+
+``STATUS`` bit 0 (``CFG_BUSY``) is 1 while a configuration change is crossing
+to the compute domain, and bit 1 (``COMPUTE_RESET``) is 1 while the fabric
+domain sees the compute domain in reset. The counters count in the compute
+domain, wrap at 2^32 and are cleared by a compute reset. They are copied to
+the fabric domain by the handshake at least every 32 ``hclk`` cycles, so a
+read returns a value at most that old.
+
+3 Ordering and conflicts
+========================
+
+The following table gives the outcome wherever two requests meet on one
+resource or address.
+
+============================================== ===============================================
+Case                                           Outcome
+============================================== ===============================================
+A context load and a context prefetch read in  The read goes first. The load's word waits in
+the same lane                                  the lane's write queue, and ``ctx_ready`` falls
+                                               when a queue that the load writes is full.
+A load whose bank holds a table still in use   The load waits (``ctx_ready`` low) until the
+in every lane                                  bank may be overwritten in at least one lane.
+A unit of a CTU whose table has not been       The unit and the stream behind it wait at the
+loaded                                         dispatcher (``coef_ready`` low).
+A CTU marker more than one CTU ahead of the    The marker waits until the next load ends.
+last loaded table
+A unit whose lane's bank is still being        The unit waits in its lane until the write ends.
+written
+Output back-pressure and units finished out    Finished units wait in their lane's ring, and
+of order                                       each stream leaves in arrival order.
+The level and cost streams of one unit         Independent: the order between the two streams
+                                               is free.
+AHB write to ``CTRL`` while a change is        The value is held and sent when the current
+crossing                                       crossing ends. The last value written always
+                                               reaches the compute domain.
+AHB write and read of ``CTRL`` back to back    The read returns the new value.
+``rst_n`` alone during traffic                 The compute domain empties. ``CTRL`` keeps its
+                                               value and is sent again after the reset.
+                                               Counters restart from 0.
+``hrst_n`` alone during traffic                Units in flight finish normally. ``CTRL``
+                                               returns to its reset value, which reaches the
+                                               compute domain within 16 ``hclk`` cycles.
+An AHB access in the first cycle after         It is taken and completes normally.
+``hrst_n`` rises
+============================================== ===============================================

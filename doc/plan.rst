@@ -1,0 +1,613 @@
+.. ==========================================================================
+.. plan.rst: specification of the rdoq block
+.. ==========================================================================
+
+=====================================
+Cayuga-RDOQ block specification
+=====================================
+
+1 Design
+========
+
+The block ``rdoq`` is the rate-distortion optimized quantizer of one HEVC
+encoder core. It is one flat ASAP7 hard macro with three identical lanes
+(``LANES`` = 3) and six single-port SRAMs. Transform units from 4x4 to 32x32
+enter on a 128-bit stream. Each unit is written into one lane's coefficient
+buffer, read back in reverse scan order and quantized at one coefficient per
+cycle. For every coefficient the lane prices the floor level, the ceiling level
+and zero, each as distortion plus lambda times its CABAC rate, and keeps the
+cheapest. A cost unit then zeroes coded sub-blocks and chooses the last
+significant position, and a fixup unit applies sign-data hiding. Levels leave
+in unit order on a 128-bit stream, and one cost total for each unit leaves on a
+64-bit stream. The entropy coder loads the context-cost tables over a 64-bit
+stream once per CTU. Configuration and status are on 32-bit AHB-Lite in a
+separate clock domain.
+
+The following table gives the main figures of the block.
+
+============================== ==================================================
+Item                           Value
+============================== ==================================================
+Compute clock ``clk``          800 MHz (1.25 ns) at SS, 0.63 V, 100 C
+Fabric clock ``hclk``          400 MHz (2.5 ns), asynchronous to ``clk``
+Lanes                          3, one coefficient per cycle each
+Peak throughput                3 coefficients per cycle
+Sustained throughput           at least 2.8 coefficients per cycle (section 7)
+Latency                        first level within N + 32 cycles of the last
+                               coefficient of an N-coefficient unit (section 7)
+SRAMs                          3 x ``fakeram_256x128``, 3 x ``fakeram7_128x64``
+Costs                          40-bit unsigned
+============================== ==================================================
+
+The bit-exact behaviour is defined by sections 3 to 6. The reference model
+(``model/rdoq_model.py``) implements them, and the RTL must match it bit for
+bit on every output stream.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+``clk`` runs at 1.25 ns and clocks the whole datapath and all six SRAMs.
+``hclk`` runs at 2.5 ns and clocks only the AHB slave and the configuration
+and status registers. The two clocks are asynchronous. The configuration
+crosses from ``hclk`` to ``clk`` as a snapshot moved by a toggle handshake, and
+the status counters cross back in the same way. No other signal crosses.
+
+2.2 Resets
+----------
+
+Both resets are active low and synchronous to their own clock, because the
+chip's reset controller releases them on a clock edge. Every flip-flop has a
+synchronous reset or is a pure data register whose contents are qualified by a
+reset flip-flop.
+
+``rst_n`` is distributed through a two-stage registered tree. While the tree
+holds any lane or unit in reset, ``coef_ready``, ``ctx_ready``, ``lvl_valid``
+and ``cost_valid`` are low. A compute reset discards every unit in flight and
+every loaded context table, and clears the compute-domain counters. After it
+the dispatcher discards beats up to the next CTU marker (section 5.2), and the
+entropy coder must send the table of the CTU that the next marker starts (or
+of the CTU in progress, which is loaded and never used).
+
+``hrst_n`` resets the AHB slave and the registers directly, so the address
+phase in the first ``hclk`` cycle after ``hrst_n`` rises is accepted.
+``ahb_hreadyout`` is high while ``hrst_n`` is low. A fabric reset returns
+``CTRL`` to its reset value, and the compute domain receives that value by the
+handshake within 16 ``hclk`` cycles. Units in flight are not disturbed.
+
+Each handshake watches a synchronized copy of the other domain's reset, so a
+reset of one domain alone never leaves the other domain waiting. Each reset
+must be held low for at least 16 cycles of ``hclk`` (40 ns). That length
+covers the two-stage synchronizers (3 ``hclk`` cycles with the edge
+uncertainty), the four-phase toggle of either handshake (at most 8 cycles of the
+slower clock) and the registered ``rst_n`` tree (2 ``clk`` cycles).
+
+A clock gate's enable is forced on while its domain is in reset, so gated
+registers see the synchronous reset.
+
+2.3 Modes
+---------
+
+The following table gives the two modes. The sign-off limits use these names.
+
+========== ========= ============================ ================================
+Mode       Name      Clocks                       Case analysis
+========== ========= ============================ ================================
+Functional ``func``  ``clk`` 1.25 ns,             ``scan_en`` = 0, ``test_mode`` = 0
+                     ``hclk`` 2.5 ns
+Scan shift ``shift`` ``clk`` and ``hclk`` 10 ns   ``test_mode`` = 1
+========== ========= ============================ ================================
+
+In ``shift`` the scan enable is not held by case analysis. It is timed as an
+input, because a clock gate with its test enable held at 1 passes no edge in
+the timer and its registers would go untimed.
+
+3 Data formats
+==============
+
+3.1 Coefficient stream
+----------------------
+
+A beat carries eight signed 16-bit coefficients, coefficient i of the beat in
+``coef_data[16*i+15:16*i]``. The coefficients of a unit of size N x N come in
+raster order, so coefficient i of beat b has raster index r = 8b + i, column
+x = r mod N and row y = r div N. A unit has N*N/8 beats. The first beat has
+``coef_first`` set and carries the sideband below, and the last beat has
+``coef_last`` set.
+
+A CTU marker is a single beat with ``coef_first``, ``coef_last`` and
+``coef_ctu`` set. It carries the CTU's context-table number in ``coef_table``
+and no coefficients. Every CTU is preceded by its marker, also a CTU that has
+no units.
+
+The following table gives the sideband, which is read on the first beat only.
+
+================ ====== =======================================================
+Field            Bits   Meaning
+================ ====== =======================================================
+``coef_size``    2      log2(N) - 2, so 0 is 4x4 and 3 is 32x32
+``coef_comp``    2      0 luma, 1 Cb, 2 Cr; 3 is taken as Cr
+``coef_qp``      6      QP, 0 to 51; values above 51 are taken as 51
+``coef_lambda``  16     lambda, unsigned, in distortion units per bit
+``coef_scan``    2      0 diagonal, 1 horizontal, 2 vertical; 3 is taken as 0
+``coef_tag``     8      returned with the unit's levels and cost
+``coef_ctu``     1      the beat is a CTU marker
+``coef_table``   2      markers only: the CTU's table number modulo 4
+================ ====== =======================================================
+
+A unit is accepted when its last beat is its N*N/8-th beat. A unit that ends
+early, or that reaches its beat count without ``coef_last``, or that is cut by
+a new first beat, is discarded. Its beats and the following beats up to the
+next first beat are counted in ``BEATS_DROPPED``. A unit that arrives after a
+compute reset and before the first CTU marker is discarded in the same way.
+
+3.2 Level stream
+----------------
+
+A level beat carries eight signed 16-bit levels in two's complement, lane j in
+``lvl_data[16*j+15:16*j]``. A unit's levels leave in word order (section 8.1):
+beat w = 2g + h holds half h of the 4x4 group whose raster index is g, where
+g = gy * (N/4) + gx. Level j of the beat belongs to column 4gx + (j mod 4) and
+row 4gy + 2h + (j div 4). A 4x4 unit therefore leaves in the same order as it
+entered. ``lvl_first`` marks a unit's first beat and ``lvl_last`` its last, and
+``lvl_tag`` carries the unit's tag on every beat. The sign of a nonzero level is
+the sign of its coefficient.
+
+3.3 Cost stream
+---------------
+
+One beat leaves for each accepted unit. The following table gives its fields.
+
+================ ======= ======================================================
+Field            Bits    Meaning
+================ ======= ======================================================
+total            39:0    the unit's cost (section 4.9), saturated at 2^40 - 1
+tag              47:40   the unit's tag
+last             57:48   scan position of the last nonzero level, 0 if none
+coded            58      the unit has at least one nonzero level
+reserved         63:59   0
+================ ======= ======================================================
+
+3.4 Context table
+-----------------
+
+A table holds 128 contexts, of which 112 are used. Context c holds the cost of
+a 0 bin in bits 15:0 and the cost of a 1 bin in bits 31:16, both unsigned in
+units of 1/4096 bit. Word w of the table holds context 2w in bits 31:0 and
+context 2w + 1 in bits 63:32. A load carries the 64 words in order, one a beat,
+with ``ctx_first`` on word 0 (which also carries the table number in
+``ctx_table``) and ``ctx_last`` on word 63. A load with any other framing is
+discarded up to the next ``ctx_first`` and counted in ``LOADS_DROPPED``.
+
+The following table gives the context numbering.
+
+=================================== ========== ============ ==============
+Syntax element                      Luma       Chroma       Count
+=================================== ========== ============ ==============
+significant coefficient flag        0 - 26     27 - 41      42
+greater-than-one flag               42 - 57    58 - 65      24
+greater-than-two flag               66 - 69    70 - 71      6
+last position x prefix              72 - 86    87 - 89      18
+last position y prefix              90 - 104   105 - 107    18
+coded sub-block flag                108 - 109  110 - 111    4
+unused                              112 - 127               16
+=================================== ========== ============ ==============
+
+3.5 Fixed-point formats
+-----------------------
+
+Distortion is measured in units of 1/4096 of a quantization step squared.
+Lambda is the cost of one bit in those units (a lambda of 4096 makes one bit
+worth one step squared). Rates are in units of 1/4096 bit. Every cost is an
+unsigned integer in distortion units.
+
+4 Quantization and costs
+========================
+
+4.1 Notation
+------------
+
+N is the unit's width, n = log2(N) and the unit has N*N coefficients. The
+scan (section 4.2) numbers the positions of a unit 0 to N*N - 1, and the lane
+processes them from N*N - 1 down to 0. A group is a 4x4 sub-block. Group k in
+scan order holds scan positions 16k to 16k + 15, and group 0 holds the DC
+coefficient. Integer division and shifts round toward minus infinity, and
+products of lambda and rate are ``(lambda * rate) >> 12``, which truncates
+toward zero because both are unsigned.
+
+4.2 Scans
+---------
+
+The diagonal scan of a 4x4 array visits the anti-diagonals x + y = 0, 1, ... 6
+in turn, each from its bottom-left element (largest y) to its top-right.
+The horizontal scan visits rows top to bottom, each left to right, and the
+vertical scan visits columns left to right, each top to bottom. The groups of
+a unit are ordered by the same scan applied to the (N/4) x (N/4) array of
+groups, and the positions inside a group by the scan of the 4x4 array, for
+every size. (HEVC allows horizontal and vertical scans only for 4x4 and 8x8
+units. The block applies them to any size.)
+
+4.3 Quantizer
+-------------
+
+For coefficient c with QP q (after the clamp of section 3.1)::
+
+    S      = (26214, 23302, 20560, 18396, 16384, 14564)[q mod 6]
+    qbits  = 21 + q div 6 - n
+    m      = (|c| * S) >> (qbits - 6)        magnitude in 1/64 of a step
+    F      = m >> 6                          floor level
+    C      = F + 1                           ceiling level
+
+F equals the HEVC quantizer's level without rounding offset, since
+(|c| * S) >> qbits = m >> 6. m is below 2^20 and F at most 13,107.
+
+4.4 Distortion
+--------------
+
+The distortion of level L is D(L) = (m - 64L)^2 for every L used below
+(0, 1, F - 1, F, F + 1 and F + 2). D(0) is below 2^40.
+
+4.5 Rates and rate costs
+------------------------
+
+For a context x and bin value b, R(x, b) is the table entry of section 3.4.
+The rate cost of a bin is P(x, b) = (lambda * R(x, b)) >> 12. A bypass bit
+costs lambda exactly. Each context-coded syntax element is truncated on its
+own, as the formulas below show.
+
+**Significance context** of a coefficient at column x and row y, with (xs, ys)
+its group and (xp, yp) its place in the group. r and b are the loop flags
+(section 4.6) of the group to the right and the group below, 0 where there is
+none::
+
+    if n == 2:       s = (0,1,4,5,2,3,4,5,6,6,8,8,7,7,8,8)[4y + x]
+    elif x + y == 0: s = 0
+    else:
+        p = r + 2b
+        if p == 0:   s = 2 if xp + yp == 0 else 1 if xp + yp < 3 else 0
+        elif p == 1: s = 2 if yp == 0 else 1 if yp == 1 else 0
+        elif p == 2: s = 2 if xp == 0 else 1 if xp == 1 else 0
+        else:        s = 2
+        if luma:
+            if (xs, ys) != (0, 0): s += 3
+            s += (9 if scan == diagonal else 15) if n == 3 else 21
+        else:
+            s += 9 if n == 3 else 12
+    sigctx = s if luma else 27 + s
+
+**Greater-than-one context** is ``42 + 4*set + g`` for luma and
+``58 + 4*set + g`` for chroma, and **greater-than-two context** is
+``66 + set`` for luma and ``70 + set`` for chroma, with ``set`` and ``g`` from
+the loop state.
+
+**Remaining level bits** of a value v with Rice parameter k::
+
+    if v < (3 << k): bits = (v >> k) + 1 + k
+    else:
+        len = k; v = v - (3 << k)
+        while v >= (1 << len): v = v - (1 << len); len = len + 1
+        bits = 4 + 2*len - k
+
+**Last position cost**. (X, Y) is the column and row of the last position,
+swapped for the vertical scan. For each of X and Y, with the context block
+starting at 72 for X and 90 for Y::
+
+    group_idx = (0,1,2,3,4,4,5,5,6,6,6,6,7,7,7,7,
+                 8,8,8,8,8,8,8,8,9,9,9,9,9,9,9,9)
+    if luma: offset = 3*(n - 2) + ((n - 1) >> 2); shift = (n + 1) >> 2
+    else:    offset = 15;                      shift = n - 2
+    g = group_idx[V]; gmax = group_idx[N - 1]
+    rate = sum over i < g of R(block + offset + (i >> shift), 1)
+    if g < gmax: rate += R(block + offset + (g >> shift), 0)
+    suffix = (g >> 1) - 1 if g > 3 else 0
+
+    Plast = (lambda*rate_X >> 12) + (lambda*rate_Y >> 12)
+            + lambda*(suffix_X + suffix_Y)
+
+**Coded sub-block flag** of group k has context ``108 + (r | b)`` for luma and
+``110 + (r | b)`` for chroma, with r and b as for significance.
+
+4.6 Level loop
+--------------
+
+The loop visits the positions in reverse scan order and carries this state.
+
+========= =========================================================== ==========
+State     Meaning                                                     At group
+                                                                      start
+========= =========================================================== ==========
+``set``   greater-than-one context set                                see below
+``g``     greater-than-one state, 0 to 3                              1
+``a``     nonzero levels so far in the group, saturating at 8         0
+``e``     a greater-than-one flag of 1 was coded in the group         0
+``k``     Rice parameter, 0 to 4                                      0
+========= =========================================================== ==========
+
+At the start of each group, ``set`` is 2 for a luma group other than group 0
+and 0 otherwise, plus 1 when the group processed just before it in the same
+unit ended with g = 0.
+
+For a position with distortions D(L), significance context ``sigctx`` and the
+state above, the cost of level L is::
+
+    cost(0) = D(0) + P(sigctx, 0)
+    cost(L) = D(L) + P(sigctx, 1) + lambda + G1(L) + G2(L) + REM(L)    L >= 1
+
+    base  = 1 if a == 8 else (2 if e else 3)
+    G1(L) = P(gt1ctx, L > 1)                     if a < 8,  else 0
+    G2(L) = P(gt2ctx, L > 2)                     if a < 8, not e and L >= 2, else 0
+    REM(L)= lambda * bits(L - base, k)            if L >= base, else 0
+
+The candidates are 0, F and C, or 0 and 1 when F = 0. The loop keeps the
+candidate of least cost, and of equal costs the smaller level. The chosen
+level l then updates the state::
+
+    if l != 0:
+        if a < 8:
+            if l > 1: g = 0; e = 1
+            elif g == 1 or g == 2: g = g + 1
+        if l >= base and l > (3 << k): k = min(k + 1, 4)
+        a = min(a + 1, 8)
+
+with ``base`` as before the update. The loop flag of a group is set when the
+loop keeps a nonzero level in it. The significance and coded sub-block contexts
+of later groups use these flags, not the group's final levels.
+
+For each position the loop hands on its chosen level l, the chosen cost
+``cc = cost(l)``, the uncoded cost ``u = D(0)``, the significance cost
+``P(sigctx, 1)`` and the change costs used by sign hiding,
+``up = cost(l + 1) - cost(l)`` and, for l >= 1, ``down = cost(l - 1) -
+cost(l)``, all evaluated with the state and contexts of that position.
+
+4.7 Group zeroing
+-----------------
+
+For each group k other than group 0, with W the sum of ``cc`` and U the sum of
+``u`` over its positions::
+
+    Z = U + P(csbfctx, 0)
+    K = W + P(csbfctx, 1)
+    zeroed = (loop flag is 0) or (Z <= K)
+    M = Z if zeroed else K
+
+4.8 Last position
+-----------------
+
+A candidate last position is a position p whose loop level is nonzero, in
+group kp. Its total is::
+
+    T(p) = sum of u over positions above p
+         + cc(p) - P(sigctx(p), 1) + Plast(p)
+         + sum of cc over positions of group kp below p
+         + sum of M over groups k with 0 < k < kp
+         + (sum of cc over group 0 if kp > 0)
+
+The unit's choice is the candidate with the least total, and of equal totals
+the lowest p. The empty total is the sum of u over the unit. The unit is empty
+when it has no candidate or when the empty total is at most the best T(p).
+
+Final levels before sign hiding: every level above the last position is 0,
+every level of a zeroed group k with 0 < k < kp is 0, and every other level is
+the loop's. An empty unit has every level 0.
+
+4.9 Sign-data hiding
+--------------------
+
+When ``CTRL.SDH`` is set, each group with a nonzero final level is checked.
+With f and t the lowest and highest positions (in scan order) of its nonzero
+levels, the group hides a sign when t - f >= 4. The sign of the level at f is
+hidden, and it must equal the parity of the sum of the group's magnitudes (odd
+for negative). When it does not, one level of the group is changed by one in
+magnitude. The changes allowed are:
+
+- down on a nonzero level, except at f or at the unit's last position when the
+  magnitude is 1,
+- up on a nonzero level,
+- up on a zero level above f and not above the unit's last position, giving
+  the coefficient's sign (positive for a zero coefficient),
+- up on a zero level below f whose coefficient has the sign of the level at f.
+
+The change with the least change cost (section 4.6) is applied. The positions
+are tried from the highest to the lowest and, at one position, down before up.
+A later candidate replaces the best only with a strictly smaller cost.
+
+The unit's total is T of the chosen last position plus the change costs of
+the applied changes, or the empty total for an empty unit, saturated at
+2^40 - 1.
+
+5 Context tables
+================
+
+5.1 Numbering and banks
+-----------------------
+
+Each lane's context SRAM has two banks of 64 words. Table t is written into
+bank t mod 2, at address 64 * (t mod 2) + w. Each lane keeps, for each bank,
+the number of the table that it holds, whether it is valid, and whether it is
+current. A table is current in a bank until a later table is loaded into the
+same bank of any lane.
+
+5.2 CTU markers
+---------------
+
+The dispatcher keeps the number c of the current CTU, taken from the last
+marker. After a compute reset the first marker is always accepted. A later
+marker is accepted only when ``(c - l) mod 4`` is 0, 2 or 3, where l is the
+number of the last table loaded; otherwise ``coef_ready`` stays low until the
+next load ends. This keeps the dispatcher at most one CTU ahead of the loader,
+so that every table number in use lies in a window of four and the numbers
+modulo 4 are unambiguous.
+
+5.3 Loading
+-----------
+
+Bank b of a lane may be overwritten when it holds no table, or when the
+dispatcher has a current CTU, the bank's table is not that CTU's and the lane
+has no unfinished unit of that table. A load of table t is accepted (its first
+beat taken) only when bank t mod 2 may be overwritten in at least one lane. It
+is written into every lane in which it may be, and those lanes hold table t as
+current. In every other lane the bank's table stops being current, but the
+lane keeps using it for its own unfinished units. ``ctx_ready`` is high when a
+load may start or is in progress and every write queue that it writes has
+room.
+
+5.4 Dispatch
+------------
+
+A unit of CTU c is given only to a lane whose bank c mod 2 holds table c as
+current. Among those with room in their ring (section 8.1) it goes to the one
+with the fewest queued coefficients, and of equal counts the lowest lane. A
+unit whose table has not been loaded yet waits at the dispatcher, and so does
+the stream behind it. A lane does not start a unit while its table is still
+being written.
+
+A lane that was busy when a table was loaded does not receive it and gets no
+unit of that CTU, so no table is copied between lanes. A lane that gets the
+following table resumes with the following CTU.
+
+6 Order
+=======
+
+Units leave on both output streams in the order in which they were accepted.
+The level beats of a unit leave together, in the order of section 3.2. The
+order between the two streams is free: a unit's cost beat may leave before,
+during or after its level beats. CTU markers and discarded units produce no
+output.
+
+7 Throughput and latency
+========================
+
+Each lane processes one coefficient per cycle and starts a queued unit in the
+cycle after its previous unit's last coefficient, so that the only losses are
+waits for input, for a table, for ring space and for the output. The sustained
+workload (section 13) must show at least 2.8 coefficients per cycle, so all
+losses together stay below 6.7% of the 3.0 peak.
+
+For a unit of N*N coefficients sent to an idle block with a free output, the
+first level beat leaves within N*N + 32 cycles of the unit's last coefficient
+beat. The budget is the word writes after the last beat (2), the scan
+read and the pipeline ahead of the loop (about 8), the unit through the loop
+(N*N), the last-position decision and the fixup of group 0 (about 8), and the
+output read and skid buffer (about 4).
+
+8 Memories
+==========
+
+8.1 Coefficient buffer
+----------------------
+
+Each lane owns one ``fakeram_256x128`` as a ring of 256 words. A unit takes
+N*N/8 words in the word order of section 3.2: word w = 2g + h holds the two
+rows 2h and 2h + 1 of the group with raster index g, coefficient j of the word
+at column j mod 4 and row 2h + j div 4 of the group. The dispatcher stages
+three rows of the unit (96 coefficients at most) to assemble whole words,
+because the macro has no write mask.
+
+Each unit other than a 32x32 unit also takes one record word for its cost
+total, last position and tag, written when the unit finishes. A 32x32 unit
+keeps its record in one of two flip-flop entries of the lane. A unit is
+admitted when the ring has room for its words and its record (or a free
+entry), so that two 32x32 units fit in one ring.
+
+The lane reads each group twice for the scan and the fixup writes the group's
+levels back into the same two words once the group's zeroing and sign hiding
+are decided. The group that holds the final last position is written again
+after the decision. Groups after the last group in scan order are not
+rewritten: the output read returns zeros for them.
+
+8.2 Context table
+-----------------
+
+Each lane owns one ``fakeram7_128x64`` with the two banks of section 5.1. The
+lane reads the words that a group needs ahead of the group. Loads reach it
+through a four-word write queue that writes only in cycles that the reads
+leave free, at least 4 of every 16.
+
+8.3 Timing views
+----------------
+
+Neither macro has a timing view at SS or FF. The typical view gives 218 ps
+clock to output and 50 ps setup and hold, so every SRAM path figure is an
+estimate, and the SRAMs get a 10% derate.
+
+9 Units
+=======
+
+The following table gives the units and their estimated sizes.
+
+======================================================= ======================== ===== ========
+Unit                                                    Module                   Count Cells
+======================================================= ======================== ===== ========
+Unit parser, markers, lane choice, staging, word writes ``rdoq_dispatch``        1     4,000
+Context loader and bank states                          ``rdoq_ctx_load``        1     1,000
+In-order level and cost output                          ``rdoq_out_merge``       1     1,500
+AHB slave, registers, crossings                         ``rdoq_regs``            1     1,500
+Lane: ring, scan, write-back, output read, ctx port     ``rdoq_lane_buffer``     3     2,500
+Lane: quantizer, distortion, rate products, loop        ``rdoq_lane_core``       3     10,000
+Lane: zeroing, last position, sign hiding               ``rdoq_lane_cost``       3     4,000
+======================================================= ======================== ===== ========
+
+SRAMs, clock gates and synchronizers sit behind wrapper modules
+(``rdoq_sram_coef``, ``rdoq_sram_ctx``, ``rdoq_clock_gate``, ``rdoq_sync``),
+so each cell or macro is named in one file.
+
+10 Floorplan
+============
+
+The outline is an L: a rectangle with its north-east corner removed for the
+entropy coder's context memory. The core is sized for 54% starting
+utilization of the synthesized standard cells and the macros over the L-shaped
+core area. The final outline is fixed at RTL freeze.
+
+- The three lanes are vertical stripes side by side in the full-width lower
+  part, lane 0 at the west.
+- Each coefficient SRAM stands upright in its stripe with its pin edge facing
+  its lane's logic and a channel of at least 8 um on the pin side.
+- The three context SRAMs sit side by side in the upper-left part along the
+  notch's vertical inner edge, lane 2's nearest the inner corner.
+- The dispatcher sits along the west edge beside the ``coef_`` pins.
+- The output merge sits below the notch's horizontal inner edge, where the
+  ``lvl_`` pins leave, with a macro-free zone of about 20 x 20 um at the inner
+  corner.
+- The AHB slave, the crossings and the cost output sit along the south edge.
+
+``coef_`` pins are on the west edge, ``lvl_`` pins on the notch's horizontal
+inner edge, ``ctx_`` pins on its vertical inner edge, and ``cost_``, ``ahb_``,
+clocks, resets and test pins on the south edge. Pins are kept at least 5 um
+from the inner corner. Signals route on M1 to M7, and M8 and M9 carry only the
+supply grid.
+
+11 Power
+========
+
+The grid has M1 and M2 rails, vertical M5 and horizontal M6 straps, vertical M7
+straps at the M8 pitch joining M6 to M8, and horizontal M8 and vertical M9
+straps with the block's supply pins on M9. Static drop is held within 3% of the
+supply on each rail at the workload's power, with 4 mW for each coefficient
+SRAM and 2 mW for each context SRAM.
+
+12 Test and clock gating
+========================
+
+Every flip-flop is a scan flip-flop. Chains never mix the two clocks, hold at
+most 1,000 flip-flops each and never end on a synchronizer's first stage. The
+RTL declares ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and
+``scan_out[15:0]`` with the outputs tied low, and the flow swaps and stitches
+the flip-flops by script. Clock gates sit behind ``rdoq_clock_gate`` around the
+platform's ICG cell, with the test enable driven by ``scan_en``. Each lane's
+logic is gated when the lane is idle. The gate opens during reset.
+
+13 Verification
+===============
+
+The testbench is self-checking against vectors that the reference model
+writes. Its runs are listed in ``tb/README.rst``. The sustained workload is a
+sequence of 64x64 CTUs in 4:2:0: dense intra CTUs with every transform size,
+sparse inter CTUs, CTUs with no units, and a heavy CTU that ends in a 32x32
+unit followed by a light one. A table is loaded for every CTU while the
+previous CTU is processed, and the outputs are never held back. The run prints
+``FIGURE coefficients_per_cycle``, counted from the first coefficient beat
+accepted to the last level beat sent, and a latency run prints
+``FIGURE level_latency_excess_cycles``.
