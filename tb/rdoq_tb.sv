@@ -1,0 +1,1516 @@
+// ==========================================================================
+// rdoq_tb.sv: self-checking testbench of the rdoq block
+// ==========================================================================
+
+`timescale 1ns / 1ps
+
+module rdoq_tb;
+
+  // ==========================================================================
+  // Limits and constants
+  // ==========================================================================
+
+  localparam int COEF_LINES = 65536;
+  localparam int CTX_LINES  = 16384;
+  localparam int LVL_LINES  = 65536;
+  localparam int COST_LINES = 8192;
+  localparam int SEG_LINES  = 1024;
+  localparam int META_LINES = 3;
+
+  localparam real HCLK_HALF      = 1.25;
+  localparam real RESET_MIN_NS   = 40.0;
+  localparam int  HRESET_CYCLES  = 16;
+  localparam int  STALL_LIMIT    = 20000;
+  localparam int  DRAIN_HCLK     = 160;
+  localparam int  LATENCY_LIMIT  = 32;
+  localparam int  COMPUTE_RESETS = 4;
+  localparam int  FABRIC_RESETS  = 4;
+  localparam int  BOTH_EVENTS    = 5;
+
+  // The registered reset tree and the boundary flip-flops need a few edges
+  // before the handshake outputs fall, so the low check starts this many
+  // sampled-low edges after rst_n falls.
+  localparam int RESET_GRACE = 4;
+
+  // STATUS.COMPUTE_RESET must follow rst_n 8 hclk cycles after it falls and
+  // 12 after it rises
+  localparam real STATUS_SET_NS   = 20.0;
+  localparam real STATUS_CLEAR_NS = 30.0;
+
+  // Registers
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_CTRL          = 12'h004;
+  localparam logic [11:0] REG_STATUS        = 12'h008;
+  localparam logic [11:0] REG_UNITS_IN      = 12'h010;
+  localparam logic [11:0] REG_UNITS_OUT     = 12'h014;
+  localparam logic [11:0] REG_BEATS_DROPPED = 12'h018;
+  localparam logic [11:0] REG_LOADS_DROPPED = 12'h01C;
+  localparam logic [11:0] REG_CTUS          = 12'h020;
+
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
+  localparam logic [27:0] ID_UPPER   = 28'h5244_010;
+
+  // AHB encodings
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ    = 2'b11;
+  localparam logic [2:0] HSIZE_BYTE    = 3'd0;
+  localparam logic [2:0] HSIZE_HALF    = 3'd1;
+  localparam logic [2:0] HSIZE_WORD    = 3'd2;
+  localparam logic [2:0] HBURST_SINGLE = 3'd0;
+  localparam logic [2:0] HBURST_INCR4  = 3'd3;
+
+  typedef enum int {
+    T_WORKLOAD,
+    T_LATENCY,
+    T_RANDOM,
+    T_DIRECTED,
+    T_CTX,
+    T_NOSDH,
+    T_FRAMING,
+    T_RESET_COMPUTE,
+    T_RESET_FABRIC,
+    T_RESET_BOTH,
+    T_AHB
+  } test_t;
+
+  typedef enum int {
+    MODE_IDLE,
+    MODE_RANDOM,
+    MODE_CASE
+  } mode_t;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Both clocks start high so that every driver acts on a falling edge
+  // before the first rising edge samples anything.
+  logic clk    = 1'b1;
+  logic hclk   = 1'b1;
+  logic rst_n  = 1'b1;
+  logic hrst_n = 1'b1;
+  real  clk_period;
+  real  hclk_phase;
+
+  function automatic real phase_of(int value);
+    int step;
+    step = (value * 7) % 19;
+    if (step < 0) step = -step;
+    return 0.2 + 0.1 * real'(step);
+  endfunction
+
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.25;
+    forever begin
+      // verilator lint_off ZERODLY
+      #(period / 2.0);
+      // verilator lint_on ZERODLY
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    int phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    // verilator lint_off ZERODLY
+    #(phase_of(phase_seed));
+    // verilator lint_on ZERODLY
+    forever begin
+      hclk = ~hclk;
+      #(HCLK_HALF);
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         coef_valid;
+  logic         coef_ready;
+  logic [127:0] coef_data;
+  logic         coef_first;
+  logic         coef_last;
+  logic         coef_ctu;
+  logic [1:0]   coef_table;
+  logic [1:0]   coef_size;
+  logic [1:0]   coef_comp;
+  logic [5:0]   coef_qp;
+  logic [15:0]  coef_lambda;
+  logic [1:0]   coef_scan;
+  logic [7:0]   coef_tag;
+
+  logic         lvl_valid;
+  logic         lvl_ready;
+  logic [127:0] lvl_data;
+  logic         lvl_first;
+  logic         lvl_last;
+  logic [7:0]   lvl_tag;
+
+  logic         ctx_valid;
+  logic         ctx_ready;
+  logic [63:0]  ctx_data;
+  logic         ctx_first;
+  logic         ctx_last;
+  logic [1:0]   ctx_table;
+
+  logic         cost_valid;
+  logic         cost_ready;
+  logic [63:0]  cost_data;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+
+  rdoq dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hrst_n        (hrst_n),
+    .coef_valid    (coef_valid),
+    .coef_ready    (coef_ready),
+    .coef_data     (coef_data),
+    .coef_first    (coef_first),
+    .coef_last     (coef_last),
+    .coef_ctu      (coef_ctu),
+    .coef_table    (coef_table),
+    .coef_size     (coef_size),
+    .coef_comp     (coef_comp),
+    .coef_qp       (coef_qp),
+    .coef_lambda   (coef_lambda),
+    .coef_scan     (coef_scan),
+    .coef_tag      (coef_tag),
+    .lvl_valid     (lvl_valid),
+    .lvl_ready     (lvl_ready),
+    .lvl_data      (lvl_data),
+    .lvl_first     (lvl_first),
+    .lvl_last      (lvl_last),
+    .lvl_tag       (lvl_tag),
+    .ctx_valid     (ctx_valid),
+    .ctx_ready     (ctx_ready),
+    .ctx_data      (ctx_data),
+    .ctx_first     (ctx_first),
+    .ctx_last      (ctx_last),
+    .ctx_table     (ctx_table),
+    .cost_valid    (cost_valid),
+    .cost_ready    (cost_ready),
+    .cost_data     (cost_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings and case files
+  // ==========================================================================
+
+  string test_name;
+  string case_name;
+  test_t test;
+  int    seed;
+  bit    back_pressure;
+  bit    gaps_on;
+  int    max_errors;
+  int    segment_limit;
+
+  logic [191:0] coef_mem [COEF_LINES];
+  logic [95:0]  ctx_mem  [CTX_LINES];
+  logic [159:0] lvl_mem  [LVL_LINES];
+  logic [63:0]  cost_mem [COST_LINES];
+  logic [127:0] seg_mem  [SEG_LINES];
+  logic [31:0]  meta_mem [META_LINES];
+
+  int          segments;
+  logic [31:0] meta_ctrl;
+  logic [31:0] meta_flags;
+  int          run_first_seg;
+  int          run_last_seg;
+  int          reset_cycles;
+  int          error_count;
+
+  function automatic int seg_coef(int s);
+    return int'(seg_mem[s][31:0]);
+  endfunction
+
+  function automatic int seg_ctx(int s);
+    return int'(seg_mem[s][63:32]);
+  endfunction
+
+  function automatic int seg_lvl(int s);
+    return int'(seg_mem[s][95:64]);
+  endfunction
+
+  function automatic int seg_cost(int s);
+    return int'(seg_mem[s][127:96]);
+  endfunction
+
+  function automatic int unit_beats(logic [1:0] size);
+    int width;
+    width = 4 << size;
+    return width * width / 8;
+  endfunction
+
+  function automatic logic [31:0] next_random(logic [31:0] state);
+    logic [31:0] x;
+    x = state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  function automatic logic [31:0] seed_state(int base, int salt);
+    logic [31:0] x;
+    x = 32'(base) * 32'h9E37_79B9 + 32'(salt) * 32'h85EB_CA6B + 32'h2545_F491;
+    if (x == 32'd0) x = 32'h1;
+    return next_random(next_random(x));
+  endfunction
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int cycle;
+  int hcycle;
+
+  task automatic fail(input string what);
+    error_count = error_count + 1;
+    $display("BENCH FAIL: %s (clk cycle %0d, %0t)", what, cycle, $realtime);
+    if (error_count >= max_errors) begin
+      $fatal(1, "rdoq_tb: stopping after %0d errors", error_count);
+    end
+  endtask
+
+  // ==========================================================================
+  // Expected counters from the case files
+  // ==========================================================================
+
+  // Counts what the block must report for the coefficient and context beats
+  // of segments first to last - 1, sent right after a compute reset, so a
+  // unit ahead of the first marker is dropped.
+  int exp_units;
+  int exp_beats_dropped;
+  int exp_loads_dropped;
+  int exp_ctus;
+  int exp_cost_beats;
+
+  task automatic count_segments(input int first, input int last);
+    int  good_units;
+    int  good_beats;
+    int  markers;
+    int  level_beats;
+    int  needed;
+    int  seen;
+    bit  in_unit;
+    bit  marker_seen;
+    int  good_loads;
+    int  words;
+    bit  in_load;
+    int  coef_total;
+    int  ctx_total;
+    logic [191:0] beat;
+    logic [95:0]  word;
+
+    // coefficient stream framing
+    good_units  = 0;
+    good_beats  = 0;
+    markers     = 0;
+    level_beats = 0;
+    needed      = 0;
+    seen        = 0;
+    in_unit     = 1'b0;
+    marker_seen = 1'b0;
+    for (int i = seg_coef(first); i < seg_coef(last); i++) begin
+      beat = coef_mem[i];
+      if (beat[128]) begin
+        in_unit = 1'b0;
+        if (beat[130]) begin
+          markers     = markers + 1;
+          marker_seen = 1'b1;
+        end else if (!beat[129] && marker_seen) begin
+          in_unit = 1'b1;
+          needed  = unit_beats(beat[134:133]);
+          seen    = 1;
+        end
+      end else if (in_unit) begin
+        seen = seen + 1;
+        if (beat[129] || seen == needed) begin
+          in_unit = 1'b0;
+          if (beat[129] && seen == needed) begin
+            good_units  = good_units + 1;
+            good_beats  = good_beats + needed;
+            level_beats = level_beats + needed;
+          end
+        end
+      end
+    end
+    coef_total = seg_coef(last) - seg_coef(first);
+    if (in_unit) begin
+      $display("note: segments %0d..%0d end inside a unit, its %0d beats are not counted as dropped", first,
+               last - 1, seen);
+      coef_total = coef_total - seen;
+    end
+
+    // context stream framing
+    good_loads = 0;
+    words      = 0;
+    in_load    = 1'b0;
+    for (int i = seg_ctx(first); i < seg_ctx(last); i++) begin
+      word = ctx_mem[i];
+      if (word[64]) begin
+        in_load = !word[65];
+        words   = 1;
+      end else if (in_load) begin
+        words = words + 1;
+        if (word[65] || words == 64) begin
+          in_load = 1'b0;
+          if (word[65] && words == 64) good_loads = good_loads + 1;
+        end
+      end
+    end
+    ctx_total = seg_ctx(last) - seg_ctx(first);
+    if (in_load) ctx_total = ctx_total - words;
+
+    exp_units         = good_units;
+    exp_ctus          = markers;
+    exp_beats_dropped = coef_total - good_beats - markers;
+    exp_loads_dropped = ctx_total - 64 * good_loads;
+    exp_cost_beats    = seg_cost(last) - seg_cost(first);
+
+    if (good_units != exp_cost_beats || level_beats != seg_lvl(last) - seg_lvl(first)) begin
+      fail($sformatf("case %s: %0d good units and %0d level beats by framing, but %0d cost and %0d level lines",
+                     case_name, good_units, level_beats, exp_cost_beats, seg_lvl(last) - seg_lvl(first)));
+    end
+  endtask
+
+  // ==========================================================================
+  // Stream engine (clk domain)
+  // ==========================================================================
+
+  // Every input of the clk domain changes on the falling edge. A transfer
+  // happens on the next rising edge when valid and ready are both high at
+  // the falling edge, because every ready and valid output is a flip-flop.
+
+  mode_t       engine_mode;
+  mode_t       requested_mode;
+  bit          engine_started;
+  bit          random_inputs_on;
+  logic [31:0] rand_stream;
+  logic [31:0] rand_junk;
+  logic [31:0] rand_lvl;
+  logic [31:0] rand_cost;
+  logic [31:0] rand_reset;
+
+  // case pointers
+  int coef_ptr;
+  int coef_end;
+  int coef_gap;
+  int ctx_ptr;
+  int ctx_end;
+  int ctx_gap;
+  int lvl_ptr;
+  int lvl_end;
+  int cost_ptr;
+  int cost_end;
+  bit case_done;
+  int case_start_cycle;
+  int case_done_cycle;
+  int last_progress;
+
+  // reset state
+  int  reset_left;
+  int  reset_requests;
+  int  reset_served;
+  int  rst_low_seen;
+  int  rst_high_seen;
+  real rst_fall_ns;
+  real rst_rise_ns;
+  int  compute_resets;
+  bit  compute_armed;
+  bit  post_reset_quiet;
+  int  restart_seg;
+  int  planned_resets;
+  int  next_reset_cycle;
+  int  count_from_seg;
+  int  case_wraps;
+
+  // input framing as sent
+  bit in_unit;
+  bit in_marker_seen;
+  int in_needed;
+  int in_seen;
+  int in_coefs;
+  int ctx_words;
+
+  // output bookkeeping
+  int           lvl_unit_beat;
+  int           lvl_units;
+  bit           lvl_held;
+  logic [137:0] lvl_held_beat;
+  bit           cost_held;
+  logic [63:0]  cost_held_beat;
+  int           lvl_stretch;
+  int           cost_stretch;
+
+  // figures
+  int    coef_count;
+  int    first_coef_cycle;
+  int    last_lvl_cycle;
+  int    coef_stalls;
+  int    ctx_stalls;
+  int    latency_done [COST_LINES];
+  int    latency_coefs [COST_LINES];
+  int    latency_in;
+  int    latency_out;
+  int    latency_worst;
+  int    latency_worst_unit;
+
+  function automatic int segment_after(int pointer);
+    for (int s = run_first_seg; s < run_last_seg; s++) begin
+      if (seg_coef(s) >= pointer) return s;
+    end
+    for (int s = run_last_seg - 1; s > run_first_seg; s--) begin
+      if (seg_coef(s) <= pointer) return s;
+    end
+    return run_first_seg;
+  endfunction
+
+  task automatic point_at_segment(input int s, input bit with_gaps);
+    coef_ptr = seg_coef(s);
+    ctx_ptr  = seg_ctx(s);
+    lvl_ptr  = seg_lvl(s);
+    cost_ptr = seg_cost(s);
+    coef_gap = (with_gaps && coef_ptr < coef_end) ? int'(coef_mem[coef_ptr][184:169]) : 0;
+    ctx_gap  = (with_gaps && ctx_ptr < ctx_end) ? int'(ctx_mem[ctx_ptr][83:68]) : 0;
+    in_unit       = 1'b0;
+    ctx_words     = 0;
+    lvl_units     = seg_cost(s);
+    lvl_unit_beat = 0;
+    latency_in    = 0;
+    latency_out   = 0;
+  endtask
+
+  task automatic start_case();
+    in_marker_seen = 1'b0;
+    coef_end = seg_coef(run_last_seg);
+    ctx_end  = seg_ctx(run_last_seg);
+    lvl_end  = seg_lvl(run_last_seg);
+    cost_end = seg_cost(run_last_seg);
+    point_at_segment(run_first_seg, gaps_on);
+    count_from_seg   = run_first_seg;
+    case_wraps       = 0;
+    case_done        = 1'b0;
+    case_start_cycle = cycle;
+    last_progress    = cycle;
+    next_reset_cycle = cycle + 200;
+  endtask
+
+  task automatic junk_coef();
+    rand_junk = next_random(rand_junk);
+    coef_data[31:0] = rand_junk;
+    rand_junk = next_random(rand_junk);
+    coef_data[63:32] = rand_junk;
+    rand_junk = next_random(rand_junk);
+    coef_data[95:64] = rand_junk;
+    rand_junk = next_random(rand_junk);
+    coef_data[127:96] = rand_junk;
+    rand_junk = next_random(rand_junk);
+    {coef_first, coef_last, coef_ctu, coef_table, coef_size, coef_comp, coef_qp} = rand_junk[14:0];
+    rand_junk = next_random(rand_junk);
+    {coef_lambda, coef_scan, coef_tag} = rand_junk[25:0];
+  endtask
+
+  task automatic junk_ctx();
+    rand_junk = next_random(rand_junk);
+    ctx_data[31:0] = rand_junk;
+    rand_junk = next_random(rand_junk);
+    ctx_data[63:32] = rand_junk;
+    rand_junk = next_random(rand_junk);
+    {ctx_first, ctx_last, ctx_table} = rand_junk[3:0];
+  endtask
+
+  task automatic put_coef(input logic [191:0] beat);
+    coef_data   = beat[127:0];
+    coef_first  = beat[128];
+    coef_last   = beat[129];
+    coef_ctu    = beat[130];
+    coef_table  = beat[132:131];
+    coef_size   = beat[134:133];
+    coef_comp   = beat[136:135];
+    coef_qp     = beat[142:137];
+    coef_lambda = beat[158:143];
+    coef_scan   = beat[160:159];
+    coef_tag    = beat[168:161];
+  endtask
+
+  task automatic put_ctx(input logic [95:0] word);
+    ctx_data  = word[63:0];
+    ctx_first = word[64];
+    ctx_last  = word[65];
+    ctx_table = word[67:66];
+  endtask
+
+  // ready low on about 30% of cycles, partly in long stretches
+  task automatic pressure(input logic [31:0] draw, inout int stretch, output logic ready);
+    if (stretch > 0) begin
+      stretch = stretch - 1;
+      ready = 1'b0;
+    end else if (draw[31:22] == 10'd0) begin
+      stretch = 20 + int'(draw[7:0]) % 180;
+      ready = 1'b0;
+    end else begin
+      ready = draw[15:0] % 16'd100 >= 16'd20;
+    end
+  endtask
+
+  // input beats of the case
+  task automatic drive_case_inputs();
+    if (coef_ptr < coef_end && coef_gap == 0) begin
+      put_coef(coef_mem[coef_ptr]);
+      coef_valid = 1'b1;
+    end else begin
+      if (coef_gap > 0) coef_gap = coef_gap - 1;
+      junk_coef();
+      coef_valid = 1'b0;
+    end
+    if (ctx_ptr < ctx_end && ctx_gap == 0) begin
+      put_ctx(ctx_mem[ctx_ptr]);
+      ctx_valid = 1'b1;
+    end else begin
+      if (ctx_gap > 0) ctx_gap = ctx_gap - 1;
+      junk_ctx();
+      ctx_valid = 1'b0;
+    end
+  endtask
+
+  task automatic drive_random_inputs();
+    junk_coef();
+    junk_ctx();
+    rand_stream = next_random(rand_stream);
+    coef_valid  = random_inputs_on && rand_stream[0];
+    ctx_valid   = random_inputs_on && rand_stream[1];
+    lvl_ready   = rand_stream[2] | rand_stream[3];
+    cost_ready  = rand_stream[4] | rand_stream[5];
+    if (random_inputs_on && rand_stream[10:8] == 3'd0) begin
+      coef_first = 1'b1;
+      coef_ctu   = 1'b1;
+      coef_last  = 1'b1;
+    end
+  endtask
+
+  // bookkeeping of one coefficient beat sent in the case
+  task automatic note_coef_beat(input logic [191:0] beat);
+    if (first_coef_cycle < 0) first_coef_cycle = cycle;
+    if (beat[128]) begin
+      in_unit = 1'b0;
+      if (beat[130]) begin
+        in_marker_seen = 1'b1;
+      end else begin
+        post_reset_quiet = 1'b0;
+        in_needed = unit_beats(beat[134:133]);
+        in_coefs  = in_needed * 8;
+        in_seen   = 1;
+        in_unit   = !beat[129] && in_marker_seen;
+        coef_count = coef_count + in_coefs;
+      end
+    end else if (in_unit) begin
+      in_seen = in_seen + 1;
+      if (beat[129] || in_seen == in_needed) begin
+        in_unit = 1'b0;
+        if (beat[129] && in_seen == in_needed && latency_in < COST_LINES) begin
+          latency_done[latency_in]  = cycle;
+          latency_coefs[latency_in] = in_coefs;
+          latency_in = latency_in + 1;
+        end
+      end
+    end
+  endtask
+
+  function automatic string lane_diff(input logic [127:0] seen, input logic [127:0] expected);
+    string text;
+    text = "";
+    for (int j = 0; j < 8; j++) begin
+      if (seen[16*j +: 16] !== expected[16*j +: 16]) begin
+        text = {text, $sformatf(" lane%0d %0d/%0d", j, $signed(seen[16*j +: 16]), $signed(expected[16*j +: 16]))};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic check_level_beat();
+    logic [159:0] expected;
+    logic [137:0] seen;
+    seen = {lvl_tag, lvl_last, lvl_first, lvl_data};
+    if (engine_mode != MODE_CASE || lvl_ptr >= lvl_end) begin
+      fail($sformatf("extra level beat (tag %02h first %b last %b data %032h)", lvl_tag, lvl_first, lvl_last,
+                     lvl_data));
+      return;
+    end
+    expected = lvl_mem[lvl_ptr];
+    if (expected[128]) lvl_unit_beat = 0;
+    if (seen !== expected[137:0]) begin
+      fail($sformatf("level beat %0d (unit %0d beat %0d): seen tag %02h first %b last %b, expected tag %02h first %b last %b; lanes seen/expected:%s",
+                     lvl_ptr, lvl_units, lvl_unit_beat, lvl_tag, lvl_first, lvl_last, expected[137:130],
+                     expected[128], expected[129], lane_diff(lvl_data, expected[127:0])));
+    end
+    if (expected[128]) begin
+      if (latency_out < latency_in && test == T_LATENCY) begin
+        $display("latency: unit %0d of %0d coefficients, first level beat %0d cycles after its last coefficient beat",
+                 latency_out, latency_coefs[latency_out], cycle - latency_done[latency_out]);
+      end
+      if (latency_out < latency_in) begin
+        if (cycle - latency_done[latency_out] - latency_coefs[latency_out] > latency_worst) begin
+          latency_worst      = cycle - latency_done[latency_out] - latency_coefs[latency_out];
+          latency_worst_unit = latency_out;
+        end
+        latency_out = latency_out + 1;
+      end
+    end
+    lvl_unit_beat  = lvl_unit_beat + 1;
+    if (expected[129]) lvl_units = lvl_units + 1;
+    last_lvl_cycle = cycle;
+    lvl_ptr = lvl_ptr + 1;
+  endtask
+
+  task automatic check_cost_beat();
+    logic [63:0] expected;
+    if (engine_mode != MODE_CASE || cost_ptr >= cost_end) begin
+      fail($sformatf("extra cost beat %016h", cost_data));
+      return;
+    end
+    expected = cost_mem[cost_ptr];
+    if (cost_data !== expected) begin
+      fail($sformatf("cost beat %0d: seen total %0d tag %02h last %0d coded %b rsvd %02h, expected total %0d tag %02h last %0d coded %b rsvd %02h",
+                     cost_ptr, cost_data[39:0], cost_data[47:40], cost_data[57:48], cost_data[58], cost_data[63:59],
+                     expected[39:0], expected[47:40], expected[57:48], expected[58], expected[63:59]));
+    end
+    cost_ptr = cost_ptr + 1;
+  endtask
+
+  task automatic engine_step();
+    bit coef_take;
+    bit ctx_take;
+    bit lvl_take;
+    bit cost_take;
+    bit trigger;
+
+    cycle = cycle + 1;
+
+    // start-up
+    if (!engine_started) begin
+      engine_started = 1'b1;
+      if (test == T_RESET_BOTH) begin
+        rst_n = 1'b1;
+      end else begin
+        rst_n = 1'b0;
+        reset_left = reset_cycles;
+      end
+    end
+
+    // reset as sampled at the last rising edge
+    if (rst_n) begin
+      rst_low_seen  = 0;
+      rst_high_seen = rst_high_seen + 1;
+    end else begin
+      rst_low_seen  = rst_low_seen + 1;
+      rst_high_seen = 0;
+    end
+    if (rst_low_seen >= RESET_GRACE) begin
+      compute_armed = 1'b1;
+      if (coef_ready !== 1'b0 || ctx_ready !== 1'b0 || lvl_valid !== 1'b0 || cost_valid !== 1'b0) begin
+        fail($sformatf("handshake output high %0d cycles into compute reset: coef_ready %b ctx_ready %b lvl_valid %b cost_valid %b",
+                       rst_low_seen, coef_ready, ctx_ready, lvl_valid, cost_valid));
+      end
+    end
+
+    // output hold rule
+    if (compute_armed) begin
+      if ($isunknown({coef_ready, ctx_ready, lvl_valid, cost_valid})) begin
+        fail($sformatf("unknown handshake output: coef_ready %b ctx_ready %b lvl_valid %b cost_valid %b", coef_ready,
+                       ctx_ready, lvl_valid, cost_valid));
+      end
+      if (rst_low_seen == 0 && rst_high_seen > RESET_GRACE) begin
+        if (lvl_held && lvl_valid !== 1'b1) begin
+          fail("lvl_valid fell before lvl_ready");
+        end else if (lvl_held && {lvl_tag, lvl_last, lvl_first, lvl_data} !== lvl_held_beat) begin
+          fail("level beat changed while lvl_valid was high and lvl_ready low");
+        end
+        if (cost_held && cost_valid !== 1'b1) begin
+          fail("cost_valid fell before cost_ready");
+        end else if (cost_held && cost_data !== cost_held_beat) begin
+          fail("cost beat changed while cost_valid was high and cost_ready low");
+        end
+      end
+    end
+
+    // compute reset requests and triggers
+    if (reset_requests > reset_served && reset_left == 0 && rst_n) begin
+      reset_served = reset_served + 1;
+      reset_left   = reset_cycles;
+    end
+    if (test == T_RESET_COMPUTE && engine_mode == MODE_CASE && !case_done && rst_n && reset_left == 0 &&
+        planned_resets < COMPUTE_RESETS && cycle >= next_reset_cycle) begin
+      case (planned_resets)
+        0:       trigger = in_unit && in_needed == 128 && in_seen >= 40 && in_seen <= 90;
+        1:       trigger = ctx_words >= 16 && ctx_words <= 48;
+        default: trigger = 1'b1;
+      endcase
+      if (!trigger && cycle >= next_reset_cycle + STALL_LIMIT) begin
+        $display("note: no point of the planned kind for compute reset %0d, taking the current one", planned_resets + 1);
+        trigger = 1'b1;
+      end
+      if (trigger) begin
+        reset_left     = reset_cycles;
+        restart_seg    = segment_after(coef_ptr);
+        planned_resets = planned_resets + 1;
+        $display("compute reset %0d at cycle %0d: coef beat %0d (unit beat %0d of %0d), ctx word %0d, restart at segment %0d",
+                 planned_resets, cycle, coef_ptr, in_unit ? in_seen : 0, in_unit ? in_needed : 0, ctx_words,
+                 restart_seg);
+      end
+    end
+
+    // rst_n for the next rising edge
+    if (reset_left > 0) begin
+      if (rst_n) rst_fall_ns = $realtime;
+      rst_n = 1'b0;
+      reset_left = reset_left - 1;
+    end else if (!rst_n) begin
+      rst_n = 1'b1;
+      rst_rise_ns = $realtime;
+      compute_resets = compute_resets + 1;
+      if (engine_mode == MODE_CASE && restart_seg >= 0) begin
+        point_at_segment(restart_seg, 1'b0);
+        in_marker_seen   = 1'b0;
+        count_from_seg   = restart_seg;
+        case_wraps       = 0;
+        restart_seg      = -1;
+        post_reset_quiet = 1'b1;
+        last_progress    = cycle;
+        rand_reset = next_random(rand_reset);
+        next_reset_cycle = cycle + 300 + int'(rand_reset % 32'd1500);
+      end
+    end
+
+    // mode changes
+    if (requested_mode != engine_mode) begin
+      engine_mode = requested_mode;
+      if (engine_mode == MODE_CASE) start_case();
+    end
+
+    // inputs for the next rising edge
+    if (engine_mode == MODE_CASE) begin
+      drive_case_inputs();
+      rand_lvl  = next_random(rand_lvl);
+      rand_cost = next_random(rand_cost);
+      lvl_ready  = 1'b1;
+      cost_ready = 1'b1;
+      if (back_pressure) begin
+        pressure(rand_lvl, lvl_stretch, lvl_ready);
+        pressure(rand_cost, cost_stretch, cost_ready);
+      end
+    end else if (engine_mode == MODE_RANDOM) begin
+      drive_random_inputs();
+    end else begin
+      junk_coef();
+      junk_ctx();
+      coef_valid = 1'b0;
+      ctx_valid  = 1'b0;
+      lvl_ready  = 1'b1;
+      cost_ready = 1'b1;
+    end
+
+    // no output may precede the first unit after a compute reset
+    if (post_reset_quiet && (lvl_valid === 1'b1 || cost_valid === 1'b1)) begin
+      fail($sformatf("output valid after compute reset before any unit was sent: lvl_valid %b cost_valid %b",
+                     lvl_valid, cost_valid));
+    end
+
+    // transfers on the next rising edge
+    coef_take = coef_valid && coef_ready === 1'b1;
+    ctx_take  = ctx_valid && ctx_ready === 1'b1;
+    lvl_take  = lvl_valid === 1'b1 && lvl_ready;
+    cost_take = cost_valid === 1'b1 && cost_ready;
+
+    if (engine_mode == MODE_CASE) begin
+      if (coef_valid && !coef_take) coef_stalls = coef_stalls + 1;
+      if (ctx_valid && !ctx_take) ctx_stalls = ctx_stalls + 1;
+      if (coef_take) begin
+        note_coef_beat(coef_mem[coef_ptr]);
+        coef_ptr = coef_ptr + 1;
+        coef_gap = (gaps_on && coef_ptr < coef_end) ? int'(coef_mem[coef_ptr][184:169]) : 0;
+      end
+      if (ctx_take) begin
+        ctx_words = ctx_mem[ctx_ptr][64] ? 1 : ctx_words + 1;
+        ctx_ptr = ctx_ptr + 1;
+        ctx_gap = (gaps_on && ctx_ptr < ctx_end) ? int'(ctx_mem[ctx_ptr][83:68]) : 0;
+      end
+    end
+    if (compute_armed && engine_mode != MODE_RANDOM) begin
+      if (lvl_take) check_level_beat();
+      if (cost_take) check_cost_beat();
+    end
+    if (coef_take || ctx_take || lvl_take || cost_take) last_progress = cycle;
+
+    lvl_held       = lvl_valid === 1'b1 && !lvl_ready;
+    lvl_held_beat  = {lvl_tag, lvl_last, lvl_first, lvl_data};
+    cost_held      = cost_valid === 1'b1 && !cost_ready;
+    cost_held_beat = cost_data;
+
+    // end of the case
+    if (engine_mode == MODE_CASE && !case_done && coef_ptr >= coef_end && ctx_ptr >= ctx_end &&
+        lvl_ptr >= lvl_end && cost_ptr >= cost_end) begin
+      if (test == T_RESET_COMPUTE && planned_resets < COMPUTE_RESETS) begin
+        $display("case finished at cycle %0d with %0d compute resets applied, sending it again", cycle,
+                 planned_resets);
+        point_at_segment(run_first_seg, gaps_on);
+        case_wraps = case_wraps + 1;
+      end else begin
+        case_done       = 1'b1;
+        case_done_cycle = cycle;
+      end
+    end
+
+    // progress watchdog
+    if (engine_mode == MODE_CASE && !case_done && cycle - last_progress > STALL_LIMIT) begin
+      last_progress = cycle;
+      fail($sformatf("no transfer for %0d cycles: sent coef %0d/%0d ctx %0d/%0d, received level %0d/%0d cost %0d/%0d; coef_ready %b ctx_ready %b lvl_valid %b cost_valid %b",
+                     STALL_LIMIT, coef_ptr, coef_end, ctx_ptr, ctx_end, lvl_ptr, lvl_end, cost_ptr, cost_end,
+                     coef_ready, ctx_ready, lvl_valid, cost_valid));
+      $fatal(1, "rdoq_tb: traffic stalled");
+    end
+  endtask
+
+  always @(negedge clk) engine_step();
+
+  // ==========================================================================
+  // AHB master (hclk domain)
+  // ==========================================================================
+
+  // An address phase is driven on a falling edge of hclk and sampled on the
+  // next rising edge. Its write data follows one cycle later, and read data
+  // is taken at the falling edge inside the data phase.
+
+  logic        hrst_next;
+  logic [31:0] pending_wdata;
+  logic [2:0]  burst_kind;
+  bit          fabric_armed;
+  logic [31:0] rand_ahb;
+
+  task automatic ahb_step(input logic sel, input logic [1:0] trans, input logic write, input logic [11:0] addr,
+                          input logic [2:0] size, input logic [31:0] wdata, output logic [31:0] rdata);
+    @(negedge hclk);
+    hcycle = hcycle + 1;
+    rdata = ahb_hrdata;
+    if (!hrst_n) fabric_armed = 1'b1;
+    if (fabric_armed) begin
+      if (ahb_hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout is %b (hrst_n %b)", ahb_hreadyout, hrst_n));
+      if (ahb_hresp !== 1'b0) fail($sformatf("ahb_hresp is %b (hrst_n %b)", ahb_hresp, hrst_n));
+    end
+    hrst_n     = hrst_next;
+    ahb_hwdata = pending_wdata;
+    ahb_hsel   = sel;
+    ahb_htrans = trans;
+    ahb_hwrite = write;
+    ahb_haddr  = addr;
+    ahb_hsize  = size;
+    ahb_hburst = burst_kind;
+    ahb_hprot  = 4'b0011;
+    ahb_hready = 1'b1;
+    pending_wdata = wdata;
+  endtask
+
+  function automatic logic [31:0] ahb_junk();
+    rand_ahb = next_random(rand_ahb);
+    return rand_ahb;
+  endfunction
+
+  task automatic ahb_idle(input int count);
+    logic [31:0] unused;
+    for (int i = 0; i < count; i++) begin
+      ahb_step(1'b0, HTRANS_IDLE, ahb_junk() % 2 == 0, 12'(ahb_junk()), HSIZE_WORD, ahb_junk(), unused);
+    end
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, input logic [2:0] size = HSIZE_WORD);
+    logic [31:0] unused;
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b1, addr, size, data, unused);
+    ahb_idle(1);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data);
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, addr, HSIZE_WORD, ahb_junk(), data);
+    ahb_step(1'b0, HTRANS_IDLE, 1'b0, 12'h0, HSIZE_WORD, ahb_junk(), data);
+  endtask
+
+  task automatic check_read(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: read %08h from %03h, expected %08h under mask %08h", what, data, addr, expected, mask));
+    end
+  endtask
+
+  // write then read of one address in back-to-back cycles
+  task automatic ahb_write_read(input logic [11:0] addr, input logic [31:0] data, output logic [31:0] result);
+    logic [31:0] unused;
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b1, addr, HSIZE_WORD, data, unused);
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, addr, HSIZE_WORD, ahb_junk(), unused);
+    ahb_step(1'b0, HTRANS_IDLE, 1'b0, 12'h0, HSIZE_WORD, ahb_junk(), result);
+  endtask
+
+  task automatic wait_config_idle(input string what);
+    logic [31:0] status;
+    for (int i = 0; i < 40; i++) begin
+      ahb_read(REG_STATUS, status);
+      if (!status[0]) return;
+    end
+    fail($sformatf("%s: STATUS.CFG_BUSY still set after 80 hclk cycles", what));
+  endtask
+
+  // Pulse hrst_n for the minimum length. The first access after the release
+  // is placed in the first hclk cycle with hrst_n high. A write of 0 to CTRL
+  // during the reset must be ignored.
+  task automatic fabric_reset(input int variant, input int compute_at);
+    logic [31:0] data;
+    logic [31:0] unused;
+    hrst_next = 1'b0;
+    for (int i = 0; i < HRESET_CYCLES; i++) begin
+      if (i == compute_at) reset_requests = reset_requests + 1;
+      if (i == 4) ahb_step(1'b1, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, 32'h0, unused);
+      else ahb_idle(1);
+      if (hrst_n) fail("hrst_n high inside a fabric reset");
+    end
+    hrst_next = 1'b1;
+    case (variant % 3)
+      0: begin
+        check_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL read in the first cycle after hrst_n");
+      end
+      1: begin
+        ahb_write_read(REG_CTRL, meta_ctrl, data);
+        if (data[0] !== meta_ctrl[0]) begin
+          fail($sformatf("CTRL write and read in the first cycles after hrst_n: read %08h, wrote %08h", data,
+                         meta_ctrl));
+        end
+      end
+      default: begin
+        ahb_read(REG_ID, data);
+        if (data[31:4] !== ID_UPPER) fail($sformatf("ID read in the first cycle after hrst_n: %08h", data));
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+
+  task automatic power_on();
+    hrst_next = 1'b0;
+    ahb_idle(HRESET_CYCLES + 2);
+    hrst_next = 1'b1;
+    ahb_idle(2);
+    while (compute_resets == 0) ahb_idle(1);
+    ahb_idle(24);
+  endtask
+
+  task automatic configure();
+    ahb_write(REG_CTRL, meta_ctrl);
+    check_read(REG_CTRL, meta_ctrl, 32'h1, "CTRL after configuration");
+    wait_config_idle("configuration");
+  endtask
+
+  task automatic check_counters(input string what);
+    check_read(REG_UNITS_IN, 32'(exp_units), 32'hFFFF_FFFF, {what, ": UNITS_IN"});
+    check_read(REG_UNITS_OUT, 32'(exp_cost_beats), 32'hFFFF_FFFF, {what, ": UNITS_OUT"});
+    check_read(REG_BEATS_DROPPED, 32'(exp_beats_dropped), 32'hFFFF_FFFF, {what, ": BEATS_DROPPED"});
+    check_read(REG_LOADS_DROPPED, 32'(exp_loads_dropped), 32'hFFFF_FFFF, {what, ": LOADS_DROPPED"});
+    check_read(REG_CTUS, 32'(exp_ctus), 32'hFFFF_FFFF, {what, ": CTUS"});
+  endtask
+
+  task automatic clear_expectation();
+    exp_units         = 0;
+    exp_cost_beats    = 0;
+    exp_beats_dropped = 0;
+    exp_loads_dropped = 0;
+    exp_ctus          = 0;
+  endtask
+
+  // STATUS.COMPUTE_RESET against the reset that the engine drives
+  task automatic watch_compute_reset();
+    logic [31:0] data;
+    logic [31:0] unused;
+    logic [11:0] addr;
+    logic [11:0] last_addr;
+    int  expect_reset;
+    int  last_expect;
+    real fall_at;
+    int  polls;
+    last_addr   = REG_ID;
+    last_expect = -1;
+    polls       = 0;
+    while (!case_done) begin
+      polls = polls + 1;
+      addr = (polls % 16 == 0) ? REG_CTRL : REG_STATUS;
+      if (!rst_n && $realtime - rst_fall_ns >= STATUS_SET_NS) expect_reset = 1;
+      else if (rst_n && compute_resets > 0 && $realtime - rst_rise_ns >= STATUS_CLEAR_NS) expect_reset = 0;
+      else expect_reset = -1;
+      fall_at = rst_fall_ns;
+      ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, addr, HSIZE_WORD, ahb_junk(), data);
+      if (last_addr == REG_STATUS && last_expect >= 0 && data[1] !== last_expect[0]) begin
+        fail($sformatf("STATUS.COMPUTE_RESET is %b with rst_n %s for %.1f ns", data[1], last_expect == 1 ? "low" : "high",
+                       last_expect == 1 ? $realtime - rst_fall_ns : $realtime - rst_rise_ns));
+      end
+      if (last_addr == REG_CTRL && data[0] !== meta_ctrl[0]) begin
+        fail($sformatf("CTRL read %08h during compute resets, configured %08h", data, meta_ctrl));
+      end
+      last_addr = addr;
+      last_expect = (expect_reset == 1 && rst_n == 1'b0 && rst_fall_ns == fall_at) ||
+                    (expect_reset == 0 && rst_n == 1'b1) ? expect_reset : -1;
+    end
+    ahb_step(1'b0, HTRANS_IDLE, 1'b0, 12'h0, HSIZE_WORD, ahb_junk(), unused);
+  endtask
+
+  task automatic run_case();
+    requested_mode = MODE_CASE;
+    while (engine_mode != MODE_CASE) ahb_idle(1);
+  endtask
+
+  task automatic wait_case_done();
+    while (!case_done) ahb_idle(1);
+    ahb_idle(DRAIN_HCLK);
+  endtask
+
+  // Each fabric reset waits for its share of the coefficient beats, so the
+  // resets spread over the traffic whatever its pace.
+  task automatic fabric_resets_during_traffic();
+    int mark;
+    logic [31:0] status;
+    for (int i = 0; i < FABRIC_RESETS; i++) begin
+      mark = seg_coef(run_first_seg) + (i + 1) * (seg_coef(run_last_seg) - seg_coef(run_first_seg)) / (FABRIC_RESETS + 1);
+      while (!case_done && coef_ptr < mark) ahb_idle(1);
+      ahb_idle(int'(ahb_junk() % 32'd64));
+      if (case_done) $display("fabric reset %0d at hclk cycle %0d, after the traffic", i + 1, hcycle);
+      else $display("fabric reset %0d at hclk cycle %0d, clk cycle %0d, coef beat %0d, during traffic", i + 1, hcycle,
+                    cycle, coef_ptr);
+      fabric_reset(i, -1);
+      ahb_idle(24);
+      ahb_read(REG_STATUS, status);
+      if (status[1:0] !== 2'b00) fail($sformatf("STATUS %08h 24 hclk cycles after hrst_n", status));
+      if (meta_ctrl != CTRL_RESET) ahb_write(REG_CTRL, meta_ctrl);
+    end
+  endtask
+
+  task automatic ahb_random_access();
+    logic [31:0] unused;
+    logic [11:0] addr;
+    logic [2:0]  size;
+    addr = 12'(4 * (ahb_junk() % 12));
+    size = 3'(ahb_junk() % 3);
+    addr = addr + ((size == HSIZE_BYTE) ? 12'(ahb_junk() % 4) : (size == HSIZE_HALF) ? 12'(2 * (ahb_junk() % 2)) : 12'd0);
+    ahb_step(ahb_junk() % 2 == 0, {ahb_junk() % 2 == 0, 1'b0}, ahb_junk() % 2 == 0, addr, size, ahb_junk(), unused);
+  endtask
+
+  // Resets of both domains, together, in turn and overlapping, from a start
+  // with both resets high and random inputs.
+  task automatic reset_both_phase();
+    int resets_before;
+    logic [31:0] unused;
+    random_inputs_on = 1'b1;
+    requested_mode   = MODE_RANDOM;
+    hrst_next        = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      ahb_random_access();
+    end
+    for (int event_index = 0; event_index < BOTH_EVENTS; event_index++) begin
+      for (int i = int'(ahb_junk() % 40); i >= 0; i--) begin
+        if (event_index == BOTH_EVENTS - 1) ahb_idle(1);
+        else ahb_random_access();
+      end
+      resets_before = compute_resets;
+      $display("reset event %0d at hclk cycle %0d", event_index + 1, hcycle);
+      case (event_index)
+        0: fabric_reset(0, int'(ahb_junk() % 4));
+        1: begin
+          reset_requests = reset_requests + 1;
+          while (compute_resets == resets_before) ahb_idle(1);
+          ahb_idle(int'(ahb_junk() % 6));
+          fabric_reset(2, -1);
+        end
+        2: begin
+          fabric_reset(1, -1);
+          ahb_idle(int'(ahb_junk() % 6));
+          reset_requests = reset_requests + 1;
+        end
+        3: fabric_reset(0, 6 + int'(ahb_junk() % 8));
+        default: begin
+          random_inputs_on = 1'b0;
+          fabric_reset(2, int'(ahb_junk() % 3));
+        end
+      endcase
+      while (compute_resets == resets_before) ahb_idle(1);
+    end
+    requested_mode = MODE_IDLE;
+    ahb_idle(16);
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] data;
+    logic [31:0] unused;
+    logic [31:0] burst [4];
+    bit          busy_seen;
+
+    // identification and reset values
+    ahb_read(REG_ID, data);
+    if (data[31:4] !== ID_UPPER || data[3:0] < 4'd2 || data[3:0] > 4'd4) begin
+      fail($sformatf("ID reads %08h", data));
+    end
+    check_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL reset value");
+    check_read(REG_STATUS, 32'h0, 32'h3, "STATUS after reset");
+    check_read(REG_UNITS_IN, 32'h0, 32'hFFFF_FFFF, "UNITS_IN after reset");
+    check_read(REG_UNITS_OUT, 32'h0, 32'hFFFF_FFFF, "UNITS_OUT after reset");
+    check_read(REG_BEATS_DROPPED, 32'h0, 32'hFFFF_FFFF, "BEATS_DROPPED after reset");
+    check_read(REG_LOADS_DROPPED, 32'h0, 32'hFFFF_FFFF, "LOADS_DROPPED after reset");
+    check_read(REG_CTUS, 32'h0, 32'hFFFF_FFFF, "CTUS after reset");
+
+    // unmapped and read-only addresses
+    check_read(12'h00C, 32'h0, 32'hFFFF_FFFF, "unmapped 00C");
+    check_read(12'h024, 32'h0, 32'hFFFF_FFFF, "unmapped 024");
+    check_read(12'h040, 32'h0, 32'hFFFF_FFFF, "unmapped 040");
+    check_read(12'h404, 32'h0, 32'hFFFF_FFFF, "unmapped 404");
+    check_read(12'hFFC, 32'h0, 32'hFFFF_FFFF, "unmapped FFC");
+    ahb_write(12'h00C, 32'hFFFF_FFFF);
+    check_read(12'h00C, 32'h0, 32'hFFFF_FFFF, "unmapped 00C after a write");
+    ahb_write(12'h404, 32'h0000_0000);
+    check_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after a write to its alias 404");
+    ahb_write(REG_ID, 32'h0);
+    ahb_read(REG_ID, data);
+    if (data[31:4] !== ID_UPPER) fail($sformatf("ID reads %08h after a write", data));
+    ahb_write(REG_UNITS_IN, 32'h1234_5678);
+    check_read(REG_UNITS_IN, 32'h0, 32'hFFFF_FFFF, "UNITS_IN after a write");
+
+    // CTRL write, crossing and read back
+    ahb_write(REG_CTRL, 32'h0);
+    busy_seen = 1'b0;
+    for (int i = 0; i < 24; i++) begin
+      ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, HSIZE_WORD, ahb_junk(), data);
+      if (i > 0 && data[0] === 1'b1) busy_seen = 1'b1;
+    end
+    ahb_step(1'b0, HTRANS_IDLE, 1'b0, 12'h0, HSIZE_WORD, ahb_junk(), data);
+    if (!busy_seen) fail("STATUS.CFG_BUSY never set after a CTRL change");
+    if (data[1:0] !== 2'b00) fail($sformatf("STATUS %08h 24 hclk cycles after a CTRL change", data));
+    check_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writing 0");
+    ahb_write_read(REG_CTRL, 32'h1, data);
+    if (data !== 32'h1) fail($sformatf("CTRL read back to back after writing 1: %08h", data));
+    ahb_write_read(REG_CTRL, 32'h0, data);
+    if (data !== 32'h0) fail($sformatf("CTRL read back to back after writing 0: %08h", data));
+
+    // two writes in a row while a change is crossing, the last one wins
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, 32'h1, unused);
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, 32'h0, unused);
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, 32'h1, unused);
+    ahb_idle(1);
+    wait_config_idle("three CTRL writes");
+    check_read(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after three writes");
+
+    // byte and halfword lanes
+    ahb_write(REG_CTRL + 12'd1, 32'hFFFF_FF00, HSIZE_BYTE);
+    check_read(REG_CTRL, 32'h1, 32'h1, "CTRL after a byte write to byte 1");
+    ahb_write(REG_CTRL + 12'd2, 32'h0000_FFFE, HSIZE_HALF);
+    check_read(REG_CTRL, 32'h1, 32'h1, "CTRL after a halfword write to bytes 3:2");
+    ahb_write(REG_CTRL, 32'hFFFF_FF00, HSIZE_BYTE);
+    check_read(REG_CTRL, 32'h0, 32'h1, "CTRL after a byte write of 0 to byte 0");
+    ahb_write(REG_CTRL, 32'h0000_0001, HSIZE_HALF);
+    check_read(REG_CTRL, 32'h1, 32'h1, "CTRL after a halfword write of 1 to bytes 1:0");
+
+    // transfers that must be ignored
+    ahb_step(1'b1, HTRANS_IDLE, 1'b1, REG_CTRL, HSIZE_WORD, 32'h0, unused);
+    ahb_idle(1);
+    check_read(REG_CTRL, 32'h1, 32'h1, "CTRL after an IDLE write");
+    ahb_step(1'b0, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, 32'h0, unused);
+    ahb_idle(1);
+    check_read(REG_CTRL, 32'h1, 32'h1, "CTRL after a write with ahb_hsel low");
+
+    // incrementing burst of reads
+    burst_kind = HBURST_INCR4;
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, REG_ID, HSIZE_WORD, ahb_junk(), unused);
+    ahb_step(1'b1, HTRANS_SEQ, 1'b0, REG_CTRL, HSIZE_WORD, ahb_junk(), burst[0]);
+    ahb_step(1'b1, HTRANS_SEQ, 1'b0, REG_STATUS, HSIZE_WORD, ahb_junk(), burst[1]);
+    ahb_step(1'b1, HTRANS_SEQ, 1'b0, 12'h00C, HSIZE_WORD, ahb_junk(), burst[2]);
+    burst_kind = HBURST_SINGLE;
+    ahb_step(1'b0, HTRANS_IDLE, 1'b0, 12'h0, HSIZE_WORD, ahb_junk(), burst[3]);
+    if (burst[0][31:4] !== ID_UPPER || burst[1][0] !== 1'b1 || burst[2][1:0] !== 2'b00 || burst[3] !== 32'h0) begin
+      fail($sformatf("INCR4 read of 000..00C: %08h %08h %08h %08h", burst[0], burst[1], burst[2], burst[3]));
+    end
+  endtask
+
+  // Counters after a compute reset with no traffic
+  task automatic compute_reset_idle_check();
+    logic [31:0] data;
+    int resets_before;
+    bit seen;
+    resets_before = compute_resets;
+    reset_requests = reset_requests + 1;
+    seen = 1'b0;
+    while (compute_resets == resets_before) begin
+      ahb_read(REG_STATUS, data);
+      if (data[1] === 1'b1) seen = 1'b1;
+    end
+    if (!seen) fail("STATUS.COMPUTE_RESET never read 1 during a compute reset");
+    ahb_idle(80);
+    check_read(REG_STATUS, 32'h0, 32'h3, "STATUS after a compute reset");
+    check_read(REG_CTRL, meta_ctrl, 32'hFFFF_FFFF, "CTRL after a compute reset");
+    clear_expectation();
+    check_counters("after a compute reset");
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  task automatic choose_case();
+    case (test_name)
+      "workload":      begin test = T_WORKLOAD;      case_name = "workload"; end
+      "latency":       begin test = T_LATENCY;       case_name = "latency";  end
+      "random":        begin test = T_RANDOM;        case_name = "random";   end
+      "directed":      begin test = T_DIRECTED;      case_name = "directed"; end
+      "ctx":           begin test = T_CTX;           case_name = "ctx";      end
+      "nosdh":         begin test = T_NOSDH;         case_name = "nosdh";    end
+      "framing":       begin test = T_FRAMING;       case_name = "framing";  end
+      "reset_compute": begin test = T_RESET_COMPUTE; case_name = "random";   end
+      "reset_fabric":  begin test = T_RESET_FABRIC;  case_name = "random";   end
+      "reset_both":    begin test = T_RESET_BOTH;    case_name = "directed"; end
+      "ahb":           begin test = T_AHB;           case_name = "random";   end
+      default: begin
+        test = T_RANDOM;
+        case_name = "random";
+        fail($sformatf("unknown test '%s'", test_name));
+      end
+    endcase
+  endtask
+
+  task automatic load_case();
+    string folder;
+    folder = {"tests/cases/", case_name, "/"};
+    $readmemh({folder, "meta.hex"}, meta_mem);
+    segments   = int'(meta_mem[0]);
+    meta_ctrl  = meta_mem[1];
+    meta_flags = meta_mem[2];
+    if (segments < 1 || segments >= SEG_LINES) begin
+      fail($sformatf("case %s: %0d segments", case_name, segments));
+      segments = 1;
+    end
+    $readmemh({folder, "seg.hex"}, seg_mem, 0, segments);
+    $readmemh({folder, "coef.hex"}, coef_mem, 0, seg_coef(segments) - 1);
+    $readmemh({folder, "ctx.hex"}, ctx_mem, 0, seg_ctx(segments) - 1);
+    if (seg_lvl(segments) > 0) $readmemh({folder, "lvl.hex"}, lvl_mem, 0, seg_lvl(segments) - 1);
+    if (seg_cost(segments) > 0) $readmemh({folder, "cost.hex"}, cost_mem, 0, seg_cost(segments) - 1);
+  endtask
+
+  task automatic report_figures();
+    int span;
+    span = last_lvl_cycle - first_coef_cycle + 1;
+    $display("FIGURE cycles %0d", case_done_cycle - case_start_cycle);
+    if (test == T_WORKLOAD) begin
+      if (span < 1) span = 1;
+      $display("workload: %0d coefficients in %0d cycles, coef stall cycles %0d, ctx stall cycles %0d", coef_count,
+               span, coef_stalls, ctx_stalls);
+      $display("FIGURE coefficients_per_cycle %.3f", real'(coef_count) / real'(span));
+    end
+    if (test == T_LATENCY) begin
+      $display("latency: %0d units, worst excess %0d cycles at unit %0d", latency_out, latency_worst,
+               latency_worst_unit);
+      $display("FIGURE level_latency_excess_cycles %0d", latency_worst);
+      if (latency_out == 0) fail("latency: no unit was measured");
+      if (latency_worst > LATENCY_LIMIT) begin
+        fail($sformatf("level latency exceeds N*N + %0d cycles by %0d", LATENCY_LIMIT, latency_worst - LATENCY_LIMIT));
+      end
+    end
+  endtask
+
+  initial begin : main
+    // defaults for every bench variable, so no start state matters
+    error_count      = 0;
+    cycle            = 0;
+    hcycle           = 0;
+    engine_mode      = MODE_IDLE;
+    requested_mode   = MODE_IDLE;
+    engine_started   = 1'b0;
+    random_inputs_on = 1'b0;
+    hrst_next        = 1'b1;
+    reset_left       = 0;
+    reset_requests   = 0;
+    reset_served     = 0;
+    rst_low_seen     = 0;
+    rst_high_seen    = 0;
+    rst_fall_ns      = 0.0;
+    rst_rise_ns      = 0.0;
+    compute_resets   = 0;
+    compute_armed    = 1'b0;
+    post_reset_quiet = 1'b0;
+    restart_seg      = -1;
+    planned_resets   = 0;
+    next_reset_cycle = 0;
+    count_from_seg   = 0;
+    case_wraps       = 0;
+    case_done        = 1'b0;
+    case_start_cycle = 0;
+    case_done_cycle  = 0;
+    last_progress    = 0;
+    coef_ptr = 0; coef_end = 0; coef_gap = 0;
+    ctx_ptr  = 0; ctx_end  = 0; ctx_gap  = 0;
+    lvl_ptr  = 0; lvl_end  = 0;
+    cost_ptr = 0; cost_end = 0;
+    in_unit = 1'b0; in_marker_seen = 1'b0; in_needed = 0; in_seen = 0; in_coefs = 0; ctx_words = 0;
+    lvl_unit_beat = 0; lvl_units = 0;
+    lvl_held = 1'b0; lvl_held_beat = '0; cost_held = 1'b0; cost_held_beat = '0;
+    lvl_stretch = 0; cost_stretch = 0;
+    coef_count = 0; first_coef_cycle = -1; last_lvl_cycle = 0; coef_stalls = 0; ctx_stalls = 0;
+    latency_in = 0; latency_out = 0; latency_worst = -1000000; latency_worst_unit = -1;
+    pending_wdata = 32'h0;
+    burst_kind    = HBURST_SINGLE;
+    fabric_armed  = 1'b0;
+    clear_expectation();
+
+    coef_valid = 1'b0; coef_data = '0; coef_first = 1'b0; coef_last = 1'b0; coef_ctu = 1'b0;
+    coef_table = '0; coef_size = '0; coef_comp = '0; coef_qp = '0; coef_lambda = '0; coef_scan = '0;
+    coef_tag = '0;
+    ctx_valid = 1'b0; ctx_data = '0; ctx_first = 1'b0; ctx_last = 1'b0; ctx_table = '0;
+    lvl_ready = 1'b1; cost_ready = 1'b1;
+    ahb_hsel = 1'b0; ahb_haddr = '0; ahb_htrans = HTRANS_IDLE; ahb_hwrite = 1'b0; ahb_hsize = HSIZE_WORD;
+    ahb_hburst = HBURST_SINGLE; ahb_hprot = 4'b0011; ahb_hwdata = '0; ahb_hready = 1'b1;
+    scan_en = 1'b0; test_mode = 1'b0; scan_in = '0;
+
+    // plusargs
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 4;
+    if (!$value$plusargs("segments=%d", segment_limit)) segment_limit = 0;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
+    hclk_phase = phase_of(seed);
+    back_pressure = $test$plusargs("bp") != 0;
+    choose_case();
+    if ($value$plusargs("case=%s", case_name)) test_name = {test_name, "/", case_name};
+    if (test == T_DIRECTED || test == T_RESET_BOTH) back_pressure = 1'b1;
+    gaps_on      = test != T_WORKLOAD;
+    reset_cycles = int'($ceil(RESET_MIN_NS / clk_period));
+    rand_stream  = seed_state(seed, 1);
+    rand_junk    = seed_state(seed, 2);
+    rand_lvl     = seed_state(seed, 3);
+    rand_cost    = seed_state(seed, 4);
+    rand_reset   = seed_state(seed, 5);
+    rand_ahb     = seed_state(seed, 6);
+
+    // case files
+    load_case();
+    run_first_seg = 0;
+    run_last_seg  = segments;
+    if (test == T_AHB && segments > 2) run_last_seg = 2;
+    if (segment_limit > 0 && segment_limit < run_last_seg) run_last_seg = segment_limit;
+    count_segments(run_first_seg, run_last_seg);
+    $display("rdoq_tb: test %s, case %s segments %0d..%0d of %0d, seed %0d, back-pressure %0d, clk %.3f ns, hclk phase %.2f ns",
+             test_name, case_name, run_first_seg, run_last_seg - 1, segments, seed, back_pressure, clk_period,
+             hclk_phase);
+    $display("rdoq_tb: %0d coef beats, %0d ctx beats, %0d level beats, %0d cost beats, CTRL %08h, flags %08h",
+             seg_coef(run_last_seg) - seg_coef(run_first_seg), seg_ctx(run_last_seg) - seg_ctx(run_first_seg),
+             seg_lvl(run_last_seg) - seg_lvl(run_first_seg), exp_cost_beats, meta_ctrl, meta_flags);
+    if (test == T_LATENCY && !meta_flags[0]) fail("latency case is not flagged as isolated units");
+
+    // resets
+    if (test == T_RESET_BOTH) reset_both_phase();
+    else power_on();
+    if (test == T_AHB) register_checks();
+    configure();
+
+    // traffic
+    run_case();
+    case (test)
+      T_RESET_COMPUTE: watch_compute_reset();
+      T_RESET_FABRIC:  fabric_resets_during_traffic();
+      default: ;
+    endcase
+    wait_case_done();
+
+    // counters and status
+    if (test == T_RESET_COMPUTE) begin
+      if (planned_resets < COMPUTE_RESETS) fail($sformatf("only %0d compute resets applied", planned_resets));
+      count_segments(run_first_seg, run_last_seg);
+      exp_units         = exp_units * case_wraps;
+      exp_cost_beats    = exp_cost_beats * case_wraps;
+      exp_beats_dropped = exp_beats_dropped * case_wraps;
+      exp_loads_dropped = exp_loads_dropped * case_wraps;
+      exp_ctus          = exp_ctus * case_wraps;
+      begin
+        int units;
+        int cost_beats;
+        int beats_dropped;
+        int loads_dropped;
+        int ctus;
+        units         = exp_units;
+        cost_beats    = exp_cost_beats;
+        beats_dropped = exp_beats_dropped;
+        loads_dropped = exp_loads_dropped;
+        ctus          = exp_ctus;
+        count_segments(count_from_seg, run_last_seg);
+        exp_units         = exp_units + units;
+        exp_cost_beats    = exp_cost_beats + cost_beats;
+        exp_beats_dropped = exp_beats_dropped + beats_dropped;
+        exp_loads_dropped = exp_loads_dropped + loads_dropped;
+        exp_ctus          = exp_ctus + ctus;
+      end
+    end
+    check_counters("end of traffic");
+    check_read(REG_STATUS, 32'h0, 32'h3, "STATUS at the end");
+    if (test == T_AHB) compute_reset_idle_check();
+
+    report_figures();
+    if (error_count > 0) $fatal(1, "rdoq_tb: %0d errors", error_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin : watchdog
+    real limit_ns;
+    #1;
+    limit_ns = 20000.0 + clk_period *
+               real'(20 * (seg_coef(segments) + seg_ctx(segments) + 4 * seg_lvl(segments)) + 2 * STALL_LIMIT);
+    if (test == T_RESET_COMPUTE) limit_ns = 2.0 * limit_ns;
+    // verilator lint_off ZERODLY
+    #(limit_ns);
+    // verilator lint_on ZERODLY
+    $display("BENCH FAIL: watchdog after %.0f ns (clk cycle %0d)", limit_ns, cycle);
+    $fatal(1, "rdoq_tb: watchdog");
+  end
+
+endmodule
