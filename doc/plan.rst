@@ -446,7 +446,11 @@ modulo 4 are unambiguous.
 Bank b of a lane may be overwritten when it holds no table, or when the
 dispatcher has a current CTU, the bank's table is not that CTU's and the lane
 has no unfinished unit of that table. A load of table t is accepted (its first
-beat taken) only when bank t mod 2 may be overwritten in at least one lane. It
+beat taken) only when bank t mod 2 may be overwritten in at least one lane,
+and, once a marker has been accepted, only when the current CTU is not
+t - 2 (modulo 4). Without the second condition a lane that holds table t - 2
+with no units left would take table t while units of CTU t - 2 still wait at
+the dispatcher, and table t - 2 would stop being current everywhere. It
 is written into every lane in which it may be, and those lanes hold table t as
 current. In every other lane the bank's table stops being current, but the
 lane keeps using it for its own unfinished units. ``ctx_ready`` is high when a

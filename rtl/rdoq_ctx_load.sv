@@ -1,0 +1,333 @@
+// ==========================================================================
+// rdoq_ctx_load.sv: context-table loader and bank states
+// ==========================================================================
+
+module rdoq_ctx_load #(
+  parameter int LANES = 3
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // Context stream
+  input  logic                       ctx_valid,
+  output logic                       ctx_ready,
+  input  logic [63:0]                ctx_data,
+  input  logic                       ctx_first,
+  input  logic                       ctx_last,
+  input  logic [1:0]                 ctx_table,
+
+  // Dispatcher
+  input  logic                       ctu_valid,
+  input  logic [1:0]                 ctu_number,
+  input  logic                       assign_valid,
+  input  logic [$clog2(LANES)-1:0]   assign_lane,
+  input  logic                       assign_bank,
+  output logic [LANES-1:0]           lane_has_table,
+  output logic                       marker_ok,
+
+  // Lanes
+  input  logic [LANES-1:0]           release_valid,
+  input  logic [LANES-1:0]           release_bank,
+  output logic [LANES-1:0][1:0]      bank_ready,
+  output logic [LANES-1:0]           cw_valid,
+  input  logic [LANES-1:0]           cw_ready,
+  output logic [6:0]                 cw_addr,
+  output logic [63:0]                cw_data,
+
+  // Status
+  output logic [31:0]                loads_dropped
+);
+
+  localparam int COUNT_BITS = 8;
+
+  // ------------------------------------------------------------------------
+  // State
+  // ------------------------------------------------------------------------
+
+  // Bank states, per lane and bank. A bank holds only tables of its own
+  // parity, so bank_high keeps just the upper bit of the table number.
+  logic [LANES-1:0][1:0]                  bank_valid;
+  logic [LANES-1:0][1:0]                  bank_current;
+  logic [LANES-1:0][1:0]                  bank_loading;
+  logic [LANES-1:0][1:0]                  bank_high;
+  logic [LANES-1:0][1:0][COUNT_BITS-1:0]  unit_count;
+
+  // Dispatcher and loader positions
+  logic                                   ctu_known;
+  logic [1:0]                             ctu_current;
+  logic                                   load_known;
+  logic [1:0]                             load_latest;
+
+  // Load in progress
+  logic                                   load_active;
+  logic [5:0]                             word_index;
+  logic [1:0]                             load_table;
+  logic [LANES-1:0]                       load_lanes;
+
+  // Word register toward the write queues
+  logic [LANES-1:0]                       word_pending;
+  logic                                   word_last;
+
+  // ------------------------------------------------------------------------
+  // Overwrite rule
+  // ------------------------------------------------------------------------
+
+  logic [LANES-1:0][1:0]                  overwrite_ok;
+  logic [LANES-1:0]                       start_lanes;
+  logic                                   start_bank;
+  logic                                   table_ahead;
+  logic                                   start_ok;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        overwrite_ok[lane][bank] = !bank_valid[lane][bank]
+                                || (ctu_known
+                                    && {bank_high[lane][bank], bank[0]} != ctu_current
+                                    && unit_count[lane][bank] == '0);
+      end
+    end
+  end
+
+  assign start_bank = ctx_table[0];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_lanes[lane] = overwrite_ok[lane][start_bank];
+    end
+  end
+
+  // A table two ahead of the dispatcher goes into the current table's bank.
+  // It is held back until the next marker, because taking it would end the
+  // currency of the current table in every lane that holds it while units of
+  // that CTU may still be waiting for a lane.
+  assign table_ahead = ctu_known && ctx_table == ctu_current + 2'd2;
+  assign start_ok    = |start_lanes && !table_ahead;
+
+  // ------------------------------------------------------------------------
+  // Stream control
+  // ------------------------------------------------------------------------
+
+  logic                                   word_drain;
+  logic                                   beat_taken;
+  logic                                   load_cut;
+  logic                                   load_start;
+  logic                                   stray_beat;
+  logic                                   load_beat;
+  logic                                   word_end;
+  logic                                   word_good;
+  logic                                   load_complete;
+  logic                                   load_broken;
+  logic                                   load_abort;
+  logic                                   word_forward;
+  logic [6:0]                             drop_amount;
+
+  // The word register can take a new word when every lane still owed the
+  // current one takes it in this cycle
+  assign word_drain = ~|(word_pending & ~cw_ready);
+
+  // A first beat inside a load ends the load and is looked at again as the
+  // start of the next one, so it is not taken here
+  always_comb begin
+    if (load_active) begin
+      ctx_ready = word_drain && !ctx_first;
+    end else begin
+      ctx_ready = !ctx_first || ctx_last || (start_ok && word_drain);
+    end
+  end
+
+  assign beat_taken    = ctx_valid && ctx_ready;
+  assign load_cut      = ctx_valid && load_active && ctx_first;
+  assign load_start    = beat_taken && !load_active && ctx_first && !ctx_last;
+  assign stray_beat    = beat_taken && !load_active && (!ctx_first || ctx_last);
+  assign load_beat     = beat_taken && load_active;
+  assign word_end      = word_index == 6'd63;
+  assign word_good     = load_beat && ctx_last == word_end;
+  assign load_complete = load_beat && ctx_last && word_end;
+  assign load_broken   = load_beat && ctx_last != word_end;
+  assign load_abort    = load_cut || load_broken;
+  assign word_forward  = load_start || word_good;
+
+  always_comb begin
+    drop_amount = '0;
+    if (stray_beat) begin
+      drop_amount = 7'd1;
+    end else if (load_cut) begin
+      drop_amount = {1'b0, word_index};
+    end else if (load_broken) begin
+      drop_amount = {1'b0, word_index} + 7'd1;
+    end
+  end
+
+  // Load sequencing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_active <= 1'b0;
+      word_index  <= '0;
+      load_table  <= '0;
+      load_lanes  <= '0;
+      load_known  <= 1'b0;
+      load_latest <= '0;
+    end else begin
+      if (load_start) begin
+        load_active <= 1'b1;
+        word_index  <= 6'd1;
+        load_table  <= ctx_table;
+        load_lanes  <= start_lanes;
+      end else if (load_abort || load_complete) begin
+        load_active <= 1'b0;
+      end else if (word_good) begin
+        word_index  <= word_index + 6'd1;
+      end
+
+      if (load_complete) begin
+        load_known  <= 1'b1;
+        load_latest <= load_table;
+      end
+    end
+  end
+
+  // Dropped beats, added a cycle late to keep the adder off the ready path
+  logic [6:0] drop_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_pending  <= '0;
+      loads_dropped <= '0;
+    end else begin
+      drop_pending  <= drop_amount;
+      loads_dropped <= loads_dropped + {25'd0, drop_pending};
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Word register
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_pending <= '0;
+      word_last    <= 1'b0;
+    end else if (word_forward) begin
+      word_pending <= load_start ? start_lanes : load_lanes;
+      word_last    <= load_complete;
+    end else begin
+      word_pending <= word_pending & ~cw_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_forward) begin
+      cw_addr <= load_start ? {start_bank, 6'd0} : {load_table[0], word_index};
+      cw_data <= ctx_data;
+    end
+  end
+
+  assign cw_valid = word_pending;
+
+  // ------------------------------------------------------------------------
+  // Bank states
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_valid   <= '0;
+      bank_current <= '0;
+      bank_loading <= '0;
+      bank_high    <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        // Last word handed to the lane
+        if (word_last && word_pending[lane] && cw_ready[lane]) begin
+          bank_loading[lane][cw_addr[6]] <= 1'b0;
+        end
+
+        if (load_start) begin
+          if (start_lanes[lane]) begin
+            bank_valid[lane][start_bank]   <= 1'b1;
+            bank_current[lane][start_bank] <= 1'b1;
+            bank_loading[lane][start_bank] <= 1'b1;
+            bank_high[lane][start_bank]    <= ctx_table[1];
+          end else begin
+            bank_current[lane][start_bank] <= 1'b0;
+          end
+        end
+
+        // Part of the table is already written, so the bank holds nothing
+        if (load_abort && load_lanes[lane]) begin
+          bank_valid[lane][load_table[0]]   <= 1'b0;
+          bank_current[lane][load_table[0]] <= 1'b0;
+          bank_loading[lane][load_table[0]] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Unfinished units
+  logic [LANES-1:0][1:0]                  count_up;
+  logic [LANES-1:0][1:0]                  count_down;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        count_up[lane][bank]   = assign_valid
+                              && assign_lane == lane[$clog2(LANES)-1:0]
+                              && assign_bank == bank[0];
+        count_down[lane][bank] = release_valid[lane] && release_bank[lane] == bank[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_count <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          if (count_up[lane][bank] && !count_down[lane][bank]) begin
+            unit_count[lane][bank] <= unit_count[lane][bank] + 1'b1;
+          end else if (count_down[lane][bank] && !count_up[lane][bank]) begin
+            unit_count[lane][bank] <= unit_count[lane][bank] - 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Dispatcher side
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctu_known   <= 1'b0;
+      ctu_current <= '0;
+    end else if (ctu_valid) begin
+      ctu_known   <= 1'b1;
+      ctu_current <= ctu_number;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_has_table[lane] = ctu_known
+                          && bank_valid[lane][ctu_current[0]]
+                          && bank_current[lane][ctu_current[0]]
+                          && bank_high[lane][ctu_current[0]] == ctu_current[1];
+    end
+  end
+
+  // The first marker after reset is always taken. Later ones wait while the
+  // loader is a whole CTU behind.
+  assign marker_ok = !ctu_known
+                  || (load_known && ctu_current - load_latest != 2'd1);
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_ready[lane][bank] = bank_valid[lane][bank] && !bank_loading[lane][bank];
+      end
+    end
+  end
+
+endmodule
