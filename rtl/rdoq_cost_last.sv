@@ -1,0 +1,246 @@
+// ==========================================================================
+// rdoq_cost_last.sv: group zeroing, last position and unit total
+// ==========================================================================
+
+module rdoq_cost_last (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Position record
+  input  logic               record_valid,
+  input  logic               unit_first,
+  input  logic               unit_last,
+  input  logic               group_first,
+  input  logic               group_last,
+  input  logic               nonzero,
+  input  logic [3:0]         pos,
+  input  logic [39:0]        chosen_cost,
+  input  logic [39:0]        uncoded_cost,
+  input  logic [19:0]        sig_one_cost,
+  input  logic [25:0]        last_position_cost,
+  input  logic [19:0]        csbf_zero_cost,
+  input  logic [19:0]        csbf_one_cost,
+  input  logic               loop_flag,
+
+  // Best position of the group so far, one cycle after the record
+  output logic               restart,
+
+  // Group end, cycles 1 to 4 after the group's last record
+  input  logic [4:1]         group_end,
+  input  logic               end_unit_first,
+  input  logic               end_unit_last,
+  input  logic [5:0]         end_group,
+  input  logic signed [40:0] normal_delta,
+  input  logic signed [40:0] last_delta,
+  output logic               zeroed,
+  output logic               win,
+  output logic               empty,
+  output logic [5:0]         best_group,
+  output logic [3:0]         best_pos,
+  output logic [39:0]        unit_cost
+);
+
+  // Sums of 1024 costs below 2^40 and the signed changes fit in 52 bits.
+  localparam int SUM_W = 52;
+  localparam int GROUP_W = 45;
+  localparam int DELTA_W = 48;
+  localparam logic [SUM_W-1:0] COST_MAX = SUM_W'((64'd1 << 40) - 64'd1);
+
+  function automatic logic [39:0] saturate(input logic signed [SUM_W-1:0] value);
+    if (value < 0) begin
+      return '0;
+    end
+    if (value > $signed(COST_MAX)) begin
+      return '1;
+    end
+    return value[39:0];
+  endfunction
+
+  // ==========================================================================
+  // Running sums
+  // ==========================================================================
+
+  logic [SUM_W-1:0]   unit_uncoded;
+  logic [GROUP_W-1:0] group_chosen;
+  logic [GROUP_W-1:0] group_uncoded;
+  logic [SUM_W-1:0]   unit_uncoded_above;
+  logic [GROUP_W-1:0] group_chosen_above;
+  logic [GROUP_W-1:0] group_uncoded_above;
+  logic [SUM_W-1:0]   unit_uncoded_next;
+  logic [GROUP_W-1:0] group_chosen_next;
+  logic [GROUP_W-1:0] group_uncoded_next;
+
+  assign unit_uncoded_above = unit_first ? '0 : unit_uncoded;
+  assign group_chosen_above = group_first ? '0 : group_chosen;
+  assign group_uncoded_above = group_first ? '0 : group_uncoded;
+  assign unit_uncoded_next = unit_uncoded_above + SUM_W'(uncoded_cost);
+  assign group_chosen_next = group_chosen_above + GROUP_W'(chosen_cost);
+  assign group_uncoded_next = group_uncoded_above + GROUP_W'(uncoded_cost);
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      unit_uncoded <= unit_uncoded_next;
+      group_chosen <= group_chosen_next;
+      group_uncoded <= group_uncoded_next;
+    end
+  end
+
+  // ==========================================================================
+  // Candidate total inside the group
+  // ==========================================================================
+
+  // The group's own sum of cc and the later group terms are added at the group end.
+  logic signed [SUM_W-1:0] partial;
+  logic                    step_valid;
+  logic                    step_nonzero;
+  logic                    step_group_first;
+  logic [3:0]              step_pos;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= record_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      partial <= $signed(unit_uncoded_above) - $signed(SUM_W'(group_chosen_above))
+                 + $signed(SUM_W'(last_position_cost)) - $signed(SUM_W'(sig_one_cost));
+      step_nonzero <= nonzero;
+      step_group_first <= group_first;
+      step_pos <= pos;
+    end
+  end
+
+  // Best candidate of the group, lowest position on equal totals
+  logic signed [SUM_W-1:0] group_best;
+  logic [3:0]              group_best_pos;
+  logic                    group_found;
+  logic                    group_found_base;
+
+  assign group_found_base = step_group_first ? 1'b0 : group_found;
+  assign restart = step_valid && step_nonzero && (!group_found_base || partial <= group_best);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_found <= 1'b0;
+    end else if (step_valid) begin
+      group_found <= group_found_base || restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      group_best <= partial;
+      group_best_pos <= step_pos;
+    end
+  end
+
+  // ==========================================================================
+  // Group end
+  // ==========================================================================
+
+  // Group 0 is never zeroed, and its M is its own sum of cc.
+  logic [GROUP_W-1:0] sum_chosen;
+  logic [GROUP_W-1:0] drop_total;
+  logic [GROUP_W-1:0] keep_total;
+  logic               group_flag;
+  logic               group_zero;
+  logic [SUM_W-1:0]   empty_total;
+
+  always_ff @(posedge clk) begin
+    if (record_valid && group_last) begin
+      sum_chosen <= group_chosen_next;
+      drop_total <= group_uncoded_next + GROUP_W'(csbf_zero_cost);
+      keep_total <= group_chosen_next + (unit_last ? '0 : GROUP_W'(csbf_one_cost));
+      group_flag <= loop_flag;
+      group_zero <= unit_last;
+    end
+    if (record_valid && unit_last) begin
+      empty_total <= unit_uncoded_next;
+    end
+  end
+
+  // Cycle 1: zeroing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zeroed <= 1'b0;
+    end else if (group_end[1]) begin
+      zeroed <= !group_zero && (!group_flag || drop_total <= keep_total);
+    end
+  end
+
+  // Cycle 2: totals of the group's best and of the running best
+  logic signed [SUM_W-1:0] running;
+  logic                    running_valid;
+  logic signed [SUM_W-1:0] group_total;
+  logic signed [SUM_W-1:0] running_next;
+  logic                    prior_valid;
+  logic                    group_candidate;
+  logic [3:0]              group_last_pos;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prior_valid <= 1'b0;
+      group_candidate <= 1'b0;
+    end else if (group_end[2]) begin
+      prior_valid <= running_valid && !end_unit_first;
+      group_candidate <= group_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_end[2]) begin
+      group_total <= group_best + $signed(SUM_W'(sum_chosen));
+      running_next <= running + $signed(SUM_W'(zeroed ? drop_total : keep_total));
+      group_last_pos <= group_best_pos;
+    end
+  end
+
+  // Cycle 3: decision, empty test and sum of changes
+  logic                      win_next;
+  logic signed [DELTA_W-1:0] changes;
+  logic signed [DELTA_W-1:0] changes_base;
+  logic signed [DELTA_W-1:0] normal_change;
+
+  assign win_next = group_candidate && (!prior_valid || group_total <= running_next);
+  assign changes_base = end_unit_first ? '0 : changes;
+  assign normal_change = zeroed ? '0 : DELTA_W'(normal_delta);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running_valid <= 1'b0;
+      win <= 1'b0;
+      empty <= 1'b0;
+    end else if (group_end[3]) begin
+      running_valid <= prior_valid || group_candidate;
+      win <= win_next;
+      if (end_unit_last) begin
+        empty <= !(prior_valid || group_candidate)
+                 || (win_next ? $signed(empty_total) <= group_total
+                              : $signed(empty_total) <= running_next);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_end[3]) begin
+      running <= win_next ? group_total : running_next;
+      changes <= win_next ? DELTA_W'(last_delta) : changes_base + normal_change;
+      if (win_next) begin
+        best_group <= end_group;
+        best_pos <= group_last_pos;
+      end
+    end
+  end
+
+  // Cycle 4: unit total
+  always_ff @(posedge clk) begin
+    if (group_end[4]) begin
+      unit_cost <= empty ? saturate($signed(empty_total)) : saturate(running + SUM_W'(changes));
+    end
+  end
+
+endmodule

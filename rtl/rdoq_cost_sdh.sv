@@ -1,0 +1,239 @@
+// ==========================================================================
+// rdoq_cost_sdh.sv: streaming change search for sign hiding
+// ==========================================================================
+
+module rdoq_cost_sdh (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               sdh_enable,
+
+  // Position in stage 1
+  input  logic               step_valid,
+  input  logic               step_group_first,
+  input  logic [3:0]         step_pos,
+  input  logic               step_nonzero,
+  input  logic               step_magnitude_one,
+  input  logic               step_magnitude_odd,
+  input  logic               step_sign,
+  input  logic signed [40:0] step_pair_cost,
+  input  logic               step_pair_up,
+  input  logic signed [40:0] step_up_cost,
+  input  logic               step_restart,
+
+  // Group result, registered on finish
+  input  logic               finish,
+  output logic               normal_hide,
+  output logic [3:0]         normal_pos,
+  output logic               normal_up,
+  output logic               normal_sign,
+  output logic signed [40:0] normal_cost,
+  output logic               last_hide,
+  output logic [3:0]         last_pos,
+  output logic               last_up,
+  output logic               last_sign,
+  output logic signed [40:0] last_cost
+);
+
+  typedef struct packed {
+    logic        valid;
+    logic [40:0] cost;
+    logic [3:0]  pos;
+    logic        up;
+    logic        sign;
+  } change_t;
+
+  localparam change_t NO_CHANGE = '0;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  // Keeps the held change on equal costs, because it was tried first.
+  function automatic change_t keep_first(input change_t held, input change_t offered);
+    if (!held.valid) begin
+      return offered;
+    end
+    if (offered.valid && $signed(offered.cost) < $signed(held.cost)) begin
+      return offered;
+    end
+    return held;
+  endfunction
+
+  function automatic logic not_above(input logic first_valid, input logic [40:0] first_cost,
+                                      input logic second_valid, input logic [40:0] second_cost);
+    return !second_valid || (first_valid && $signed(first_cost) <= $signed(second_cost));
+  endfunction
+
+  // All three comparisons run side by side to keep one compare level.
+  function automatic change_t first_of_three(input change_t upper, input change_t middle,
+                                             input change_t lower);
+    logic upper_wins;
+    logic middle_wins;
+    upper_wins = upper.valid
+                 && not_above(upper.valid, upper.cost, middle.valid, middle.cost)
+                 && not_above(upper.valid, upper.cost, lower.valid, lower.cost);
+    middle_wins = middle.valid && not_above(middle.valid, middle.cost, lower.valid, lower.cost);
+    if (upper_wins) begin
+      return upper;
+    end
+    if (middle_wins) begin
+      return middle;
+    end
+    return lower;
+  endfunction
+
+  // ==========================================================================
+  // Candidates of this position
+  // ==========================================================================
+
+  change_t up_change;
+  change_t pair_change;
+  change_t any_change;
+  change_t lowest_change;
+
+  assign up_change = '{valid: 1'b1, cost: step_up_cost, pos: step_pos, up: 1'b1,
+                       sign: step_sign};
+  assign pair_change = '{valid: 1'b1, cost: step_pair_cost, pos: step_pos, up: step_pair_up,
+                         sign: step_sign};
+
+  // A magnitude of 1 may not go down at the lowest nonzero or at the last position.
+  assign any_change = step_nonzero ? pair_change : up_change;
+  assign lowest_change = (step_nonzero && !step_magnitude_one) ? pair_change : up_change;
+
+  // ==========================================================================
+  // Search state
+  // ==========================================================================
+
+  // The normal search covers the whole group and the last search restarts at every new
+  // best last position. Both share the lowest nonzero and the zeros below it.
+  change_t normal_all;
+  change_t normal_above;
+  change_t last_all;
+  change_t last_above;
+  change_t lowest;
+  change_t zero_below;
+  logic [3:0] lowest_pos;
+  logic       lowest_sign;
+  logic [3:0] normal_top;
+  logic [3:0] last_top;
+  logic       normal_parity;
+  logic       last_parity;
+  logic       last_started;
+
+  change_t normal_all_base;
+  change_t normal_above_base;
+  change_t last_all_base;
+  change_t last_above_base;
+  change_t lowest_base;
+  change_t zero_below_base;
+  logic    normal_parity_base;
+  logic    last_parity_base;
+  logic    last_started_base;
+
+  assign normal_all_base = step_group_first ? NO_CHANGE : normal_all;
+  assign normal_above_base = step_group_first ? NO_CHANGE : normal_above;
+  assign last_all_base = step_group_first ? NO_CHANGE : last_all;
+  assign last_above_base = step_group_first ? NO_CHANGE : last_above;
+  assign lowest_base = step_group_first ? NO_CHANGE : lowest;
+  assign zero_below_base = step_group_first ? NO_CHANGE : zero_below;
+  assign normal_parity_base = step_group_first ? 1'b0 : normal_parity;
+  assign last_parity_base = step_group_first ? 1'b0 : last_parity;
+  assign last_started_base = step_group_first ? 1'b0 : last_started;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      normal_all.valid <= 1'b0;
+      normal_above.valid <= 1'b0;
+      last_all.valid <= 1'b0;
+      last_above.valid <= 1'b0;
+      lowest.valid <= 1'b0;
+      zero_below.valid <= 1'b0;
+      normal_parity <= 1'b0;
+      last_parity <= 1'b0;
+      last_started <= 1'b0;
+    end else if (step_valid) begin
+      normal_all <= keep_first(normal_all_base, any_change);
+      normal_above <= normal_above_base;
+      last_all <= keep_first(last_all_base, any_change);
+      last_above <= last_above_base;
+      lowest <= lowest_base;
+      zero_below <= zero_below_base;
+      normal_parity <= normal_parity_base;
+      last_parity <= last_parity_base;
+      last_started <= last_started_base;
+
+      // Zeros below the lowest nonzero count only with its sign
+      if (!step_nonzero && lowest_base.valid && step_sign == lowest_sign) begin
+        zero_below <= keep_first(zero_below_base, up_change);
+      end
+
+      // New lowest nonzero
+      if (step_nonzero) begin
+        normal_above <= normal_all_base;
+        last_above <= last_all_base;
+        lowest <= lowest_change;
+        zero_below <= NO_CHANGE;
+        lowest_pos <= step_pos;
+        lowest_sign <= step_sign;
+        normal_parity <= normal_parity_base ^ step_magnitude_odd;
+        last_parity <= last_parity_base ^ step_magnitude_odd;
+        if (!lowest_base.valid) begin
+          normal_top <= step_pos;
+        end
+      end
+
+      // New best last position
+      if (step_restart) begin
+        last_all <= lowest_change;
+        last_above <= NO_CHANGE;
+        last_parity <= step_magnitude_odd;
+        last_top <= step_pos;
+        last_started <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Group result
+  // ==========================================================================
+
+  change_t normal_best;
+  change_t last_best;
+  logic    normal_spread;
+  logic    last_spread;
+
+  assign normal_best = first_of_three(normal_above, lowest, zero_below);
+  assign last_best = first_of_three(last_above, lowest, zero_below);
+  assign normal_spread = {1'b0, normal_top} >= {1'b0, lowest_pos} + 5'd4;
+  assign last_spread = {1'b0, last_top} >= {1'b0, lowest_pos} + 5'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      normal_hide <= 1'b0;
+      last_hide <= 1'b0;
+    end else if (finish) begin
+      normal_hide <= sdh_enable && lowest.valid && normal_spread
+                     && normal_parity != lowest_sign;
+      last_hide <= sdh_enable && last_started && last_spread
+                   && last_parity != lowest_sign;
+    end
+  end
+
+  // A hiding group always has a change, so the valid bits are not needed here.
+  logic unused_valid;
+  assign unused_valid = normal_best.valid ^ last_best.valid;
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      normal_pos <= normal_best.pos;
+      normal_up <= normal_best.up;
+      normal_sign <= normal_best.sign;
+      normal_cost <= normal_best.cost;
+      last_pos <= last_best.pos;
+      last_up <= last_best.up;
+      last_sign <= last_best.sign;
+      last_cost <= last_best.cost;
+    end
+  end
+
+endmodule

@@ -1,0 +1,558 @@
+// ==========================================================================
+// rdoq_lane_cost.sv: zeroing, last position and sign hiding
+// ==========================================================================
+
+module rdoq_lane_cost
+  import rdoq_pkg::*;
+#(
+  parameter int WB_DEPTH = 4,
+  parameter int RC_DEPTH = 2
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               cfg_sdh,
+
+  // Position records
+  input  logic               pr_valid,
+  input  logic               pr_unit_first,
+  input  logic               pr_unit_last,
+  input  logic               pr_group_first,
+  input  logic               pr_group_last,
+  input  logic [3:0]         pr_pos,
+  input  logic [5:0]         pr_group,
+  input  logic [5:0]         pr_raster,
+  input  logic [14:0]        pr_level,
+  input  logic               pr_sign,
+  input  logic [39:0]        pr_cc,
+  input  logic [39:0]        pr_u,
+  input  logic [19:0]        pr_sig1,
+  input  logic [25:0]        pr_plast,
+  input  logic signed [40:0] pr_up,
+  input  logic signed [40:0] pr_down,
+  input  logic [19:0]        pr_csbf0,
+  input  logic [19:0]        pr_csbf1,
+  input  logic               pr_flag,
+  input  unit_params_t       pr_params,
+
+  // Group write-backs
+  output logic               wb_valid,
+  input  logic               wb_ready,
+  output logic [5:0]         wb_raster,
+  output logic [255:0]       wb_levels,
+
+  // Unit records
+  output logic               rc_valid,
+  input  logic               rc_ready,
+  output logic [39:0]        rc_cost,
+  output logic [9:0]         rc_last,
+  output logic               rc_coded,
+  output logic [5:0]         rc_last_group,
+  output logic [7:0]         rc_tag,
+
+  // Queue nearly full
+  output logic               cost_busy
+);
+
+  localparam int WB_COUNT_W = $clog2(WB_DEPTH + 1);
+  localparam int RC_COUNT_W = $clog2(RC_DEPTH + 1);
+
+  typedef struct packed {
+    logic         unit_done;
+    logic [5:0]   raster;
+    logic [255:0] levels;
+  } writeback_t;
+
+  typedef struct packed {
+    logic [7:0]  tag;
+    logic [5:0]  last_group;
+    logic        coded;
+    logic [9:0]  last;
+    logic [39:0] cost;
+  } unit_record_t;
+
+  // ==========================================================================
+  // Scan inside a group
+  // ==========================================================================
+
+  // Raster index 4 * yp + xp of each diagonal scan position, and the reverse
+  localparam logic [3:0] DIAGONAL_RASTER [16] = '{
+    4'd0, 4'd4, 4'd1, 4'd8, 4'd5, 4'd2, 4'd12, 4'd9,
+    4'd6, 4'd3, 4'd13, 4'd10, 4'd7, 4'd14, 4'd11, 4'd15
+  };
+  localparam logic [3:0] DIAGONAL_POS [16] = '{
+    4'd0, 4'd2, 4'd5, 4'd9, 4'd1, 4'd4, 4'd8, 4'd12,
+    4'd3, 4'd7, 4'd11, 4'd14, 4'd6, 4'd10, 4'd13, 4'd15
+  };
+
+  function automatic logic [3:0] raster_of(input logic [1:0] scan, input logic [3:0] pos);
+    case (scan)
+      SCAN_HOR: return pos;
+      SCAN_VER: return {pos[1:0], pos[3:2]};
+      default:  return DIAGONAL_RASTER[pos];
+    endcase
+  endfunction
+
+  function automatic logic [3:0] pos_of(input logic [1:0] scan, input logic [3:0] raster);
+    case (scan)
+      SCAN_HOR: return raster;
+      SCAN_VER: return {raster[1:0], raster[3:2]};
+      default:  return DIAGONAL_POS[raster];
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Record register
+  // ==========================================================================
+
+  // Records are registered before any arithmetic, because the core's last stage may
+  // end in logic.
+  logic               record_valid;
+  logic               record_unit_first;
+  logic               record_unit_last;
+  logic               record_group_first;
+  logic               record_group_last;
+  logic [3:0]         record_pos;
+  logic [5:0]         record_group;
+  logic [5:0]         record_group_raster;
+  logic [14:0]        record_magnitude;
+  logic               record_sign;
+  logic [39:0]        record_cc;
+  logic [39:0]        record_u;
+  logic [19:0]        record_sig1;
+  logic [25:0]        record_plast;
+  logic signed [40:0] record_up;
+  logic signed [40:0] record_down;
+  logic [19:0]        record_csbf0;
+  logic [19:0]        record_csbf1;
+  logic               record_flag;
+  logic [1:0]         record_params_scan;
+  logic [7:0]         record_params_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= pr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_unit_first <= pr_unit_first;
+    record_unit_last <= pr_unit_last;
+    record_group_first <= pr_group_first;
+    record_group_last <= pr_group_last;
+    record_pos <= pr_pos;
+    record_group <= pr_group;
+    record_group_raster <= pr_raster;
+    record_magnitude <= pr_level;
+    record_sign <= pr_sign;
+    record_cc <= pr_cc;
+    record_u <= pr_u;
+    record_sig1 <= pr_sig1;
+    record_plast <= pr_plast;
+    record_up <= pr_up;
+    record_down <= pr_down;
+    record_csbf0 <= pr_csbf0;
+    record_csbf1 <= pr_csbf1;
+    record_flag <= pr_flag;
+    record_params_scan <= pr_params.scan;
+    record_params_tag <= pr_params.tag;
+  end
+
+  // ==========================================================================
+  // Unit state
+  // ==========================================================================
+
+  logic [1:0] unit_scan;
+  logic [7:0] unit_tag;
+  logic [1:0] record_scan;
+  logic       first_group;
+
+  assign record_scan = record_unit_first ? record_params_scan : unit_scan;
+
+  logic unused_params;
+  assign unused_params = ^{pr_params.size, pr_params.comp, pr_params.qp, pr_params.lambda,
+                           pr_params.bank};
+
+  always_ff @(posedge clk) begin
+    if (record_valid && record_unit_first) begin
+      unit_scan <= record_params_scan;
+      unit_tag <= record_params_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_group <= 1'b0;
+    end else if (record_valid && (record_unit_first || record_group_first)) begin
+      first_group <= record_unit_first;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 1
+  // ==========================================================================
+
+  logic [255:0]       slot;
+  logic               step_valid;
+  logic               step_group_first;
+  logic [3:0]         step_pos;
+  logic               step_nonzero;
+  logic               step_magnitude_one;
+  logic               step_magnitude_odd;
+  logic               step_sign;
+  logic signed [40:0] step_pair_cost;
+  logic               step_pair_up;
+  logic signed [40:0] step_up_cost;
+  logic [3:0]         record_position_raster;
+  logic [15:0]        record_level;
+  logic               record_nonzero;
+
+  assign record_position_raster = raster_of(record_scan, record_pos);
+  assign record_level = record_sign ? -{1'b0, record_magnitude} : {1'b0, record_magnitude};
+  assign record_nonzero = record_magnitude != '0;
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      slot[16*record_position_raster +: 16] <= record_level;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= record_valid;
+    end
+  end
+
+  // Down goes first on equal change costs
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      step_group_first <= record_group_first;
+      step_pos <= record_pos;
+      step_nonzero <= record_nonzero;
+      step_magnitude_one <= record_magnitude == 15'd1;
+      step_magnitude_odd <= record_magnitude[0];
+      step_sign <= record_sign;
+      step_pair_up <= record_up < record_down;
+      step_pair_cost <= (record_up < record_down) ? record_up : record_down;
+      step_up_cost <= record_up;
+    end
+  end
+
+  // ==========================================================================
+  // Group end pipeline
+  // ==========================================================================
+
+  logic [5:1] group_end;
+  logic [5:0] end_group;
+  logic [5:0] end_raster;
+  logic [1:0] end_scan;
+  logic       end_unit_first;
+  logic       end_unit_last;
+  logic [7:0] end_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_end <= '0;
+    end else begin
+      group_end <= {group_end[4:1], record_valid && record_group_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid && record_group_last) begin
+      end_group <= record_group;
+      end_raster <= record_group_raster;
+      end_scan <= record_scan;
+      end_unit_first <= first_group;
+      end_unit_last <= record_unit_last;
+    end
+    if (record_valid && record_unit_last) begin
+      end_tag <= unit_tag;
+    end
+  end
+
+  // Cycle 1: the slot is refilled by the next group from this cycle on
+  logic [255:0] group_levels;
+
+  always_ff @(posedge clk) begin
+    if (group_end[1]) begin
+      group_levels <= slot;
+    end
+  end
+
+  // ==========================================================================
+  // Change search and decision
+  // ==========================================================================
+
+  logic               restart;
+  logic               normal_hide;
+  logic [3:0]         normal_pos;
+  logic               normal_up;
+  logic               normal_sign;
+  logic signed [40:0] normal_cost;
+  logic               last_hide;
+  logic [3:0]         last_pos;
+  logic               last_up;
+  logic               last_sign;
+  logic signed [40:0] last_cost;
+  logic               zeroed;
+  logic               win;
+  logic               empty;
+  logic [5:0]         best_group;
+  logic [3:0]         best_pos;
+  logic [39:0]        unit_cost;
+
+  rdoq_cost_sdh u_sdh (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .sdh_enable         (cfg_sdh),
+    .step_valid         (step_valid),
+    .step_group_first   (step_group_first),
+    .step_pos           (step_pos),
+    .step_nonzero       (step_nonzero),
+    .step_magnitude_one (step_magnitude_one),
+    .step_magnitude_odd (step_magnitude_odd),
+    .step_sign          (step_sign),
+    .step_pair_cost     (step_pair_cost),
+    .step_pair_up       (step_pair_up),
+    .step_up_cost       (step_up_cost),
+    .step_restart       (restart),
+    .finish             (group_end[2]),
+    .normal_hide        (normal_hide),
+    .normal_pos         (normal_pos),
+    .normal_up          (normal_up),
+    .normal_sign        (normal_sign),
+    .normal_cost        (normal_cost),
+    .last_hide          (last_hide),
+    .last_pos           (last_pos),
+    .last_up            (last_up),
+    .last_sign          (last_sign),
+    .last_cost          (last_cost)
+  );
+
+  rdoq_cost_last u_last (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .record_valid       (record_valid),
+    .unit_first         (record_unit_first),
+    .unit_last          (record_unit_last),
+    .group_first        (record_group_first),
+    .group_last         (record_group_last),
+    .nonzero            (record_nonzero),
+    .pos                (record_pos),
+    .chosen_cost        (record_cc),
+    .uncoded_cost       (record_u),
+    .sig_one_cost       (record_sig1),
+    .last_position_cost (record_plast),
+    .csbf_zero_cost     (record_csbf0),
+    .csbf_one_cost      (record_csbf1),
+    .loop_flag          (record_flag),
+    .restart            (restart),
+    .group_end          (group_end[4:1]),
+    .end_unit_first     (end_unit_first),
+    .end_unit_last      (end_unit_last),
+    .end_group          (end_group),
+    .normal_delta       (normal_hide ? normal_cost : '0),
+    .last_delta         (last_hide ? last_cost : '0),
+    .zeroed             (zeroed),
+    .win                (win),
+    .empty              (empty),
+    .best_group         (best_group),
+    .best_pos           (best_pos),
+    .unit_cost          (unit_cost)
+  );
+
+  // ==========================================================================
+  // Final levels
+  // ==========================================================================
+
+  // Cycle 3 builds the group as one below the last group, cycle 4 as the last group.
+  // For group 0, cycle 4 builds whichever the decision chose.
+  logic         build_last;
+  logic         build_zero;
+  logic [15:0]  build_keep;
+  logic         change_enable;
+  logic [3:0]   change_pos;
+  logic         change_up;
+  logic         change_sign;
+  logic [255:0] build_result;
+
+  assign build_last = group_end[4] && win;
+  assign build_zero = (group_end[4] && end_unit_last && empty) || (!build_last && zeroed);
+  assign change_enable = build_last ? last_hide : normal_hide && !zeroed;
+  assign change_pos = build_last ? last_pos : normal_pos;
+  assign change_up = build_last ? last_up : normal_up;
+  assign change_sign = build_last ? last_sign : normal_sign;
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      build_keep[r] = !build_zero && (!build_last || pos_of(end_scan, 4'(r)) <= best_pos);
+    end
+  end
+
+  rdoq_cost_build u_build (
+    .levels        (group_levels),
+    .keep          (build_keep),
+    .change_enable (change_enable),
+    .change_raster (raster_of(end_scan, change_pos)),
+    .change_up     (change_up),
+    .change_sign   (change_sign),
+    .result        (build_result)
+  );
+
+  // Last group kept for the rewrite after the unit decision
+  logic [255:0] best_levels;
+  logic [5:0]   best_raster;
+
+  always_ff @(posedge clk) begin
+    if (group_end[4] && !end_unit_last && win) begin
+      best_levels <= build_result;
+      best_raster <= end_raster;
+    end
+  end
+
+  // ==========================================================================
+  // Queues
+  // ==========================================================================
+
+  // A record waits for the write-back that completes its unit, and the next unit's
+  // write-backs wait for the record, because the buffer tells units apart by this order.
+  logic                  wb_push;
+  writeback_t            wb_entry;
+  logic                  wb_release;
+  logic                  wb_pop;
+  logic                  wb_head_valid;
+  writeback_t            wb_head;
+  logic [WB_COUNT_W-1:0] wb_count;
+  logic                  rc_push;
+  unit_record_t          rc_entry;
+  logic                  rc_pop;
+  logic                  rc_head_valid;
+  unit_record_t          rc_head;
+  logic [RC_COUNT_W-1:0] rc_count;
+  logic                  unit_written;
+
+  always_comb begin
+    wb_push = 1'b0;
+    wb_entry = '{unit_done: 1'b0, raster: end_raster, levels: build_result};
+    wb_release = 1'b0;
+    if (group_end[3] && !end_unit_last) begin
+      wb_push = 1'b1;
+    end
+    if (group_end[4] && end_unit_last) begin
+      wb_push = 1'b1;
+      wb_entry.unit_done = empty || win;
+    end
+    if (group_end[5] && end_unit_last) begin
+      wb_push = !empty && !win;
+      wb_entry = '{unit_done: 1'b1, raster: best_raster, levels: best_levels};
+      wb_release = empty || win;
+    end
+  end
+
+  assign rc_push = group_end[5] && end_unit_last;
+  assign rc_entry = '{tag:        end_tag,
+                      last_group: empty ? 6'd0 : best_group,
+                      coded:      !empty,
+                      last:       empty ? 10'd0 : {best_group, best_pos},
+                      cost:       unit_cost};
+
+  rdoq_cost_queue #(
+    .DEPTH (WB_DEPTH),
+    .WIDTH ($bits(writeback_t))
+  ) u_wb_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (wb_push),
+    .push_data  (wb_entry),
+    .pop        (wb_pop),
+    .head_valid (wb_head_valid),
+    .head_data  (wb_head),
+    .count      (wb_count)
+  );
+
+  rdoq_cost_queue #(
+    .DEPTH (RC_DEPTH),
+    .WIDTH ($bits(unit_record_t))
+  ) u_rc_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (rc_push),
+    .push_data  (rc_entry),
+    .pop        (rc_pop),
+    .head_valid (rc_head_valid),
+    .head_data  (rc_head),
+    .count      (rc_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_written <= 1'b0;
+    end else if (wb_pop && wb_head.unit_done) begin
+      unit_written <= 1'b1;
+    end else if (rc_pop) begin
+      unit_written <= 1'b0;
+    end
+  end
+
+  assign wb_valid = wb_head_valid && !unit_written;
+  assign wb_raster = wb_head.raster;
+  assign wb_levels = wb_head.levels;
+  assign wb_pop = wb_valid && wb_ready;
+  assign rc_valid = rc_head_valid && unit_written;
+  assign rc_cost = rc_head.cost;
+  assign rc_last = rc_head.last;
+  assign rc_coded = rc_head.coded;
+  assign rc_last_group = rc_head.last_group;
+  assign rc_tag = rc_head.tag;
+  assign rc_pop = rc_valid && rc_ready;
+
+  // ==========================================================================
+  // Busy
+  // ==========================================================================
+
+  // Entries are reserved by the last record of a group as it arrives, ahead of the
+  // record register: one write-back for a group, two write-backs and one record for a
+  // unit. Busy keeps room for one more unit end, and the next group end is at least 16
+  // records away.
+  logic [1:0]            wb_reserved;
+  logic [1:0]            wb_reserved_next;
+  logic                  rc_reserved;
+  logic                  rc_reserved_next;
+  logic [WB_COUNT_W-1:0] wb_count_next;
+  logic [RC_COUNT_W-1:0] rc_count_next;
+
+  always_comb begin
+    wb_reserved_next = wb_reserved;
+    rc_reserved_next = rc_reserved;
+    if (pr_valid && pr_group_last) begin
+      wb_reserved_next = wb_reserved_next + (pr_unit_last ? 2'd2 : 2'd1);
+      rc_reserved_next = rc_reserved_next || pr_unit_last;
+    end
+    if (wb_push || wb_release) begin
+      wb_reserved_next = wb_reserved_next - 2'd1;
+    end
+    if (rc_push) begin
+      rc_reserved_next = 1'b0;
+    end
+    wb_count_next = wb_count + WB_COUNT_W'(wb_push) - WB_COUNT_W'(wb_pop);
+    rc_count_next = rc_count + RC_COUNT_W'(rc_push) - RC_COUNT_W'(rc_pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_reserved <= '0;
+      rc_reserved <= 1'b0;
+      cost_busy <= 1'b0;
+    end else begin
+      wb_reserved <= wb_reserved_next;
+      rc_reserved <= rc_reserved_next;
+      cost_busy <= 8'(wb_count_next) + 8'(wb_reserved_next) > 8'(WB_DEPTH - 2)
+                   || 8'(rc_count_next) + 8'(rc_reserved_next) > 8'(RC_DEPTH - 1);
+    end
+  end
+
+endmodule
