@@ -65,9 +65,11 @@ DR-13 minor    Lane 2's context SRAM could not sit       The three context SRAMs
                above its stripe under the notch.         notch's vertical edge.
 DR-14 minor    The loop budget was about 235 ps short    Carry-save differences with one carry chain;  Context-loop slack script at SS
                at SS.                                    SLVT allowed in the loop.
-DR-15 serious  A bank freed only when the last unit of   A load is written into every lane where the   ``+test=workload``, ``+test=ctx``
-               its CTU ends left two lanes idle behind   bank is free, and units of that CTU go only   (case d)
-               one long unit.                            to those lanes (see R2-2).
+DR-15 serious  A bank freed only when the last unit of   Open. Lane-local loading (a table written     ``+test=workload`` (figure
+               its CTU ends left two lanes idle behind   only into the lanes that are free) pinned      coefficients_per_cycle)
+               one long unit.                            each CTU to those lanes and cost more than it
+                                                         saved (specification 5.3), so loads wait for
+                                                         every lane.
 DR-16 serious  A last position pulled back into an       The fixup keeps two groups' change costs and  ``+test=directed`` (case e)
                earlier group changed that group's        redoes the last group after the decision.
                parity with no costs kept.
@@ -85,10 +87,10 @@ R2-1  serious  After three CTUs with no units, a unit    A CTU marker beat start
                numbered 4 mod 4 = 0 found table 0 and    ones too, and a marker more than one CTU
                used a table four CTUs old.               ahead of the loader waits (specification
                                                          5.2).
-R2-2  serious  Lane-to-lane copies: a table's only       No copies. A lane that misses a table gets no ``+test=ctx`` (case e)
-               copies were overwritten before a busy     unit of that CTU, and a table stops being
-               lane copied it, which hung the block.     current in lanes that did not receive it
-                                                         (specification 5.3, 5.4).
+R2-2  serious  Lane-to-lane copies: a table's only       No copies. Every table is written into every  ``+test=ctx`` (case e)
+               copies were overwritten before a busy     lane, and a load waits until its bank may be
+               lane copied it, which hung the block.     overwritten in all of them (specification
+                                                         5.3).
 R2-3  serious  A 32x32 unit takes 129 ring words, so     32x32 records in two flip-flop entries per    ``+test=workload``, ``+test=ctx``
                two do not fit in 256 and large units     lane; such a unit is admitted with 128 free   (case e)
                run at about 2.6 coefficients per cycle.  words.
@@ -103,7 +105,33 @@ R2-5  minor    With F >= 3 and zero kept, sign hiding    The front end forms D(1
 3 Changes to the plan
 =====================
 
-The fixes of R2-1 to R2-3 change the architecture: CTU markers on the
-coefficient stream, a table number on the context stream, lane-local loading
-without copies, and record entries for 32x32 units. These changes have not
-been reviewed by an independent reading yet.
+The fixes of R2-1 to R2-4 change the architecture: CTU markers on the
+coefficient stream, a table number on the context stream, loads into every
+lane without copies, and record entries for 32x32 units. An independent
+reading of the changed plan found the cases R3-1 to R3-6 below.
+
+The following table gives the findings of that reading.
+
+===== ======== ======================================== ============================================ ======================================
+ID    Severity Failing case                             Fix                                          Covered by
+===== ======== ======================================== ============================================ ======================================
+R3-1  serious  A table written only into the lanes free  Loads wait for every lane (specification     ``+test=workload``
+               at its first beat pinned each dense CTU   5.3).
+               to one or two lanes, about 1.5
+               coefficients per cycle.
+R3-2  serious  The loader could run two tables ahead of  A load of table t waits while the current     ``+test=ctx``
+               the dispatcher and shift every later CTU  CTU is t - 2.
+               onto the table four earlier.
+R3-3  serious  After a compute reset the number of the   Markers after the first wait until a load     ``+test=reset_compute``
+               last load was undefined, so empty CTUs    has ended since the reset (specification
+               could shift the tables.                   5.2).
+R3-4  serious  A discarded load left a half-written bank A discarded load leaves its banks with no     Loader unit tests; no case in the
+               marked valid, and its resend was refused. table (specification 3.4).                  bench yet
+R3-5  serious  With 40-bit wrapping sums a unit whose    Sums are exact, kept in 52 bits (specification ``+test=random`` (extreme
+               empty total passes 2^40 was emptied.      4.1).                                        coefficients)
+R3-6  minor    The down-change exception, a zero         Readings fixed in the specification (4.9);   ``+test=directed``
+               coefficient below f, a marker beat        ``CTRL.SDH`` is changed only while idle.
+               without ``coef_last`` and the time a
+               change of ``CTRL.SDH`` applies had two
+               readings each.
+===== ======== ======================================== ============================================ ======================================

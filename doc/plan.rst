@@ -118,7 +118,8 @@ x = r mod N and row y = r div N. A unit has N*N/8 beats. The first beat has
 ``coef_last`` set.
 
 A CTU marker is a single beat with ``coef_first``, ``coef_last`` and
-``coef_ctu`` set. It carries the CTU's context-table number in ``coef_table``
+``coef_ctu`` set. A beat with ``coef_ctu`` set and either of the others clear
+is a framing error. It carries the CTU's context-table number in ``coef_table``
 and no coefficients. Every CTU is preceded by its marker, also a CTU that has
 no units.
 
@@ -179,7 +180,9 @@ units of 1/4096 bit. Word w of the table holds context 2w in bits 31:0 and
 context 2w + 1 in bits 63:32. A load carries the 64 words in order, one a beat,
 with ``ctx_first`` on word 0 (which also carries the table number in
 ``ctx_table``) and ``ctx_last`` on word 63. A load with any other framing is
-discarded up to the next ``ctx_first`` and counted in ``LOADS_DROPPED``.
+discarded up to the next ``ctx_first``, and its beats are counted in
+``LOADS_DROPPED``. A discarded load leaves the banks that it was writing with
+no table, so the units of its CTU wait for the table to be sent again.
 
 The following table gives the context numbering.
 
@@ -215,7 +218,9 @@ processes them from N*N - 1 down to 0. A group is a 4x4 sub-block. Group k in
 scan order holds scan positions 16k to 16k + 15, and group 0 holds the DC
 coefficient. Integer division and shifts round toward minus infinity, and
 products of lambda and rate are ``(lambda * rate) >> 12``, which truncates
-toward zero because both are unsigned.
+toward zero because both are unsigned. Every sum and difference of costs in
+sections 4.7 to 4.9 is exact. A unit's sums reach about 2^51, so they are kept
+signed in 52 bits, and only the total in the cost beat saturates.
 
 4.2 Scans
 ---------
@@ -395,19 +400,21 @@ the loop's. An empty unit has every level 0.
 4.9 Sign-data hiding
 --------------------
 
-When ``CTRL.SDH`` is set, each group with a nonzero final level is checked.
+A change of ``CTRL.SDH`` reaches each lane's cost unit directly, so software
+changes it only while no unit is in flight. When ``CTRL.SDH`` is set, each group with a nonzero final level is checked.
 With f and t the lowest and highest positions (in scan order) of its nonzero
 levels, the group hides a sign when t - f >= 4. The sign of the level at f is
 hidden, and it must equal the parity of the sum of the group's magnitudes (odd
 for negative). When it does not, one level of the group is changed by one in
 magnitude. The changes allowed are:
 
-- down on a nonzero level, except at f or at the unit's last position when the
-  magnitude is 1,
+- down on a nonzero level, except when the magnitude is 1 and the position
+  is f or the unit's last position,
 - up on a nonzero level,
 - up on a zero level above f and not above the unit's last position, giving
   the coefficient's sign (positive for a zero coefficient),
-- up on a zero level below f whose coefficient has the sign of the level at f.
+- up on a zero level below f whose coefficient has the sign of the level at f
+  (a zero coefficient counts as positive here too).
 
 The change with the least change cost (section 4.6) is applied. The positions
 are tried from the highest to the lowest and, at one position, down before up.
@@ -425,18 +432,19 @@ the applied changes, or the empty total for an empty unit, saturated at
 
 Each lane's context SRAM has two banks of 64 words. Table t is written into
 bank t mod 2, at address 64 * (t mod 2) + w. Each lane keeps, for each bank,
-the number of the table that it holds, whether it is valid, and whether it is
-current. A table is current in a bank until a later table is loaded into the
-same bank of any lane.
+the number of the table that it holds and whether it is valid, and a count of
+its unfinished units of that table.
 
 5.2 CTU markers
 ---------------
 
 The dispatcher keeps the number c of the current CTU, taken from the last
 marker. After a compute reset the first marker is always accepted. A later
-marker is accepted only when ``(c - l) mod 4`` is 0, 2 or 3, where l is the
-number of the last table loaded; otherwise ``coef_ready`` stays low until the
-next load ends. This keeps the dispatcher at most one CTU ahead of the loader,
+marker is accepted only when a load has ended since the reset and
+``(c - l) mod 4`` is 0, 2 or 3, where l is the number of the last table
+loaded; otherwise the stream waits until the next load ends. The wait applies
+to the marker beat after the input register, so ``coef_ready`` falls one beat
+later. This keeps the dispatcher at most one CTU ahead of the loader,
 so that every table number in use lies in a window of four and the numbers
 modulo 4 are unambiguous.
 
@@ -445,31 +453,26 @@ modulo 4 are unambiguous.
 
 Bank b of a lane may be overwritten when it holds no table, or when the
 dispatcher has a current CTU, the bank's table is not that CTU's and the lane
-has no unfinished unit of that table. A load of table t is accepted (its first
-beat taken) only when bank t mod 2 may be overwritten in at least one lane,
-and, once a marker has been accepted, only when the current CTU is not
-t - 2 (modulo 4). Without the second condition a lane that holds table t - 2
-with no units left would take table t while units of CTU t - 2 still wait at
-the dispatcher, and table t - 2 would stop being current everywhere. It
-is written into every lane in which it may be, and those lanes hold table t as
-current. In every other lane the bank's table stops being current, but the
-lane keeps using it for its own unfinished units. ``ctx_ready`` is high when a
-load may start or is in progress and every write queue that it writes has
-room.
+has no unfinished unit of the bank's table. A load of table t is accepted (its
+first beat taken) only when bank t mod 2 may be overwritten in every lane, and,
+once a marker has been accepted, only when the current CTU is not t - 2
+(modulo 4). The table is then written into every lane. ``ctx_ready`` is high
+when a load may start or is in progress and every write queue has room.
+
+A load that went ahead into only the lanes that were free at its first beat
+was tried and lost more than it gained: the CTU of such a table can use only
+those lanes, and on the workload the block fell from 2.64 to 1.73
+coefficients per cycle. Loads therefore wait for every lane.
 
 5.4 Dispatch
 ------------
 
-A unit of CTU c is given only to a lane whose bank c mod 2 holds table c as
-current. Among those with room in their ring (section 8.1) it goes to the one
-with the fewest queued coefficients, and of equal counts the lowest lane. A
-unit whose table has not been loaded yet waits at the dispatcher, and so does
-the stream behind it. A lane does not start a unit while its table is still
-being written.
-
-A lane that was busy when a table was loaded does not receive it and gets no
-unit of that CTU, so no table is copied between lanes. A lane that gets the
-following table resumes with the following CTU.
+A unit of CTU c is given only to a lane whose bank c mod 2 holds table c.
+Among those with room in their ring (section 8.1) it goes to the one with the
+fewest queued coefficients, and of equal counts the lowest lane. A unit whose
+table has not been loaded yet waits at the dispatcher, and so does the stream
+behind it. A lane does not start a unit while its table is still being
+written.
 
 6 Order
 =======

@@ -102,7 +102,10 @@ module rdoq_ctx_load #(
   // currency of the current table in every lane that holds it while units of
   // that CTU may still be waiting for a lane.
   assign table_ahead = ctu_known && ctx_table == ctu_current + 2'd2;
-  assign start_ok    = |start_lanes && !table_ahead;
+
+  // A table waits until it can be written into every lane, because a lane
+  // that misses a table would get no unit of its CTU.
+  assign start_ok = !table_ahead && &start_lanes;
 
   // ------------------------------------------------------------------------
   // Stream control

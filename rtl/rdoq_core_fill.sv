@@ -1,0 +1,528 @@
+// ==========================================================================
+// rdoq_core_fill.sv: group context reads and rate product tables
+// ==========================================================================
+
+module rdoq_core_fill
+  import rdoq_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // Group descriptors
+  input  logic                       gd_valid,
+  output logic                       gd_ready,
+  input  logic                       gd_unit_first,
+  input  logic                       gd_unit_last,
+  input  logic [5:0]                 gd_index,
+  input  logic [5:0]                 gd_raster,
+  input  logic [2:0]                 gd_xs,
+  input  logic [2:0]                 gd_ys,
+  input  unit_params_t               gd_params,
+
+  // Context SRAM read port
+  output logic                       cr_en,
+  output logic [6:0]                 cr_addr,
+  input  logic [63:0]                cr_data,
+  output logic                       release_valid,
+  output logic                       release_bank,
+
+  // Buffer release from the position pipeline
+  input  logic                       free_valid,
+  input  logic                       free_id,
+  output logic [1:0]                 buffer_open,
+
+  // Group information, one entry per buffer
+  output logic [1:0]                 info_unit_first,
+  output logic [1:0]                 info_unit_last,
+  output logic [1:0][5:0]            info_index,
+  output logic [1:0][5:0]            info_raster,
+  output logic [1:0][2:0]            info_xs,
+  output logic [1:0][2:0]            info_ys,
+  output logic [1:0]                 info_prev_right,
+  output logic [1:0]                 info_prev_below,
+  output unit_params_t [1:0]         info_params,
+
+  // Rate products: four per context word, four per last-position axis
+  output logic [1:0][8:0][3:0][19:0] ctx_table,
+  output logic [1:0][1:0][3:0][23:0] last_table
+);
+
+  // ------------------------------------------------------------------------
+  // Read program
+  // ------------------------------------------------------------------------
+
+  localparam logic [2:0] KIND_NONE  = 3'd0;
+  localparam logic [2:0] KIND_LASTX = 3'd1;
+  localparam logic [2:0] KIND_LASTY = 3'd2;
+  localparam logic [2:0] KIND_SIG   = 3'd3;
+  localparam logic [2:0] KIND_DC    = 3'd4;
+  localparam logic [2:0] KIND_GT1   = 3'd5;
+  localparam logic [2:0] KIND_GT2   = 3'd6;
+  localparam logic [2:0] KIND_CSBF  = 3'd7;
+
+  localparam int STEPS = 12;
+
+  // A unit's first group also reads the last-position contexts and only
+  // the gt1 contexts of its known set, so that every group needs at most
+  // 12 reads.
+  function automatic logic [STEPS-1:0][5:0] read_program(logic first, logic [1:0] size,
+                                                          logic luma, logic group0);
+    logic [STEPS-1:0][5:0] list;
+    int                    n;
+    int                    last_words;
+    int                    sig_words;
+    list = '0;
+    n    = 0;
+    last_words = (luma && size == 2'd3) ? 3 : 2;
+    sig_words  = (size == 2'd0) ? 5 : 2;
+    if (first) begin
+      for (int i = 0; i < 3; i++) begin
+        if (i < last_words) begin
+          list[n] = {KIND_LASTX, 3'(i)};
+          n++;
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (i < last_words) begin
+          list[n] = {KIND_LASTY, 3'(i)};
+          n++;
+        end
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      if (i < sig_words) begin
+        list[n] = {KIND_SIG, 3'(i)};
+        n++;
+      end
+    end
+    if (group0 && size != 2'd0) begin
+      list[n] = {KIND_DC, 3'd0};
+      n++;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (i < 2 || !first) begin
+        list[n] = {KIND_GT1, 3'(i)};
+        n++;
+      end
+    end
+    list[n] = {KIND_GT2, 3'd0};
+    n++;
+    if (!group0) begin
+      list[n] = {KIND_CSBF, 3'd0};
+    end
+    return list;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Descriptor intake
+  // ------------------------------------------------------------------------
+
+  logic               fill_id;
+  logic [3:0]         spacing;
+  logic [1:0]         busy;
+  logic [1:0][3:0]    age;
+  unit_params_t       unit_params;
+  logic [2:0]         prev_xs;
+  logic [2:0]         prev_ys;
+  logic               accept;
+  unit_params_t       params_now;
+
+  // Fills start at least 16 cycles apart, which keeps every 16-cycle
+  // window at 12 reads or fewer and leaves the write queue 4 free cycles.
+  assign gd_ready   = !busy[fill_id] && spacing == 4'd15;
+  assign accept     = gd_valid && gd_ready;
+  assign params_now = gd_unit_first ? gd_params : unit_params;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_id <= 1'b0;
+      spacing <= 4'd15;
+      busy    <= '0;
+      age     <= '0;
+    end else begin
+      if (accept) begin
+        fill_id <= !fill_id;
+        spacing <= 4'd0;
+      end else if (spacing != 4'd15) begin
+        spacing <= spacing + 4'd1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (accept && fill_id == 1'(b)) begin
+          busy[b] <= 1'b1;
+          age[b]  <= 4'd0;
+        end else begin
+          if (free_valid && free_id == 1'(b)) begin
+            busy[b] <= 1'b0;
+          end
+          if (age[b] != 4'd15) begin
+            age[b] <= age[b] + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Products are complete 15 cycles after the descriptor is taken. A
+  // coefficient reaches the table lookup 5 cycles after it is taken.
+  for (genvar b = 0; b < 2; b++) begin : g_open
+    assign buffer_open[b] = busy[b] && age[b] >= 4'd10;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      if (gd_unit_first) begin
+        unit_params <= gd_params;
+      end
+      prev_xs <= gd_xs;
+      prev_ys <= gd_ys;
+      info_unit_first[fill_id] <= gd_unit_first;
+      info_unit_last[fill_id]  <= gd_unit_last;
+      info_index[fill_id]      <= gd_index;
+      info_raster[fill_id]     <= gd_raster;
+      info_xs[fill_id]         <= gd_xs;
+      info_ys[fill_id]         <= gd_ys;
+      info_prev_right[fill_id] <= !gd_unit_first && prev_xs == gd_xs + 3'd1 && prev_ys == gd_ys;
+      info_prev_below[fill_id] <= !gd_unit_first && prev_xs == gd_xs && prev_ys == gd_ys + 3'd1;
+      info_params[fill_id]     <= params_now;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Read sequencer
+  // ------------------------------------------------------------------------
+
+  // Word addresses of the group being taken
+  logic       take_luma;
+  logic [2:0] take_n;
+  logic [1:0] take_set_base;
+  logic [6:0] take_last_offset;
+  logic [6:0] take_sig_first;
+  logic [6:0] take_gt1_first;
+  logic [6:0] take_gt2_context;
+
+  always_comb begin
+    take_luma     = params_now.comp == 2'd0;
+    take_n        = {1'b0, params_now.size} + 3'd2;
+    take_set_base = (take_luma && gd_index != 6'd0) ? 2'd2 : 2'd0;
+    if (take_luma) begin
+      take_last_offset = 7'(3 * {4'd0, take_n - 3'd2} + {4'd0, (take_n - 3'd1) >> 2});
+    end else begin
+      take_last_offset = 7'd15;
+    end
+    if (params_now.size == 2'd0) begin
+      take_sig_first = take_luma ? 7'd0 : 7'(CTX_SIG_CHROMA);
+    end else if (take_luma) begin
+      take_sig_first = ((gd_xs != 3'd0 || gd_ys != 3'd0) ? 7'd3 : 7'd0)
+                     + (params_now.size == 2'd1 ? (params_now.scan == SCAN_DIAG ? 7'd9 : 7'd15)
+                                                : 7'd21);
+    end else begin
+      take_sig_first = 7'(CTX_SIG_CHROMA) + (params_now.size == 2'd1 ? 7'd9 : 7'd12);
+    end
+    take_gt1_first   = (take_luma ? 7'(CTX_GT1_LUMA) : 7'(CTX_GT1_CHROMA)) + {3'd0, take_set_base, 2'd0};
+    take_gt2_context = (take_luma ? 7'(CTX_GT2_LUMA) : 7'(CTX_GT2_CHROMA)) + {5'd0, take_set_base};
+  end
+
+  function automatic logic [5:0] word_of(logic [2:0] kind, logic [2:0] index, logic luma,
+                                         logic [6:0] last_offset, logic [6:0] sig_first,
+                                         logic [6:0] gt1_first, logic [6:0] gt2_context);
+    case (kind)
+      KIND_LASTX: return 6'((7'(CTX_LASTX) + last_offset) >> 1) + 6'(index);
+      KIND_LASTY: return 6'((7'(CTX_LASTY) + last_offset) >> 1) + 6'(index);
+      KIND_SIG:   return 6'(sig_first >> 1) + 6'(index);
+      KIND_DC:    return luma ? 6'd0 : 6'(CTX_SIG_CHROMA >> 1);
+      KIND_GT1:   return 6'(gt1_first >> 1) + 6'(index);
+      KIND_GT2:   return 6'(gt2_context >> 1);
+      KIND_CSBF:  return luma ? 6'(CTX_CSBF_LUMA >> 1) : 6'(CTX_CSBF_CHROMA >> 1);
+      default:    return 6'd0;
+    endcase
+  endfunction
+
+  logic [STEPS-1:0][5:0]  take_program;
+  logic [STEPS-1:0][11:0] take_list;
+
+  always_comb begin
+    take_program = read_program(gd_unit_first, params_now.size, take_luma, gd_index == 6'd0);
+    for (int i = 0; i < STEPS; i++) begin
+      take_list[i] = {take_program[i],
+                      word_of(take_program[i][5:3], take_program[i][2:0], take_luma,
+                              take_last_offset, take_sig_first, take_gt1_first,
+                              take_gt2_context)};
+    end
+  end
+
+  // The read list shifts by one entry a cycle, so that the read port is
+  // driven straight from flip-flops.
+  logic                   active;
+  logic [3:0]             step;
+  logic                   fill_buffer;
+  logic                   fill_release;
+  logic [STEPS-1:0][11:0] read_list;
+  logic [2:0]             step_kind;
+  logic [2:0]             step_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active        <= 1'b0;
+      step          <= 4'd0;
+      release_valid <= 1'b0;
+      read_list     <= '0;
+    end else begin
+      release_valid <= active && step == 4'd12 && fill_release;
+      if (accept) begin
+        active    <= 1'b1;
+        step      <= 4'd0;
+        read_list <= take_list;
+      end else if (active) begin
+        if (step == 4'd12) begin
+          active <= 1'b0;
+        end
+        step      <= step + 4'd1;
+        read_list <= {12'd0, read_list[STEPS-1:1]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      fill_buffer  <= fill_id;
+      fill_release <= gd_unit_last;
+    end
+  end
+
+  // Group being filled
+  logic [1:0] fill_size;
+  logic [1:0] fill_scan;
+  logic [15:0] fill_lambda;
+  logic       fill_bank;
+  logic       fill_luma;
+  logic [2:0] fill_n;
+  logic       last_odd;
+
+  assign fill_size   = info_params[fill_buffer].size;
+  assign fill_scan   = info_params[fill_buffer].scan;
+  assign fill_lambda = info_params[fill_buffer].lambda;
+  assign fill_bank   = info_params[fill_buffer].bank;
+  assign fill_luma   = info_params[fill_buffer].comp == 2'd0;
+  assign fill_n      = {1'b0, fill_size} + 3'd2;
+
+  // Contexts 72 + offset and 90 + offset have the same parity
+  assign last_odd = fill_luma ? fill_size == 2'd1 : 1'b1;
+
+  assign step_kind  = read_list[0][11:9];
+  assign step_index = read_list[0][8:6];
+  assign cr_en      = step_kind != KIND_NONE;
+  assign cr_addr    = {fill_bank, read_list[0][5:0]};
+
+  always_ff @(posedge clk) begin
+    release_bank <= fill_bank;
+  end
+
+  // Step delayed to the data cycle and to the product cycle
+  logic [2:0] data_kind;
+  logic [2:0] data_index;
+  logic [2:0] product_kind;
+  logic [2:0] product_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_kind    <= KIND_NONE;
+      product_kind <= KIND_NONE;
+    end else begin
+      data_kind    <= step_kind;
+      product_kind <= data_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_index    <= step_index;
+    product_index <= data_index;
+  end
+
+  // ------------------------------------------------------------------------
+  // Context products
+  // ------------------------------------------------------------------------
+
+  logic [3:0][19:0] ctx_product;
+
+  for (genvar i = 0; i < 4; i++) begin : g_ctx_mul
+    rdoq_core_mul #(.AW(16), .BW(16), .CW(1), .PW(32), .DROP(12)) u_mul (
+      .clk (clk),
+      .a   (fill_lambda),
+      .b   (cr_data[16*i +: 16]),
+      .c   (1'b0),
+      .p   (ctx_product[i])
+    );
+  end
+
+  // Table word of each step kind. A 4x4 unit keeps its upper significance
+  // contexts in the words that hold the second gt1 set of larger units.
+  logic [3:0] product_word;
+  logic       product_write;
+
+  always_comb begin
+    product_write = 1'b1;
+    case (product_kind)
+      KIND_SIG: begin
+        if (product_index >= 3'd3) begin
+          product_word = 4'(product_index) + 4'd2;
+        end else begin
+          product_word = 4'(product_index);
+        end
+      end
+      KIND_DC:   product_word = 4'd2;
+      KIND_GT1:  product_word = 4'd3 + 4'(product_index);
+      KIND_GT2:  product_word = 4'd7;
+      KIND_CSBF: product_word = 4'd8;
+      default: begin
+        product_word  = 4'd0;
+        product_write = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_write) begin
+      for (int i = 0; i < 4; i++) begin
+        ctx_table[fill_buffer][product_word][i] <= ctx_product[i];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Last-position contexts of the unit
+  // ------------------------------------------------------------------------
+
+  logic [1:0][4:0][15:0] last_zero;
+  logic [1:0][4:0][15:0] last_one;
+
+  always_ff @(posedge clk) begin
+    if (data_kind == KIND_LASTX || data_kind == KIND_LASTY) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int j = 0; j < 5; j++) begin
+          if (3'(2 * data_index) + 3'(h) == 3'(j) + {2'd0, last_odd}) begin
+            last_zero[data_kind == KIND_LASTY][j] <= cr_data[32*h +: 16];
+            last_one[data_kind == KIND_LASTY][j]  <= cr_data[32*h+16 +: 16];
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Last-position products, one per cycle on steps 4 to 11
+  // ------------------------------------------------------------------------
+
+  localparam logic [4:0][3:0] GROUP_LIMIT = {4'd9, 4'd7, 4'd5, 4'd3, 4'd0};
+
+  function automatic logic [3:0] group_index(logic [4:0] value);
+    if (value < 5'd4)  return 4'(value);
+    if (value < 5'd6)  return 4'd4;
+    if (value < 5'd8)  return 4'd5;
+    if (value < 5'd12) return 4'd6;
+    if (value < 5'd16) return 4'd7;
+    if (value < 5'd24) return 4'd8;
+    return 4'd9;
+  endfunction
+
+  logic        rate_step;
+  logic        rate_axis;
+  logic [1:0]  rate_place;
+  logic [2:0]  rate_group;
+  logic [4:0]  rate_value;
+  logic [3:0]  rate_g;
+  logic [3:0]  rate_gmax;
+  logic [1:0]  rate_shift;
+  logic [2:0]  rate_block;
+  logic [2:0]  rate_rest;
+  logic [1:0]  rate_suffix;
+  logic [20:0] rate_sum;
+  logic [15:0] rate_one;
+  logic [15:0] rate_zero;
+
+  assign rate_step  = active && step >= 4'd4 && step <= 4'd11;
+  assign rate_axis  = step[2] ^ 1'b1;
+  assign rate_place = step[1:0];
+
+  always_comb begin
+    // The vertical scan swaps the axes of the last position
+    if ((fill_scan == SCAN_VER) ^ rate_axis) begin
+      rate_group = info_ys[fill_buffer];
+    end else begin
+      rate_group = info_xs[fill_buffer];
+    end
+    rate_value = {rate_group[2:0], rate_place};
+    rate_g     = group_index(rate_value);
+    rate_gmax  = GROUP_LIMIT[fill_n - 3'd1];
+    if (fill_luma) begin
+      rate_shift = (fill_n == 3'd2) ? 2'd0 : 2'd1;
+    end else begin
+      rate_shift = 2'(fill_n - 3'd2);
+    end
+    rate_block  = 3'(rate_g >> rate_shift);
+    if (rate_block > 3'd4) begin
+      rate_block = 3'd4;
+    end
+    rate_rest   = 3'(rate_g & ((4'd1 << rate_shift) - 4'd1));
+    rate_one    = last_one[rate_axis][rate_block];
+    rate_zero   = last_zero[rate_axis][rate_block];
+    rate_suffix = (rate_g > 4'd3) ? 2'((rate_g >> 1) - 4'd1) : 2'd0;
+
+    // Bypass suffix bits ride in the multiplier as 4096 per bit
+    rate_sum = {7'd0, rate_suffix, 12'd0};
+    for (int j = 0; j < 4; j++) begin
+      if (3'(j) < rate_block) begin
+        rate_sum = rate_sum + (21'(last_one[rate_axis][j]) << rate_shift);
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (rate_rest[i]) begin
+        rate_sum = rate_sum + (21'(rate_one) << i);
+      end
+    end
+    if (rate_g < rate_gmax) begin
+      rate_sum = rate_sum + 21'(rate_zero);
+    end
+  end
+
+  logic [20:0] rate_q;
+  logic        rate_valid_q;
+  logic        rate_axis_q;
+  logic [1:0]  rate_place_q;
+  logic        last_valid;
+  logic        last_axis;
+  logic [1:0]  last_place;
+  logic [23:0] last_product;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rate_valid_q <= 1'b0;
+      last_valid   <= 1'b0;
+    end else begin
+      rate_valid_q <= rate_step;
+      last_valid   <= rate_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rate_q       <= rate_sum;
+    rate_axis_q  <= rate_axis;
+    rate_place_q <= rate_place;
+    last_axis    <= rate_axis_q;
+    last_place   <= rate_place_q;
+  end
+
+  rdoq_core_mul #(.AW(16), .BW(21), .CW(1), .PW(36), .DROP(12)) u_last_mul (
+    .clk (clk),
+    .a   (fill_lambda),
+    .b   (rate_q),
+    .c   (1'b0),
+    .p   (last_product)
+  );
+
+  always_ff @(posedge clk) begin
+    if (last_valid) begin
+      last_table[fill_buffer][last_axis][last_place] <= last_product;
+    end
+  end
+
+endmodule
