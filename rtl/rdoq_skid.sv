@@ -1,0 +1,68 @@
+// ==========================================================================
+// rdoq_skid.sv: two-entry registered skid buffer
+// ==========================================================================
+
+module rdoq_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             in_fire;
+  logic             out_free;
+  logic             spare_next;
+
+  assign in_fire  = in_valid && in_ready;
+  assign out_free = !out_valid || out_ready;
+
+  // The spare entry fills only while the output holds a beat, and it always
+  // drains before a new input beat is taken.
+  always_comb begin
+    if (out_free) begin
+      spare_next = 1'b0;
+    end else if (in_fire) begin
+      spare_next = 1'b1;
+    end else begin
+      spare_next = spare_valid;
+    end
+  end
+
+  // Control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready    <= 1'b0;
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      in_ready    <= !spare_next;
+      spare_valid <= spare_next;
+      if (out_free) begin
+        out_valid <= spare_valid || in_fire;
+      end
+    end
+  end
+
+  // Data
+  always_ff @(posedge clk) begin
+    if (out_free && spare_valid) begin
+      out_data <= spare_data;
+    end else if (out_free && in_fire) begin
+      out_data <= in_data;
+    end
+    if (!out_free && in_fire) begin
+      spare_data <= in_data;
+    end
+  end
+
+endmodule
