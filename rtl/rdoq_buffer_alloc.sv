@@ -37,6 +37,8 @@ module rdoq_buffer_alloc
   output unit_params_t [1:0] entry_params,
   output logic [6:0]         recent_slot,
   output unit_params_t       recent_params,
+  output logic [6:0]         reserve_pointer,
+  output logic               unit_abort,
 
   // Coefficient SRAM write request
   output logic               write_request,
@@ -176,7 +178,9 @@ module rdoq_buffer_alloc
     end
   end
 
-  assign ls_queued = queued;
+  assign ls_queued       = queued;
+  assign reserve_pointer = tail_slot;
+  assign unit_abort      = abort;
 
   // ==========================================================================
   // Unit table and 32x32 parameter entries

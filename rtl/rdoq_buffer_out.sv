@@ -16,6 +16,11 @@ module rdoq_buffer_out
   input  logic            record_take,
   input  logic [71:0]     record_word,
 
+  // Final levels of group 0 of the unit whose record is next
+  input  logic            early_valid,
+  input  logic [255:0]    early_levels,
+  input  logic [7:0]      early_tag,
+
   // Coefficient SRAM reads
   output logic            read_request,
   output logic [7:0]      read_address,
@@ -130,6 +135,14 @@ module rdoq_buffer_out
 
   logic [2:0]  free_count;
 
+  // Group 0 of a unit is words 0 and 1. When the reader waits for the unit
+  // with an empty FIFO, the cost unit's copy of them goes straight to the
+  // FIFO and the read of the unit starts at word 2.
+  logic        early_take;
+  logic        early_done;
+  logic        early_loaded;
+  logic        early_zero;
+
   // The unit size is looked up a cycle after the pointer moves. A reader
   // waiting for the record being written takes it straight from the cost
   // unit.
@@ -186,6 +199,19 @@ module rdoq_buffer_out
 
   assign unit_exit = unit_valid && words_issued && cost_moved && free_count != 3'd4;
 
+  assign early_loaded = early_done || early_take;
+  assign early_zero   = !record[58] || group_scan_index(record[71:70], out_size, 6'd1) > record[69:64];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_done <= 1'b0;
+    end else if (unit_load) begin
+      early_done <= 1'b0;
+    end else if (early_take) begin
+      early_done <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_pointer  <= '0;
@@ -209,7 +235,7 @@ module rdoq_buffer_out
       if (unit_load) begin
         unit_valid   <= 1'b1;
         cost_moved   <= 1'b0;
-        words_issued <= 1'b0;
+        words_issued <= early_loaded && out_size == 2'd0;
       end else begin
         if (unit_exit) begin
           unit_valid <= 1'b0;
@@ -238,8 +264,8 @@ module rdoq_buffer_out
       unit_coded      <= record[58];
       unit_last_group <= record[69:64];
       unit_scan       <= record[71:70];
-      word            <= '0;
-      word_zero       <= !record[58];
+      word            <= early_loaded ? 7'd2 : 7'd0;
+      word_zero       <= early_loaded ? early_zero : !record[58];
     end else if (beat_issue) begin
       word      <= word_next;
       word_zero <= zero_next;
@@ -264,6 +290,9 @@ module rdoq_buffer_out
   logic [1:0]   fifo_tail;
   logic         fifo_pop;
 
+  assign early_take = early_valid && fetch_idle && out_pointer == record_pointer && !early_done
+                   && fifo_count == 2'd0 && !pipe_valid;
+
   assign fifo_pop = lo_valid && lo_ready;
   assign lo_valid = fifo_count != 2'd0;
   assign lo_data  = fifo_data[fifo_head];
@@ -279,14 +308,22 @@ module rdoq_buffer_out
       fifo_tail  <= '0;
     end else begin
       pipe_valid <= beat_issue;
-      fifo_count <= fifo_count + {1'b0, pipe_valid} - {1'b0, fifo_pop};
 
-      if (pipe_valid) begin
-        fifo_tail <= (fifo_tail == 2'd2) ? 2'd0 : fifo_tail + 2'd1;
-      end
+      // An early pair fills entries 0 and 1 of the empty FIFO
+      if (early_take) begin
+        fifo_count <= 2'd2;
+        fifo_head  <= 2'd0;
+        fifo_tail  <= 2'd2;
+      end else begin
+        fifo_count <= fifo_count + {1'b0, pipe_valid} - {1'b0, fifo_pop};
 
-      if (fifo_pop) begin
-        fifo_head <= (fifo_head == 2'd2) ? 2'd0 : fifo_head + 2'd1;
+        if (pipe_valid) begin
+          fifo_tail <= (fifo_tail == 2'd2) ? 2'd0 : fifo_tail + 2'd1;
+        end
+
+        if (fifo_pop) begin
+          fifo_head <= (fifo_head == 2'd2) ? 2'd0 : fifo_head + 2'd1;
+        end
       end
     end
   end
@@ -299,7 +336,16 @@ module rdoq_buffer_out
       pipe_tag   <= unit_tag;
     end
 
-    if (pipe_valid) begin
+    if (early_take) begin
+      fifo_data[0]  <= early_levels[127:0];
+      fifo_first[0] <= 1'b1;
+      fifo_last[0]  <= 1'b0;
+      fifo_tag[0]   <= early_tag;
+      fifo_data[1]  <= early_levels[255:128];
+      fifo_first[1] <= 1'b0;
+      fifo_last[1]  <= out_size == 2'd0;
+      fifo_tag[1]   <= early_tag;
+    end else if (pipe_valid) begin
       fifo_data[fifo_tail]  <= pipe_zero ? 128'd0 : read_data;
       fifo_first[fifo_tail] <= pipe_first;
       fifo_last[fifo_tail]  <= pipe_last;

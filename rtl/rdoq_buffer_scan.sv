@@ -15,6 +15,8 @@ module rdoq_buffer_scan
   input  unit_params_t [1:0] entry_params,
   input  logic [6:0]         recent_slot,
   input  unit_params_t       recent_params,
+  input  logic [6:0]         reserve_pointer,
+  output logic               preview_valid,
   input  logic [1:0]         bank_ready,
   input  logic [1:0]         bank_writing,
   input  logic               flight_full,
@@ -41,6 +43,7 @@ module rdoq_buffer_scan
   output logic [2:0]         gd_xs,
   output logic [2:0]         gd_ys,
   output unit_params_t       gd_params,
+  output logic [6:0]         gd_slot,
 
   // Coefficients
   input  logic               feed_hold,
@@ -144,6 +147,7 @@ module rdoq_buffer_scan
   logic         params_wait;
   unit_params_t unit_params;
   logic [7:0]   unit_base;
+  logic [6:0]   unit_slot;
   logic         fetch_enable;
   logic         fetch_entry;
   logic         fetch_recent;
@@ -159,6 +163,11 @@ module rdoq_buffer_scan
   assign params_read_address = seq_base + unit_words(scan_size);
   assign seq_advance         = fetch_entry || fetch_recent || params_read_grant;
   assign seq_span            = unit_span(scan_size);
+
+  // The newest reserved unit is next in line and nothing is walked ahead of
+  // it, so its first group is the next descriptor.
+  assign preview_valid = seq_pointer == recent_slot && reserve_pointer == recent_slot + 7'd1
+                      && !unit_valid && !params_wait;
 
   // ==========================================================================
   // Group walk
@@ -267,6 +276,7 @@ module rdoq_buffer_scan
   always_ff @(posedge clk) begin
     if (seq_advance) begin
       unit_base <= seq_base;
+      unit_slot <= seq_pointer;
     end
 
     if (fetch_entry) begin
@@ -288,6 +298,7 @@ module rdoq_buffer_scan
       gd_xs         <= walk_x;
       gd_ys         <= walk_y;
       gd_params     <= unit_params;
+      gd_slot       <= unit_slot;
     end
   end
 

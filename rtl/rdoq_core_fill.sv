@@ -18,6 +18,14 @@ module rdoq_core_fill
   input  logic [2:0]                 gd_xs,
   input  logic [2:0]                 gd_ys,
   input  unit_params_t               gd_params,
+  input  logic [6:0]                 gd_slot,
+
+  // Parameters of the newest unit, ahead of its descriptors
+  input  logic                       pv_valid,
+  input  unit_params_t               pv_params,
+  input  logic [6:0]                 pv_slot,
+  input  logic                       unit_abort,
+  input  logic [1:0]                 bank_ok,
 
   // Context SRAM read port
   output logic                       cr_en,
@@ -125,47 +133,107 @@ module rdoq_core_fill
   logic [2:0]         prev_xs;
   logic [2:0]         prev_ys;
   logic               accept;
-  unit_params_t       params_now;
+  logic               attach;
+  logic               preload;
+  logic               start;
+  logic               preload_valid;
+  logic [6:0]         preload_slot;
+  logic               preload_bank;
+  logic               preload_match;
+
+  // The first group of the newest unit is filled from its previewed
+  // parameters while its words are still being written. Its descriptor
+  // later attaches to that buffer without reads, also while the products
+  // are still on their way. An abort of the unit drops the preload, because
+  // the next unit reuses the slot.
+  assign preload_match = gd_unit_first && preload_valid && gd_slot == preload_slot;
+  assign gd_ready      = !busy[fill_id] && (spacing == 4'd15 || preload_match);
+  assign accept        = gd_valid && gd_ready;
+  assign attach        = accept && preload_match;
+  assign preload       = pv_valid && !gd_valid && !busy[fill_id] && spacing == 4'd15
+                      && bank_ok[pv_params.bank] && !(preload_valid && preload_slot == pv_slot);
+  assign start         = (accept && !preload_match) || preload;
+
+  // Group being taken
+  logic               take_first;
+  logic               take_last;
+  logic [5:0]         take_index;
+  logic [5:0]         take_raster;
+  logic [2:0]         take_xs;
+  logic [2:0]         take_ys;
+  unit_params_t       take_params;
+  logic [2:0]         preview_edge;
+
+  assign preview_edge = 3'((4'd1 << pv_params.size) - 4'd1);
+
+  always_comb begin
+    if (gd_valid) begin
+      take_first  = gd_unit_first;
+      take_last   = gd_unit_last;
+      take_index  = gd_index;
+      take_raster = gd_raster;
+      take_xs     = gd_xs;
+      take_ys     = gd_ys;
+      take_params = gd_unit_first ? gd_params : unit_params;
+    end else begin
+      take_first  = 1'b1;
+      take_last   = pv_params.size == 2'd0;
+      take_index  = 6'((7'd1 << {pv_params.size, 1'b0}) - 7'd1);
+      take_raster = take_index;
+      take_xs     = preview_edge;
+      take_ys     = preview_edge;
+      take_params = pv_params;
+    end
+  end
 
   // Fills start at least 16 cycles apart, which keeps every 16-cycle
   // window at 12 reads or fewer and leaves the write queue 4 free cycles.
-  assign gd_ready   = !busy[fill_id] && spacing == 4'd15;
-  assign accept     = gd_valid && gd_ready;
-  assign params_now = gd_unit_first ? gd_params : unit_params;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_id <= 1'b0;
-      spacing <= 4'd15;
-      busy    <= '0;
-      age     <= '0;
+      fill_id       <= 1'b0;
+      spacing       <= 4'd15;
+      busy          <= '0;
+      age           <= '0;
+      preload_valid <= 1'b0;
     end else begin
       if (accept) begin
         fill_id <= !fill_id;
+      end
+
+      if (start) begin
         spacing <= 4'd0;
       end else if (spacing != 4'd15) begin
         spacing <= spacing + 4'd1;
       end
+
       for (int b = 0; b < 2; b++) begin
+        if (start && fill_id == 1'(b)) begin
+          age[b] <= 4'd0;
+        end else if (age[b] != 4'd15) begin
+          age[b] <= age[b] + 4'd1;
+        end
+
         if (accept && fill_id == 1'(b)) begin
           busy[b] <= 1'b1;
-          age[b]  <= 4'd0;
-        end else begin
-          if (free_valid && free_id == 1'(b)) begin
-            busy[b] <= 1'b0;
-          end
-          if (age[b] != 4'd15) begin
-            age[b] <= age[b] + 4'd1;
-          end
+        end else if (free_valid && free_id == 1'(b)) begin
+          busy[b] <= 1'b0;
         end
+      end
+
+      if (unit_abort) begin
+        preload_valid <= 1'b0;
+      end else if (preload) begin
+        preload_valid <= 1'b1;
+      end else if (accept || !bank_ok[preload_bank]) begin
+        preload_valid <= 1'b0;
       end
     end
   end
 
-  // Products are complete 15 cycles after the descriptor is taken. A
-  // coefficient reaches the table lookup 5 cycles after it is taken.
+  // Products are complete 14 cycles after the first read. A coefficient
+  // reaches the table lookup 4 cycles after it is taken.
   for (genvar b = 0; b < 2; b++) begin : g_open
-    assign buffer_open[b] = busy[b] && age[b] >= 4'd10;
+    assign buffer_open[b] = busy[b] && age[b] >= 4'd9;
   end
 
   always_ff @(posedge clk) begin
@@ -175,15 +243,23 @@ module rdoq_core_fill
       end
       prev_xs <= gd_xs;
       prev_ys <= gd_ys;
-      info_unit_first[fill_id] <= gd_unit_first;
-      info_unit_last[fill_id]  <= gd_unit_last;
-      info_index[fill_id]      <= gd_index;
-      info_raster[fill_id]     <= gd_raster;
-      info_xs[fill_id]         <= gd_xs;
-      info_ys[fill_id]         <= gd_ys;
-      info_prev_right[fill_id] <= !gd_unit_first && prev_xs == gd_xs + 3'd1 && prev_ys == gd_ys;
-      info_prev_below[fill_id] <= !gd_unit_first && prev_xs == gd_xs && prev_ys == gd_ys + 3'd1;
-      info_params[fill_id]     <= params_now;
+    end
+
+    if (preload) begin
+      preload_slot <= pv_slot;
+      preload_bank <= pv_params.bank;
+    end
+
+    if (accept || preload) begin
+      info_unit_first[fill_id] <= take_first;
+      info_unit_last[fill_id]  <= take_last;
+      info_index[fill_id]      <= take_index;
+      info_raster[fill_id]     <= take_raster;
+      info_xs[fill_id]         <= take_xs;
+      info_ys[fill_id]         <= take_ys;
+      info_prev_right[fill_id] <= !take_first && prev_xs == take_xs + 3'd1 && prev_ys == take_ys;
+      info_prev_below[fill_id] <= !take_first && prev_xs == take_xs && prev_ys == take_ys + 3'd1;
+      info_params[fill_id]     <= take_params;
     end
   end
 
@@ -201,22 +277,22 @@ module rdoq_core_fill
   logic [6:0] take_gt2_context;
 
   always_comb begin
-    take_luma     = params_now.comp == 2'd0;
-    take_n        = {1'b0, params_now.size} + 3'd2;
-    take_set_base = (take_luma && gd_index != 6'd0) ? 2'd2 : 2'd0;
+    take_luma     = take_params.comp == 2'd0;
+    take_n        = {1'b0, take_params.size} + 3'd2;
+    take_set_base = (take_luma && take_index != 6'd0) ? 2'd2 : 2'd0;
     if (take_luma) begin
       take_last_offset = 7'(3 * {4'd0, take_n - 3'd2} + {4'd0, (take_n - 3'd1) >> 2});
     end else begin
       take_last_offset = 7'd15;
     end
-    if (params_now.size == 2'd0) begin
+    if (take_params.size == 2'd0) begin
       take_sig_first = take_luma ? 7'd0 : 7'(CTX_SIG_CHROMA);
     end else if (take_luma) begin
-      take_sig_first = ((gd_xs != 3'd0 || gd_ys != 3'd0) ? 7'd3 : 7'd0)
-                     + (params_now.size == 2'd1 ? (params_now.scan == SCAN_DIAG ? 7'd9 : 7'd15)
-                                                : 7'd21);
+      take_sig_first = ((take_xs != 3'd0 || take_ys != 3'd0) ? 7'd3 : 7'd0)
+                     + (take_params.size == 2'd1 ? (take_params.scan == SCAN_DIAG ? 7'd9 : 7'd15)
+                                                 : 7'd21);
     end else begin
-      take_sig_first = 7'(CTX_SIG_CHROMA) + (params_now.size == 2'd1 ? 7'd9 : 7'd12);
+      take_sig_first = 7'(CTX_SIG_CHROMA) + (take_params.size == 2'd1 ? 7'd9 : 7'd12);
     end
     take_gt1_first   = (take_luma ? 7'(CTX_GT1_LUMA) : 7'(CTX_GT1_CHROMA)) + {3'd0, take_set_base, 2'd0};
     take_gt2_context = (take_luma ? 7'(CTX_GT2_LUMA) : 7'(CTX_GT2_CHROMA)) + {5'd0, take_set_base};
@@ -241,7 +317,7 @@ module rdoq_core_fill
   logic [STEPS-1:0][11:0] take_list;
 
   always_comb begin
-    take_program = read_program(gd_unit_first, params_now.size, take_luma, gd_index == 6'd0);
+    take_program = read_program(take_first, take_params.size, take_luma, take_index == 6'd0);
     for (int i = 0; i < STEPS; i++) begin
       take_list[i] = {take_program[i],
                       word_of(take_program[i][5:3], take_program[i][2:0], take_luma,
@@ -250,15 +326,26 @@ module rdoq_core_fill
     end
   end
 
-  // The read list shifts by one entry a cycle, so that the read port is
-  // driven straight from flip-flops.
+  // The first read of a fill is issued in the cycle the group is taken,
+  // and the rest of the list shifts by one entry a cycle, so that the read
+  // port is otherwise driven straight from flip-flops.
+  localparam logic [3:0] LAST_STEP = 4'd12;
+
   logic                   active;
   logic [3:0]             step;
   logic                   fill_buffer;
   logic                   fill_release;
   logic [STEPS-1:0][11:0] read_list;
+  logic [11:0]            step_entry;
+  logic                   step_bank;
   logic [2:0]             step_kind;
   logic [2:0]             step_index;
+  logic                   release_now;
+
+  // A unit whose only group is preloaded releases its table when it
+  // attaches, or at the end of the reads if they are still running.
+  assign release_now = (active && step == LAST_STEP && fill_release)
+                    || (attach && gd_unit_last && (!active || step == LAST_STEP));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -267,13 +354,13 @@ module rdoq_core_fill
       release_valid <= 1'b0;
       read_list     <= '0;
     end else begin
-      release_valid <= active && step == 4'd12 && fill_release;
-      if (accept) begin
+      release_valid <= release_now;
+      if (start) begin
         active    <= 1'b1;
-        step      <= 4'd0;
-        read_list <= take_list;
+        step      <= 4'd1;
+        read_list <= {12'd0, take_list[STEPS-1:1]};
       end else if (active) begin
-        if (step == 4'd12) begin
+        if (step == LAST_STEP) begin
           active <= 1'b0;
         end
         step      <= step + 4'd1;
@@ -283,8 +370,10 @@ module rdoq_core_fill
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (start) begin
       fill_buffer  <= fill_id;
+      fill_release <= take_last && !preload;
+    end else if (attach) begin
       fill_release <= gd_unit_last;
     end
   end
@@ -308,10 +397,12 @@ module rdoq_core_fill
   // Contexts 72 + offset and 90 + offset have the same parity
   assign last_odd = fill_luma ? fill_size == 2'd1 : 1'b1;
 
-  assign step_kind  = read_list[0][11:9];
-  assign step_index = read_list[0][8:6];
+  assign step_entry = start ? take_list[0] : read_list[0];
+  assign step_bank  = start ? take_params.bank : fill_bank;
+  assign step_kind  = step_entry[11:9];
+  assign step_index = step_entry[8:6];
   assign cr_en      = step_kind != KIND_NONE;
-  assign cr_addr    = {fill_bank, read_list[0][5:0]};
+  assign cr_addr    = {step_bank, step_entry[5:0]};
 
   always_ff @(posedge clk) begin
     release_bank <= fill_bank;

@@ -90,57 +90,29 @@ module rdoq_core_quant
   };
 
   // ------------------------------------------------------------------------
-  // Stage 0: coefficient register
-  // ------------------------------------------------------------------------
-
-  logic        s0_valid;
-  logic        s0_id;
-  logic [3:0]  s0_pos;
-  logic [1:0]  s0_xp;
-  logic [1:0]  s0_yp;
-  logic [15:0] s0_coef;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s0_valid <= 1'b0;
-    end else begin
-      s0_valid <= take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      s0_id   <= take_id;
-      s0_pos  <= take_pos;
-      s0_xp   <= take_xp;
-      s0_yp   <= take_yp;
-      s0_coef <= take_coef;
-    end
-  end
-
-  // ------------------------------------------------------------------------
   // Stage 1: |c| * S, partial products
   // ------------------------------------------------------------------------
 
-  logic [5:0]   s0_qp;
-  logic [1:0]   s0_size;
-  logic [14:0]  s0_scale;
-  logic         s0_negative;
-  logic [4:0]   s0_shift;
+  // The coefficient comes straight from the feed flip-flops of the buffer.
+  logic [5:0]   take_qp;
+  logic [1:0]   take_size;
+  logic [14:0]  take_scale;
+  logic         take_negative;
+  logic [4:0]   take_shift;
   logic [30:0]  s2_product;
 
-  assign s0_qp       = info_params[s0_id].qp;
-  assign s0_size     = info_params[s0_id].size;
-  assign s0_scale    = scale_of(s0_qp);
-  assign s0_negative = s0_coef[15];
-  assign s0_shift    = 5'd13 + 5'(s0_qp / 6'd6) - {3'd0, s0_size};
+  assign take_qp       = info_params[take_id].qp;
+  assign take_size     = info_params[take_id].size;
+  assign take_scale    = scale_of(take_qp);
+  assign take_negative = take_coef[15];
+  assign take_shift    = 5'd13 + 5'(take_qp / 6'd6) - {3'd0, take_size};
 
   // |c| * S = (c ^ sign) * S + sign * S
   rdoq_core_mul #(.AW(15), .BW(16), .CW(15), .PW(31)) u_scale_mul (
     .clk (clk),
-    .a   (s0_scale),
-    .b   (s0_coef ^ {16{s0_negative}}),
-    .c   (s0_negative ? s0_scale : 15'd0),
+    .a   (take_scale),
+    .b   (take_coef ^ {16{take_negative}}),
+    .c   (take_negative ? take_scale : 15'd0),
     .p   (s2_product)
   );
 
@@ -156,17 +128,17 @@ module rdoq_core_quant
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= s0_valid;
+      s1_valid <= take;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_id    <= s0_id;
-    s1_pos   <= s0_pos;
-    s1_xp    <= s0_xp;
-    s1_yp    <= s0_yp;
-    s1_sign  <= s0_negative;
-    s1_shift <= s0_shift;
+    s1_id    <= take_id;
+    s1_pos   <= take_pos;
+    s1_xp    <= take_xp;
+    s1_yp    <= take_yp;
+    s1_sign  <= take_negative;
+    s1_shift <= take_shift;
   end
 
   // ------------------------------------------------------------------------

@@ -33,6 +33,9 @@ module rdoq_cost_last (
   input  logic signed [40:0] normal_delta,
   input  logic signed [40:0] last_delta,
   output logic               zeroed,
+  output logic               win_now,
+  output logic               empty_now,
+  output logic [3:0]         group_last_pos,
   output logic               win,
   output logic               empty,
   output logic [5:0]         best_group,
@@ -119,15 +122,21 @@ module rdoq_cost_last (
   logic [3:0]              group_best_pos;
   logic                    group_found;
   logic                    group_found_base;
+  logic                    found_now;
+  logic signed [SUM_W-1:0] best_now;
+  logic [3:0]              best_pos_now;
 
   assign group_found_base = step_group_first ? 1'b0 : group_found;
   assign restart = step_valid && step_nonzero && (!group_found_base || partial <= group_best);
+  assign found_now = group_found_base || restart;
+  assign best_now = restart ? partial : group_best;
+  assign best_pos_now = restart ? step_pos : group_best_pos;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_found <= 1'b0;
     end else if (step_valid) begin
-      group_found <= group_found_base || restart;
+      group_found <= found_now;
     end
   end
 
@@ -163,76 +172,79 @@ module rdoq_cost_last (
     end
   end
 
-  // Cycle 1: zeroing
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      zeroed <= 1'b0;
-    end else if (group_end[1]) begin
-      zeroed <= !group_zero && (!group_flag || drop_total <= keep_total);
-    end
-  end
-
-  // Cycle 2: totals of the group's best and of the running best
+  // Cycle 1: zeroing, and the totals of the group's best and of the running
+  // best, taken with the last position's step
   logic signed [SUM_W-1:0] running;
   logic                    running_valid;
   logic signed [SUM_W-1:0] group_total;
   logic signed [SUM_W-1:0] running_next;
   logic                    prior_valid;
   logic                    group_candidate;
-  logic [3:0]              group_last_pos;
+  logic                    zeroed_now;
+
+  assign zeroed_now = !group_zero && (!group_flag || drop_total <= keep_total);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      zeroed <= 1'b0;
       prior_valid <= 1'b0;
       group_candidate <= 1'b0;
-    end else if (group_end[2]) begin
+    end else if (group_end[1]) begin
+      zeroed <= zeroed_now;
       prior_valid <= running_valid && !end_unit_first;
-      group_candidate <= group_found;
+      group_candidate <= found_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group_end[2]) begin
-      group_total <= group_best + $signed(SUM_W'(sum_chosen));
-      running_next <= running + $signed(SUM_W'(zeroed ? drop_total : keep_total));
-      group_last_pos <= group_best_pos;
+    if (group_end[1]) begin
+      group_total <= best_now + $signed(SUM_W'(sum_chosen));
+      running_next <= running + $signed(SUM_W'(zeroed_now ? drop_total : keep_total));
+      group_last_pos <= best_pos_now;
     end
   end
 
-  // Cycle 3: decision, empty test and sum of changes
-  logic                      win_next;
-  logic signed [DELTA_W-1:0] changes;
-  logic signed [DELTA_W-1:0] changes_base;
-  logic signed [DELTA_W-1:0] normal_change;
-
-  assign win_next = group_candidate && (!prior_valid || group_total <= running_next);
-  assign changes_base = end_unit_first ? '0 : changes;
-  assign normal_change = zeroed ? '0 : DELTA_W'(normal_delta);
+  // Cycle 2: decision and empty test
+  assign win_now = group_candidate && (!prior_valid || group_total <= running_next);
+  assign empty_now = !(prior_valid || group_candidate)
+                     || (win_now ? $signed(empty_total) <= group_total
+                                 : $signed(empty_total) <= running_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_valid <= 1'b0;
       win <= 1'b0;
       empty <= 1'b0;
-    end else if (group_end[3]) begin
+    end else if (group_end[2]) begin
       running_valid <= prior_valid || group_candidate;
-      win <= win_next;
+      win <= win_now;
       if (end_unit_last) begin
-        empty <= !(prior_valid || group_candidate)
-                 || (win_next ? $signed(empty_total) <= group_total
-                              : $signed(empty_total) <= running_next);
+        empty <= empty_now;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group_end[3]) begin
-      running <= win_next ? group_total : running_next;
-      changes <= win_next ? DELTA_W'(last_delta) : changes_base + normal_change;
-      if (win_next) begin
+    if (group_end[2]) begin
+      running <= win_now ? group_total : running_next;
+      if (win_now) begin
         best_group <= end_group;
         best_pos <= group_last_pos;
       end
+    end
+  end
+
+  // Cycle 3: sum of changes
+  logic signed [DELTA_W-1:0] changes;
+  logic signed [DELTA_W-1:0] changes_base;
+  logic signed [DELTA_W-1:0] normal_change;
+
+  assign changes_base = end_unit_first ? '0 : changes;
+  assign normal_change = zeroed ? '0 : DELTA_W'(normal_delta);
+
+  always_ff @(posedge clk) begin
+    if (group_end[3]) begin
+      changes <= win ? DELTA_W'(last_delta) : changes_base + normal_change;
     end
   end
 

@@ -20,12 +20,17 @@ module rdoq_cost_sdh (
   input  logic signed [40:0] step_up_cost,
   input  logic               step_restart,
 
-  // Group result, registered on finish
+  // Group result as it stands, and registered on finish
   input  logic               finish,
+  output logic               normal_hide_now,
+  output logic [3:0]         normal_pos_now,
+  output logic               normal_up_now,
+  output logic               normal_sign_now,
+  output logic               last_hide_now,
+  output logic [3:0]         last_pos_now,
+  output logic               last_up_now,
+  output logic               last_sign_now,
   output logic               normal_hide,
-  output logic [3:0]         normal_pos,
-  output logic               normal_up,
-  output logic               normal_sign,
   output logic signed [40:0] normal_cost,
   output logic               last_hide,
   output logic [3:0]         last_pos,
@@ -207,15 +212,24 @@ module rdoq_cost_sdh (
   assign normal_spread = {1'b0, normal_top} >= {1'b0, lowest_pos} + 5'd4;
   assign last_spread = {1'b0, last_top} >= {1'b0, lowest_pos} + 5'd4;
 
+  assign normal_hide_now = sdh_enable && lowest.valid && normal_spread
+                           && normal_parity != lowest_sign;
+  assign last_hide_now = sdh_enable && last_started && last_spread
+                         && last_parity != lowest_sign;
+  assign normal_pos_now = normal_best.pos;
+  assign normal_up_now = normal_best.up;
+  assign normal_sign_now = normal_best.sign;
+  assign last_pos_now = last_best.pos;
+  assign last_up_now = last_best.up;
+  assign last_sign_now = last_best.sign;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       normal_hide <= 1'b0;
       last_hide <= 1'b0;
     end else if (finish) begin
-      normal_hide <= sdh_enable && lowest.valid && normal_spread
-                     && normal_parity != lowest_sign;
-      last_hide <= sdh_enable && last_started && last_spread
-                   && last_parity != lowest_sign;
+      normal_hide <= normal_hide_now;
+      last_hide <= last_hide_now;
     end
   end
 
@@ -225,13 +239,10 @@ module rdoq_cost_sdh (
 
   always_ff @(posedge clk) begin
     if (finish) begin
-      normal_pos <= normal_best.pos;
-      normal_up <= normal_best.up;
-      normal_sign <= normal_best.sign;
       normal_cost <= normal_best.cost;
-      last_pos <= last_best.pos;
-      last_up <= last_best.up;
-      last_sign <= last_best.sign;
+      last_pos <= last_pos_now;
+      last_up <= last_up_now;
+      last_sign <= last_sign_now;
       last_cost <= last_best.cost;
     end
   end

@@ -51,8 +51,9 @@ module rdoq_lane
   // ==========================================================================
 
   // The core and cost unit keep their clock for a few cycles after the
-  // last record so that their pipelines settle before the gate closes.
-  localparam logic [3:0] DRAIN_CYCLES = 4'd8;
+  // last record so that their pipelines settle before the gate closes. An
+  // aborted unit may leave a context preload running, which needs 14.
+  localparam logic [3:0] DRAIN_CYCLES = 4'd15;
 
   logic       busy;
   logic [3:0] drain;
@@ -91,6 +92,12 @@ module rdoq_lane
   logic [2:0]    gd_xs;
   logic [2:0]    gd_ys;
   unit_params_t  gd_params;
+  logic [6:0]    gd_slot;
+  logic          pv_valid;
+  unit_params_t  pv_params;
+  logic [6:0]    pv_slot;
+  logic          unit_abort;
+  logic [1:0]    bank_ok;
   logic          cf_valid;
   logic          cf_ready;
   logic [15:0]   cf_coef;
@@ -115,6 +122,9 @@ module rdoq_lane
   logic [5:0]    rc_last_group;
   logic [7:0]    rc_tag;
   logic          cost_busy;
+  logic          early_valid;
+  logic [255:0]  early_levels;
+  logic [7:0]    early_tag;
 
   rdoq_lane_buffer u_buffer (
     .clk                (clk),
@@ -148,6 +158,12 @@ module rdoq_lane
     .gd_xs              (gd_xs),
     .gd_ys              (gd_ys),
     .gd_params          (gd_params),
+    .gd_slot            (gd_slot),
+    .pv_valid           (pv_valid),
+    .pv_params          (pv_params),
+    .pv_slot            (pv_slot),
+    .unit_abort         (unit_abort),
+    .bank_ok            (bank_ok),
     .cf_valid           (cf_valid),
     .cf_ready           (cf_ready),
     .cf_coef            (cf_coef),
@@ -169,6 +185,9 @@ module rdoq_lane
     .rc_last_group      (rc_last_group),
     .rc_tag             (rc_tag),
     .cost_busy          (cost_busy),
+    .early_valid        (early_valid),
+    .early_levels       (early_levels),
+    .early_tag          (early_tag),
     .lo_valid           (lo_valid),
     .lo_ready           (lo_ready),
     .lo_data            (lo_data),
@@ -218,6 +237,12 @@ module rdoq_lane
     .gd_xs          (gd_xs),
     .gd_ys          (gd_ys),
     .gd_params      (gd_params),
+    .gd_slot        (gd_slot),
+    .pv_valid       (pv_valid),
+    .pv_params      (pv_params),
+    .pv_slot        (pv_slot),
+    .unit_abort     (unit_abort),
+    .bank_ok        (bank_ok),
     .cf_valid       (cf_valid),
     .cf_ready       (cf_ready),
     .cf_coef        (cf_coef),
@@ -283,6 +308,9 @@ module rdoq_lane
     .wb_ready       (wb_ready),
     .wb_raster      (wb_raster),
     .wb_levels      (wb_levels),
+    .early_valid    (early_valid),
+    .early_levels   (early_levels),
+    .early_tag      (early_tag),
     .rc_valid       (rc_valid),
     .rc_ready       (rc_ready),
     .rc_cost        (rc_cost),

@@ -42,6 +42,12 @@ module rdoq_lane_buffer
   output logic [2:0]    gd_xs,
   output logic [2:0]    gd_ys,
   output unit_params_t  gd_params,
+  output logic [6:0]    gd_slot,
+  output logic          pv_valid,
+  output unit_params_t  pv_params,
+  output logic [6:0]    pv_slot,
+  output logic          unit_abort,
+  output logic [1:0]    bank_ok,
   output logic          cf_valid,
   input  logic          cf_ready,
   output logic [15:0]   cf_coef,
@@ -65,6 +71,9 @@ module rdoq_lane_buffer
   input  logic [5:0]    rc_last_group,
   input  logic [7:0]    rc_tag,
   input  logic          cost_busy,
+  input  logic          early_valid,
+  input  logic [255:0]  early_levels,
+  input  logic [7:0]    early_tag,
 
   // Output streams
   output logic          lo_valid,
@@ -77,7 +86,7 @@ module rdoq_lane_buffer
   input  logic          lc_ready,
   output logic [63:0]   lc_data,
 
-  // Units queued or in the core and cost unit
+  // Units reserved, queued or in the core and cost unit
   output logic          busy
 );
 
@@ -104,40 +113,43 @@ module rdoq_lane_buffer
   unit_params_t [1:0] entry_params;
   logic [6:0]         recent_slot;
   unit_params_t       recent_params;
+  logic [6:0]         reserve_pointer;
   logic               write_request;
   logic [7:0]         write_address;
   logic [127:0]       write_data;
   logic               write_grant;
 
   rdoq_buffer_alloc u_alloc (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .dw_valid       (dw_valid),
-    .dw_ready       (dw_ready),
-    .dw_data        (dw_data),
-    .dw_word        (dw_word),
-    .dw_first       (dw_first),
-    .dw_last        (dw_last),
-    .dw_params      (dw_params),
-    .dw_abort       (dw_abort),
-    .ls_free_words  (ls_free_words),
-    .ls_free_entry  (ls_free_entry),
-    .ls_queued      (ls_queued),
-    .coef_taken     (coef_taken),
-    .free_valid     (free_valid),
-    .free_size      (free_size),
-    .commit_pointer (commit_pointer),
-    .scan_slot      (scan_slot),
-    .scan_size      (scan_size),
-    .out_slot       (out_slot),
-    .out_size       (out_size),
-    .entry_params   (entry_params),
-    .recent_slot    (recent_slot),
-    .recent_params  (recent_params),
-    .write_request  (write_request),
-    .write_address  (write_address),
-    .write_data     (write_data),
-    .write_grant    (write_grant)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .dw_valid        (dw_valid),
+    .dw_ready        (dw_ready),
+    .dw_data         (dw_data),
+    .dw_word         (dw_word),
+    .dw_first        (dw_first),
+    .dw_last         (dw_last),
+    .dw_params       (dw_params),
+    .dw_abort        (dw_abort),
+    .ls_free_words   (ls_free_words),
+    .ls_free_entry   (ls_free_entry),
+    .ls_queued       (ls_queued),
+    .coef_taken      (coef_taken),
+    .free_valid      (free_valid),
+    .free_size       (free_size),
+    .commit_pointer  (commit_pointer),
+    .scan_slot       (scan_slot),
+    .scan_size       (scan_size),
+    .out_slot        (out_slot),
+    .out_size        (out_size),
+    .entry_params    (entry_params),
+    .recent_slot     (recent_slot),
+    .recent_params   (recent_params),
+    .reserve_pointer (reserve_pointer),
+    .unit_abort      (unit_abort),
+    .write_request   (write_request),
+    .write_address   (write_address),
+    .write_data      (write_data),
+    .write_grant     (write_grant)
   );
 
   // ==========================================================================
@@ -166,6 +178,8 @@ module rdoq_lane_buffer
     .entry_params        (entry_params),
     .recent_slot         (recent_slot),
     .recent_params       (recent_params),
+    .reserve_pointer     (reserve_pointer),
+    .preview_valid       (pv_valid),
     .bank_ready          (bank_ready),
     .bank_writing        (bank_writing),
     .flight_full         (flight_full),
@@ -188,6 +202,7 @@ module rdoq_lane_buffer
     .gd_xs               (gd_xs),
     .gd_ys               (gd_ys),
     .gd_params           (gd_params),
+    .gd_slot             (gd_slot),
     .feed_hold           (cost_busy),
     .cf_valid            (cf_valid),
     .cf_ready            (cf_ready),
@@ -197,6 +212,11 @@ module rdoq_lane_buffer
     .cf_yp               (cf_yp),
     .coef_taken          (coef_taken)
   );
+
+  // Preview of the newest unit for the core
+  assign pv_params = recent_params;
+  assign pv_slot   = recent_slot;
+  assign bank_ok   = bank_ready & ~bank_writing;
 
   // ==========================================================================
   // Units in the core and cost unit
@@ -250,7 +270,9 @@ module rdoq_lane_buffer
         record_entry   <= record_entry ^ (record_size == 2'd3);
       end
 
-      busy <= commit_pointer != record_pointer;
+      // The reserve itself opens the gate, so that the core sees the
+      // preview of a unit in the cycle after its first word.
+      busy <= reserve_pointer != record_pointer || (dw_valid && dw_ready && dw_first);
     end
   end
 
@@ -297,6 +319,9 @@ module rdoq_lane_buffer
     .entry_record   (entry_record),
     .record_take    (record_take),
     .record_word    (record_word),
+    .early_valid    (early_valid),
+    .early_levels   (early_levels),
+    .early_tag      (early_tag),
     .read_request   (out_read_request),
     .read_address   (out_read_address),
     .read_grant     (out_read_grant),

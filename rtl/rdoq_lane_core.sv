@@ -18,6 +18,14 @@ module rdoq_lane_core
   input  logic [2:0]   gd_xs,
   input  logic [2:0]   gd_ys,
   input  unit_params_t gd_params,
+  input  logic [6:0]   gd_slot,
+
+  // Newest unit, ahead of its descriptors
+  input  logic         pv_valid,
+  input  unit_params_t pv_params,
+  input  logic [6:0]   pv_slot,
+  input  logic         unit_abort,
+  input  logic [1:0]   bank_ok,
 
   // Coefficients
   input  logic         cf_valid,
@@ -90,6 +98,12 @@ module rdoq_lane_core
     .gd_xs           (gd_xs),
     .gd_ys           (gd_ys),
     .gd_params       (gd_params),
+    .gd_slot         (gd_slot),
+    .pv_valid        (pv_valid),
+    .pv_params       (pv_params),
+    .pv_slot         (pv_slot),
+    .unit_abort      (unit_abort),
+    .bank_ok         (bank_ok),
     .cr_en           (cr_en),
     .cr_addr         (cr_addr),
     .cr_data         (cr_data),

@@ -40,6 +40,11 @@ module rdoq_lane_cost
   output logic [5:0]         wb_raster,
   output logic [255:0]       wb_levels,
 
+  // Final levels of a unit's group 0
+  output logic               early_valid,
+  output logic [255:0]       early_levels,
+  output logic [7:0]         early_tag,
+
   // Unit records
   output logic               rc_valid,
   input  logic               rc_ready,
@@ -101,11 +106,11 @@ module rdoq_lane_cost
   endfunction
 
   // ==========================================================================
-  // Record register
+  // Record
   // ==========================================================================
 
-  // Records are registered before any arithmetic, because the core's last stage may
-  // end in logic.
+  // Every record field leaves the core from a flip-flop, so the arithmetic
+  // below starts on them directly.
   logic               record_valid;
   logic               record_unit_first;
   logic               record_unit_last;
@@ -128,36 +133,27 @@ module rdoq_lane_cost
   logic [1:0]         record_params_scan;
   logic [7:0]         record_params_tag;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      record_valid <= 1'b0;
-    end else begin
-      record_valid <= pr_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    record_unit_first <= pr_unit_first;
-    record_unit_last <= pr_unit_last;
-    record_group_first <= pr_group_first;
-    record_group_last <= pr_group_last;
-    record_pos <= pr_pos;
-    record_group <= pr_group;
-    record_group_raster <= pr_raster;
-    record_magnitude <= pr_level;
-    record_sign <= pr_sign;
-    record_cc <= pr_cc;
-    record_u <= pr_u;
-    record_sig1 <= pr_sig1;
-    record_plast <= pr_plast;
-    record_up <= pr_up;
-    record_down <= pr_down;
-    record_csbf0 <= pr_csbf0;
-    record_csbf1 <= pr_csbf1;
-    record_flag <= pr_flag;
-    record_params_scan <= pr_params.scan;
-    record_params_tag <= pr_params.tag;
-  end
+  assign record_valid        = pr_valid;
+  assign record_unit_first   = pr_unit_first;
+  assign record_unit_last    = pr_unit_last;
+  assign record_group_first  = pr_group_first;
+  assign record_group_last   = pr_group_last;
+  assign record_pos          = pr_pos;
+  assign record_group        = pr_group;
+  assign record_group_raster = pr_raster;
+  assign record_magnitude    = pr_level;
+  assign record_sign         = pr_sign;
+  assign record_cc           = pr_cc;
+  assign record_u            = pr_u;
+  assign record_sig1         = pr_sig1;
+  assign record_plast        = pr_plast;
+  assign record_up           = pr_up;
+  assign record_down         = pr_down;
+  assign record_csbf0        = pr_csbf0;
+  assign record_csbf1        = pr_csbf1;
+  assign record_flag         = pr_flag;
+  assign record_params_scan  = pr_params.scan;
+  assign record_params_tag   = pr_params.tag;
 
   // ==========================================================================
   // Unit state
@@ -212,9 +208,14 @@ module rdoq_lane_cost
   assign record_level = record_sign ? -{1'b0, record_magnitude} : {1'b0, record_magnitude};
   assign record_nonzero = record_magnitude != '0;
 
+  // Level slot, one decoded write enable a position. A variable part-select
+  // on the left side is avoided because some simulators of the word-level
+  // netlist mishandle its negative shift.
   always_ff @(posedge clk) begin
-    if (record_valid) begin
-      slot[16*record_position_raster +: 16] <= record_level;
+    for (int position = 0; position < 16; position++) begin
+      if (record_valid && record_position_raster == position[3:0]) begin
+        slot[16*position +: 16] <= record_level;
+      end
     end
   end
 
@@ -289,16 +290,24 @@ module rdoq_lane_cost
 
   logic               restart;
   logic               normal_hide;
-  logic [3:0]         normal_pos;
-  logic               normal_up;
-  logic               normal_sign;
   logic signed [40:0] normal_cost;
   logic               last_hide;
   logic [3:0]         last_pos;
   logic               last_up;
   logic               last_sign;
   logic signed [40:0] last_cost;
+  logic               normal_hide_now;
+  logic [3:0]         normal_pos_now;
+  logic               normal_up_now;
+  logic               normal_sign_now;
+  logic               last_hide_now;
+  logic [3:0]         last_pos_now;
+  logic               last_up_now;
+  logic               last_sign_now;
   logic               zeroed;
+  logic               win_now;
+  logic               empty_now;
+  logic [3:0]         group_last_pos;
   logic               win;
   logic               empty;
   logic [5:0]         best_group;
@@ -321,10 +330,15 @@ module rdoq_lane_cost
     .step_up_cost       (step_up_cost),
     .step_restart       (restart),
     .finish             (group_end[2]),
+    .normal_hide_now    (normal_hide_now),
+    .normal_pos_now     (normal_pos_now),
+    .normal_up_now      (normal_up_now),
+    .normal_sign_now    (normal_sign_now),
+    .last_hide_now      (last_hide_now),
+    .last_pos_now       (last_pos_now),
+    .last_up_now        (last_up_now),
+    .last_sign_now      (last_sign_now),
     .normal_hide        (normal_hide),
-    .normal_pos         (normal_pos),
-    .normal_up          (normal_up),
-    .normal_sign        (normal_sign),
     .normal_cost        (normal_cost),
     .last_hide          (last_hide),
     .last_pos           (last_pos),
@@ -358,6 +372,9 @@ module rdoq_lane_cost
     .normal_delta       (normal_hide ? normal_cost : '0),
     .last_delta         (last_hide ? last_cost : '0),
     .zeroed             (zeroed),
+    .win_now            (win_now),
+    .empty_now          (empty_now),
+    .group_last_pos     (group_last_pos),
     .win                (win),
     .empty              (empty),
     .best_group         (best_group),
@@ -369,8 +386,10 @@ module rdoq_lane_cost
   // Final levels
   // ==========================================================================
 
-  // Cycle 3 builds the group as one below the last group, cycle 4 as the last group.
-  // For group 0, cycle 4 builds whichever the decision chose.
+  // Cycle 2 builds the group as one below the last group, cycle 3 as the last group.
+  // For group 0, cycle 2 builds whichever the decision chose, with the sign hiding
+  // results as they leave the search.
+  logic         build_late;
   logic         build_last;
   logic         build_zero;
   logic [15:0]  build_keep;
@@ -380,16 +399,32 @@ module rdoq_lane_cost
   logic         change_sign;
   logic [255:0] build_result;
 
-  assign build_last = group_end[4] && win;
-  assign build_zero = (group_end[4] && end_unit_last && empty) || (!build_last && zeroed);
-  assign change_enable = build_last ? last_hide : normal_hide && !zeroed;
-  assign change_pos = build_last ? last_pos : normal_pos;
-  assign change_up = build_last ? last_up : normal_up;
-  assign change_sign = build_last ? last_sign : normal_sign;
+  assign build_late = group_end[3];
+  assign build_last = build_late || (end_unit_last && win_now);
+  assign build_zero = !build_late && ((end_unit_last && empty_now) || (!build_last && zeroed));
+
+  always_comb begin
+    if (build_late) begin
+      change_enable = last_hide;
+      change_pos = last_pos;
+      change_up = last_up;
+      change_sign = last_sign;
+    end else if (build_last) begin
+      change_enable = last_hide_now;
+      change_pos = last_pos_now;
+      change_up = last_up_now;
+      change_sign = last_sign_now;
+    end else begin
+      change_enable = normal_hide_now && !zeroed;
+      change_pos = normal_pos_now;
+      change_up = normal_up_now;
+      change_sign = normal_sign_now;
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < 16; r++) begin
-      build_keep[r] = !build_zero && (!build_last || pos_of(end_scan, 4'(r)) <= best_pos);
+      build_keep[r] = !build_zero && (!build_last || pos_of(end_scan, 4'(r)) <= group_last_pos);
     end
   end
 
@@ -408,11 +443,20 @@ module rdoq_lane_cost
   logic [5:0]   best_raster;
 
   always_ff @(posedge clk) begin
-    if (group_end[4] && !end_unit_last && win) begin
+    if (group_end[3] && !end_unit_last && win) begin
       best_levels <= build_result;
       best_raster <= end_raster;
     end
   end
+
+  // The final levels of group 0 are offered to the output as they are built.
+  // The buffer takes them only when it waits for exactly this unit, which
+  // holds when no earlier record is still queued here.
+  logic [RC_COUNT_W-1:0] rc_count;
+
+  assign early_valid = group_end[2] && end_unit_last && rc_count == '0;
+  assign early_levels = build_result;
+  assign early_tag = end_tag;
 
   // ==========================================================================
   // Queues
@@ -432,21 +476,20 @@ module rdoq_lane_cost
   logic                  rc_pop;
   logic                  rc_head_valid;
   unit_record_t          rc_head;
-  logic [RC_COUNT_W-1:0] rc_count;
   logic                  unit_written;
 
   always_comb begin
     wb_push = 1'b0;
     wb_entry = '{unit_done: 1'b0, raster: end_raster, levels: build_result};
     wb_release = 1'b0;
-    if (group_end[3] && !end_unit_last) begin
+    if (group_end[2] && !end_unit_last) begin
       wb_push = 1'b1;
     end
-    if (group_end[4] && end_unit_last) begin
+    if (group_end[2] && end_unit_last) begin
       wb_push = 1'b1;
-      wb_entry.unit_done = empty || win;
+      wb_entry.unit_done = empty_now || win_now;
     end
-    if (group_end[5] && end_unit_last) begin
+    if (group_end[3] && end_unit_last) begin
       wb_push = !empty && !win;
       wb_entry = '{unit_done: 1'b1, raster: best_raster, levels: best_levels};
       wb_release = empty || win;
@@ -514,10 +557,9 @@ module rdoq_lane_cost
   // Busy
   // ==========================================================================
 
-  // Entries are reserved by the last record of a group as it arrives, ahead of the
-  // record register: one write-back for a group, two write-backs and one record for a
-  // unit. Busy keeps room for one more unit end, and the next group end is at least 16
-  // records away.
+  // Entries are reserved by the last record of a group as it arrives: one write-back
+  // for a group, two write-backs and one record for a unit. Busy keeps room for one
+  // more unit end, and the next group end is at least 16 records away.
   logic [1:0]            wb_reserved;
   logic [1:0]            wb_reserved_next;
   logic                  rc_reserved;
