@@ -1,0 +1,36 @@
+# ==========================================================================
+# tools.mk: commands of the synthesis, layout and equivalence tools
+# ==========================================================================
+
+# ==========================================================================
+# Versions
+# ==========================================================================
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; \
+                         laypnr -version 2>/dev/null | head -1; \
+                         eqcheck --version 2>/dev/null | head -1)
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+# $(call synthesize,TOP,SDC,FILES,OUT)
+synthesize = SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_FILES="$(3)" SYNTH_OUT=$(4) \
+             SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) RDOQ_SCAN_EN_FREE=1 \
+             gatesyn tools/synth.tcl
+
+# ==========================================================================
+# Layout
+# ==========================================================================
+
+# $(call layout,SCRIPT)
+layout = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS) \
+         laypnr -exit $(1)
+
+# ==========================================================================
+# Equivalence
+# ==========================================================================
+
+# $(call equivalence,TOP,NETLIST,FILES,FOLDER)
+equivalence = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+              tools/equivalence.sh $(1) $(2) $(4) $(3)
