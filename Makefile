@@ -1,0 +1,131 @@
+# ==========================================================================
+# Makefile: rdoq flow from RTL through placement
+# ==========================================================================
+
+TOP          := rdoq
+BUILD        := build/$(TOP)
+THREADS      ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# RTL in the order of design.json, globs expanded, each file once
+RTL_FILES ?= $(shell python3 -c 'import glob, json; \
+    files = json.load(open("design.json"))["files"]; \
+    print(" ".join(dict.fromkeys(p for g in files for p in sorted(glob.glob(g)) or [g])))')
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan global-place place early check-floorplan picture ci-flow ci equivalence clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ==========================================================================
+# Stage inputs
+# ==========================================================================
+
+# A stage reruns when the content of its inputs changes. Each stage's hash
+# file is rewritten only when the hashes of its inputs differ, so make's
+# time stamps follow content rather than dates.
+SYNTH_INPUTS        := $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/cell_counts.py
+FLOORPLAN_INPUTS    := $(BUILD)/synth.v flow/setup.tcl flow/config.tcl flow/floorplan.tcl \
+                       flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.def flow/setup.tcl flow/config.tcl flow/global_place.tcl \
+                       flow/scan_stitch.tcl constraints/func.sdc
+PLACE_INPUTS        := $(BUILD)/global_place.def flow/setup.tcl flow/config.tcl flow/place.tcl \
+                       flow/reports.tcl flow/report_loop.tcl constraints/func.sdc
+
+define hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(TOOL_VERSIONS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.hash: FORCE
+	$(call hash,$(SYNTH_INPUTS))
+
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
+	$(call hash,$(FLOORPLAN_INPUTS))
+
+$(BUILD)/global_place.hash: $(BUILD)/floorplan.def FORCE
+	$(call hash,$(GLOBAL_PLACE_INPUTS))
+
+$(BUILD)/place.hash: $(BUILD)/global_place.def FORCE
+	$(call hash,$(PLACE_INPUTS))
+
+# ==========================================================================
+# Stages
+# ==========================================================================
+
+# $(call run,STAGE,COMMAND) logs the command and adds its run time
+define run
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(BUILD)/$(1).log 2>&1; then \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt; \
+	else \
+	    tail -40 $(BUILD)/$(1).log; echo "$(1) failed, see $(BUILD)/$(1).log"; exit 1; \
+	fi
+endef
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	@rm -rf $(BUILD)/stages
+	$(call run,synth,$(call synthesize,$(TOP),constraints/func.sdc,$(RTL_FILES),$(BUILD)))
+	python3 flow/cell_counts.py $@ --top $(TOP) --rtl $(RTL_FILES) -o $(BUILD)/synth_cells.txt
+	@tail -3 $(BUILD)/synth_cells.txt
+
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.hash
+	$(call run,floorplan,$(call layout,flow/floorplan.tcl))
+
+$(BUILD)/global_place.def: $(BUILD)/global_place.hash
+	$(call run,global_place,$(call layout,flow/global_place.tcl))
+
+$(BUILD)/place.def: $(BUILD)/place.hash
+	$(call run,place,$(call layout,flow/place.tcl))
+	@tail -2 $(BUILD)/place.log
+
+synth:        $(BUILD)/synth.v
+floorplan:    $(BUILD)/floorplan.def
+global-place: $(BUILD)/global_place.def
+place:        $(BUILD)/place.def
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+# The CI flow: through global placement, then the checks of the
+# constraints, the supply, the macros, the floorplan and the scan chains.
+ci-flow: $(BUILD)/global_place.def
+	$(call run,ci_checks,$(call layout,flow/ci_checks.tcl))
+	@cat $(BUILD)/ci_checks.txt
+	python3 scripts/check_floorplan.py $(BUILD)/global_place.def --lef-dir $(PLATFORM_DIR)/lef \
+	    --config flow/config.tcl --record $(BUILD)/floorplan.txt
+
+ci: ci-flow
+
+check-floorplan: $(BUILD)/place.def
+	python3 scripts/check_floorplan.py $< --lef-dir $(PLATFORM_DIR)/lef \
+	    --config flow/config.tcl --record $(BUILD)/floorplan.txt
+
+early: $(BUILD)/place.def
+	signoff run signoff/$(TOP).toml --early $<
+
+equivalence: $(BUILD)/global_place.def
+	$(call run,equivalence,$(call equivalence,$(TOP),$(BUILD)/global_place.v,$(RTL_FILES),$(BUILD)/equivalence))
+
+# ==========================================================================
+# Pictures
+# ==========================================================================
+
+picture:
+	@for stage in floorplan global_place place; do \
+	    if [ -f $(BUILD)/$$stage.def ]; then \
+	        QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$$stage.def \
+	        PNG=$(BUILD)/$$stage.png openroad -no_init -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	        && echo "$(BUILD)/$$stage.png"; \
+	    fi; \
+	done
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

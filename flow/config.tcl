@@ -1,0 +1,89 @@
+# ==========================================================================
+# config.tcl: floorplan, grid, scan and placement settings
+# ==========================================================================
+
+# Sizes are in um. scripts/check_floorplan.py reads the plain 'set' lines.
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+set utilization        0.54
+set utilization_limit  0.70
+set aspect_ratio       1.1667
+set notch_width        65.0
+set notch_height       40.0
+set core_margin        2.16
+set site               asap7sc7p5t
+
+# ==========================================================================
+# Macros
+# ==========================================================================
+
+set coef_ram           fakeram_256x128
+set ctx_ram            fakeram7_128x64
+set macro_halo         2.0
+set pin_channel        8.0
+set ctx_channel        10.0
+set corner_zone        20.0
+
+# ==========================================================================
+# Rows and taps
+# ==========================================================================
+
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+set tap_reach          30
+set row_min_width      14.0
+
+# ==========================================================================
+# Pins
+# ==========================================================================
+
+set pin_layer_across   M4
+set pin_layer_along    M5
+set pin_corner_gap     5.0
+set pin_end_gap        2.0
+set pin_depth          0.3
+
+# ==========================================================================
+# Power grid
+# ==========================================================================
+
+set rail_width         0.018
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           5.4
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.4
+set m7_width           0.544
+set m8_width           1.6
+set m9_width           1.6
+set upper_pitch        21.6
+set m67_cut_pitch      0.078
+set m89_cut_pitch      0.114
+set supply_pin_layer   M9
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+set scan_chains        32
+set scan_chain_limit   1000
+set scan_hclk_chain    31
+
+# ==========================================================================
+# Routing layers
+# ==========================================================================
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set top_signal_layer   M7
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+set place_density      0.60
+set loop_registers     *.u_loop.state*

@@ -1,0 +1,27 @@
+# ==========================================================================
+# place.tcl: repair and legal placement at the slow corner
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_design global_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+global_connect
+
+save_design place
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+estimate_parasitics -placement
+source $flow_dir/reports.tcl

@@ -1,0 +1,60 @@
+# ==========================================================================
+# setup.tcl: libraries, views and settings for every layout stage
+# ==========================================================================
+
+set flow_dir  [file dirname [file normalize [info script]]]
+set platform  $::env(PLATFORM_DIR)
+set build     $::env(BUILD_DIR)
+set sdc_file  [file normalize $flow_dir/../constraints/func.sdc]
+
+source $flow_dir/config.tcl
+set_thread_count $::env(THREADS)
+
+# The flow keeps scan_en free, so that shift paths are timed and buffered.
+set ::env(RDOQ_SCAN_EN_FREE) 1
+
+# ==========================================================================
+# Views
+# ==========================================================================
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/$coef_ram.lef
+read_lef $platform/lef/$ctx_ram.lef
+
+foreach vt {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+}
+read_liberty $platform/lib/NLDM/$coef_ram.lib
+read_liberty $platform/lib/NLDM/$ctx_ram.lib
+
+# ==========================================================================
+# Procedures shared by the stages
+# ==========================================================================
+
+proc microns {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc load_design {stage} {
+    global build sdc_file platform
+    read_db $build/$stage.odb
+    read_sdc $sdc_file
+    source $platform/setRC.tcl
+}
+
+proc save_design {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+    write_verilog $build/$stage.v
+}
+
+# Repair uses the cells that synthesis may use, and never adds scan flops
+# or clock gates of its own.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDF*}
