@@ -34,3 +34,10 @@ layout = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS) \
 # $(call equivalence,TOP,NETLIST,FILES,FOLDER)
 equivalence = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
               tools/equivalence.sh $(1) $(2) $(4) $(3)
+
+# ==========================================================================
+# Four-state simulation
+# ==========================================================================
+
+# $(call simulate_four_state,TOP,FILES,LOG)
+simulate_four_state = poppy sim $(2) --top $(1) > $(3) 2>&1
