@@ -14,7 +14,7 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place place early check-floorplan picture ci-flow ci equivalence clean FORCE
+.PHONY: all synth floorplan global-place place early check-floorplan picture ci-flow ci equivalence xcheck clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -111,6 +111,23 @@ early: $(BUILD)/place.def
 
 equivalence: $(BUILD)/global_place.def
 	$(call run,equivalence,$(call equivalence,$(TOP),$(BUILD)/global_place.v,$(RTL_FILES),$(BUILD)/equivalence))
+
+# Four-state check that no control output is unknown after reset. The
+# platform's model of the coefficient SRAM ORs each write into the old word,
+# so a corrected copy is made in the build folder.
+MODELS    := $(BUILD)/models
+ICG_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(MODELS)/fakeram_256x128.v: $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+	@mkdir -p $(@D)
+	sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $< > $@
+	@! grep -q '| (mem\[addr_in\])' $@
+
+xcheck: $(MODELS)/fakeram_256x128.v
+	$(call simulate_four_state,rdoq_xcheck_tb,$(RTL_FILES) tb/models/fakeram7_128x64.sv $(ICG_MODEL) \
+	    $(MODELS)/fakeram_256x128.v tests/xcheck/rdoq_xcheck_tb.sv,$(BUILD)/xcheck.log)
+	@grep -v warning $(BUILD)/xcheck.log | tail -3
+	@grep -q '^XCHECK PASS' $(BUILD)/xcheck.log
 
 # ==========================================================================
 # Pictures

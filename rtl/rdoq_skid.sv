@@ -53,13 +53,20 @@ module rdoq_skid #(
     end
   end
 
-  // Data
+  // Output data, reset so that the sideband bits at the block's ports are
+  // never unknown while valid is low
   always_ff @(posedge clk) begin
-    if (out_free && spare_valid) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (out_free && spare_valid) begin
       out_data <= spare_data;
     end else if (out_free && in_fire) begin
       out_data <= in_data;
     end
+  end
+
+  // Spare data
+  always_ff @(posedge clk) begin
     if (!out_free && in_fire) begin
       spare_data <= in_data;
     end
