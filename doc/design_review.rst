@@ -65,11 +65,12 @@ DR-13 minor    Lane 2's context SRAM could not sit       The three context SRAMs
                above its stripe under the notch.         notch's vertical edge.
 DR-14 minor    The loop budget was about 235 ps short    Carry-save differences with one carry chain;  Context-loop slack script at SS
                at SS.                                    SLVT allowed in the loop.
-DR-15 serious  A bank freed only when the last unit of   Open. Lane-local loading (a table written     ``+test=workload`` (figure
-               its CTU ends left two lanes idle behind   only into the lanes that are free) pinned      coefficients_per_cycle)
-               one long unit.                            each CTU to those lanes and cost more than it
-                                                         saved (specification 5.3), so loads wait for
-                                                         every lane.
+DR-15 serious  A bank freed only when the last unit of   A 56-word table store in the loader takes     ``+test=workload``, ``+test=ctx``
+               its CTU ends left two lanes idle behind   each load at once and writes it into every    (case d)
+               one long unit.                            busy lane when its bank may be overwritten.
+                                                         A lane takes new units only below 1,024
+                                                         queued coefficients, and the order queue
+                                                         holds 128 units (specification 5.3, 5.4, 6).
 DR-16 serious  A last position pulled back into an       The fixup keeps two groups' change costs and  ``+test=directed`` (case e)
                earlier group changed that group's        redoes the last group after the decision.
                parity with no costs kept.
@@ -87,10 +88,10 @@ R2-1  serious  After three CTUs with no units, a unit    A CTU marker beat start
                numbered 4 mod 4 = 0 found table 0 and    ones too, and a marker more than one CTU
                used a table four CTUs old.               ahead of the loader waits (specification
                                                          5.2).
-R2-2  serious  Lane-to-lane copies: a table's only       No copies. Every table is written into every  ``+test=ctx`` (case e)
-               copies were overwritten before a busy     lane, and a load waits until its bank may be
-               lane copied it, which hung the block.     overwritten in all of them (specification
-                                                         5.3).
+R2-2  serious  Lane-to-lane copies: a table's only       No copies. Every table reaches every lane,    ``+test=ctx`` (case e)
+               copies were overwritten before a busy     from the stream or from the loader's table
+               lane copied it, which hung the block.     store, which keeps it until every lane owed
+                                                         it has it (specification 5.3).
 R2-3  serious  A 32x32 unit takes 129 ring words, so     32x32 records in two flip-flop entries per    ``+test=workload``, ``+test=ctx``
                two do not fit in 256 and large units     lane; such a unit is admitted with 128 free   (case e)
                run at about 2.6 coefficients per cycle.  words.
@@ -107,7 +108,9 @@ R2-5  minor    With F >= 3 and zero kept, sign hiding    The front end forms D(1
 
 The fixes of R2-1 to R2-4 change the architecture: CTU markers on the
 coefficient stream, a table number on the context stream, loads into every
-lane without copies, and record entries for 32x32 units. An independent
+lane without copies between lanes, and record entries for 32x32 units. A
+table store in the loader was added later for DR-15 and has not had an
+independent reading. An independent
 reading of the changed plan found the cases R3-1 to R3-6 below.
 
 The following table gives the findings of that reading.
@@ -115,9 +118,9 @@ The following table gives the findings of that reading.
 ===== ======== ======================================== ============================================ ======================================
 ID    Severity Failing case                             Fix                                          Covered by
 ===== ======== ======================================== ============================================ ======================================
-R3-1  serious  A table written only into the lanes free  Loads wait for every lane (specification     ``+test=workload``
-               at its first beat pinned each dense CTU   5.3).
-               to one or two lanes, about 1.5
+R3-1  serious  A table written only into the lanes free  Every table reaches every lane, from the      ``+test=workload``
+               at its first beat pinned each dense CTU   stream or from the table store
+               to one or two lanes, about 1.5            (specification 5.3).
                coefficients per cycle.
 R3-2  serious  The loader could run two tables ahead of  A load of table t waits while the current     ``+test=ctx``
                the dispatcher and shift every later CTU  CTU is t - 2.

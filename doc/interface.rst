@@ -149,8 +149,12 @@ Case                                           Outcome
 A context load and a context prefetch read in  The read goes first. The load's word waits in
 the same lane                                  the lane's write queue, and ``ctx_ready`` falls
                                                when a queue that the load writes is full.
-A load whose bank holds a table still in use   The load waits (``ctx_ready`` low) until the
-in every lane                                  bank may be overwritten in at least one lane.
+A load while a lane is still owed the          The load waits (``ctx_ready`` low) until that
+previous table                                 lane has the table or the dispatcher has passed
+                                               its CTU.
+A load whose bank holds a table still in use   The load is taken at once, and those lanes get
+in some lanes                                  it from the table store when their bank may be
+                                               overwritten.
 A unit of a CTU whose table has not been       The unit and the stream behind it wait at the
 loaded                                         dispatcher (``coef_ready`` low).
 A CTU marker more than one CTU ahead of the    The marker waits until the next load ends.

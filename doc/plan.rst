@@ -451,28 +451,44 @@ modulo 4 are unambiguous.
 5.3 Loading
 -----------
 
-Bank b of a lane may be overwritten when it holds no table, or when the
-dispatcher has a current CTU, the bank's table is not that CTU's and the lane
-has no unfinished unit of the bank's table. A load of table t is accepted (its
-first beat taken) only when bank t mod 2 may be overwritten in every lane, and,
-once a marker has been accepted, only when the current CTU is not t - 2
-(modulo 4). The table is then written into every lane. ``ctx_ready`` is high
-when a load may start or is in progress and every write queue has room.
+Bank b of a lane may be overwritten when it holds no table, or when the lane
+has no unfinished unit of the bank's table and either the bank is marked
+stale or the dispatcher has a current CTU whose table is not the bank's. A
+load of table t is accepted (its first beat taken) when the table store is
+free and, once a marker has been accepted, the current CTU is not t - 2
+(modulo 4). The load is written at once into every lane whose bank t mod 2
+may be overwritten at its first beat, and words 0 to 55 are also kept in the
+table store. Every other lane is owed the table and keeps its bank as it is
+until the bank may be overwritten. The store then writes the 56 words into
+it. A lane still owed table t when the marker of CTU t + 1 is accepted gets
+no copy, and its bank is marked stale, because no later unit needs table t.
+The store is free when no lane is owed its table or being written from it. A
+discarded load leaves the banks that it was writing with no table and writes
+nothing from the store. ``ctx_ready`` is high when a load may start or is in
+progress and every write queue has room.
 
-A load that went ahead into only the lanes that were free at its first beat
-was tried and lost more than it gained: the CTU of such a table can use only
-those lanes, and on the workload the block fell from 2.64 to 1.73
-coefficients per cycle. Loads therefore wait for every lane.
+Words 56 to 63 carry only unused contexts, so a bank written from the store
+keeps its earlier contents there.
+
+Without the store, a load waited until its bank could be overwritten in every
+lane. One lane busy with a long unit then held back the next table while the
+other lanes ran dry, and the workload ran at 2.64 coefficients per cycle. A
+load written only into the lanes that were free at its first beat pinned its
+CTU to those lanes and gave 1.73.
 
 5.4 Dispatch
 ------------
 
-A unit of CTU c is given only to a lane whose bank c mod 2 holds table c.
-Among those with room in their ring (section 8.1) it goes to the one with the
-fewest queued coefficients, and of equal counts the lowest lane. A unit whose
-table has not been loaded yet waits at the dispatcher, and so does the stream
-behind it. A lane does not start a unit while its table is still being
-written.
+A unit of CTU c is given only to a lane whose bank c mod 2 holds table c, also
+while the table is still being written into it. A lane that is only owed the
+table gets no unit of c, because its bank still holds the older table of the
+same parity. Among those lanes with room in their ring (section 8.1) and fewer
+than 1,024 coefficients queued, it goes to the one with the fewest queued
+coefficients, and of equal counts the lowest lane. The limit keeps a unit from
+being admitted behind a long queue, where it would hold the output while the
+finished units behind it fill the other rings. A unit whose table has not
+been loaded yet waits at the dispatcher, and so does the stream behind it. A
+lane does not start a unit while its table is still being written.
 
 6 Order
 =======
@@ -481,7 +497,9 @@ Units leave on both output streams in the order in which they were accepted.
 The level beats of a unit leave together, in the order of section 3.2. The
 order between the two streams is free: a unit's cost beat may leave before,
 during or after its level beats. CTU markers and discarded units produce no
-output.
+output. The order of accepted units is kept in a queue of 128 entries, which
+covers the 128 units that two lanes can hold while a long unit in the third
+holds the output. A unit is admitted only while the queue has room.
 
 7 Throughput and latency
 ========================
@@ -530,7 +548,9 @@ rewritten: the output read returns zeros for them.
 Each lane owns one ``fakeram7_128x64`` with the two banks of section 5.1. The
 lane reads the words that a group needs ahead of the group. Loads reach it
 through a four-word write queue that writes only in cycles that the reads
-leave free, at least 4 of every 16.
+leave free, at least 4 of every 16. The loader's table store holds 56 words of
+64 bits in flip-flops (3,584). It shifts as a ring behind its own clock gate,
+which opens only in cycles in which a word enters or leaves.
 
 8.3 Timing views
 ----------------
@@ -548,8 +568,8 @@ The following table gives the units and their estimated sizes.
 Unit                                                    Module                   Count Cells
 ======================================================= ======================== ===== ========
 Unit parser, markers, lane choice, staging, word writes ``rdoq_dispatch``        1     4,000
-Context loader and bank states                          ``rdoq_ctx_load``        1     1,000
-In-order level and cost output                          ``rdoq_out_merge``       1     1,500
+Context loader, table store and bank states             ``rdoq_ctx_load``        1     5,000
+In-order level and cost output                          ``rdoq_out_merge``       1     2,400
 AHB slave, registers, crossings                         ``rdoq_regs``            1     1,500
 Lane: ring, scan, write-back, output read, ctx port     ``rdoq_lane_buffer``     3     2,500
 Lane: quantizer, distortion, rate products, loop        ``rdoq_lane_core``       3     10,000

@@ -69,6 +69,11 @@ module rdoq #(
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
+  // Order queue depth. Two lanes hold up to 128 units between them, which
+  // may all finish while a long unit in the third lane holds the output.
+  localparam int ORDER_DEPTH = 128;
+  localparam int FREE_BITS   = $clog2(ORDER_DEPTH) + 1;
+
   // Reset groups
   localparam int RESET_DISPATCH = 0;
   localparam int RESET_CONTEXT  = 1;
@@ -215,12 +220,12 @@ module rdoq #(
   logic                     assign_valid;
   logic [LANE_BITS-1:0]     assign_lane;
   logic                     assign_bank;
-  logic [LANES-1:0]         lane_has_table;
+  logic [LANES-1:0][3:0]    lane_tables;
   logic                     marker_ok;
 
   logic                     ord_valid;
   logic [LANE_BITS-1:0]     ord_lane;
-  logic [6:0]               ord_free;
+  logic [FREE_BITS-1:0]     ord_free;
 
   logic [31:0]              units_in;
   logic [31:0]              units_out;
@@ -229,7 +234,8 @@ module rdoq #(
   logic [31:0]              ctus;
 
   rdoq_dispatch #(
-    .LANES (LANES)
+    .LANES       (LANES),
+    .ORDER_DEPTH (ORDER_DEPTH)
   ) dispatch (
     .clk            (clk),
     .rst_n          (reset_n[RESET_DISPATCH]),
@@ -262,7 +268,7 @@ module rdoq #(
     .assign_valid   (assign_valid),
     .assign_lane    (assign_lane),
     .assign_bank    (assign_bank),
-    .lane_has_table (lane_has_table),
+    .lane_tables    (lane_tables),
     .marker_ok      (marker_ok),
     .ord_valid      (ord_valid),
     .ord_lane       (ord_lane),
@@ -289,6 +295,7 @@ module rdoq #(
   ) ctx_load (
     .clk            (clk),
     .rst_n          (reset_n[RESET_CONTEXT]),
+    .scan_en        (scan_en),
     .ctx_valid      (ctx_buf_valid),
     .ctx_ready      (ctx_buf_ready),
     .ctx_data       (ctx_buf_data),
@@ -300,7 +307,7 @@ module rdoq #(
     .assign_valid   (assign_valid),
     .assign_lane    (assign_lane),
     .assign_bank    (assign_bank),
-    .lane_has_table (lane_has_table),
+    .lane_tables    (lane_tables),
     .marker_ok      (marker_ok),
     .release_valid  (release_valid),
     .release_bank   (release_bank),
@@ -371,7 +378,8 @@ module rdoq #(
   // --------------------------------------------------------------------------
 
   rdoq_out_merge #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .DEPTH (ORDER_DEPTH)
   ) out_merge (
     .clk        (clk),
     .rst_n      (reset_n[RESET_OUTPUT]),

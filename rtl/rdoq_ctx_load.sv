@@ -1,5 +1,5 @@
 // ==========================================================================
-// rdoq_ctx_load.sv: context-table loader and bank states
+// rdoq_ctx_load.sv: context-table loader, table store and bank states
 // ==========================================================================
 
 module rdoq_ctx_load #(
@@ -7,6 +7,7 @@ module rdoq_ctx_load #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // Context stream
   input  logic                       ctx_valid,
@@ -22,7 +23,7 @@ module rdoq_ctx_load #(
   input  logic                       assign_valid,
   input  logic [$clog2(LANES)-1:0]   assign_lane,
   input  logic                       assign_bank,
-  output logic [LANES-1:0]           lane_has_table,
+  output logic [LANES-1:0][3:0]      lane_tables,
   output logic                       marker_ok,
 
   // Lanes
@@ -39,6 +40,12 @@ module rdoq_ctx_load #(
 );
 
   localparam int COUNT_BITS = 8;
+
+  // Words 56 to 63 hold only unused contexts, so the store keeps words 0 to
+  // 55 and a lane written from it keeps its old contents above them. The
+  // count must be even, because odd words are kept inverted.
+  localparam int         STORE_WORDS = 56;
+  localparam logic [5:0] STORE_LAST  = 6'(STORE_WORDS - 1);
 
   // ------------------------------------------------------------------------
   // State
@@ -64,27 +71,37 @@ module rdoq_ctx_load #(
   logic [1:0]                             load_table;
   logic [LANES-1:0]                       load_lanes;
 
+  // Lanes still owed the stored table, and lanes being written from it
+  logic [LANES-1:0]                       lane_owed;
+  logic [LANES-1:0]                       lane_copying;
+  logic [LANES-1:0][5:0]                  copy_last;
+  logic [5:0]                             store_head;
+
   // Word register toward the write queues
   logic [LANES-1:0]                       word_pending;
-  logic                                   word_last;
+  logic [LANES-1:0]                       word_last;
 
   // ------------------------------------------------------------------------
   // Overwrite rule
   // ------------------------------------------------------------------------
 
+  // A bank marked stale gets no new units, so once its units are done it
+  // may be overwritten whatever its number.
   logic [LANES-1:0][1:0]                  overwrite_ok;
   logic [LANES-1:0]                       start_lanes;
   logic                                   start_bank;
   logic                                   table_ahead;
+  logic                                   store_busy;
   logic                                   start_ok;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int bank = 0; bank < 2; bank++) begin
         overwrite_ok[lane][bank] = !bank_valid[lane][bank]
-                                || (ctu_known
-                                    && {bank_high[lane][bank], bank[0]} != ctu_current
-                                    && unit_count[lane][bank] == '0);
+                                || (unit_count[lane][bank] == '0
+                                    && (!bank_current[lane][bank]
+                                        || (ctu_known
+                                            && {bank_high[lane][bank], bank[0]} != ctu_current)));
       end
     end
   end
@@ -103,9 +120,11 @@ module rdoq_ctx_load #(
   // that CTU may still be waiting for a lane.
   assign table_ahead = ctu_known && ctx_table == ctu_current + 2'd2;
 
-  // A table waits until it can be written into every lane, because a lane
-  // that misses a table would get no unit of its CTU.
-  assign start_ok = !table_ahead && &start_lanes;
+  // A load is taken once every lane owed the previous table has had it
+  // from the store or has been let off. Lanes that are busy at the first
+  // beat get the new table from the store later.
+  assign store_busy = |lane_owed || |lane_copying;
+  assign start_ok   = !table_ahead && !store_busy;
 
   // ------------------------------------------------------------------------
   // Stream control
@@ -204,16 +223,108 @@ module rdoq_ctx_load #(
   end
 
   // ------------------------------------------------------------------------
+  // Table store
+  // ------------------------------------------------------------------------
+
+  // The store shifts by one word for every word taken from the stream or
+  // copied out, and a copied word goes round to the tail. It needs no
+  // address decode and no read multiplexer. After a complete load its head
+  // holds word 0.
+  logic [LANES-1:0] copy_join;
+  logic [LANES-1:0] copy_end;
+  logic             copy_issue;
+  logic             store_fill;
+  logic             store_shift;
+  logic [5:0]       head_next;
+  logic             store_clk;
+  logic [63:0]      store_word [STORE_WORDS];
+
+  assign copy_issue  = !load_active && |lane_copying && word_drain;
+  assign store_fill  = word_forward && (load_start || word_index <= STORE_LAST);
+  assign store_shift = store_fill || copy_issue;
+  assign head_next   = (store_head == STORE_LAST) ? 6'd0 : store_head + 6'd1;
+
+  rdoq_clock_gate store_gate (
+    .clk         (clk),
+    .enable      (store_shift || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  // Odd words are kept inverted, so that each flip-flop drives the next
+  // from its inverting output with no inverter between them.
+  always_ff @(posedge store_clk) begin
+    for (int word = 0; word < STORE_WORDS - 1; word++) begin
+      store_word[word] <= ~store_word[word + 1];
+    end
+    store_word[STORE_WORDS - 1] <= store_fill ? ~ctx_data : ~store_word[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_head <= '0;
+    end else if (load_complete) begin
+      store_head <= '0;
+    end else if (copy_issue) begin
+      store_head <= head_next;
+    end
+  end
+
+  // A lane owed the table starts its copy once its bank may be overwritten,
+  // at whatever word the head holds, and ends at the word before it. It is
+  // let off when the dispatcher has passed the table's CTU, because no unit
+  // will ask for the table any more.
+  logic             store_passed;
+  logic [5:0]       join_word;
+
+  assign store_passed = ctu_known && ctu_current == load_table + 2'd1;
+  assign join_word    = copy_issue ? head_next : store_head;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      copy_join[lane] = lane_owed[lane] && !load_active && overwrite_ok[lane][load_table[0]];
+      copy_end[lane]  = copy_issue && lane_copying[lane] && store_head == copy_last[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_owed    <= '0;
+      lane_copying <= '0;
+    end else begin
+      if (load_start) begin
+        lane_owed <= ~start_lanes;
+      end else if (load_abort || store_passed) begin
+        lane_owed <= '0;
+      end else begin
+        lane_owed <= lane_owed & ~copy_join;
+      end
+      lane_copying <= (lane_copying & ~copy_end) | copy_join;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (copy_join[lane]) begin
+        copy_last[lane] <= (join_word == 6'd0) ? STORE_LAST : join_word - 6'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Word register
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_pending <= '0;
-      word_last    <= 1'b0;
+      word_last    <= '0;
     end else if (word_forward) begin
       word_pending <= load_start ? start_lanes : load_lanes;
-      word_last    <= load_complete;
+      word_last    <= load_complete ? load_lanes : '0;
+    end else if (copy_issue) begin
+      word_pending <= lane_copying;
+      word_last    <= copy_end;
     end else begin
       word_pending <= word_pending & ~cw_ready;
     end
@@ -223,6 +334,9 @@ module rdoq_ctx_load #(
     if (word_forward) begin
       cw_addr <= load_start ? {start_bank, 6'd0} : {load_table[0], word_index};
       cw_data <= ctx_data;
+    end else if (copy_issue) begin
+      cw_addr <= {load_table[0], store_head};
+      cw_data <= store_word[0];
     end
   end
 
@@ -241,19 +355,28 @@ module rdoq_ctx_load #(
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         // Last word handed to the lane
-        if (word_last && word_pending[lane] && cw_ready[lane]) begin
+        if (word_last[lane] && word_pending[lane] && cw_ready[lane]) begin
           bank_loading[lane][cw_addr[6]] <= 1'b0;
         end
 
-        if (load_start) begin
-          if (start_lanes[lane]) begin
-            bank_valid[lane][start_bank]   <= 1'b1;
-            bank_current[lane][start_bank] <= 1'b1;
-            bank_loading[lane][start_bank] <= 1'b1;
-            bank_high[lane][start_bank]    <= ctx_table[1];
-          end else begin
-            bank_current[lane][start_bank] <= 1'b0;
-          end
+        if (load_start && start_lanes[lane]) begin
+          bank_valid[lane][start_bank]   <= 1'b1;
+          bank_current[lane][start_bank] <= 1'b1;
+          bank_loading[lane][start_bank] <= 1'b1;
+          bank_high[lane][start_bank]    <= ctx_table[1];
+        end
+
+        // A lane let off the copy keeps a table four CTUs old under the
+        // number of a coming one, so the bank is marked stale
+        if (store_passed && lane_owed[lane]) begin
+          bank_current[lane][load_table[0]] <= 1'b0;
+        end
+
+        if (copy_join[lane]) begin
+          bank_valid[lane][load_table[0]]   <= 1'b1;
+          bank_current[lane][load_table[0]] <= 1'b1;
+          bank_loading[lane][load_table[0]] <= 1'b1;
+          bank_high[lane][load_table[0]]    <= load_table[1];
         end
 
         // Part of the table is already written, so the bank holds nothing
@@ -311,12 +434,14 @@ module rdoq_ctx_load #(
     end
   end
 
+  // Tables held as current, by lane and table number
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_has_table[lane] = ctu_known
-                          && bank_valid[lane][ctu_current[0]]
-                          && bank_current[lane][ctu_current[0]]
-                          && bank_high[lane][ctu_current[0]] == ctu_current[1];
+      for (int number = 0; number < 4; number++) begin
+        lane_tables[lane][number] = bank_valid[lane][number % 2]
+                                 && bank_current[lane][number % 2]
+                                 && bank_high[lane][number % 2] == 1'(number / 2);
+      end
     end
   end
 

@@ -3,8 +3,10 @@
 // ==========================================================================
 
 module rdoq_dispatch #(
-  parameter  int LANES     = 3,
-  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
+  parameter  int LANES       = 3,
+  parameter  int ORDER_DEPTH = 128,
+  localparam int LANE_BITS   = (LANES > 1) ? $clog2(LANES) : 1,
+  localparam int FREE_BITS   = $clog2(ORDER_DEPTH) + 1
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -45,13 +47,13 @@ module rdoq_dispatch #(
   output logic                       assign_valid,
   output logic [LANE_BITS-1:0]       assign_lane,
   output logic                       assign_bank,
-  input  logic [LANES-1:0]           lane_has_table,
+  input  logic [LANES-1:0][3:0]      lane_tables,
   input  logic                       marker_ok,
 
   // Output order
   output logic                       ord_valid,
   output logic [LANE_BITS-1:0]       ord_lane,
-  input  logic [6:0]                 ord_free,
+  input  logic [FREE_BITS-1:0]       ord_free,
 
   // Counters
   output logic [31:0]                units_in,
@@ -63,9 +65,9 @@ module rdoq_dispatch #(
   // pair of the next odd row beat, so one beat per cycle never stalls.
   localparam int         DEPTH  = 3;
 
-  // The loader updates lane_has_table and marker_ok in the cycle after
-  // ctu_valid, and the lane choice registers them once more. Units and
-  // markers therefore wait two cycles after a marker is taken.
+  // The loader updates marker_ok in the cycle after ctu_valid, so a marker
+  // waits two cycles after the one before it. Units need no wait, because
+  // the lane choice looks up the tables by the CTU number kept here.
   localparam logic [2:0] SETTLE = 3'd2;
 
   // Queue entry: two words of one unit, or a cancel mark for the unit
@@ -161,7 +163,8 @@ module rdoq_dispatch #(
     .ls_free_words  (ls_free_words),
     .ls_free_entry  (ls_free_entry),
     .ls_queued      (ls_queued),
-    .lane_has_table (lane_has_table),
+    .lane_tables    (lane_tables),
+    .ctu            (ctu_number),
     .size           (coef_size),
     .found          (lane_found),
     .lane           (lane_chosen),
@@ -181,17 +184,17 @@ module rdoq_dispatch #(
   // waits until the free entries exceed the units admitted and not yet sent
   // to it. One more entry covers the admission in the cycle that the room
   // is sampled.
-  logic [6:0] units_open;
-  logic       order_room;
-  logic       cancel_pop;
+  logic [FREE_BITS-1:0] units_open;
+  logic                 order_room;
+  logic                 cancel_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      units_open <= 7'd0;
+      units_open <= '0;
       order_room <= 1'b0;
     end else begin
-      units_open <= units_open + 7'(admit) - 7'(ord_valid) - 7'(cancel_pop);
-      order_room <= {1'b0, ord_free} > {1'b0, units_open} + 8'd1;
+      units_open <= units_open + FREE_BITS'(admit) - FREE_BITS'(ord_valid) - FREE_BITS'(cancel_pop);
+      order_room <= {1'b0, ord_free} > {1'b0, units_open} + (FREE_BITS + 1)'(1);
     end
   end
 
@@ -238,7 +241,7 @@ module rdoq_dispatch #(
       // is still uncounted when the loader sees the new one.
       take = settled && drained && (marker_ok || !synced);
     end else if (beat_start) begin
-      take = settled && order_room && lane_found;
+      take = order_room && lane_found;
     end else begin
       take = 1'b1;
     end

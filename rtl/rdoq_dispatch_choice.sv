@@ -13,9 +13,10 @@ module rdoq_dispatch_choice #(
   input  logic [LANES-1:0][8:0]      ls_free_words,
   input  logic [LANES-1:0]           ls_free_entry,
   input  logic [LANES-1:0][11:0]     ls_queued,
-  input  logic [LANES-1:0]           lane_has_table,
+  input  logic [LANES-1:0][3:0]      lane_tables,
 
   // Query for the unit at the parser
+  input  logic [1:0]                 ctu,
   input  logic [1:0]                 size,
   output logic                       found,
   output logic [LANE_BITS-1:0]       lane,
@@ -44,6 +45,11 @@ module rdoq_dispatch_choice #(
   function automatic logic [11:0] unit_coefs(input logic [1:0] unit_size);
     unit_coefs = 12'd16 << {unit_size, 1'b0};
   endfunction
+
+  // A lane takes a unit only while fewer coefficients than one 32x32 unit
+  // wait in it. A unit admitted behind a longer queue holds the output for
+  // that long, and the finished units behind it fill the other rings.
+  localparam logic [12:0] QUEUE_LIMIT = 13'd1024;
 
   // --------------------------------------------------------------------------
   // Bookings
@@ -93,9 +99,10 @@ module rdoq_dispatch_choice #(
   // --------------------------------------------------------------------------
 
   logic [LANES-1:0][3:0]       room;
-  logic [LANES-1:0]            has_table;
+  logic [LANES-1:0][3:0]       has_table;
   logic [LANES-1:0][LANES-1:0] ahead;
   logic [LANES-1:0][12:0]      load;
+  logic [LANES-1:0]            short_queue;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -105,12 +112,15 @@ module rdoq_dispatch_choice #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room      <= '0;
-      has_table <= '0;
-      ahead     <= '0;
+      room        <= '0;
+      has_table   <= '0;
+      short_queue <= '0;
+      ahead       <= '0;
     end else begin
-      has_table <= lane_has_table;
+      has_table <= lane_tables;
       for (int i = 0; i < LANES; i++) begin
+        short_queue[i] <= load[i] < QUEUE_LIMIT;
+
         for (int s = 0; s < 4; s++) begin
           room[i][s] <= {2'b0, ls_free_words[i]} >= {1'b0, booked_words[i]} + {1'b0, ring_words(2'(s))};
         end
@@ -142,7 +152,7 @@ module rdoq_dispatch_choice #(
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      eligible[i] = has_table[i] && room[i][size];
+      eligible[i] = has_table[i][ctu] && room[i][size] && short_queue[i];
     end
 
     for (int i = 0; i < LANES; i++) begin

@@ -3,7 +3,9 @@
 // ==========================================================================
 
 module rdoq_out_merge #(
-  parameter int LANES = 3
+  parameter  int LANES     = 3,
+  parameter  int DEPTH     = 128,
+  localparam int FREE_BITS = $clog2(DEPTH) + 1
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -11,7 +13,7 @@ module rdoq_out_merge #(
   // Unit order from the dispatcher
   input  logic                           ord_valid,
   input  logic [$clog2(LANES)-1:0]       ord_lane,
-  output logic [6:0]                     ord_free,
+  output logic [FREE_BITS-1:0]           ord_free,
 
   // Lane level streams
   input  logic [LANES-1:0]               lo_valid,
@@ -44,7 +46,6 @@ module rdoq_out_merge #(
 );
 
   localparam int LANE_BITS    = $clog2(LANES);
-  localparam int DEPTH        = 64;
   localparam int INDEX_BITS   = $clog2(DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;
 
