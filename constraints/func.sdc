@@ -66,10 +66,10 @@ set_load 10 [get_ports {cost_* ahb_*}]
 
 set outside [at_mean_arrival clk]
 
-# Scan chains 0 to 30 hold the clk registers and chain 31 the hclk ones.
+# Scan chains 0 to 46 hold the clk registers and chain 47 the hclk ones.
 set clk_scan_in  {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 31} {incr chain} {
+for {set chain 0} {$chain < 47} {incr chain} {
     lappend clk_scan_in  "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
@@ -117,10 +117,10 @@ set_output_delay {*}$fabric -max 1350 [get_ports {ahb_hreadyout ahb_hrdata* ahb_
 set_output_delay {*}$fabric -min 0    [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 
 # reset and scan chain
-set_input_delay  {*}$fabric -max 1000 [get_ports {hrst_n scan_in[31]}]
-set_input_delay  {*}$fabric -min 0    [get_ports {hrst_n scan_in[31]}]
-set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[31]}]
-set_output_delay {*}$fabric -min 0    [get_ports {scan_out[31]}]
+set_input_delay  {*}$fabric -max 1000 [get_ports {hrst_n scan_in[47]}]
+set_input_delay  {*}$fabric -min 0    [get_ports {hrst_n scan_in[47]}]
+set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[47]}]
+set_output_delay {*}$fabric -min 0    [get_ports {scan_out[47]}]
 
 # ==========================================================================
 # Test ports

@@ -620,8 +620,8 @@ SRAM and 2 mW for each context SRAM.
 
 Every flip-flop is a scan flip-flop. Chains never mix the two clocks, hold at
 most 1,000 flip-flops each and never end on a synchronizer's first stage. The
-RTL declares ``scan_en``, ``test_mode``, ``scan_in[31:0]`` and
-``scan_out[31:0]`` with the outputs tied low, and the flow swaps and stitches
+RTL declares ``scan_en``, ``test_mode``, ``scan_in[47:0]`` and
+``scan_out[47:0]`` with the outputs tied low, and the flow swaps and stitches
 the flip-flops by script. Clock gates sit behind ``rdoq_clock_gate`` around the
 platform's ICG cell, with the test enable driven by ``scan_en``. Each lane's
 logic is gated when the lane is idle. The gate opens during reset.

@@ -69,9 +69,9 @@ set supply_pin_layer   M9
 # Scan
 # ==========================================================================
 
-set scan_chains        32
+set scan_chains        48
 set scan_chain_limit   1000
-set scan_hclk_chain    31
+set scan_hclk_chain    47
 
 # ==========================================================================
 # Routing layers

@@ -63,8 +63,8 @@ module rdoq #(
   // Test
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [31:0]  scan_in,
-  output logic [31:0]  scan_out
+  input  logic [47:0]  scan_in,
+  output logic [47:0]  scan_out
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;

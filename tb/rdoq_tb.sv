@@ -174,8 +174,8 @@ module rdoq_tb;
 
   logic         scan_en;
   logic         test_mode;
-  logic [31:0]  scan_in;
-  logic [31:0]  scan_out;
+  logic [47:0]  scan_in;
+  logic [47:0]  scan_out;
 
   rdoq dut (
     .clk           (clk),

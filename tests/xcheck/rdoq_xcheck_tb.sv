@@ -53,8 +53,8 @@ module rdoq_xcheck_tb;
   logic         ahb_hresp;
   logic         scan_en;
   logic         test_mode;
-  logic [31:0]  scan_in;
-  logic [31:0]  scan_out;
+  logic [47:0]  scan_in;
+  logic [47:0]  scan_out;
 
   integer       errors = 0;
   integer       cycle;
