@@ -14,7 +14,7 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place place early check-floorplan picture ci-flow ci equivalence xcheck clean FORCE
+.PHONY: all synth floorplan global-place place early check-floorplan picture ci-flow ci ci-function ci-layout equivalence xcheck clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -100,7 +100,20 @@ ci-flow: $(BUILD)/global_place.def
 	python3 scripts/check_floorplan.py $(BUILD)/global_place.def --lef-dir $(PLATFORM_DIR)/lef \
 	    --config flow/config.tcl --record $(BUILD)/floorplan.txt
 
-ci: ci-flow
+# The whole CI run: the model, the testbench and mutants, the four-state
+# check, and the layout through global placement with its checks, the
+# equivalence proof and the early sign-off of the constraints.
+ci: ci-function ci-layout
+
+ci-function:
+	python3 model/rdoq_model.py --selftest
+	python3 model/rdoq_model.py --check tests/cases
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	$(MAKE) xcheck
+
+ci-layout: ci-flow
+	$(MAKE) equivalence
+	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place.def --out build/signoff/early -j 4
 
 check-floorplan: $(BUILD)/place.def
 	python3 scripts/check_floorplan.py $< --lef-dir $(PLATFORM_DIR)/lef \
@@ -138,7 +151,8 @@ picture:
 	    if [ -f $(BUILD)/$$stage.def ]; then \
 	        QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$$stage.def \
 	        PNG=$(BUILD)/$$stage.png openroad -no_init -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
-	        && echo "$(BUILD)/$$stage.png"; \
+	        && convert $(BUILD)/$$stage.png -resize 480x480 -colors 64 $(BUILD)/$$stage-small.png \
+	        && echo "$(BUILD)/$$stage.png $(BUILD)/$$stage-small.png"; \
 	    fi; \
 	done
 

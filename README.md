@@ -1,0 +1,90 @@
+<!-- ======================================================================= -->
+<!-- README.md: the rdoq block, its status and how to build it               -->
+<!-- ======================================================================= -->
+
+# Cayuga-RDOQ
+
+`rdoq` is the rate-distortion optimized quantizer of an HEVC encoder core,
+built as an ASAP7 hard macro for an 800 MHz compute clock. Three lanes take
+transform units from 4x4 to 32x32 off a 128-bit coefficient stream, choose
+each level by distortion plus lambda times CABAC rate at one coefficient per
+cycle each, zero sub-blocks, choose the last position and hide signs, and
+return levels and per-unit costs in arrival order. Six SRAMs hold the
+coefficient rings and the per-CTU context-cost tables. The specification is
+`doc/plan.rst`, the ports and registers are in `doc/interface.rst`.
+
+![Placed layout](runs/pictures/place-2026-12-23.png)
+
+The block is **not signed off**. The RTL is not frozen, and the layout has
+been taken through placement only.
+
+## Targets and results
+
+The following table gives each target against the latest measured figure and
+the run that gave it. Timing figures are at SS (0.63 V, 100 C) with 5%
+derates and the setup uncertainty, with ideal clocks before the clock tree.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Compute clock `clk` | 1.25 ns at SS with OCV | WNS 0 ps, worst +42.6 ps (placement) | `runs/first-placement.rst`, 533a3ca |
+| Fabric clock `hclk` | 2.5 ns | worst +526 ps (placement) | `runs/first-placement.rst`, 533a3ca |
+| Context loop in one cycle | no exception, slack reported at SS | +119.2 ps (placement) | `runs/first-placement.rst`, 533a3ca |
+| Hold at FF | met | not run | none |
+| Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | testbench `+test=workload`, 5dbdac0 |
+| First level latency | within N*N + 32 cycles | N*N + 25 | testbench `+test=latency`, 5dbdac0 |
+| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 187,533 cells | `runs/first-placement.rst`, 533a3ca |
+| SLVT share | at most 35% of cells | 8.1% | `runs/first-placement.rst`, 533a3ca |
+| Starting utilization | 54% on the L core | 53.5% | `runs/first-placement.rst`, 533a3ca |
+| Static IR drop | within 3% per rail | not run | none |
+| Routing layers | signals M1 to M7, supply M8 and M9 | not routed yet | none |
+| Mutants | 85% of 30, 70% of 20 in control | 76.7% of 30 (miss), control passed | sign-off `--only mutants`, 2abb2ad |
+| Sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not run | CI |
+
+## Open items
+
+- The block is about 3.7 times the estimated size. The lanes' rate products
+  and pipeline registers and the cost unit's write-back queue are being
+  reduced.
+- The mutation check catches 23 of 30 mutants over all modules, 3 short of
+  the bar (`tb/pending`).
+- Clock trees, hold, routing, GDS and the whole sign-off run have not been
+  done. Coverage is not yet in CI.
+
+## Building and testing
+
+The test command is
+
+    make ci
+
+which `.ci/run` calls. It runs the reference model's self-test and its check
+of the committed test cases, the sign-off command on the lock, the design
+description, the testbench and mutants, a four-state reset simulation, the
+layout through global placement with its constraint, supply, macro,
+floorplan and scan checks, the equivalence proof of that netlist against the
+RTL, and the early sign-off of the constraints on the placed layout.
+
+`make` alone rebuilds synthesis, floorplan and placement into `build/rdoq/`.
+Each stage reruns only when the content of its inputs changes.
+
+The project needs the sign-off command `signoff` (every check of the sign-off
+and its verdict), Python 3, Verilator, Yosys, OpenROAD, and for pictures
+ImageMagick. Synthesis, layout, simulation and equivalence each run on one
+tool. `tools/README.rst` names them, gives their versions and which step each
+one runs, and `tools/tools.mk` holds their command lines.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | the self-checking testbench and the model of the context SRAM |
+| `model/` | bit-exact reference model and the generator of the test cases |
+| `tests/cases/` | test vectors written by `model/gen_cases.py` |
+| `tests/xcheck/` | four-state reset check |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | floorplan, pins, power grid, scan, placement and report scripts |
+| `scripts/` | floorplan check and pictures |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | table of runs and their records |
+| `doc/` | specification, interface and plan review |
+| `tools/` | tool commands, synthesis script and tool notes |
