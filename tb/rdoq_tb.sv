@@ -26,6 +26,13 @@ module rdoq_tb;
   localparam int  COMPUTE_RESETS = 4;
   localparam int  FABRIC_RESETS  = 4;
   localparam int  BOTH_EVENTS    = 5;
+  localparam int  COPY_AGE_HCLK  = 32;
+  localparam int  HOLD_EXTRA     = 24;
+  localparam int  PROBE_UNITS    = 8;
+  localparam int  TABLE_DELAY    = 12;
+  localparam int  MARKER_DELAY   = 100;
+  localparam int  CUT_SETTLE     = 16;
+  localparam int  CUT_WAIT       = 600;
 
   // The registered reset tree and the boundary flip-flops need a few edges
   // before the handshake outputs fall, so the low check starts this many
@@ -238,6 +245,10 @@ module rdoq_tb;
   int    seed;
   bit    back_pressure;
   bit    gaps_on;
+  bit    cut_on;
+  bit    stray_on;
+  bit    poll_on;
+  bit    out_bound_on;
   int    max_errors;
   int    segment_limit;
 
@@ -462,6 +473,32 @@ module rdoq_tb;
   int  count_from_seg;
   int  case_wraps;
 
+  // beats sent by the bench on top of the case
+  logic [31:0] rand_inject;
+  int  cut_base;
+  int  cut_left;
+  int  cut_size;
+  int  cut_done_at;
+  bit  cut_pending;
+  int  cut_wait;
+  bit  cut_ctu_seen;
+  int  cut_unit_cycle;
+  logic [1:0] marker_table;
+  int  loads_seen;
+  int  stray_left;
+  int  stray_done_at;
+  bit  stray_first;
+  bit  coef_is_stray;
+  logic [1:0] stray_size;
+  int  extra_beats_dropped;
+  int  extra_loads_dropped;
+
+  // probe segment: held outputs and a load into an idle block
+  bit  hold_active;
+  int  hold_seen;
+  bit  ctx_strict;
+  int  restart_requested;
+
   // input framing as sent
   bit in_unit;
   bit in_marker_seen;
@@ -479,6 +516,12 @@ module rdoq_tb;
   logic [63:0]  cost_held_beat;
   int           lvl_stretch;
   int           cost_stretch;
+
+  // transfer times for the counter reads
+  int           cost_sent;
+  real          cost_sent_ns [COST_LINES];
+  int           units_sent;
+  real          units_sent_ns [COST_LINES];
 
   // figures
   int    coef_count;
@@ -512,6 +555,11 @@ module rdoq_tb;
     ctx_gap  = (with_gaps && ctx_ptr < ctx_end) ? int'(ctx_mem[ctx_ptr][83:68]) : 0;
     in_unit       = 1'b0;
     ctx_words     = 0;
+    cut_base      = -1;
+    cut_done_at   = -1;
+    cut_pending   = 1'b0;
+    stray_left    = 0;
+    stray_done_at = -1;
     lvl_units     = seg_cost(s);
     lvl_unit_beat = 0;
     latency_in    = 0;
@@ -591,9 +639,49 @@ module rdoq_tb;
     end
   endtask
 
+  // A whole 64-word load starts at this context line
+  function automatic bit good_load(int start);
+    if (start + 63 >= ctx_end) return 1'b0;
+    if (!ctx_mem[start][64] || ctx_mem[start][65]) return 1'b0;
+    for (int i = 1; i < 63; i++) begin
+      if (ctx_mem[start + i][64] || ctx_mem[start + i][65]) return 1'b0;
+    end
+    return !ctx_mem[start + 63][64] && ctx_mem[start + 63][65];
+  endfunction
+
+  // Stray unit heads go in front of a unit's first beat, after a marker, so
+  // that the dispatcher has already given them a lane when the real first
+  // beat cuts them.
+  task automatic plan_stray();
+    logic [191:0] beat;
+    beat = coef_mem[coef_ptr];
+    if (!stray_on || stray_left > 0 || coef_ptr == stray_done_at || !in_marker_seen) return;
+    if (!beat[128] || beat[130]) return;
+    stray_done_at = coef_ptr;
+    rand_inject = next_random(rand_inject);
+    if (rand_inject[1:0] == 2'd0) return;
+    stray_size  = rand_inject[5:4];
+    stray_left  = 1 + int'(rand_inject[15:8]) % (unit_beats(stray_size) > 12 ? 12 : unit_beats(stray_size) - 1);
+    stray_first = 1'b1;
+  endtask
+
+  task automatic put_stray();
+    junk_coef();
+    coef_first = stray_first;
+    coef_last  = 1'b0;
+    coef_ctu   = 1'b0;
+    if (stray_first) coef_size = stray_size;
+  endtask
+
   // input beats of the case
   task automatic drive_case_inputs();
-    if (coef_ptr < coef_end && coef_gap == 0) begin
+    coef_is_stray = 1'b0;
+    if (coef_ptr < coef_end && coef_gap == 0) plan_stray();
+    if (coef_ptr < coef_end && coef_gap == 0 && stray_left > 0) begin
+      put_stray();
+      coef_is_stray = 1'b1;
+      coef_valid = 1'b1;
+    end else if (coef_ptr < coef_end && coef_gap == 0) begin
       put_coef(coef_mem[coef_ptr]);
       coef_valid = 1'b1;
     end else begin
@@ -601,7 +689,18 @@ module rdoq_tb;
       junk_coef();
       coef_valid = 1'b0;
     end
-    if (ctx_ptr < ctx_end && ctx_gap == 0) begin
+    if (cut_pending) begin
+      cut_wait = cut_wait + 1;
+      if ((cut_unit_cycle >= 0 && cycle >= cut_unit_cycle + CUT_SETTLE) || cut_wait >= CUT_WAIT) begin
+        cut_pending         = 1'b0;
+        ctx_ptr             = cut_base;
+        cut_done_at         = cut_base;
+        cut_base            = -1;
+        ctx_gap             = 0;
+        extra_loads_dropped = extra_loads_dropped + cut_size;
+      end
+    end
+    if (!cut_pending && ctx_ptr < ctx_end && ctx_gap == 0) begin
       put_ctx(ctx_mem[ctx_ptr]);
       ctx_valid = 1'b1;
     end else begin
@@ -633,6 +732,8 @@ module rdoq_tb;
       in_unit = 1'b0;
       if (beat[130]) begin
         in_marker_seen = 1'b1;
+        marker_table   = beat[132:131];
+        if (cut_base >= 0 && beat[132:131] == ctx_mem[cut_base][67:66]) cut_ctu_seen = 1'b1;
       end else begin
         post_reset_quiet = 1'b0;
         in_needed = unit_beats(beat[134:133]);
@@ -645,6 +746,13 @@ module rdoq_tb;
       in_seen = in_seen + 1;
       if (beat[129] || in_seen == in_needed) begin
         in_unit = 1'b0;
+        if (beat[129] && in_seen == in_needed && cut_base >= 0 && cut_ctu_seen && cut_unit_cycle < 0) begin
+          cut_unit_cycle = cycle;
+        end
+        if (beat[129] && in_seen == in_needed && units_sent < COST_LINES) begin
+          units_sent_ns[units_sent] = $realtime + clk_period / 2.0;
+          units_sent = units_sent + 1;
+        end
         if (beat[129] && in_seen == in_needed && latency_in < COST_LINES) begin
           latency_done[latency_in]  = cycle;
           latency_coefs[latency_in] = in_coefs;
@@ -715,6 +823,26 @@ module rdoq_tb;
     cost_ptr = cost_ptr + 1;
   endtask
 
+  // Both readies stay low until the first level beat has been offered and
+  // held for a while. The beat must be offered within the latency budget of
+  // its unit even so, because a valid never waits for its ready.
+  task automatic hold_outputs();
+    int deadline;
+    lvl_ready  = 1'b0;
+    cost_ready = 1'b0;
+    if (lvl_valid === 1'b1 && hold_seen < 0) hold_seen = cycle;
+    if (hold_seen >= 0) begin
+      if (cycle >= hold_seen + HOLD_EXTRA) hold_active = 1'b0;
+    end else if (latency_in > 0) begin
+      deadline = latency_done[0] + latency_coefs[0] + LATENCY_LIMIT;
+      if (cycle > deadline) begin
+        fail($sformatf("lvl_valid still low %0d cycles after the last coefficient beat of a %0d-coefficient unit, with lvl_ready held low",
+                       cycle - latency_done[0], latency_coefs[0]));
+        hold_active = 1'b0;
+      end
+    end
+  endtask
+
   task automatic engine_step();
     bit coef_take;
     bit ctx_take;
@@ -744,6 +872,7 @@ module rdoq_tb;
       rst_high_seen = 0;
     end
     if (rst_low_seen >= RESET_GRACE) begin
+      if (!compute_armed && test == T_RESET_BOTH) $asserton;
       compute_armed = 1'b1;
       if (coef_ready !== 1'b0 || ctx_ready !== 1'b0 || lvl_valid !== 1'b0 || cost_valid !== 1'b0) begin
         fail($sformatf("handshake output high %0d cycles into compute reset: coef_ready %b ctx_ready %b lvl_valid %b cost_valid %b",
@@ -806,6 +935,10 @@ module rdoq_tb;
       rst_n = 1'b1;
       rst_rise_ns = $realtime;
       compute_resets = compute_resets + 1;
+      extra_beats_dropped = 0;
+      extra_loads_dropped = 0;
+      cost_sent = 0;
+      units_sent = 0;
       if (engine_mode == MODE_CASE && restart_seg >= 0) begin
         point_at_segment(restart_seg, 1'b0);
         in_marker_seen   = 1'b0;
@@ -823,6 +956,9 @@ module rdoq_tb;
     if (requested_mode != engine_mode) begin
       engine_mode = requested_mode;
       if (engine_mode == MODE_CASE) start_case();
+    end else if (restart_requested > 0 && engine_mode == MODE_CASE) begin
+      restart_requested = 0;
+      start_case();
     end
 
     // inputs for the next rising edge
@@ -836,6 +972,7 @@ module rdoq_tb;
         pressure(rand_lvl, lvl_stretch, lvl_ready);
         pressure(rand_cost, cost_stretch, cost_ready);
       end
+      if (hold_active) hold_outputs();
     end else if (engine_mode == MODE_RANDOM) begin
       drive_random_inputs();
     end else begin
@@ -862,20 +999,53 @@ module rdoq_tb;
     if (engine_mode == MODE_CASE) begin
       if (coef_valid && !coef_take) coef_stalls = coef_stalls + 1;
       if (ctx_valid && !ctx_take) ctx_stalls = ctx_stalls + 1;
-      if (coef_take) begin
+      if (ctx_strict && ctx_valid && !ctx_take) begin
+        fail($sformatf("ctx_ready low at word %0d of a load into an idle block after a compute reset",
+                       ctx_ptr - seg_ctx(run_first_seg)));
+      end
+      if (ctx_strict && coef_valid && !coef_take && !coef_is_stray && coef_mem[coef_ptr][130]) begin
+        fail("coef_ready low for the first marker after a compute reset");
+      end
+      if (coef_take && coef_is_stray) begin
+        stray_left          = stray_left - 1;
+        stray_first         = 1'b0;
+        extra_beats_dropped = extra_beats_dropped + 1;
+      end else if (coef_take) begin
         note_coef_beat(coef_mem[coef_ptr]);
         coef_ptr = coef_ptr + 1;
         coef_gap = (gaps_on && coef_ptr < coef_end) ? int'(coef_mem[coef_ptr][184:169]) : 0;
       end
       if (ctx_take) begin
         ctx_words = ctx_mem[ctx_ptr][64] ? 1 : ctx_words + 1;
+        if (cut_base < 0 && cut_on && ctx_ptr != cut_done_at && good_load(ctx_ptr)) begin
+          loads_seen = loads_seen + 1;
+          rand_inject = next_random(rand_inject);
+          if (loads_seen % 2 == 1) begin
+            cut_base       = ctx_ptr;
+            cut_size       = 8 + int'(rand_inject[15:0]) % 40;
+            cut_left       = cut_size;
+            cut_ctu_seen   = in_marker_seen && marker_table == ctx_mem[ctx_ptr][67:66];
+            cut_unit_cycle = -1;
+          end
+        end
         ctx_ptr = ctx_ptr + 1;
+        if (cut_base >= 0) begin
+          cut_left = cut_left - 1;
+          if (cut_left == 0) begin
+            cut_pending = 1'b1;
+            cut_wait    = 0;
+          end
+        end
         ctx_gap = (gaps_on && ctx_ptr < ctx_end) ? int'(ctx_mem[ctx_ptr][83:68]) : 0;
       end
     end
     if (compute_armed && engine_mode != MODE_RANDOM) begin
       if (lvl_take) check_level_beat();
       if (cost_take) check_cost_beat();
+    end
+    if (cost_take && cost_sent < COST_LINES) begin
+      cost_sent_ns[cost_sent] = $realtime + clk_period / 2.0;
+      cost_sent = cost_sent + 1;
     end
     if (coef_take || ctx_take || lvl_take || cost_take) last_progress = cycle;
 
@@ -1050,8 +1220,10 @@ module rdoq_tb;
   task automatic check_counters(input string what);
     check_read(REG_UNITS_IN, 32'(exp_units), 32'hFFFF_FFFF, {what, ": UNITS_IN"});
     check_read(REG_UNITS_OUT, 32'(exp_cost_beats), 32'hFFFF_FFFF, {what, ": UNITS_OUT"});
-    check_read(REG_BEATS_DROPPED, 32'(exp_beats_dropped), 32'hFFFF_FFFF, {what, ": BEATS_DROPPED"});
-    check_read(REG_LOADS_DROPPED, 32'(exp_loads_dropped), 32'hFFFF_FFFF, {what, ": LOADS_DROPPED"});
+    check_read(REG_BEATS_DROPPED, 32'(exp_beats_dropped + extra_beats_dropped), 32'hFFFF_FFFF,
+               {what, ": BEATS_DROPPED"});
+    check_read(REG_LOADS_DROPPED, 32'(exp_loads_dropped + extra_loads_dropped), 32'hFFFF_FFFF,
+               {what, ": LOADS_DROPPED"});
     check_read(REG_CTUS, 32'(exp_ctus), 32'hFFFF_FFFF, {what, ": CTUS"});
   endtask
 
@@ -1096,6 +1268,170 @@ module rdoq_tb;
                     (expect_reset == 0 && rst_n == 1'b1) ? expect_reset : -1;
     end
     ahb_step(1'b0, HTRANS_IDLE, 1'b0, 12'h0, HSIZE_WORD, ahb_junk(), unused);
+  endtask
+
+  // Transfers sent by the given time, from a list of rising times
+  function automatic int sent_by(input real at_ns, input int count, input bit costs);
+    int n;
+    n = count < COST_LINES ? count : COST_LINES;
+    while (n > 0 && (costs ? cost_sent_ns[n - 1] : units_sent_ns[n - 1]) > at_ns) n = n - 1;
+    return n;
+  endfunction
+
+  // Counter reads during traffic. UNITS_OUT must have counted every cost
+  // beat sent one copy interval before the read, and UNITS_IN can never run
+  // ahead of the units whose last beat has been sent. Four clk cycles are
+  // allowed for the counter itself. UNITS_OUT against the beats sent by the
+  // read is checked only with +out_bound, because the block counts a beat
+  // when it enters its output buffer, up to two beats before the port.
+  task automatic poll_counters();
+    logic [31:0] data;
+    logic [11:0] addr;
+    logic [11:0] last_addr;
+    real at_ns;
+    real oldest_ns;
+    int  low;
+    int  high;
+    int  polls;
+    last_addr = REG_ID;
+    polls     = 0;
+    while (!case_done) begin
+      polls = polls + 1;
+      addr = polls % 2 == 0 ? REG_UNITS_IN : REG_UNITS_OUT;
+      ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, addr, HSIZE_WORD, ahb_junk(), data);
+      at_ns     = $realtime;
+      oldest_ns = at_ns - 2.0 * HCLK_HALF * real'(COPY_AGE_HCLK) - 4.0 * clk_period;
+      if (last_addr == REG_UNITS_OUT) begin
+        low  = sent_by(oldest_ns, cost_sent, 1'b1);
+        high = sent_by(at_ns, cost_sent, 1'b1);
+        if (int'(data) < low || (out_bound_on && int'(data) > high)) begin
+          fail($sformatf("UNITS_OUT read %0d during traffic, %0d cost beats sent by then and %0d one copy interval before",
+                         data, high, low));
+        end
+      end
+      if (last_addr == REG_UNITS_IN && int'(data) > sent_by(at_ns, units_sent, 1'b0)) begin
+        fail($sformatf("UNITS_IN read %0d during traffic, only %0d whole units sent", data,
+                       sent_by(at_ns, units_sent, 1'b0)));
+      end
+      last_addr = addr;
+    end
+    ahb_step(1'b0, HTRANS_IDLE, 1'b0, 12'h0, HSIZE_WORD, ahb_junk(), data);
+  endtask
+
+  // Appends a segment of lone 4x4 coefficients after the case. With lambda
+  // 0 every rate cost is 0, so each cost is the distortion alone whatever
+  // the table. A coefficient of 16384 at QP 4 gives m = 32768, so D(0) is
+  // exactly 2^30 and level 512 has no distortion: the level is 512, the
+  // total 0 and the unit coded.
+  task automatic build_probe_segment();
+    int s;
+    int ci;
+    int xi;
+    int li;
+    int oi;
+    int place;
+    logic [191:0] beat;
+    logic [159:0] level;
+    logic [127:0] data;
+    logic [15:0]  value;
+
+    s  = segments;
+    ci = seg_coef(s);
+    xi = seg_ctx(s);
+    li = seg_lvl(s);
+    oi = seg_cost(s);
+
+    // table 2 of random words, sent ahead of its marker
+    for (int w = 0; w < 64; w++) begin
+      rand_junk = next_random(rand_junk);
+      ctx_mem[xi]          = '0;
+      ctx_mem[xi][31:0]    = rand_junk;
+      rand_junk = next_random(rand_junk);
+      ctx_mem[xi][63:32]   = rand_junk;
+      ctx_mem[xi][64]      = w == 0;
+      ctx_mem[xi][65]      = w == 63;
+      ctx_mem[xi][67:66]   = 2'd2;
+      ctx_mem[xi][83:68]   = w == 0 ? 16'(TABLE_DELAY) : 16'd0;
+      xi = xi + 1;
+    end
+
+    // marker
+    beat = '0;
+    rand_junk = next_random(rand_junk);
+    beat[31:0]    = rand_junk;
+    beat[130:128] = 3'b111;
+    beat[132:131] = 2'd2;
+    beat[184:169] = 16'(MARKER_DELAY);
+    coef_mem[ci] = beat;
+    ci = ci + 1;
+
+    // units: size 0, luma, QP 4, lambda 0, horizontal scan
+    for (int u = 0; u < PROBE_UNITS; u++) begin
+      place = (5 * u + 3) % 16;
+      value = u % 2 == 0 ? 16'sd16384 : -16'sd16384;
+      for (int b = 0; b < 2; b++) begin
+        data = '0;
+        if (place / 8 == b) data[16 * (place % 8) +: 16] = value;
+        beat = '0;
+        rand_junk = next_random(rand_junk);
+        beat[168:131] = {rand_junk[5:0], rand_junk};
+        beat[127:0]   = data;
+        beat[128]     = b == 0;
+        beat[129]     = b == 1;
+        beat[130]     = 1'b0;
+        if (b == 0) begin
+          beat[134:133] = 2'd0;
+          beat[136:135] = 2'd0;
+          beat[142:137] = 6'd4;
+          beat[158:143] = 16'd0;
+          beat[160:159] = 2'd1;
+          beat[168:161] = 8'hC0 + 8'(u);
+        end
+        beat[184:169] = 16'd0;
+        coef_mem[ci] = beat;
+        ci = ci + 1;
+
+        level = '0;
+        if (place / 8 == b) level[16 * (place % 8) +: 16] = u % 2 == 0 ? 16'sd512 : -16'sd512;
+        level[128]     = b == 0;
+        level[129]     = b == 1;
+        level[137:130] = 8'hC0 + 8'(u);
+        lvl_mem[li] = level;
+        li = li + 1;
+      end
+      cost_mem[oi] = {5'd0, 1'b1, 10'(place), 8'hC0 + 8'(u), 40'd0};
+      oi = oi + 1;
+    end
+
+    seg_mem[s + 1] = {32'(oi), 32'(li), 32'(xi), 32'(ci)};
+  endtask
+
+  // After a compute reset with no traffic: the probe table goes into the
+  // empty banks ahead of any marker, at full rate, and the first unit's
+  // outputs are held.
+  task automatic probe_phase();
+    int traffic_start;
+    int traffic_done;
+    traffic_start = case_start_cycle;
+    traffic_done  = case_done_cycle;
+    build_probe_segment();
+    run_first_seg = segments;
+    run_last_seg  = segments + 1;
+    count_segments(run_first_seg, run_last_seg);
+    hold_seen   = -1;
+    hold_active = 1'b1;
+    ctx_strict  = 1'b1;
+    restart_requested = 1;
+    while (restart_requested > 0) ahb_idle(1);
+    while (!case_done) ahb_idle(1);
+    ctx_strict = 1'b0;
+    if (hold_seen < 0) fail("lvl_valid never rose while the probe outputs were held");
+    else $display("probe: %0d units, first level beat offered %0d cycles after the last coefficient beat of the first, with lvl_ready low",
+                  exp_units, hold_seen - latency_done[0]);
+    ahb_idle(DRAIN_HCLK);
+    check_counters("probe segment");
+    case_start_cycle = traffic_start;
+    case_done_cycle  = traffic_done;
   endtask
 
   task automatic run_case();
@@ -1392,6 +1728,12 @@ module rdoq_tb;
     lvl_unit_beat = 0; lvl_units = 0;
     lvl_held = 1'b0; lvl_held_beat = '0; cost_held = 1'b0; cost_held_beat = '0;
     lvl_stretch = 0; cost_stretch = 0;
+    cost_sent = 0; units_sent = 0;
+    cut_base = -1; cut_left = 0; cut_size = 0; cut_done_at = -1; loads_seen = 0;
+    cut_pending = 1'b0; cut_wait = 0; cut_ctu_seen = 1'b0; cut_unit_cycle = -1; marker_table = '0;
+    stray_left = 0; stray_done_at = -1; stray_first = 1'b0; coef_is_stray = 1'b0; stray_size = '0;
+    extra_beats_dropped = 0; extra_loads_dropped = 0;
+    hold_active = 1'b0; hold_seen = -1; ctx_strict = 1'b0; restart_requested = 0;
     coef_count = 0; first_coef_cycle = -1; last_lvl_cycle = 0; coef_stalls = 0; ctx_stalls = 0;
     latency_in = 0; latency_out = 0; latency_worst = -1000000; latency_worst_unit = -1;
     pending_wdata = 32'h0;
@@ -1416,8 +1758,16 @@ module rdoq_tb;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
     hclk_phase = phase_of(seed);
     back_pressure = $test$plusargs("bp") != 0;
+    cut_on        = $test$plusargs("cut") != 0;
+    stray_on      = $test$plusargs("stray") != 0;
+    poll_on       = $test$plusargs("poll") != 0;
+    out_bound_on  = $test$plusargs("out_bound") != 0;
     choose_case();
     if ($value$plusargs("case=%s", case_name)) test_name = {test_name, "/", case_name};
+
+    // The design's own assertions see the random start of reset_both too, so
+    // they stay off until a compute reset has acted.
+    if (test == T_RESET_BOTH) $assertoff;
     if (test == T_DIRECTED || test == T_RESET_BOTH) back_pressure = 1'b1;
     gaps_on      = test != T_WORKLOAD;
     reset_cycles = int'($ceil(RESET_MIN_NS / clk_period));
@@ -1427,6 +1777,7 @@ module rdoq_tb;
     rand_cost    = seed_state(seed, 4);
     rand_reset   = seed_state(seed, 5);
     rand_ahb     = seed_state(seed, 6);
+    rand_inject  = seed_state(seed, 7);
 
     // case files
     load_case();
@@ -1454,7 +1805,7 @@ module rdoq_tb;
     case (test)
       T_RESET_COMPUTE: watch_compute_reset();
       T_RESET_FABRIC:  fabric_resets_during_traffic();
-      default: ;
+      default: if (poll_on) poll_counters();
     endcase
     wait_case_done();
 
@@ -1488,7 +1839,10 @@ module rdoq_tb;
     end
     check_counters("end of traffic");
     check_read(REG_STATUS, 32'h0, 32'h3, "STATUS at the end");
-    if (test == T_AHB) compute_reset_idle_check();
+    if (test == T_AHB) begin
+      compute_reset_idle_check();
+      probe_phase();
+    end
 
     report_figures();
     if (error_count > 0) $fatal(1, "rdoq_tb: %0d errors", error_count);
