@@ -328,13 +328,12 @@ module rdoq_buffer_out
     end
   end
 
+  // The read in flight is written to the FIFO in the next cycle
   always_ff @(posedge clk) begin
-    if (beat_issue) begin
-      pipe_zero  <= word_zero;
-      pipe_first <= word == 7'd0;
-      pipe_last  <= word == word_final;
-      pipe_tag   <= unit_tag;
-    end
+    pipe_zero  <= word_zero;
+    pipe_first <= word == 7'd0;
+    pipe_last  <= word == word_final;
+    pipe_tag   <= unit_tag;
 
     if (early_take) begin
       fifo_data[0]  <= early_levels[127:0];

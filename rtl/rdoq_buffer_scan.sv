@@ -46,7 +46,6 @@ module rdoq_buffer_scan
   output logic [6:0]         gd_slot,
 
   // Coefficients
-  input  logic               feed_hold,
   output logic               cf_valid,
   input  logic               cf_ready,
   output logic [15:0]        cf_coef,
@@ -365,7 +364,7 @@ module rdoq_buffer_scan
   assign group_read_address = queue_address[queue_head] + {7'd0, !fill_second};
   assign queue_pop          = group_read_grant && fill_second;
 
-  assign feed_load  = buffer_full[feed_select] && (!cf_valid || cf_ready) && !feed_hold;
+  assign feed_load  = buffer_full[feed_select] && (!cf_valid || cf_ready);
   assign feed_place = position_place(buffer_scan[feed_select], feed_position);
   assign group_done = feed_load && feed_position == 4'd0;
   assign coef_taken = cf_valid && cf_ready;

@@ -516,47 +516,65 @@ module rdoq_core_fill
   endfunction
 
   logic        rate_step;
+  logic [3:0]  rate_next;
+  logic        next_axis;
+  logic [1:0]  next_place;
+  logic [2:0]  next_group;
+  logic [3:0]  next_g;
+  logic [3:0]  next_gmax;
+  logic [1:0]  next_shift;
+  logic [2:0]  next_block;
   logic        rate_axis;
   logic [1:0]  rate_place;
-  logic [2:0]  rate_group;
-  logic [4:0]  rate_value;
-  logic [3:0]  rate_g;
-  logic [3:0]  rate_gmax;
   logic [1:0]  rate_shift;
   logic [2:0]  rate_block;
   logic [2:0]  rate_rest;
   logic [1:0]  rate_suffix;
+  logic        rate_zero_used;
   logic [20:0] rate_sum;
   logic [15:0] rate_one;
   logic [15:0] rate_zero;
 
-  assign rate_step  = active && step >= 4'd4 && step <= 4'd11;
-  assign rate_axis  = step[2] ^ 1'b1;
-  assign rate_place = step[1:0];
+  assign rate_step = active && step >= 4'd4 && step <= 4'd11;
+  assign rate_next = step + 4'd1;
+  assign next_axis  = rate_next[2] ^ 1'b1;
+  assign next_place = rate_next[1:0];
 
+  // Group terms of the next step, registered so that the sum below starts
+  // from flip-flops
   always_comb begin
     // The vertical scan swaps the axes of the last position
-    if ((fill_scan == SCAN_VER) ^ rate_axis) begin
-      rate_group = info_ys[fill_buffer];
+    if ((fill_scan == SCAN_VER) ^ next_axis) begin
+      next_group = info_ys[fill_buffer];
     end else begin
-      rate_group = info_xs[fill_buffer];
+      next_group = info_xs[fill_buffer];
     end
-    rate_value = {rate_group[2:0], rate_place};
-    rate_g     = group_index(rate_value);
-    rate_gmax  = GROUP_LIMIT[fill_n - 3'd1];
+    next_g    = group_index({next_group, next_place});
+    next_gmax = GROUP_LIMIT[fill_n - 3'd1];
     if (fill_luma) begin
-      rate_shift = (fill_n == 3'd2) ? 2'd0 : 2'd1;
+      next_shift = (fill_n == 3'd2) ? 2'd0 : 2'd1;
     end else begin
-      rate_shift = 2'(fill_n - 3'd2);
+      next_shift = 2'(fill_n - 3'd2);
     end
-    rate_block  = 3'(rate_g >> rate_shift);
-    if (rate_block > 3'd4) begin
-      rate_block = 3'd4;
+    next_block = 3'(next_g >> next_shift);
+    if (next_block > 3'd4) begin
+      next_block = 3'd4;
     end
-    rate_rest   = 3'(rate_g & ((4'd1 << rate_shift) - 4'd1));
-    rate_one    = last_one[rate_axis][rate_block];
-    rate_zero   = last_zero[rate_axis][rate_block];
-    rate_suffix = (rate_g > 4'd3) ? 2'((rate_g >> 1) - 4'd1) : 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    rate_axis      <= next_axis;
+    rate_place     <= next_place;
+    rate_shift     <= next_shift;
+    rate_block     <= next_block;
+    rate_rest      <= 3'(next_g & ((4'd1 << next_shift) - 4'd1));
+    rate_suffix    <= (next_g > 4'd3) ? 2'((next_g >> 1) - 4'd1) : 2'd0;
+    rate_zero_used <= next_g < next_gmax;
+  end
+
+  always_comb begin
+    rate_one  = last_one[rate_axis][rate_block];
+    rate_zero = last_zero[rate_axis][rate_block];
 
     // Bypass suffix bits ride in the multiplier as 4096 per bit
     rate_sum = {7'd0, rate_suffix, 12'd0};
@@ -570,7 +588,7 @@ module rdoq_core_fill
         rate_sum = rate_sum + (21'(rate_one) << i);
       end
     end
-    if (rate_g < rate_gmax) begin
+    if (rate_zero_used) begin
       rate_sum = rate_sum + 21'(rate_zero);
     end
   end

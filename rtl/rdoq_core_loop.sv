@@ -16,10 +16,14 @@ module rdoq_core_loop (
   input  logic [4:0]         l_rice_up_ceil,
   input  logic [3:0][20:0]   l_gt_floor,
   input  logic [3:0][20:0]   l_gt_ceil,
-  input  logic [4:0][23:0]   l_gt_diff,
+  input  logic [13:0]        l_dist_diff,
   input  logic [1:0][22:0]   l_limit_floor,
   input  logic [1:0][22:0]   l_limit_ceil,
-  input  logic [15:0][18:0]  l_rem,
+  input  logic [15:0][2:0]   l_delta,
+  input  logic [15:0]        l_lambda,
+  input  logic [17:0]        l_lambda_3,
+  input  logic [18:0]        l_lambda_5,
+  input  logic [18:0]        l_lambda_7,
 
   // State seen by the position in the loop stage
   output logic               state_set,
@@ -32,7 +36,6 @@ module rdoq_core_loop (
   output logic               d_full,
   output logic [1:0]         d_g,
   output logic [2:0]         d_rice,
-  output logic               d_neighbour,
   output logic               d_flag
 );
 
@@ -127,32 +130,47 @@ module rdoq_core_loop (
 
   logic [20:0] gt_floor;
   logic [20:0] gt_ceil;
-  logic [23:0] gt_diff;
+  logic [2:0]  delta_floor;
+  logic [2:0]  delta_ceil;
   logic [18:0] rem_floor;
   logic [18:0] rem_ceil;
+
+  // Remaining-level rate of a bit delta
+  function automatic logic [18:0] multiple(logic [2:0] delta);
+    case (delta)
+      3'd0:    return 19'd0;
+      3'd1:    return 19'(l_lambda);
+      3'd2:    return 19'(l_lambda) << 1;
+      3'd3:    return 19'(l_lambda_3);
+      3'd4:    return 19'(l_lambda) << 2;
+      3'd5:    return l_lambda_5;
+      3'd6:    return 19'(l_lambda_3) << 1;
+      default: return l_lambda_7;
+    endcase
+  endfunction
   logic [22:0] limit_floor;
   logic [22:0] limit_ceil;
 
   always_comb begin
     gt_floor = '0;
     gt_ceil  = '0;
-    gt_diff  = l_gt_diff[4] & {24{state.gt_slot[4]}};
     for (int j = 0; j < 4; j++) begin
       gt_floor = gt_floor | (l_gt_floor[j] & {21{state.gt_slot[j]}});
       gt_ceil  = gt_ceil  | (l_gt_ceil[j]  & {21{state.gt_slot[j]}});
-      gt_diff  = gt_diff  | (l_gt_diff[j]  & {24{state.gt_slot[j]}});
     end
 
-    // The ceiling uses the product one step up: F-2 for base 3, F-1 for
+    // The ceiling uses the bits one step up: F-2 for base 3, F-1 for
     // base 2 and F for base 1
-    rem_floor = '0;
-    rem_ceil  = l_rem[1] & {19{state.rate_slot[0]}};
+    delta_floor = '0;
+    delta_ceil  = l_delta[1] & {3{state.rate_slot[0]}};
     for (int r = 0; r < 11; r++) begin
-      rem_floor = rem_floor | (l_rem[r] & {19{state.rate_slot[r]}});
+      delta_floor = delta_floor | (l_delta[r] & {3{state.rate_slot[r]}});
     end
     for (int r = 1; r < 11; r++) begin
-      rem_ceil = rem_ceil | (l_rem[r + 5] & {19{state.rate_slot[r]}});
+      delta_ceil = delta_ceil | (l_delta[r + 5] & {3{state.rate_slot[r]}});
     end
+    rem_floor = multiple(delta_floor);
+    rem_ceil  = multiple(delta_ceil);
 
     limit_floor = state.neighbour ? l_limit_floor[1] : l_limit_floor[0];
     limit_ceil  = state.neighbour ? l_limit_ceil[1]  : l_limit_ceil[0];
@@ -184,10 +202,32 @@ module rdoq_core_loop (
     .negative (ceil_wins)
   );
 
-  // cost(C) < cost(F)
+  // cost(C) < cost(F), with the five terms of cost(C) - cost(F) reduced to
+  // three rows. The carry row of the first step takes the +1 of the first
+  // inverted term.
+  logic [23:0] cross_a;
+  logic [23:0] cross_b;
+  logic [23:0] cross_c;
+  logic [23:0] cross_d;
+  logic [23:0] cross_sum;
+  logic [23:0] cross_carry;
+  logic [23:0] cross_sum_2;
+  logic [23:0] cross_carry_2;
+
+  assign cross_a       = {3'd0, gt_ceil};
+  assign cross_b       = {5'd0, rem_ceil};
+  assign cross_c       = {{10{l_dist_diff[13]}}, l_dist_diff};
+  assign cross_d       = ~{3'd0, gt_floor};
+  assign cross_sum     = cross_a ^ cross_b ^ cross_c;
+  assign cross_carry   = {((cross_a[22:0] & cross_b[22:0]) | (cross_a[22:0] & cross_c[22:0])
+                           | (cross_b[22:0] & cross_c[22:0])), 1'b1};
+  assign cross_sum_2   = cross_sum ^ cross_carry ^ cross_d;
+  assign cross_carry_2 = {((cross_sum[22:0] & cross_carry[22:0]) | (cross_sum[22:0] & cross_d[22:0])
+                           | (cross_carry[22:0] & cross_d[22:0])), 1'b0};
+
   rdoq_core_sign #(.W(24)) u_cross (
-    .x        (gt_diff),
-    .y        ({5'd0, rem_ceil}),
+    .x        (cross_sum_2),
+    .y        (cross_carry_2),
     .z        (~{5'd0, rem_floor}),
     .cin      (1'b1),
     .negative (ceil_below_floor)
@@ -239,7 +279,6 @@ module rdoq_core_loop (
     d_full      <= state.full;
     d_g         <= state.g;
     d_rice      <= state.rice;
-    d_neighbour <= state.neighbour;
     d_flag      <= state.flag || pick_floor || pick_ceil;
   end
 

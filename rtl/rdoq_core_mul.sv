@@ -84,15 +84,30 @@ module rdoq_core_mul #(
     end
   end
 
-  // Carry-save register and final add
-  logic [PW-1:0] sum_q;
-  logic [PW-1:0] carry_q;
+  // Carry-save register and final add. The dropped low bits are added
+  // ahead of the register, which then keeps only their carry.
+  logic [PW-1:DROP] sum_q;
+  logic [PW-1:DROP] carry_q;
+  logic             low_q;
 
-  always_ff @(posedge clk) begin
-    sum_q   <= g_level[LEVELS-1].rows_out[0];
-    carry_q <= g_level[LEVELS-1].rows_out[1];
+  if (DROP > 0) begin : g_low
+    logic [DROP:0] low_sum;
+
+    assign low_sum = {1'b0, g_level[LEVELS-1].rows_out[0][DROP-1:0]}
+                   + {1'b0, g_level[LEVELS-1].rows_out[1][DROP-1:0]};
+
+    always_ff @(posedge clk) begin
+      low_q <= low_sum[DROP];
+    end
+  end else begin : g_no_low
+    assign low_q = 1'b0;
   end
 
-  assign p = (PW - DROP)'((sum_q + carry_q) >> DROP);
+  always_ff @(posedge clk) begin
+    sum_q   <= g_level[LEVELS-1].rows_out[0][PW-1:DROP];
+    carry_q <= g_level[LEVELS-1].rows_out[1][PW-1:DROP];
+  end
+
+  assign p = sum_q + carry_q + (PW - DROP)'(low_q);
 
 endmodule

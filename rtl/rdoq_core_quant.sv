@@ -33,8 +33,6 @@ module rdoq_core_quant
   output logic [1:0]          q_yp,
   output logic                q_sign,
   output logic [19:0]         q_m,
-  output logic [13:0]         q_floor,
-  output logic [5:0]          q_frac,
   output logic [39:0]         q_dist_zero,
   output logic [12:0]         q_dist_floor,
   output logic [12:0]         q_dist_ceil,
@@ -343,8 +341,6 @@ module rdoq_core_quant
     q_yp             <= s3_yp;
     q_sign           <= s3_sign;
     q_m              <= s3_m;
-    q_floor          <= s3_m[19:6];
-    q_frac           <= s3_m[5:0];
     q_dist_floor     <= 13'(s3_m[5:0] * s3_m[5:0]);
     q_dist_ceil      <= 13'((13'd64 - 13'(s3_m[5:0])) * (13'd64 - 13'(s3_m[5:0])));
     q_delta          <= s3_delta;

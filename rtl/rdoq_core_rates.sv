@@ -16,8 +16,6 @@ module rdoq_core_rates
   input  logic [1:0]                 q_yp,
   input  logic                       q_sign,
   input  logic [19:0]                q_m,
-  input  logic [13:0]                q_floor,
-  input  logic [5:0]                 q_frac,
   input  logic [39:0]                q_dist_zero,
   input  logic [12:0]                q_dist_floor,
   input  logic [12:0]                q_dist_ceil,
@@ -58,18 +56,19 @@ module rdoq_core_rates
   output logic [4:0]                 l_rice_up_ceil,
   output logic [3:0][20:0]           l_gt_floor,
   output logic [3:0][20:0]           l_gt_ceil,
-  output logic [4:0][23:0]           l_gt_diff,
+  output logic [13:0]                l_dist_diff,
   output logic [1:0][22:0]           l_limit_floor,
   output logic [1:0][22:0]           l_limit_ceil,
-  output logic [15:0][18:0]          l_rem,
+  output logic [15:0][2:0]           l_delta,
+  output logic [17:0]                l_lambda_3,
+  output logic [18:0]                l_lambda_5,
+  output logic [18:0]                l_lambda_7,
 
   // Payload for the record
   output logic                       l_id,
   output logic [3:0]                 l_pos,
   output logic                       l_sign,
   output logic [19:0]                l_m,
-  output logic [13:0]                l_floor,
-  output logic [5:0]                 l_frac,
   output logic [39:0]                l_dist_zero,
   output logic [1:0][19:0]           l_sig_zero,
   output logic [1:0][19:0]           l_sig_one,
@@ -150,8 +149,6 @@ module rdoq_core_rates
   logic [3:0]            slot_has_gt2;
   logic [3:0][20:0]      gt_floor;
   logic [3:0][20:0]      gt_ceil;
-  logic [4:0][23:0]      gt_diff;
-  logic [23:0]           dist_diff;
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
@@ -169,7 +166,6 @@ module rdoq_core_rates
       slot_gt2[1] = gt2[1];
     end
 
-    dist_diff = 24'(q_dist_ceil) - 24'(q_dist_floor);
     for (int j = 0; j < 4; j++) begin
       logic [20:0] floor_two;
       logic [20:0] ceil_two;
@@ -177,10 +173,7 @@ module rdoq_core_rates
       ceil_two    = (slot_has_gt2[j] && q_ge1) ? 21'(slot_gt2[j][q_ge2]) : 21'd0;
       gt_floor[j] = 21'(slot_gt1[j][q_ge2]) + floor_two;
       gt_ceil[j]  = 21'(slot_gt1[j][q_ge1]) + ceil_two;
-      gt_diff[j]  = 24'(slot_gt1[j][q_ge1]) + 24'(ceil_two) - 24'(slot_gt1[j][q_ge2])
-                  - 24'(floor_two) + dist_diff;
     end
-    gt_diff[4] = dist_diff;
   end
 
   // ------------------------------------------------------------------------
@@ -218,27 +211,6 @@ module rdoq_core_rates
   end
 
   // ------------------------------------------------------------------------
-  // Remaining-level rate products
-  // ------------------------------------------------------------------------
-
-  logic [7:0][18:0]  multiple;
-  logic [15:0][18:0] rem;
-
-  always_comb begin
-    multiple[0] = 19'd0;
-    multiple[1] = 19'(lambda);
-    multiple[2] = 19'(lambda) << 1;
-    multiple[3] = 19'(lambda) + (19'(lambda) << 1);
-    multiple[4] = 19'(lambda) << 2;
-    multiple[5] = 19'(lambda) + (19'(lambda) << 2);
-    multiple[6] = multiple[3] << 1;
-    multiple[7] = (19'(lambda) << 3) - 19'(lambda);
-    for (int i = 0; i < 16; i++) begin
-      rem[i] = multiple[q_delta[i]];
-    end
-  end
-
-  // ------------------------------------------------------------------------
   // Loop operand registers
   // ------------------------------------------------------------------------
 
@@ -259,16 +231,17 @@ module rdoq_core_rates
     l_rice_up_ceil      <= q_rice_up_ceil;
     l_gt_floor       <= gt_floor;
     l_gt_ceil        <= gt_ceil;
-    l_gt_diff        <= gt_diff;
+    l_dist_diff      <= 14'(q_dist_ceil) - 14'(q_dist_floor);
     l_limit_floor    <= limit_floor;
     l_limit_ceil     <= limit_ceil;
-    l_rem            <= rem;
+    l_delta          <= q_delta;
+    l_lambda_3       <= 18'(lambda) + (18'(lambda) << 1);
+    l_lambda_5       <= 19'(lambda) + (19'(lambda) << 2);
+    l_lambda_7       <= (19'(lambda) << 3) - 19'(lambda);
     l_id             <= q_id;
     l_pos            <= q_pos;
     l_sign           <= q_sign;
     l_m              <= q_m;
-    l_floor          <= q_floor;
-    l_frac           <= q_frac;
     l_dist_zero      <= q_dist_zero;
     l_sig_zero       <= sig_zero;
     l_sig_one        <= sig_one;

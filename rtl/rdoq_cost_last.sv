@@ -30,8 +30,8 @@ module rdoq_cost_last (
   input  logic               end_unit_first,
   input  logic               end_unit_last,
   input  logic [5:0]         end_group,
-  input  logic signed [40:0] normal_delta,
-  input  logic signed [40:0] last_delta,
+  input  logic signed [29:0] normal_delta,
+  input  logic signed [29:0] last_delta,
   output logic               zeroed,
   output logic               win_now,
   output logic               empty_now,
@@ -107,14 +107,13 @@ module rdoq_cost_last (
     end
   end
 
+  // Read only with step_valid
   always_ff @(posedge clk) begin
-    if (record_valid) begin
-      partial <= $signed(unit_uncoded_above) - $signed(SUM_W'(group_chosen_above))
-                 + $signed(SUM_W'(last_position_cost)) - $signed(SUM_W'(sig_one_cost));
-      step_nonzero <= nonzero;
-      step_group_first <= group_first;
-      step_pos <= pos;
-    end
+    partial <= $signed(unit_uncoded_above) - $signed(SUM_W'(group_chosen_above))
+               + $signed(SUM_W'(last_position_cost)) - $signed(SUM_W'(sig_one_cost));
+    step_nonzero <= nonzero;
+    step_group_first <= group_first;
+    step_pos <= pos;
   end
 
   // Best candidate of the group, lowest position on equal totals
@@ -151,22 +150,21 @@ module rdoq_cost_last (
   // Group end
   // ==========================================================================
 
-  // Group 0 is never zeroed, and its M is its own sum of cc.
-  logic [GROUP_W-1:0] sum_chosen;
+  // Group 0 is never zeroed, and its M is its own sum of cc. That sum is
+  // read from the running sum in the cycle after the group's last record,
+  // before the next record replaces it.
   logic [GROUP_W-1:0] drop_total;
   logic [GROUP_W-1:0] keep_total;
   logic               group_flag;
   logic               group_zero;
   logic [SUM_W-1:0]   empty_total;
 
+  // The zeroing terms are read only in cycle 1, the empty total until cycle 4
   always_ff @(posedge clk) begin
-    if (record_valid && group_last) begin
-      sum_chosen <= group_chosen_next;
-      drop_total <= group_uncoded_next + GROUP_W'(csbf_zero_cost);
-      keep_total <= group_chosen_next + (unit_last ? '0 : GROUP_W'(csbf_one_cost));
-      group_flag <= loop_flag;
-      group_zero <= unit_last;
-    end
+    drop_total <= group_uncoded_next + GROUP_W'(csbf_zero_cost);
+    keep_total <= group_chosen_next + (unit_last ? '0 : GROUP_W'(csbf_one_cost));
+    group_flag <= loop_flag;
+    group_zero <= unit_last;
     if (record_valid && unit_last) begin
       empty_total <= unit_uncoded_next;
     end
@@ -196,10 +194,11 @@ module rdoq_cost_last (
     end
   end
 
+  // The two totals are read only in cycle 2, and the position also in cycle 3
   always_ff @(posedge clk) begin
+    group_total <= best_now + $signed(SUM_W'(group_chosen));
+    running_next <= running + $signed(SUM_W'(zeroed_now ? drop_total : keep_total));
     if (group_end[1]) begin
-      group_total <= best_now + $signed(SUM_W'(sum_chosen));
-      running_next <= running + $signed(SUM_W'(zeroed_now ? drop_total : keep_total));
       group_last_pos <= best_pos_now;
     end
   end
@@ -248,11 +247,9 @@ module rdoq_cost_last (
     end
   end
 
-  // Cycle 4: unit total
+  // Cycle 4: unit total, taken by the record queue in cycle 5
   always_ff @(posedge clk) begin
-    if (group_end[4]) begin
-      unit_cost <= empty ? saturate($signed(empty_total)) : saturate(running + SUM_W'(changes));
-    end
+    unit_cost <= empty ? saturate($signed(empty_total)) : saturate(running + SUM_W'(changes));
   end
 
 endmodule

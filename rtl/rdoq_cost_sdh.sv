@@ -15,9 +15,9 @@ module rdoq_cost_sdh (
   input  logic               step_magnitude_one,
   input  logic               step_magnitude_odd,
   input  logic               step_sign,
-  input  logic signed [40:0] step_pair_cost,
+  input  logic signed [29:0] step_pair_cost,
   input  logic               step_pair_up,
-  input  logic signed [40:0] step_up_cost,
+  input  logic signed [29:0] step_up_cost,
   input  logic               step_restart,
 
   // Group result as it stands, and registered on finish
@@ -31,17 +31,17 @@ module rdoq_cost_sdh (
   output logic               last_up_now,
   output logic               last_sign_now,
   output logic               normal_hide,
-  output logic signed [40:0] normal_cost,
+  output logic signed [29:0] normal_cost,
   output logic               last_hide,
   output logic [3:0]         last_pos,
   output logic               last_up,
   output logic               last_sign,
-  output logic signed [40:0] last_cost
+  output logic signed [29:0] last_cost
 );
 
   typedef struct packed {
     logic        valid;
-    logic [40:0] cost;
+    logic [29:0] cost;
     logic [3:0]  pos;
     logic        up;
     logic        sign;
@@ -64,8 +64,8 @@ module rdoq_cost_sdh (
     return held;
   endfunction
 
-  function automatic logic not_above(input logic first_valid, input logic [40:0] first_cost,
-                                      input logic second_valid, input logic [40:0] second_cost);
+  function automatic logic not_above(input logic first_valid, input logic [29:0] first_cost,
+                                      input logic second_valid, input logic [29:0] second_cost);
     return !second_valid || (first_valid && $signed(first_cost) <= $signed(second_cost));
   endfunction
 
@@ -237,14 +237,13 @@ module rdoq_cost_sdh (
   logic unused_valid;
   assign unused_valid = normal_best.valid ^ last_best.valid;
 
+  // Read only in the cycle after finish
   always_ff @(posedge clk) begin
-    if (finish) begin
-      normal_cost <= normal_best.cost;
-      last_pos <= last_pos_now;
-      last_up <= last_up_now;
-      last_sign <= last_sign_now;
-      last_cost <= last_best.cost;
-    end
+    normal_cost <= normal_best.cost;
+    last_pos <= last_pos_now;
+    last_up <= last_up_now;
+    last_sign <= last_sign_now;
+    last_cost <= last_best.cost;
   end
 
 endmodule

@@ -121,7 +121,6 @@ module rdoq_lane
   logic          rc_coded;
   logic [5:0]    rc_last_group;
   logic [7:0]    rc_tag;
-  logic          cost_busy;
   logic          early_valid;
   logic [255:0]  early_levels;
   logic [7:0]    early_tag;
@@ -184,7 +183,6 @@ module rdoq_lane
     .rc_coded           (rc_coded),
     .rc_last_group      (rc_last_group),
     .rc_tag             (rc_tag),
-    .cost_busy          (cost_busy),
     .early_valid        (early_valid),
     .early_levels       (early_levels),
     .early_tag          (early_tag),
@@ -218,12 +216,13 @@ module rdoq_lane
   logic [39:0]   pr_u;
   logic [19:0]   pr_sig1;
   logic [25:0]   pr_plast;
-  logic [40:0]   pr_up;
-  logic [40:0]   pr_down;
+  logic [29:0]   pr_up;
+  logic [29:0]   pr_down;
   logic [19:0]   pr_csbf0;
   logic [19:0]   pr_csbf1;
   logic          pr_flag;
-  unit_params_t  pr_params;
+  logic [1:0]    pr_scan;
+  logic [7:0]    pr_tag;
 
   rdoq_lane_core u_core (
     .clk            (core_clk),
@@ -273,7 +272,8 @@ module rdoq_lane
     .pr_csbf0       (pr_csbf0),
     .pr_csbf1       (pr_csbf1),
     .pr_flag        (pr_flag),
-    .pr_params      (pr_params)
+    .pr_scan        (pr_scan),
+    .pr_tag         (pr_tag)
   );
 
   // ==========================================================================
@@ -303,7 +303,8 @@ module rdoq_lane
     .pr_csbf0       (pr_csbf0),
     .pr_csbf1       (pr_csbf1),
     .pr_flag        (pr_flag),
-    .pr_params      (pr_params),
+    .pr_scan        (pr_scan),
+    .pr_tag         (pr_tag),
     .wb_valid       (wb_valid),
     .wb_ready       (wb_ready),
     .wb_raster      (wb_raster),
@@ -317,8 +318,7 @@ module rdoq_lane
     .rc_last        (rc_last),
     .rc_coded       (rc_coded),
     .rc_last_group  (rc_last_group),
-    .rc_tag         (rc_tag),
-    .cost_busy      (cost_busy)
+    .rc_tag         (rc_tag)
   );
 
 endmodule

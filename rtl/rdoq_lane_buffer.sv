@@ -58,7 +58,7 @@ module rdoq_lane_buffer
   input  logic [6:0]    cr_addr,
   output logic [63:0]   cr_data,
 
-  // Cost unit, which holds the coefficient feed while its queues fill
+  // Cost unit
   input  logic          wb_valid,
   output logic          wb_ready,
   input  logic [5:0]    wb_raster,
@@ -70,7 +70,6 @@ module rdoq_lane_buffer
   input  logic          rc_coded,
   input  logic [5:0]    rc_last_group,
   input  logic [7:0]    rc_tag,
-  input  logic          cost_busy,
   input  logic          early_valid,
   input  logic [255:0]  early_levels,
   input  logic [7:0]    early_tag,
@@ -203,7 +202,6 @@ module rdoq_lane_buffer
     .gd_ys               (gd_ys),
     .gd_params           (gd_params),
     .gd_slot             (gd_slot),
-    .feed_hold           (cost_busy),
     .cf_valid            (cf_valid),
     .cf_ready            (cf_ready),
     .cf_coef             (cf_coef),

@@ -59,12 +59,13 @@ module rdoq_lane_core
   output logic [39:0]  pr_u,
   output logic [19:0]  pr_sig1,
   output logic [25:0]  pr_plast,
-  output logic [40:0]  pr_up,
-  output logic [40:0]  pr_down,
+  output logic [29:0]  pr_up,
+  output logic [29:0]  pr_down,
   output logic [19:0]  pr_csbf0,
   output logic [19:0]  pr_csbf1,
   output logic         pr_flag,
-  output unit_params_t pr_params
+  output logic [1:0]   pr_scan,
+  output logic [7:0]   pr_tag
 );
 
   // ------------------------------------------------------------------------
@@ -174,8 +175,6 @@ module rdoq_lane_core
   logic [1:0]       q_yp;
   logic             q_sign;
   logic [19:0]      q_m;
-  logic [13:0]      q_floor;
-  logic [5:0]       q_frac;
   logic [39:0]      q_dist_zero;
   logic [12:0]      q_dist_floor;
   logic [12:0]      q_dist_ceil;
@@ -213,8 +212,6 @@ module rdoq_lane_core
     .q_yp             (q_yp),
     .q_sign           (q_sign),
     .q_m              (q_m),
-    .q_floor          (q_floor),
-    .q_frac           (q_frac),
     .q_dist_zero      (q_dist_zero),
     .q_dist_floor     (q_dist_floor),
     .q_dist_ceil      (q_dist_ceil),
@@ -246,16 +243,17 @@ module rdoq_lane_core
   logic [4:0]        l_rice_up_ceil;
   logic [3:0][20:0]  l_gt_floor;
   logic [3:0][20:0]  l_gt_ceil;
-  logic [4:0][23:0]  l_gt_diff;
+  logic [13:0]       l_dist_diff;
   logic [1:0][22:0]  l_limit_floor;
   logic [1:0][22:0]  l_limit_ceil;
-  logic [15:0][18:0] l_rem;
+  logic [15:0][2:0]  l_delta;
+  logic [17:0]       l_lambda_3;
+  logic [18:0]       l_lambda_5;
+  logic [18:0]       l_lambda_7;
   logic              l_id;
   logic [3:0]        l_pos;
   logic              l_sign;
   logic [19:0]       l_m;
-  logic [13:0]       l_floor;
-  logic [5:0]        l_frac;
   logic [39:0]       l_dist_zero;
   logic [1:0][19:0]  l_sig_zero;
   logic [1:0][19:0]  l_sig_one;
@@ -277,8 +275,6 @@ module rdoq_lane_core
     .q_yp             (q_yp),
     .q_sign           (q_sign),
     .q_m              (q_m),
-    .q_floor          (q_floor),
-    .q_frac           (q_frac),
     .q_dist_zero      (q_dist_zero),
     .q_dist_floor     (q_dist_floor),
     .q_dist_ceil      (q_dist_ceil),
@@ -311,16 +307,17 @@ module rdoq_lane_core
     .l_rice_up_ceil      (l_rice_up_ceil),
     .l_gt_floor       (l_gt_floor),
     .l_gt_ceil        (l_gt_ceil),
-    .l_gt_diff        (l_gt_diff),
+    .l_dist_diff      (l_dist_diff),
     .l_limit_floor    (l_limit_floor),
     .l_limit_ceil     (l_limit_ceil),
-    .l_rem            (l_rem),
+    .l_delta          (l_delta),
+    .l_lambda_3       (l_lambda_3),
+    .l_lambda_5       (l_lambda_5),
+    .l_lambda_7       (l_lambda_7),
     .l_id             (l_id),
     .l_pos            (l_pos),
     .l_sign           (l_sign),
     .l_m              (l_m),
-    .l_floor          (l_floor),
-    .l_frac           (l_frac),
     .l_dist_zero      (l_dist_zero),
     .l_sig_zero       (l_sig_zero),
     .l_sig_one        (l_sig_one),
@@ -343,7 +340,6 @@ module rdoq_lane_core
   logic       d_full;
   logic [1:0] d_g;
   logic [2:0] d_rice;
-  logic       d_neighbour;
   logic       d_flag;
 
   rdoq_core_loop u_loop (
@@ -358,10 +354,14 @@ module rdoq_lane_core
     .l_rice_up_ceil     (l_rice_up_ceil),
     .l_gt_floor      (l_gt_floor),
     .l_gt_ceil       (l_gt_ceil),
-    .l_gt_diff       (l_gt_diff),
+    .l_dist_diff     (l_dist_diff),
     .l_limit_floor   (l_limit_floor),
     .l_limit_ceil    (l_limit_ceil),
-    .l_rem           (l_rem),
+    .l_delta         (l_delta),
+    .l_lambda        (l_lambda),
+    .l_lambda_3      (l_lambda_3),
+    .l_lambda_5      (l_lambda_5),
+    .l_lambda_7      (l_lambda_7),
     .state_set       (state_set),
     .state_neighbour (state_neighbour),
     .d_valid         (d_valid),
@@ -370,7 +370,6 @@ module rdoq_lane_core
     .d_full          (d_full),
     .d_g             (d_g),
     .d_rice          (d_rice),
-    .d_neighbour     (d_neighbour),
     .d_flag          (d_flag)
   );
 
@@ -388,8 +387,6 @@ module rdoq_lane_core
     .l_pos            (l_pos),
     .l_sign           (l_sign),
     .l_m              (l_m),
-    .l_floor          (l_floor),
-    .l_frac           (l_frac),
     .l_dist_zero      (l_dist_zero),
     .l_sig_zero       (l_sig_zero),
     .l_sig_one        (l_sig_one),
@@ -410,7 +407,6 @@ module rdoq_lane_core
     .d_full           (d_full),
     .d_g              (d_g),
     .d_rice           (d_rice),
-    .d_neighbour      (d_neighbour),
     .d_flag           (d_flag),
     .flag_write       (flag_write),
     .flag_raster      (flag_raster),
@@ -434,7 +430,8 @@ module rdoq_lane_core
     .pr_csbf0         (pr_csbf0),
     .pr_csbf1         (pr_csbf1),
     .pr_flag          (pr_flag),
-    .pr_params        (pr_params)
+    .pr_scan          (pr_scan),
+    .pr_tag           (pr_tag)
   );
 
 endmodule

@@ -5,7 +5,7 @@
 module rdoq_lane_cost
   import rdoq_pkg::*;
 #(
-  parameter int WB_DEPTH = 4,
+  parameter int WB_DEPTH = 2,
   parameter int RC_DEPTH = 2
 ) (
   input  logic               clk,
@@ -27,12 +27,13 @@ module rdoq_lane_cost
   input  logic [39:0]        pr_u,
   input  logic [19:0]        pr_sig1,
   input  logic [25:0]        pr_plast,
-  input  logic signed [40:0] pr_up,
-  input  logic signed [40:0] pr_down,
+  input  logic signed [29:0] pr_up,
+  input  logic signed [29:0] pr_down,
   input  logic [19:0]        pr_csbf0,
   input  logic [19:0]        pr_csbf1,
   input  logic               pr_flag,
-  input  unit_params_t       pr_params,
+  input  logic [1:0]         pr_scan,
+  input  logic [7:0]         pr_tag,
 
   // Group write-backs
   output logic               wb_valid,
@@ -52,10 +53,7 @@ module rdoq_lane_cost
   output logic [9:0]         rc_last,
   output logic               rc_coded,
   output logic [5:0]         rc_last_group,
-  output logic [7:0]         rc_tag,
-
-  // Queue nearly full
-  output logic               cost_busy
+  output logic [7:0]         rc_tag
 );
 
   localparam int WB_COUNT_W = $clog2(WB_DEPTH + 1);
@@ -64,7 +62,7 @@ module rdoq_lane_cost
   typedef struct packed {
     logic         unit_done;
     logic [5:0]   raster;
-    logic [255:0] levels;
+    logic [239:0] levels;
   } writeback_t;
 
   typedef struct packed {
@@ -105,6 +103,16 @@ module rdoq_lane_cost
     endcase
   endfunction
 
+  // Magnitudes stay below 2^14, so levels are kept in 15 bits and widened
+  // to the 16 bits of the ring word on the way out.
+  function automatic logic [255:0] widen(input logic [239:0] levels);
+    logic [255:0] words;
+    for (int r = 0; r < 16; r++) begin
+      words[16*r +: 16] = {levels[15*r + 14], levels[15*r +: 15]};
+    end
+    return words;
+  endfunction
+
   // ==========================================================================
   // Record
   // ==========================================================================
@@ -125,8 +133,8 @@ module rdoq_lane_cost
   logic [39:0]        record_u;
   logic [19:0]        record_sig1;
   logic [25:0]        record_plast;
-  logic signed [40:0] record_up;
-  logic signed [40:0] record_down;
+  logic signed [29:0] record_up;
+  logic signed [29:0] record_down;
   logic [19:0]        record_csbf0;
   logic [19:0]        record_csbf1;
   logic               record_flag;
@@ -152,8 +160,8 @@ module rdoq_lane_cost
   assign record_csbf0        = pr_csbf0;
   assign record_csbf1        = pr_csbf1;
   assign record_flag         = pr_flag;
-  assign record_params_scan  = pr_params.scan;
-  assign record_params_tag   = pr_params.tag;
+  assign record_params_scan  = pr_scan;
+  assign record_params_tag   = pr_tag;
 
   // ==========================================================================
   // Unit state
@@ -165,10 +173,6 @@ module rdoq_lane_cost
   logic       first_group;
 
   assign record_scan = record_unit_first ? record_params_scan : unit_scan;
-
-  logic unused_params;
-  assign unused_params = ^{pr_params.size, pr_params.comp, pr_params.qp, pr_params.lambda,
-                           pr_params.bank};
 
   always_ff @(posedge clk) begin
     if (record_valid && record_unit_first) begin
@@ -189,7 +193,7 @@ module rdoq_lane_cost
   // Stage 1
   // ==========================================================================
 
-  logic [255:0]       slot;
+  logic [239:0]       slot;
   logic               step_valid;
   logic               step_group_first;
   logic [3:0]         step_pos;
@@ -197,15 +201,15 @@ module rdoq_lane_cost
   logic               step_magnitude_one;
   logic               step_magnitude_odd;
   logic               step_sign;
-  logic signed [40:0] step_pair_cost;
+  logic signed [29:0] step_pair_cost;
   logic               step_pair_up;
-  logic signed [40:0] step_up_cost;
+  logic signed [29:0] step_up_cost;
   logic [3:0]         record_position_raster;
-  logic [15:0]        record_level;
+  logic [14:0]        record_level;
   logic               record_nonzero;
 
   assign record_position_raster = raster_of(record_scan, record_pos);
-  assign record_level = record_sign ? -{1'b0, record_magnitude} : {1'b0, record_magnitude};
+  assign record_level = record_sign ? -record_magnitude : record_magnitude;
   assign record_nonzero = record_magnitude != '0;
 
   // Level slot, one decoded write enable a position. A variable part-select
@@ -214,7 +218,7 @@ module rdoq_lane_cost
   always_ff @(posedge clk) begin
     for (int position = 0; position < 16; position++) begin
       if (record_valid && record_position_raster == position[3:0]) begin
-        slot[16*position +: 16] <= record_level;
+        slot[15*position +: 15] <= record_level;
       end
     end
   end
@@ -227,19 +231,18 @@ module rdoq_lane_cost
     end
   end
 
-  // Down goes first on equal change costs
+  // Down goes first on equal change costs. The step is read only with
+  // step_valid, so it is loaded in every cycle.
   always_ff @(posedge clk) begin
-    if (record_valid) begin
-      step_group_first <= record_group_first;
-      step_pos <= record_pos;
-      step_nonzero <= record_nonzero;
-      step_magnitude_one <= record_magnitude == 15'd1;
-      step_magnitude_odd <= record_magnitude[0];
-      step_sign <= record_sign;
-      step_pair_up <= record_up < record_down;
-      step_pair_cost <= (record_up < record_down) ? record_up : record_down;
-      step_up_cost <= record_up;
-    end
+    step_group_first <= record_group_first;
+    step_pos <= record_pos;
+    step_nonzero <= record_nonzero;
+    step_magnitude_one <= record_magnitude == 15'd1;
+    step_magnitude_odd <= record_magnitude[0];
+    step_sign <= record_sign;
+    step_pair_up <= record_up < record_down;
+    step_pair_cost <= (record_up < record_down) ? record_up : record_down;
+    step_up_cost <= record_up;
   end
 
   // ==========================================================================
@@ -276,7 +279,7 @@ module rdoq_lane_cost
   end
 
   // Cycle 1: the slot is refilled by the next group from this cycle on
-  logic [255:0] group_levels;
+  logic [239:0] group_levels;
 
   always_ff @(posedge clk) begin
     if (group_end[1]) begin
@@ -290,12 +293,12 @@ module rdoq_lane_cost
 
   logic               restart;
   logic               normal_hide;
-  logic signed [40:0] normal_cost;
+  logic signed [29:0] normal_cost;
   logic               last_hide;
   logic [3:0]         last_pos;
   logic               last_up;
   logic               last_sign;
-  logic signed [40:0] last_cost;
+  logic signed [29:0] last_cost;
   logic               normal_hide_now;
   logic [3:0]         normal_pos_now;
   logic               normal_up_now;
@@ -397,7 +400,7 @@ module rdoq_lane_cost
   logic [3:0]   change_pos;
   logic         change_up;
   logic         change_sign;
-  logic [255:0] build_result;
+  logic [239:0] build_result;
 
   assign build_late = group_end[3];
   assign build_last = build_late || (end_unit_last && win_now);
@@ -439,7 +442,7 @@ module rdoq_lane_cost
   );
 
   // Last group kept for the rewrite after the unit decision
-  logic [255:0] best_levels;
+  logic [239:0] best_levels;
   logic [5:0]   best_raster;
 
   always_ff @(posedge clk) begin
@@ -455,7 +458,7 @@ module rdoq_lane_cost
   logic [RC_COUNT_W-1:0] rc_count;
 
   assign early_valid = group_end[2] && end_unit_last && rc_count == '0;
-  assign early_levels = build_result;
+  assign early_levels = widen(build_result);
   assign early_tag = end_tag;
 
   // ==========================================================================
@@ -464,13 +467,17 @@ module rdoq_lane_cost
 
   // A record waits for the write-back that completes its unit, and the next unit's
   // write-backs wait for the record, because the buffer tells units apart by this order.
+  // The queues have no back-pressure. Group ends are at least 16 records apart, and
+  // only the scan and parameter reads go ahead of write-backs and records at the
+  // ring port, at most five in 16 cycles. A unit end thus drains its two write-backs
+  // and its record within 13 cycles, and the write-back queue never holds more than two.
   logic                  wb_push;
+  logic [WB_COUNT_W-1:0] wb_count;
+  logic                  unused_count;
   writeback_t            wb_entry;
-  logic                  wb_release;
   logic                  wb_pop;
   logic                  wb_head_valid;
   writeback_t            wb_head;
-  logic [WB_COUNT_W-1:0] wb_count;
   logic                  rc_push;
   unit_record_t          rc_entry;
   logic                  rc_pop;
@@ -481,7 +488,6 @@ module rdoq_lane_cost
   always_comb begin
     wb_push = 1'b0;
     wb_entry = '{unit_done: 1'b0, raster: end_raster, levels: build_result};
-    wb_release = 1'b0;
     if (group_end[2] && !end_unit_last) begin
       wb_push = 1'b1;
     end
@@ -492,7 +498,6 @@ module rdoq_lane_cost
     if (group_end[3] && end_unit_last) begin
       wb_push = !empty && !win;
       wb_entry = '{unit_done: 1'b1, raster: best_raster, levels: best_levels};
-      wb_release = empty || win;
     end
   end
 
@@ -541,9 +546,11 @@ module rdoq_lane_cost
     end
   end
 
+  assign unused_count = ^wb_count;
+
   assign wb_valid = wb_head_valid && !unit_written;
   assign wb_raster = wb_head.raster;
-  assign wb_levels = wb_head.levels;
+  assign wb_levels = widen(wb_head.levels);
   assign wb_pop = wb_valid && wb_ready;
   assign rc_valid = rc_head_valid && unit_written;
   assign rc_cost = rc_head.cost;
@@ -552,49 +559,5 @@ module rdoq_lane_cost
   assign rc_last_group = rc_head.last_group;
   assign rc_tag = rc_head.tag;
   assign rc_pop = rc_valid && rc_ready;
-
-  // ==========================================================================
-  // Busy
-  // ==========================================================================
-
-  // Entries are reserved by the last record of a group as it arrives: one write-back
-  // for a group, two write-backs and one record for a unit. Busy keeps room for one
-  // more unit end, and the next group end is at least 16 records away.
-  logic [1:0]            wb_reserved;
-  logic [1:0]            wb_reserved_next;
-  logic                  rc_reserved;
-  logic                  rc_reserved_next;
-  logic [WB_COUNT_W-1:0] wb_count_next;
-  logic [RC_COUNT_W-1:0] rc_count_next;
-
-  always_comb begin
-    wb_reserved_next = wb_reserved;
-    rc_reserved_next = rc_reserved;
-    if (pr_valid && pr_group_last) begin
-      wb_reserved_next = wb_reserved_next + (pr_unit_last ? 2'd2 : 2'd1);
-      rc_reserved_next = rc_reserved_next || pr_unit_last;
-    end
-    if (wb_push || wb_release) begin
-      wb_reserved_next = wb_reserved_next - 2'd1;
-    end
-    if (rc_push) begin
-      rc_reserved_next = 1'b0;
-    end
-    wb_count_next = wb_count + WB_COUNT_W'(wb_push) - WB_COUNT_W'(wb_pop);
-    rc_count_next = rc_count + RC_COUNT_W'(rc_push) - RC_COUNT_W'(rc_pop);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wb_reserved <= '0;
-      rc_reserved <= 1'b0;
-      cost_busy <= 1'b0;
-    end else begin
-      wb_reserved <= wb_reserved_next;
-      rc_reserved <= rc_reserved_next;
-      cost_busy <= 8'(wb_count_next) + 8'(wb_reserved_next) > 8'(WB_DEPTH - 2)
-                   || 8'(rc_count_next) + 8'(rc_reserved_next) > 8'(RC_DEPTH - 1);
-    end
-  end
 
 endmodule
