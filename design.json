@@ -75,16 +75,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2 +bp",
+      "+test=random +seed=1 +poll +stray",
+      "+test=random +seed=2 +bp +poll +cut +out_bound",
       "+test=directed",
-      "+test=ctx",
+      "+test=ctx +cut",
       "+test=nosdh",
       "+test=framing",
       "+test=reset_compute",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=ahb"
+      "+test=ahb +out_bound"
     ]
   },
   "spec": "doc/plan.rst",

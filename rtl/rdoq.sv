@@ -404,6 +404,7 @@ module rdoq #(
     .cost_valid (cost_buf_valid),
     .cost_ready (cost_buf_ready),
     .cost_data  (cost_buf_data),
+    .cost_sent  (cost_valid && cost_ready),
     .units_out  (units_out)
   );
 

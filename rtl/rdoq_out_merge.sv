@@ -42,6 +42,7 @@ module rdoq_out_merge #(
   output logic [63:0]                    cost_data,
 
   // Status
+  input  logic                           cost_sent,
   output logic [31:0]                    units_out
 );
 
@@ -237,11 +238,11 @@ module rdoq_out_merge #(
     end
   end
 
-  // Cost beats sent
+  // Cost beats sent at the block's port, after the output skid buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       units_out <= '0;
-    end else if (cost_valid && cost_ready) begin
+    end else if (cost_sent) begin
       units_out <= units_out + 32'd1;
     end
   end
