@@ -14,7 +14,7 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place place early check-floorplan picture ci-flow ci ci-function ci-layout equivalence xcheck clean FORCE
+.PHONY: all synth floorplan global-place place early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early equivalence xcheck clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -103,16 +103,18 @@ ci-flow: $(BUILD)/global_place.def
 # The whole CI run: the model, the testbench and mutants, the four-state
 # check, and the layout through global placement with its checks, the
 # equivalence proof and the early sign-off of the constraints.
-ci: ci-function ci-layout
+ci: ci-function ci-equivalence ci-early
 
 ci-function:
 	python3 model/rdoq_model.py --selftest
 	python3 model/rdoq_model.py --check tests/cases
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci -j 6
 	$(MAKE) xcheck
 
-ci-layout: ci-flow
+ci-equivalence: ci-flow
 	$(MAKE) equivalence
+
+ci-early: ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place.def --out build/signoff/early -j 4
 
 check-floorplan: $(BUILD)/place.def
