@@ -117,18 +117,18 @@ Reads and writes of unmapped addresses read 0 and are ignored.
 
 The following table gives the register map. Offsets are byte addresses.
 
-======= ================ ===== ============ ==========================================
-Offset  Name             Type  Reset        Description
-======= ================ ===== ============ ==========================================
-0x000   ``ID``           RO    0x5244_0103  block identifier and lane count (bits 3:0)
-0x004   ``CTRL``         RW    0x0000_0001  bit 0 ``SDH``: sign-data hiding enable
-0x008   ``STATUS``       RO    see below    crossing and reset state
-0x010   ``UNITS_IN``     RO    0            units accepted
-0x014   ``UNITS_OUT``    RO    0            cost beats sent
-0x018   ``BEATS_DROPPED`` RO   0            coefficient beats discarded
-0x01C   ``LOADS_DROPPED`` RO   0            context beats discarded
-0x020   ``CTUS``         RO    0            CTU markers accepted
-======= ================ ===== ============ ==========================================
+====== ================= ==== =========== ==========================================
+Offset Name              Type Reset       Description
+====== ================= ==== =========== ==========================================
+0x000  ``ID``            RO   0x5244_0103 block identifier and lane count (bits 3:0)
+0x004  ``CTRL``          RW   0x0000_0001 bit 0 ``SDH``: sign-data hiding enable
+0x008  ``STATUS``        RO   see below   crossing and reset state
+0x010  ``UNITS_IN``      RO   0           units accepted
+0x014  ``UNITS_OUT``     RO   0           cost beats sent
+0x018  ``BEATS_DROPPED`` RO   0           coefficient beats discarded
+0x01C  ``LOADS_DROPPED`` RO   0           context beats discarded
+0x020  ``CTUS``          RO   0           CTU markers accepted
+====== ================= ==== =========== ==========================================
 
 ``STATUS`` bit 0 (``CFG_BUSY``) is 1 while a configuration change is crossing
 to the compute domain, and bit 1 (``COMPUTE_RESET``) is 1 while the fabric

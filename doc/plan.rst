@@ -246,7 +246,7 @@ For coefficient c with QP q (after the clamp of section 3.1)::
     C      = F + 1                           ceiling level
 
 F equals the HEVC quantizer's level without rounding offset, since
-(|c| * S) >> qbits = m >> 6. m is below 2^20 and F at most 13,107.
+``(|c| * S) >> qbits`` equals ``m >> 6``. m is below 2^20 and F at most 13,107.
 
 4.4 Distortion
 --------------
@@ -562,19 +562,29 @@ estimate, and the SRAMs get a 10% derate.
 9 Units
 =======
 
-The following table gives the units and their estimated sizes.
+The following table gives the units and their synthesized sizes at commit
+9440d19 (cells of one instance, buffers and ties included).
 
 ======================================================= ======================== ===== ========
 Unit                                                    Module                   Count Cells
 ======================================================= ======================== ===== ========
-Unit parser, markers, lane choice, staging, word writes ``rdoq_dispatch``        1     4,000
-Context loader, table store and bank states             ``rdoq_ctx_load``        1     5,000
-In-order level and cost output                          ``rdoq_out_merge``       1     2,400
-AHB slave, registers, crossings                         ``rdoq_regs``            1     1,500
-Lane: ring, scan, write-back, output read, ctx port     ``rdoq_lane_buffer``     3     2,500
-Lane: quantizer, distortion, rate products, loop        ``rdoq_lane_core``       3     10,000
-Lane: zeroing, last position, sign hiding               ``rdoq_lane_cost``       3     4,000
+Unit parser, markers, lane choice, staging, word writes ``rdoq_dispatch``        1     5,633
+Context loader, table store and bank states             ``rdoq_ctx_load``        1     4,823
+In-order level and cost output                          ``rdoq_out_merge``       1     2,420
+AHB slave, registers, crossings                         ``rdoq_regs``            1     1,085
+Stream port skid buffers                                ``rdoq_skid``            4     689
+Lane: ring, scan, write-back, output read, ctx port     ``rdoq_lane_buffer``     3     10,162
+Lane: quantizer, distortion, rate products, loop        ``rdoq_lane_core``       3     26,869
+Lane: zeroing, last position, sign hiding               ``rdoq_lane_cost``       3     9,388
+Lane: clock gate and drain control                      ``rdoq_lane``            3     2,156
 ======================================================= ======================== ===== ========
+
+The block synthesizes to 163,582 cells (36,501 registers, 28,979 um2),
+which is the planned size from the first synthesis on (review finding DR-12).
+It is 3.3 times the statement of work's estimate of 50,000 cells and above
+the 130,000 cells that the sign-off limits give as planned. Most of it is the
+lane core's rate tables and pipeline registers. ``LANES`` stays at 3, because
+two lanes peak at 2.0 coefficients per cycle and cannot reach 2.8.
 
 SRAMs, clock gates and synchronizers sit behind wrapper modules
 (``rdoq_sram_coef``, ``rdoq_sram_ctx``, ``rdoq_clock_gate``, ``rdoq_sync``),

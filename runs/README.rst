@@ -16,13 +16,14 @@ Cells count every placed cell except fill, and area is the standard-cell area.
 
 The following table gives the runs.
 
-=========================== ======== ================ ======== ======= ======== ======== ====== ======= ========= ==================
-Run                         Commit   Stage reached    WNS (ps) TNS (ns) Hold     Overflow DRC    Cells   Area um2  Record
-=========================== ======== ================ ======== ======= ======== ======== ====== ======= ========= ==================
-first synthesis             1e7cebe+ scan stitching   -342 *   -565 *  not run  not run  not run 186,999 32,154    first-synthesis
-first placement             533a3ca  placement        0        0       not run  not run  not run 205,143 31,351    first-placement
-=========================== ======== ================ ======== ======= ======== ======== ====== ======= ========= ==================
+================ ======== ============== ======== ======== ======= ======== ======= ======= ======== ================
+Run              Commit   Stage reached  WNS (ps) TNS (ns) Hold    Overflow DRC     Cells   Area um2 Record
+================ ======== ============== ======== ======== ======= ======== ======= ======= ======== ================
+first synthesis  1e7cebe+ scan stitching -342 *   -565 *   not run not run  not run 186,999 32,154   first-synthesis
+first placement  533a3ca  placement      0        0        not run not run  not run 205,143 31,351   first-placement
+second placement 9440d19  placement      0        0        not run not run  not run 177,720 28,979 * second-placement
+================ ======== ============== ======== ======== ======= ======== ======= ======= ======== ================
 
 The commit 1e7cebe+ means that working tree with later changes not yet
 committed. A figure marked * is the synthesis tool's own estimate with ideal clocks and
-wires by fan-out, before any repair.
+wires by fan-out, before any repair, or an area at synthesis.

@@ -49,7 +49,7 @@ globally placed layout of the same commit.
 2 Picture
 =========
 
-``pictures/place-2026-12-23.png`` shows the placed layout (made by ``make
+``pictures/first-placement.png`` shows the placed layout (made by ``make
 picture``). The three coefficient SRAMs stand at the foot of the three lane
 stripes and the three context SRAMs along the north edge beside the notch.
 

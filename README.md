@@ -13,7 +13,7 @@ return levels and per-unit costs in arrival order. Six SRAMs hold the
 coefficient rings and the per-CTU context-cost tables. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Placed layout](runs/pictures/place-2026-12-23.png)
+![Placed layout](runs/pictures/second-placement.png)
 
 The block is **not signed off**. The RTL is not frozen, and the layout has
 been taken through placement only.
@@ -26,15 +26,15 @@ derates and the setup uncertainty, with ideal clocks before the clock tree.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock `clk` | 1.25 ns at SS with OCV | WNS 0 ps, worst +42.6 ps (placement) | `runs/first-placement.rst`, 533a3ca |
-| Fabric clock `hclk` | 2.5 ns | worst +526 ps (placement) | `runs/first-placement.rst`, 533a3ca |
-| Context loop in one cycle | no exception, slack reported at SS | +119.2 ps (placement) | `runs/first-placement.rst`, 533a3ca |
+| Compute clock `clk` | 1.25 ns at SS with OCV | WNS 0 ps, worst +44.5 ps (placement) | `runs/second-placement.rst`, 9440d19 |
+| Fabric clock `hclk` | 2.5 ns | worst +542 ps (placement) | `runs/second-placement.rst`, 9440d19 |
+| Context loop in one cycle | no exception, slack reported at SS | +83.7 ps (placement) | `runs/second-placement.rst`, 9440d19 |
 | Hold at FF | met | not run | none |
-| Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | testbench `+test=workload`, 5dbdac0 |
-| First level latency | within N*N + 32 cycles | N*N + 25 | testbench `+test=latency`, 5dbdac0 |
-| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 187,533 cells | `runs/first-placement.rst`, 533a3ca |
-| SLVT share | at most 35% of cells | 8.1% | `runs/first-placement.rst`, 533a3ca |
-| Starting utilization | 54% on the L core | 53.5% | `runs/first-placement.rst`, 533a3ca |
+| Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | testbench `+test=workload`, 9440d19 |
+| First level latency | within N*N + 32 cycles | N*N + 25 | testbench `+test=latency`, 9440d19 |
+| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 163,582 cells (miss) | `runs/second-placement.rst`, 9440d19 |
+| SLVT share | at most 35% of cells | 6.2% | `runs/second-placement.rst`, 9440d19 |
+| Starting utilization | 54% on the L core | 53.5% | `runs/second-placement.rst`, 9440d19 |
 | Static IR drop | within 3% per rail | not run | none |
 | Routing layers | signals M1 to M7, supply M8 and M9 | not routed yet | none |
 | Mutants | 85% of 30, 70% of 20 in control | 76.7% of 30 (miss), control passed | sign-off `--only mutants`, 2abb2ad |
@@ -42,9 +42,9 @@ derates and the setup uncertainty, with ideal clocks before the clock tree.
 
 ## Open items
 
-- The block is about 3.7 times the estimated size. The lanes' rate products
-  and pipeline registers and the cost unit's write-back queue are being
-  reduced.
+- The block is 3.3 times the estimated size and above the planned size of
+  the sign-off limits. Most of it is the lane core's rate tables and
+  pipeline registers.
 - The mutation check catches 23 of 30 mutants over all modules, 3 short of
   the bar (`tb/pending`).
 - Clock trees, hold, routing, GDS and the whole sign-off run have not been
