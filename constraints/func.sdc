@@ -137,7 +137,7 @@ set_input_delay {*}$fabric  -min 0    [get_ports {scan_en test_mode}] -add_delay
 # shift mode instead.
 if {[info exists ::env(RDOQ_SCAN_EN_FREE)]} {
     set_multicycle_path 4 -setup -from [get_ports scan_en]
-    set_multicycle_path 3 -hold  -from [get_ports scan_en]
+    set_multicycle_path 3 -hold  -end -from [get_ports scan_en]
 }
 
 # ==========================================================================
@@ -168,6 +168,12 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to $clk
 set_false_path -hold -from [get_clocks hclk] -to $clk_sync_first
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $hclk_sync_first
 set_false_path -hold -from [get_clocks clk] -to $hclk_sync_first
+
+# The fabric reset reaches the compute domain's synchronizer straight from its
+# port, behind the port's 1 ns input delay, which leaves no room for the clock
+# latency after the tree within one clk period. Its bound is one hclk period,
+# the clock that the reset is released on.
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hrst_n] -to $clk_sync_first
 
 # The configuration bit and the counter snapshot are held still from their
 # toggle until the acknowledge returns, and are taken only after the toggle
