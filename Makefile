@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile: rdoq flow from RTL through placement
+# Makefile: rdoq flow from RTL through global routing
 # ==========================================================================
 
 TOP          := rdoq
@@ -14,7 +14,7 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place place early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early equivalence xcheck clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early equivalence xcheck clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -33,6 +33,10 @@ GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.def flow/setup.tcl flow/config.tcl flo
                        flow/scan_stitch.tcl constraints/func.sdc
 PLACE_INPUTS        := $(BUILD)/global_place.def flow/setup.tcl flow/config.tcl flow/place.tcl \
                        flow/reports.tcl flow/report_loop.tcl constraints/func.sdc
+CTS_INPUTS          := $(BUILD)/place.def flow/setup.tcl flow/corners.tcl flow/config.tcl flow/cts.tcl \
+                       flow/stage_reports.tcl constraints/func.sdc
+GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.def flow/setup.tcl flow/corners.tcl flow/config.tcl flow/global_route.tcl \
+                       flow/stage_reports.tcl constraints/func.sdc
 
 define hash
 	@mkdir -p $(@D)
@@ -51,6 +55,12 @@ $(BUILD)/global_place.hash: $(BUILD)/floorplan.def FORCE
 
 $(BUILD)/place.hash: $(BUILD)/global_place.def FORCE
 	$(call hash,$(PLACE_INPUTS))
+
+$(BUILD)/cts.hash: $(BUILD)/place.def FORCE
+	$(call hash,$(CTS_INPUTS))
+
+$(BUILD)/global_route.hash: $(BUILD)/cts.def FORCE
+	$(call hash,$(GLOBAL_ROUTE_INPUTS))
 
 # ==========================================================================
 # Stages
@@ -83,10 +93,21 @@ $(BUILD)/place.def: $(BUILD)/place.hash
 	$(call run,place,$(call layout,flow/place.tcl))
 	@tail -2 $(BUILD)/place.log
 
+$(BUILD)/cts.def: $(BUILD)/cts.hash
+	$(call run,cts,$(call layout,flow/cts.tcl))
+	@head -9 $(BUILD)/cts_timing.txt
+
+$(BUILD)/global_route.def: $(BUILD)/global_route.hash
+	$(call run,global_route,$(call layout,flow/global_route.tcl))
+	@cat $(BUILD)/global_route_congestion.txt
+	@head -9 $(BUILD)/global_route_timing.txt
+
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.def
 global-place: $(BUILD)/global_place.def
 place:        $(BUILD)/place.def
+cts:          $(BUILD)/cts.def
+global-route: $(BUILD)/global_route.def
 
 # ==========================================================================
 # Checks
@@ -149,7 +170,7 @@ xcheck: $(MODELS)/fakeram_256x128.v
 # ==========================================================================
 
 picture:
-	@for stage in floorplan global_place place; do \
+	@for stage in floorplan global_place place cts global_route; do \
 	    if [ -f $(BUILD)/$$stage.def ]; then \
 	        QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$$stage.def \
 	        PNG=$(BUILD)/$$stage.png openroad -no_init -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \

@@ -1,5 +1,5 @@
 # ==========================================================================
-# config.tcl: floorplan, grid, scan and placement settings
+# config.tcl: settings of the layout stages
 # ==========================================================================
 
 # Sizes are in um. scripts/check_floorplan.py reads the plain 'set' lines.
@@ -87,3 +87,20 @@ set top_signal_layer   M7
 
 set place_density      0.60
 set loop_registers     *.u_loop.state*
+
+# ==========================================================================
+# Clock tree and repair
+# ==========================================================================
+
+# Times are in ps, as in the libraries.
+set clock_buffer       BUFx12_ASAP7_75t_L
+set clock_wire_layer   M5
+set clock_max_skew     40
+set hold_margin        5
+set delay_cells        HB*xp67_ASAP7_75t_*
+
+# ==========================================================================
+# Global routing
+# ==========================================================================
+
+set route_adjustment   0.25

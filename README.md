@@ -37,7 +37,7 @@ derates and the setup uncertainty, with ideal clocks before the clock tree.
 | Starting utilization | 54% on the L core | 53.5% | `runs/second-placement.rst`, 9440d19 |
 | Static IR drop | within 3% per rail | not run | none |
 | Routing layers | signals M1 to M7, supply M8 and M9 | not routed yet | none |
-| Mutants | 85% of 30, 70% of 20 in control | 76.7% of 30 (miss), control passed | sign-off `--only mutants`, 2abb2ad |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off `--only mutants`, 9440d19 |
 | Sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not run | CI |
 
 ## Open items
@@ -45,8 +45,8 @@ derates and the setup uncertainty, with ideal clocks before the clock tree.
 - The block is 3.3 times the estimated size and above the planned size of
   the sign-off limits. Most of it is the lane core's rate tables and
   pipeline registers.
-- The mutation check catches 23 of 30 mutants over all modules, 3 short of
-  the bar (`tb/pending`).
+- Four mutants over all modules and three in control logic survive. The
+  testbench's README lists them with the reason that no test catches them.
 - Clock trees, hold, routing, GDS and the whole sign-off run have not been
   done. Coverage is not yet in CI.
 
