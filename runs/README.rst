@@ -11,18 +11,20 @@ rdoq runs
 
 Each row is one run of the flow from a clean build folder at the commit
 given. Slacks are at SS (0.63 V, 100 C) with 5% derates and the setup
-uncertainty, with ideal clocks and estimated wires before the clock tree.
-Cells count every placed cell except fill, and area is the standard-cell area.
+uncertainty, with ideal clocks and estimated wires before the clock tree and
+with the built tree and global routes after it. Hold is at FF.
+Cells count every placed instance, taps included, and area is the standard-cell area.
 
 The following table gives the runs.
 
-================ ======== ============== ======== ======== ======= ======== ======= ======= ======== ================
-Run              Commit   Stage reached  WNS (ps) TNS (ns) Hold    Overflow DRC     Cells   Area um2 Record
-================ ======== ============== ======== ======== ======= ======== ======= ======= ======== ================
-first synthesis  1e7cebe+ scan stitching -342 *   -565 *   not run not run  not run 186,999 32,154   first-synthesis
-first placement  533a3ca  placement      0        0        not run not run  not run 205,143 31,351   first-placement
-second placement 9440d19  placement      0        0        not run not run  not run 177,720 28,979 * second-placement
-================ ======== ============== ======== ======== ======= ======== ======= ======= ======== ================
+================== ======== ============== ======== ======== ========= ========= ======= ======== ======== ==================
+Run                Commit   Stage reached  WNS (ps) TNS (ns) Hold (ps) Overflow  DRC     Cells    Area um2 Record
+================== ======== ============== ======== ======== ========= ========= ======= ======== ======== ==================
+first synthesis    1e7cebe+ scan stitching -342 *   -565 *   not run   not run   not run 186,999  32,154   first-synthesis
+first placement    533a3ca  placement      0        0        not run   not run   not run 205,143  31,351   first-placement
+second placement   9440d19  placement      0        0        not run   not run   not run 177,720  28,979 * second-placement
+first global route ba49e1f  global route   -27.1    -0.027   +5.0 (FF) 48 gcells not run 220,048  not read first-global-route
+================== ======== ============== ======== ======== ========= ========= ======= ======== ======== ==================
 
 The commit 1e7cebe+ means that working tree with later changes not yet
 committed. A figure marked * is the synthesis tool's own estimate with ideal clocks and
