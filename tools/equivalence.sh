@@ -18,6 +18,10 @@ rm -rf "$folder"
 mkdir -p "$folder/in"
 folder=$(realpath "$folder")
 
+# ==========================================================================
+# Libraries
+# ==========================================================================
+
 libraries=()
 for vt in LVT RVT SLVT; do
     libraries+=("$lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
@@ -27,13 +31,32 @@ for vt in LVT RVT SLVT; do
 done
 libraries+=("$lib/fakeram_256x128.lib" "$lib/fakeram7_128x64.lib")
 
-# Reference without the scan outputs, which the RTL ties low
 lib_args=()
 for library in "${libraries[@]}"; do
     lib_args+=(--lib "$library")
 done
+
+# ==========================================================================
+# Reference
+# ==========================================================================
+
+# Reference without the scan outputs, which the RTL ties low
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out --threads "$THREADS" \
     --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" "${rtl[@]}"
+
+# The job lets every x of the reference take any value, which is right for
+# a read past the end of an array but would pass anything at an undriven
+# net, a z or a full_case arm. Those stop the check.
+echo "x of the reference:"
+grep '^x ' "$folder/in/ref.findings" | sed 's/^/    /' || echo "    none"
+if grep -E '^(undriven|z|full_case|parallel_case) ' "$folder/in/ref.findings"; then
+    echo "the reference holds undriven nets, z or case pragmas"
+    exit 4
+fi
+
+# ==========================================================================
+# Netlist
+# ==========================================================================
 
 # The same port comes off a copy of the netlist, as a plain wire
 python3 - "$root/$netlist" "$folder/in/net.v" <<'EOF'
@@ -46,23 +69,17 @@ text = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", t
 open(sys.argv[2], "w").write(text)
 EOF
 
-# Synthesis names the levels of kept modules with a slash in its stages and
-# with a dot in the flat netlist. The stages take the netlist's names, so
-# that the hints pair with its cells.
-cp -r "$root/build/$top/stages" "$folder/in/stages"
-python3 - "$folder/in/stages" <<'EOF_NAMES'
-import pathlib, re, sys
-for path in pathlib.Path(sys.argv[1]).iterdir():
-    if path.suffix not in (".v", ".txt", ".tsv"):
-        continue
-    text = path.read_text()
-    if path.suffix == ".v":
-        text = re.sub(r"\\\S+", lambda m: m.group(0).replace("/", "."), text)
-    else:
-        text = "\n".join(line if line.startswith("#") else line.replace("/", ".") for line in text.split("\n"))
-    path.write_text(text)
-EOF_NAMES
+# Stages of the synthesis run that made the netlist
+cp -r "$root/$(dirname "$netlist")/stages" "$folder/in/stages"
 
+# ==========================================================================
+# Job
+# ==========================================================================
+
+# Under golden_x: free the search had to prove that no read past an end is
+# ever seen, and it ran out of time. Synthesis keeps every register by name,
+# so the search takes them as they stand, and a fault ends with a trace. A
+# retimed netlist needs the full search.
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -71,17 +88,17 @@ EOF_NAMES
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: ['clk', 'hclk']"
     echo "control_rule: off"
-    echo "constants: {scan_en: 0, test_mode: 0}"
+    echo "constants: {scan_en: 0}"
     echo "reset: {rst_n: 0, hrst_n: 0}"
     echo "reset_cycles: 8"
-    echo "unset_registers: chosen_after_reset"
     echo "hints: ['in/stages']"
+    echo "search: moved"
     echo "threads: $THREADS"
-    echo "budget_wall_s: 1800"
+    echo "budget_wall_s: 600"
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
 } > "$folder/job.yaml"
