@@ -129,7 +129,7 @@ ci: ci-function ci-equivalence ci-early
 ci-function:
 	python3 model/rdoq_model.py --selftest
 	python3 model/rdoq_model.py --check tests/cases
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/ci -j 6
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
 	$(MAKE) xcheck
 
 ci-equivalence: ci-flow

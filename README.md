@@ -15,8 +15,8 @@ coefficient rings and the per-CTU context-cost tables. The specification is
 
 ![Placed layout](runs/pictures/second-placement.png)
 
-The block is **not signed off**. The RTL is not frozen, and the layout has
-been taken through placement only.
+The block is **not signed off**. The RTL is not frozen, and the current
+layout has been taken through placement only.
 
 ## Targets and results
 
@@ -38,6 +38,7 @@ derates and the setup uncertainty, with ideal clocks before the clock tree.
 | Static IR drop | within 3% per rail | not run | none |
 | Routing layers | signals M1 to M7, supply M8 and M9 | not routed yet | none |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off `--only mutants`, 9440d19 |
+| Coverage | 90% of lines and of branches | 99.6% of lines, 99.4% of branches | sign-off `--only coverage`, 53d9ffb |
 | Sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not run | CI |
 
 ## Open items
@@ -47,8 +48,9 @@ derates and the setup uncertainty, with ideal clocks before the clock tree.
   pipeline registers.
 - Four mutants over all modules and three in control logic survive. The
   testbench's README lists them with the reason that no test catches them.
-- Clock trees, hold, routing, GDS and the whole sign-off run have not been
-  done. Coverage is not yet in CI.
+- A clock tree and global route were run once on an earlier layout
+  (`runs/first-global-route.rst`). Detailed routing, GDS and the whole
+  sign-off run have not been done.
 
 ## Building and testing
 
@@ -58,7 +60,7 @@ The test command is
 
 which `.ci/run` calls. It runs the reference model's self-test and its check
 of the committed test cases, the sign-off command on the lock, the design
-description, the testbench and mutants, a four-state reset simulation, the
+description, the testbench, coverage and mutants, a four-state reset simulation, the
 layout through global placement with its constraint, supply, macro,
 floorplan and scan checks, the equivalence proof of that netlist against the
 RTL, and the early sign-off of the constraints on the placed layout.
