@@ -596,7 +596,24 @@ so each cell or macro is named in one file.
 The outline is an L: a rectangle with its north-east corner removed for the
 entropy coder's context memory. The core is sized for 54% starting
 utilization of the synthesized standard cells and the macros over the L-shaped
-core area. The final outline is fixed at RTL freeze.
+core area, with the notch fixed at 65 x 40 um and the outer box at the plan's
+aspect ratio. The final outline is fixed at RTL freeze.
+
+The following table gives the derivation for the RTL of commit 9440d19 (cell
+areas from the standard cells' LEF sizes in the synthesized netlist).
+
+=============================== =============================================
+Item                            Value
+=============================== =============================================
+Standard cells                  23,819 um2
+Macros                          5,297 um2 (3 x 16.72 x 84.0, 3 x 16.72 x 21.6)
+L core at 54%                   53,920 um2
+Core box                        256.8 x 220.3 um
+Notch                           65.0 x 40.2 um
+Lane stripe width               85.6 um
+Core margin                     2.16 um on each side
+=============================== =============================================
+
 
 - The three lanes are vertical stripes side by side in the full-width lower
   part, lane 0 at the west.
