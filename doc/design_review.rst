@@ -163,8 +163,9 @@ The fixes of R2-1 to R2-4 changed the architecture: CTU markers on the
 coefficient stream, a table number on the context stream, loads into every
 lane without copies between lanes, and record entries for 32x32 units. An
 independent reading of the changed plan found the cases below. The table
-store in the loader was added after that reading for DR-15 and R3-1, and has
-not had an independent reading.
+store in the loader was added after that reading for DR-15 and R3-1, and a
+fourth reading of the context-table handling with the store found the cases
+R4-1 to R4-7 in section 5.
 
 The following table gives the findings of the third reading.
 
@@ -207,3 +208,53 @@ The following table gives the findings of the third reading.
      - The down-change exception, a zero coefficient below f, a marker beat without ``coef_last`` and the time a change of ``CTRL.SDH`` applies had two readings each.
      - Readings fixed in the specification (4.9, 3.1), and ``CTRL.SDH`` is changed only while idle.
      - ``+test=directed``, ``+test=framing``
+
+5 Fourth reading
+================
+
+The following table gives the findings of the fourth reading. R4-1 and R4-3 are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R4-1
+     - serious
+     - After a compute reset, a marker taken at the port is lost and the coder resends an older table. The marker rule also accepts (c - l) mod 4 = 2, so the dispatcher can run two CTUs ahead of the loader, and a later CTU is priced with a table four CTUs old, or the block stops with both readies low.
+     - Open. Accept a later marker only when (c - l) mod 4 is 0 or 3, and after a compute reset take the first load only for the CTU of the first marker, dropping and counting older ones. Needs an RTL change and a testbench case.
+     - Not covered yet
+   * - R4-2
+     - serious
+     - A bank marked stale keeps a table four CTUs old under a live number, and the dispatch rule read literally would give it units.
+     - The RTL gives units only to current banks. The specification now says valid, not stale and numbered c (5.4).
+     - ``+test=ctx`` (cases c, e)
+   * - R4-3
+     - serious
+     - A malformed marker (``coef_ctu`` without ``coef_last``) is dropped as one stray beat, and the units of its CTU are then accepted under the previous CTU's table.
+     - Open. Drop and count beats up to the next well-formed marker after a malformed one. Needs an RTL change and a testbench case.
+     - Not covered yet
+   * - R4-4
+     - minor
+     - The interface's row for a load into a bank in use contradicted the two-ahead rule and the busy store.
+     - Row corrected (interface, section 3).
+     - Document only
+   * - R4-5
+     - minor
+     - The specification did not say when a unit enters or leaves the unfinished-unit count, and a cut unit counted at its first beat would never leave it.
+     - Stated: counted at its last word, released when its table is no longer read, and a marker waits for every word of the previous CTU (5.3).
+     - ``+test=framing``, ``+test=random +stray``
+   * - R4-6
+     - minor
+     - It was undefined whether a discarded load ends a load for the marker rule.
+     - Only a complete load ends a load and sets l (5.3).
+     - ``+test=ctx +cut``
+   * - R4-7
+     - minor
+     - The sizing argument of the 128-entry order queue counted ring capacity wrongly.
+     - Restated as the 4x4 units that two lanes process behind one 32x32 unit (6).
+     - ``+test=workload``

@@ -152,9 +152,10 @@ the same lane                                  the lane's write queue, and ``ctx
 A load while a lane is still owed the          The load waits (``ctx_ready`` low) until that
 previous table                                 lane has the table or the dispatcher has passed
                                                its CTU.
-A load whose bank holds a table still in use   The load is taken at once, and those lanes get
-in some lanes                                  it from the table store when their bank may be
-                                               overwritten.
+A load whose bank holds a table still in use   The load is taken at once, unless the table in
+in some lanes                                  use is the current CTU's or the table store is
+                                               busy, and those lanes get it from the table
+                                               store when their bank may be overwritten.
 A unit of a CTU whose table has not been       The unit and the stream behind it wait at the
 loaded                                         dispatcher (``coef_ready`` low).
 A CTU marker more than one CTU ahead of the    The marker waits until the next load ends.

@@ -462,7 +462,12 @@ table store. Every other lane is owed the table and keeps its bank as it is
 until the bank may be overwritten. The store then writes the 56 words into
 it. A lane still owed table t when the marker of CTU t + 1 is accepted gets
 no copy, and its bank is marked stale, because no later unit needs table t.
-The store is free when no lane is owed its table or being written from it. A
+The store is free when no lane is owed its table or being written from it.
+A unit enters its lane's unfinished-unit count when its last word is
+written, and leaves it when the lane no longer reads its table. A marker
+waits until every word of the previous CTU's units has been written, so that
+every unit of a CTU is counted before the CTU stops being current. Only a
+complete load ends a load and sets l; a discarded one does not. A
 discarded load leaves the banks that it was writing with no table and writes
 nothing from the store. ``ctx_ready`` is high when a load may start or is in
 progress and every write queue has room.
@@ -479,8 +484,9 @@ CTU to those lanes and gave 1.73.
 5.4 Dispatch
 ------------
 
-A unit of CTU c is given only to a lane whose bank c mod 2 holds table c, also
-while the table is still being written into it. A lane that is only owed the
+A unit of CTU c is given only to a lane whose bank c mod 2 is valid, not
+stale and holds table c, also while the table is still being written into
+it. A lane that is only owed the
 table gets no unit of c, because its bank still holds the older table of the
 same parity. Among those lanes with room in their ring (section 8.1) and fewer
 than 1,024 coefficients queued, it goes to the one with the fewest queued
@@ -498,8 +504,8 @@ The level beats of a unit leave together, in the order of section 3.2. The
 order between the two streams is free: a unit's cost beat may leave before,
 during or after its level beats. CTU markers and discarded units produce no
 output. The order of accepted units is kept in a queue of 128 entries, which
-covers the 128 units that two lanes can hold while a long unit in the third
-holds the output. A unit is admitted only while the queue has room.
+covers the 128 4x4 units that two lanes process while a 32x32 unit at the
+head of the order holds the output (2 x 1,024 / 16). A unit is admitted only while the queue has room.
 
 7 Throughput and latency
 ========================
