@@ -1,5 +1,5 @@
 # ==========================================================================
-# tools.mk: commands of the synthesis, layout and equivalence tools
+# tools.mk: commands of synthesis, layout, simulation and equivalence
 # ==========================================================================
 
 # ==========================================================================
@@ -41,3 +41,6 @@ equivalence = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 
 # $(call simulate_four_state,TOP,FILES,LOG)
 simulate_four_state = poppy sim $(2) --top $(1) > $(3) 2>&1
+
+# $(call simulate_netlist,TOP,FILES,LOG,PLUSARGS)
+simulate_netlist = poppy sim -nospecify --timescale 1ns/10ps --threads $(THREADS) $(2) --top $(1) $(4) > $(3) 2>&1
