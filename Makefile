@@ -14,7 +14,7 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place place cts global-route early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early equivalence xcheck clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -124,7 +124,7 @@ ci-flow: $(BUILD)/global_place.def
 # The whole CI run: the model, the testbench and mutants, the four-state
 # check, and the layout through global placement with its checks, the
 # equivalence proof and the early sign-off of the constraints.
-ci: ci-function ci-equivalence ci-early
+ci: ci-function ci-equivalence ci-early ci-scan
 
 ci-function:
 	python3 model/rdoq_model.py --selftest
@@ -134,6 +134,9 @@ ci-function:
 
 ci-equivalence: ci-flow
 	$(MAKE) equivalence
+
+ci-scan: ci-flow
+	$(MAKE) scan-shift
 
 ci-early: ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place.def --out build/signoff/early -j 4
@@ -164,6 +167,33 @@ xcheck: $(MODELS)/fakeram_256x128.v
 	    $(MODELS)/fakeram_256x128.v tests/xcheck/rdoq_xcheck_tb.sv,$(BUILD)/xcheck.log)
 	@grep -v warning $(BUILD)/xcheck.log | tail -3
 	@grep -q '^XCHECK PASS' $(BUILD)/xcheck.log
+
+# Scan shift through every chain of the stitched netlist, in both clock
+# domains. SCAN_NETLIST may name a changed copy of the netlist.
+SCAN_NETLIST ?= $(BUILD)/global_place.v
+CELL_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+# The kit models only the R flavour, so the cells are copied for L and SL.
+# Every flop output gets 50 ps, because in a run without timing the data
+# can otherwise race the clocks behind the clock gates.
+$(MODELS)/asap7_cells.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	for vt in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	        -e 's/buf (QN, int_fwire_IQN);/buf #0.05 (QN, int_fwire_IQN);/' $^; \
+	done > $@
+	@grep -q 'SDFHx1_ASAP7_75t_SL' $@ && ! grep -q 'buf (QN' $@
+
+scan-shift: $(BUILD)/global_place.def $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
+	@echo "== scan_shift"
+	@start=$$(date +%s); \
+	$(call simulate_netlist,rdoq_scan_tb,$(SCAN_NETLIST) $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v \
+	    tb/models/fakeram7_128x64.sv tests/scan/rdoq_scan_tb.sv,$(BUILD)/scan_shift.log, \
+	    +chains=$(BUILD)/scan_chains.txt +flops=$$(grep -cE '^\s*SDFH' $(SCAN_NETLIST))); \
+	status=$$?; \
+	grep -E 'FAIL|^SCAN' $(BUILD)/scan_shift.log; \
+	echo "scan_shift $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q '^SCAN PASS' $(BUILD)/scan_shift.log
 
 # ==========================================================================
 # Pictures
