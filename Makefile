@@ -4,6 +4,7 @@
 
 TOP          := rdoq
 BUILD        := build/$(TOP)
+MODELS       := $(BUILD)/models
 THREADS      ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -115,7 +116,7 @@ global-route: $(BUILD)/global_route.def
 
 # The CI flow: through global placement, then the checks of the
 # constraints, the supply, the macros, the floorplan and the scan chains.
-ci-flow: $(BUILD)/global_place.def
+ci-flow: $(BUILD)/global_place.def $(MODELS)/fakeram_256x128.v
 	$(call run,ci_checks,$(call layout,flow/ci_checks.tcl))
 	@cat $(BUILD)/ci_checks.txt
 	python3 scripts/check_floorplan.py $(BUILD)/global_place.def --lef-dir $(PLATFORM_DIR)/lef \
@@ -126,7 +127,7 @@ ci-flow: $(BUILD)/global_place.def
 # equivalence proof and the early sign-off of the constraints.
 ci: ci-function ci-equivalence ci-early ci-scan
 
-ci-function:
+ci-function: $(MODELS)/fakeram_256x128.v
 	python3 model/rdoq_model.py --selftest
 	python3 model/rdoq_model.py --check tests/cases
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
@@ -135,7 +136,8 @@ ci-function:
 ci-equivalence: ci-flow
 	$(MAKE) equivalence
 
-ci-scan: ci-flow
+# The sub-makes that check the stage hashes run one after the other.
+ci-scan: ci-equivalence
 	$(MAKE) scan-shift
 
 ci-early: ci-flow
@@ -154,7 +156,6 @@ equivalence: $(BUILD)/global_place.def
 # Four-state check that no control output is unknown after reset. The
 # platform's model of the coefficient SRAM ORs each write into the old word,
 # so a corrected copy is made in the build folder.
-MODELS    := $(BUILD)/models
 ICG_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 $(MODELS)/fakeram_256x128.v: $(PLATFORM_DIR)/verilog/fakeram_256x128.v
