@@ -212,7 +212,7 @@ The following table gives the findings of the third reading.
 5 Fourth reading
 ================
 
-The following table gives the findings of the fourth reading. R4-1 and R4-3 are open.
+The following table gives the findings of the fourth reading. R4-1 and R4-3 are fixed in the RTL and the model, and neither has a bench case of its own yet.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +225,9 @@ The following table gives the findings of the fourth reading. R4-1 and R4-3 are 
      - Covered by
    * - R4-1
      - serious
-     - After a compute reset, a marker taken at the port is lost and the coder resends an older table. The marker rule also accepts (c - l) mod 4 = 2, so the dispatcher can run two CTUs ahead of the loader, and a later CTU is priced with a table four CTUs old, or the block stops with both readies low.
-     - Open. Accept a later marker only when (c - l) mod 4 is 0 or 3, and after a compute reset take the first load only for the CTU of the first marker, dropping and counting older ones. Needs an RTL change and a testbench case.
-     - Not covered yet
+     - After a compute reset, a marker taken at the port is lost and the coder resends an older table. The marker rule also accepted (c - l) mod 4 = 2, so the dispatcher could run two CTUs ahead of the loader, and a later CTU was priced with a table four CTUs old, or the block stopped with both readies low.
+     - A later marker is accepted only when (c - l) mod 4 is 0 or 3, and before the first marker after a reset a load goes only into banks that hold no table, so the loader is at most one table ahead (specification 5.2, 5.3).
+     - ``+test=latency`` (loads run ahead of the first marker), ``+test=reset_compute``; the lost-marker sequence itself has no bench case yet
    * - R4-2
      - serious
      - A bank marked stale keeps a table four CTUs old under a live number, and the dispatch rule read literally would give it units.
@@ -235,9 +235,9 @@ The following table gives the findings of the fourth reading. R4-1 and R4-3 are 
      - ``+test=ctx`` (cases c, e)
    * - R4-3
      - serious
-     - A malformed marker (``coef_ctu`` without ``coef_last``) is dropped as one stray beat, and the units of its CTU are then accepted under the previous CTU's table.
-     - Open. Drop and count beats up to the next well-formed marker after a malformed one. Needs an RTL change and a testbench case.
-     - Not covered yet
+     - A malformed marker (``coef_ctu`` without ``coef_last``) was dropped as one stray beat, and the units of its CTU were then accepted under the previous CTU's table.
+     - After a malformed marker the dispatcher drops and counts beats up to the next well-formed marker, which still waits for the marker rule (specification 3.1). The model does the same.
+     - No bench case yet
    * - R4-4
      - minor
      - The interface's row for a load into a bank in use contradicted the two-ahead rule and the busy store.

@@ -119,7 +119,8 @@ x = r mod N and row y = r div N. A unit has N*N/8 beats. The first beat has
 
 A CTU marker is a single beat with ``coef_first``, ``coef_last`` and
 ``coef_ctu`` set. A beat with ``coef_ctu`` set and either of the others clear
-is a framing error. It carries the CTU's context-table number in ``coef_table``
+is a framing error, and the beats after it are discarded up to the next
+well-formed marker, because the CTU that follows is not known. It carries the CTU's context-table number in ``coef_table``
 and no coefficients. Every CTU is preceded by its marker, also a CTU that has
 no units.
 
@@ -441,7 +442,7 @@ its unfinished units of that table.
 The dispatcher keeps the number c of the current CTU, taken from the last
 marker. After a compute reset the first marker is always accepted. A later
 marker is accepted only when a load has ended since the reset and
-``(c - l) mod 4`` is 0, 2 or 3, where l is the number of the last table
+``(c - l) mod 4`` is 0 or 3, where l is the number of the last table
 loaded; otherwise the stream waits until the next load ends. The wait applies
 to the marker beat after the input register, so ``coef_ready`` falls one beat
 later. This keeps the dispatcher at most one CTU ahead of the loader,
@@ -458,7 +459,9 @@ load of table t is accepted (its first beat taken) when the table store is
 free and, once a marker has been accepted, the current CTU is not t - 2
 (modulo 4). The load is written at once into every lane whose bank t mod 2
 may be overwritten at its first beat, and words 0 to 55 are also kept in the
-table store. Every other lane is owed the table and keeps its bank as it is
+table store. Before the first marker after a compute reset a load is taken
+only when its bank holds no table in every lane, so that the loader is never
+more than one table ahead of the dispatcher. Every other lane is owed the table and keeps its bank as it is
 until the bank may be overwritten. The store then writes the 56 words into
 it. A lane still owed table t when the marker of CTU t + 1 is accepted gets
 no copy, and its bank is marked stale, because no later unit needs table t.

@@ -617,6 +617,7 @@ def split_units(coef_beats, counters):
                     seen_marker = True
                 else:
                     drop(1)
+                    seen_marker = False
                 continue
             current = {'params': beat, 'beats': [beat], 'valid': seen_marker}
             expected = 1 << (2 * (beat['size'] + 2) - 3)
@@ -627,6 +628,8 @@ def split_units(coef_beats, counters):
             continue
         if current is None:
             drop(1)
+            if beat['ctu']:
+                seen_marker = False
             continue
         current['beats'].append(beat)
         if beat['last'] or len(current['beats']) == current['expected']:

@@ -124,7 +124,11 @@ module rdoq_ctx_load #(
   // from the store or has been let off. Lanes that are busy at the first
   // beat get the new table from the store later.
   assign store_busy = |lane_owed || |lane_copying;
-  assign start_ok   = !table_ahead && !store_busy;
+
+  // Before the first marker after reset a load goes only into banks that hold
+  // no table, so that the loader is never more than one table ahead of the
+  // dispatcher and the marker rule below stays unambiguous.
+  assign start_ok   = !table_ahead && !store_busy && (ctu_known || &start_lanes);
 
   // ------------------------------------------------------------------------
   // Stream control
@@ -445,10 +449,14 @@ module rdoq_ctx_load #(
     end
   end
 
-  // The first marker after reset is always taken. Later ones wait while the
-  // loader is a whole CTU behind.
-  assign marker_ok = !ctu_known
-                  || (load_known && ctu_current - load_latest != 2'd1);
+  // The first marker after reset is always taken. A later one is taken only
+  // when the loader is level with the dispatcher or one table ahead, so that
+  // the dispatcher never runs more than one CTU ahead of the loaded tables.
+  logic [1:0] marker_lead;
+
+  assign marker_lead = ctu_current - load_latest;
+  assign marker_ok   = !ctu_known
+                    || (load_known && (marker_lead == 2'd0 || marker_lead == 2'd3));
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin

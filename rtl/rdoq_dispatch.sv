@@ -239,7 +239,7 @@ module rdoq_dispatch #(
       // before its last word never gets a release from its lane. A marker
       // waits until every word is written, so that no unit of the old CTU
       // is still uncounted when the loader sees the new one.
-      take = settled && drained && (marker_ok || !synced);
+      take = settled && drained && marker_ok;
     end else if (beat_start) begin
       take = order_room && lane_found;
     end else begin
@@ -277,6 +277,12 @@ module rdoq_dispatch #(
         ctu_bank    <= coef_table[0];
       end else if (!settled) begin
         settle <= settle - 3'd1;
+      end
+
+      // A malformed marker leaves the CTU unknown, so beats are dropped up
+      // to the next well-formed marker.
+      if (stray && coef_ctu) begin
+        synced <= 1'b0;
       end
 
       if (admit) begin
