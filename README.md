@@ -48,6 +48,11 @@ derates and the setup uncertainty, with ideal clocks before the clock tree.
   pipeline registers.
 - Four mutants over all modules and three in control logic survive. The
   testbench's README lists them with the reason that no test catches them.
+- The fixes of two review cases (a marker lost in a compute reset, and a
+  malformed marker; `doc/design_review.rst`, R4-1 and R4-3) have no testbench
+  case of their own yet. Reads past the end of three-entry arrays, which
+  synthesis warns about in the dispatcher, the lane buffer and the core, are
+  not shown unreachable.
 - A clock tree and global route were run once on an earlier layout
   (`runs/first-global-route.rst`). Detailed routing, GDS and the whole
   sign-off run have not been done.
@@ -63,7 +68,8 @@ of the committed test cases, the sign-off command on the lock, the design
 description, the testbench, coverage and mutants, a four-state reset simulation, the
 layout through global placement with its constraint, supply, macro,
 floorplan and scan checks, the equivalence proof of that netlist against the
-RTL, and the early sign-off of the constraints on the placed layout.
+RTL, a scan shift simulation through every chain of it, and the early
+sign-off of the constraints on the placed layout. It takes about 11 minutes.
 
 `make` alone rebuilds synthesis, floorplan and placement into `build/rdoq/`.
 Each stage reruns only when the content of its inputs changes.
