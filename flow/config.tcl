@@ -98,6 +98,7 @@ set clock_wire_layer   M5
 set clock_max_skew     40
 set hold_margin        5
 set delay_cells        HB*xp67_ASAP7_75t_*
+set scan_reorder       1
 
 # ==========================================================================
 # Global routing

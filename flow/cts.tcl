@@ -97,6 +97,17 @@ foreach {pin root} $sram_pins {
 }
 
 # ==========================================================================
+# Scan order
+# ==========================================================================
+
+# The chains were stitched by location before the tree existed. They are
+# ordered along the tree before hold repair, which would otherwise pad
+# every hop between two leaves.
+if {$scan_reorder} {
+    source $flow_dir/scan_reorder.tcl
+}
+
+# ==========================================================================
 # Constraints after the tree
 # ==========================================================================
 

@@ -17,14 +17,15 @@ Cells count every placed instance, taps included, and area is the standard-cell 
 
 The following table gives the runs.
 
-================== ======== ============== ======== ======== ========= ========= ======= ======== ======== ==================
-Run                Commit   Stage reached  WNS (ps) TNS (ns) Hold (ps) Overflow  DRC     Cells    Area um2 Record
-================== ======== ============== ======== ======== ========= ========= ======= ======== ======== ==================
-first synthesis    1e7cebe+ scan stitching -342 *   -565 *   not run   not run   not run 186,999  32,154   first-synthesis
-first placement    533a3ca  placement      0        0        not run   not run   not run 205,143  31,351   first-placement
-second placement   9440d19  placement      0        0        not run   not run   not run 177,720  28,979 * second-placement
-first global route ba49e1f  global route   -27.1    -0.027   +5.0 (FF) 48 gcells not run 220,048  not read first-global-route
-================== ======== ============== ======== ======== ========= ========= ======= ======== ======== ==================
+================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
+Run                Commit   Stage reached  WNS (ps) TNS (ns) Hold (ps) Overflow  DRC     Cells   Area um2 Record
+================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
+first synthesis    1e7cebe+ scan stitching -342 *   -565 *   not run   not run   not run 186,999 32,154   first-synthesis
+first placement    533a3ca  placement      0        0        not run   not run   not run 205,143 31,351   first-placement
+second placement   9440d19  placement      0        0        not run   not run   not run 177,720 28,979 * second-placement
+first global route ba49e1f  global route   -27.1    -0.027   +5.0 (FF) 48 gcells not run 220,048 not read first-global-route
+scan reorder       89715d9  clock tree     +33.3    0        +5.8 (FF) not run   not run 186,240 28,071   scan-reorder
+================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 The commit 1e7cebe+ means that working tree with later changes not yet
 committed. A figure marked * is the synthesis tool's own estimate with ideal clocks and
