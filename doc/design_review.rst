@@ -212,7 +212,7 @@ The following table gives the findings of the third reading.
 5 Fourth reading
 ================
 
-The following table gives the findings of the fourth reading. R4-1 and R4-3 are fixed in the RTL and the model, and neither has a bench case of its own yet.
+The following table gives the findings of the fourth reading.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,7 @@ The following table gives the findings of the fourth reading. R4-1 and R4-3 are 
      - serious
      - After a compute reset, a marker taken at the port is lost and the coder resends an older table. The marker rule also accepted (c - l) mod 4 = 2, so the dispatcher could run two CTUs ahead of the loader, and a later CTU was priced with a table four CTUs old, or the block stopped with both readies low.
      - A later marker is accepted only when (c - l) mod 4 is 0 or 3, and before the first marker after a reset a load goes only into banks that hold no table, so the loader is at most one table ahead (specification 5.2, 5.3).
-     - ``+test=latency`` (loads run ahead of the first marker), ``+test=reset_compute``; the lost-marker sequence itself has no bench case yet
+     - ``+test=marker_reset`` (three markers lost in compute resets, tables sent again), ``+test=latency``, ``+test=reset_compute``
    * - R4-2
      - serious
      - A bank marked stale keeps a table four CTUs old under a live number, and the dispatch rule read literally would give it units.
@@ -237,7 +237,7 @@ The following table gives the findings of the fourth reading. R4-1 and R4-3 are 
      - serious
      - A malformed marker (``coef_ctu`` without ``coef_last``) was dropped as one stray beat, and the units of its CTU were then accepted under the previous CTU's table.
      - After a malformed marker the dispatcher drops and counts beats up to the next well-formed marker, which still waits for the marker rule (specification 3.1). The model does the same.
-     - No bench case yet
+     - ``+test=marker_malformed`` (four malformed markers, dropped units, counters read while the next marker waits)
    * - R4-4
      - minor
      - The interface's row for a load into a bank in use contradicted the two-ahead rule and the busy store.

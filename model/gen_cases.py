@@ -771,14 +771,14 @@ def case_directed():
     return case
 
 
-def check_stale(case, first_segment=1):
-    """A unit that codes a level must change with any of the three earlier tables."""
+def check_stale(case, first_segment=1, backs=(1, 2, 3)):
+    """A unit that codes a level must change with any of the earlier tables given."""
     changed = set()
     for segment, params, coefficients, result in case.units:
         if segment < first_segment:
             continue
         reference = model.process_unit(coefficients, params, case.tables[segment], case.sdh)
-        for back in (1, 2, 3):
+        for back in backs:
             if segment - back < 0:
                 continue
             other = model.process_unit(coefficients, params, case.tables[segment - back],
@@ -921,6 +921,124 @@ def case_framing():
     return case
 
 
+def marker_units(case, rng, sizes, qp):
+    lam = lambda_for_qp(rng, qp)
+    for i, log2n in enumerate(sizes):
+        comp = LUMA if log2n == 5 else (LUMA, CB, CR)[i % 3]
+        case.unit(natural_coefficients(rng, log2n, qp, rng.uniform(3.0, 8.0), 0.6), log2n - 2,
+                  comp, qp, lam, intra_scan(rng, log2n))
+
+
+def case_marker_reset():
+    rng = random.Random(1008)
+    case = Case('marker_reset', 'CTUs around markers lost in compute resets')
+    ctu_index = 0
+
+    def table():
+        nonlocal ctu_index
+        ctu_index += 1
+        return contrast_table(rng, ctu_index)
+
+    # traffic ahead of the first lost marker
+    case.ctu(table())
+    marker_units(case, rng, [2, 3, 2, 4, 2, 3], 27)
+
+    # segment 1: its marker is lost, so its units are dropped after the reset
+    case.ctu(table())
+    marker_units(case, rng, [5, 3, 3, 2, 2], 30)
+
+    # The marker waits 600 cycles, so the resent loads reach the block first.
+    case.ctu(table(), idle=600)
+    marker_units(case, rng, [3, 2, 4, 2, 5, 2, 3], 26)
+    case.ctu(table())
+
+    # segment 4: an empty CTU whose marker is lost, long after the outputs
+    case.ctu(table(), idle=3000)
+    case.ctu(table())
+    marker_units(case, rng, [4, 2, 2, 3, 2], 32)
+    case.ctu(table())
+    case.ctu(table(), ctx_idle=lambda w: 3)
+    marker_units(case, rng, [2, 3, 2, 2, 4], 24)
+    case.ctu(table())
+    marker_units(case, rng, [5, 3, 2], 28)
+
+    # segment 9: lost marker, after which the coder sends the next table first
+    case.ctu(table(), idle=3000)
+    marker_units(case, rng, [3, 2, 4], 29)
+    case.ctu(table(), idle=600)
+    marker_units(case, rng, [2, 4, 3, 2, 5], 27)
+    case.ctu(table())
+    case.ctu(table())
+    marker_units(case, rng, [3, 2, 2, 4], 33)
+
+    # A table four CTUs old has the same number modulo 4, so it must show too.
+    check_stale(case, first_segment=2, backs=(1, 2, 3, 4))
+    return case
+
+
+def case_marker_malformed():
+    rng = random.Random(1009)
+    case = Case('marker_malformed', 'malformed CTU markers and the units behind them')
+    ctu_index = 0
+    dropped = 0
+
+    def table():
+        nonlocal ctu_index
+        ctu_index += 1
+        return contrast_table(rng, ctu_index)
+
+    def malformed(first, last):
+        nonlocal dropped
+        case.coef.append({'data': rng.getrandbits(128), 'first': first, 'last': last, 'ctu': 1,
+                          'table': case.ctus & 3, 'idle': 0})
+        dropped += 1
+
+    def lost_units(sizes, qp):
+        nonlocal dropped
+        lam = lambda_for_qp(rng, qp)
+        for i, log2n in enumerate(sizes):
+            params = case.next_params(log2n - 2, (LUMA, CB, CR)[i % 3], qp, lam, 0)
+            beats = case.unit_beats(natural_coefficients(rng, log2n, qp, 4.0, 0.6), params)
+            case.coef.extend(beats)
+            dropped += len(beats)
+
+    case.ctu(table())
+    marker_units(case, rng, [3, 2, 4, 2], 27)
+
+    # The load of the empty CTU 1 pauses for 2,000 cycles at word 40, so the
+    # well-formed marker after the malformed one waits for it.
+    case.ctu(table(), ctx_idle=lambda w: 2000 if w == 40 else 0)
+    malformed(1, 0)
+    lost_units([5, 3, 2, 4], 27)
+
+    case.ctu(table())
+    marker_units(case, rng, [2, 3, 2, 4, 2], 29)
+    malformed(0, 1)
+    lost_units([3, 2], 29)
+
+    # a malformed marker cuts a unit, and another follows in the drop
+    case.ctu(table())
+    marker_units(case, rng, [4, 2, 3], 25)
+    params = case.next_params(2, LUMA, 25, lambda_for_qp(rng, 25), 0)
+    beats = case.unit_beats(natural_coefficients(rng, 4, 25, 4.0, 0.6), params)[:5]
+    case.coef.extend(beats)
+    dropped += len(beats)
+    malformed(1, 0)
+    lost_units([2], 25)
+    malformed(0, 0)
+    lost_units([3], 25)
+
+    case.ctu(table())
+    marker_units(case, rng, [2, 5, 2, 3], 31)
+
+    counters = {}
+    model.run_block(case.coef, case.ctx, case.sdh, counters)
+    assert counters['beats_dropped'] == dropped, (counters, dropped)
+    assert counters['units_in'] == len(case.units)
+    assert counters['ctus'] == case.ctus
+    return case
+
+
 # --------------------------------------------------------------------------
 # README
 # --------------------------------------------------------------------------
@@ -937,6 +1055,28 @@ def framing_note(cases):
                 '',
             ]
     return []
+
+
+def marker_note(cases):
+    text = []
+    for case in cases:
+        if case.name == 'marker_reset':
+            text += [
+                'In ``marker_reset`` the markers of segments 1, 4 and 9 are the ones that',
+                'the testbench loses in compute resets. The markers of segments 2 and 10',
+                'wait 600 cycles, and those of segments 4 and 9 wait 3,000.',
+                '',
+            ]
+        if case.name == 'marker_malformed':
+            text += [
+                'The ``marker_malformed`` case holds four malformed markers and discards',
+                '{} coefficient beats, which is the expected value of ``BEATS_DROPPED``'.format(
+                    case.counters['beats_dropped']),
+                'at its end. It accepts {} units and {} CTU markers.'.format(
+                    case.counters['units_in'], case.counters['ctus']),
+                '',
+            ]
+    return text
 
 
 def write_readme(root, cases):
@@ -985,7 +1125,7 @@ def write_readme(root, cases):
         '``coef.hex``, ahead of its marker, so that the unit sent before any marker',
         'is part of the run.',
         '',
-    ] + framing_note(cases)
+    ] + framing_note(cases) + marker_note(cases)
     with open(os.path.join(root, 'README.rst'), 'w') as handle:
         handle.write('\n'.join(text))
 
@@ -1009,6 +1149,8 @@ def main():
         ('ctx', case_ctx),
         ('nosdh', lambda: case_random('nosdh', 1006, 0, 4)),
         ('framing', case_framing),
+        ('marker_reset', case_marker_reset),
+        ('marker_malformed', case_marker_malformed),
     ]
     cases = []
     for name, build in builders:
@@ -1017,7 +1159,7 @@ def main():
         case = build()
         case.write(args.out)
         cases.append(case)
-        print('%-10s %3d CTUs %5d units %7d coefficients %6d coef beats %6d lvl beats'
+        print('%-16s %3d CTUs %5d units %7d coefficients %6d coef beats %6d lvl beats'
               % (case.name, case.ctus, len(case.units), case.coefficient_count(),
                  len(case.coef), case.lvl_count))
     if not args.cases:

@@ -33,6 +33,20 @@ module rdoq_tb;
   localparam int  MARKER_DELAY   = 100;
   localparam int  CUT_SETTLE     = 16;
   localparam int  CUT_WAIT       = 600;
+  localparam int  STUCK_LIMIT    = 3000;
+  localparam int  WAIT_SEGMENT   = 2;
+  localparam int  WAIT_READ_HCLK = 48;
+
+  // Segments whose markers are lost in the compute resets of marker_reset.
+  // After each, the coder sends again the table of the lost CTU, or only
+  // the tables from the next CTU on.
+  localparam int LOST_MARKERS                   = 3;
+  localparam int LOST_SEGMENT    [LOST_MARKERS] = '{1, 4, 9};
+  localparam bit LOST_NEXT_TABLE [LOST_MARKERS] = '{1'b0, 1'b0, 1'b1};
+
+  // A beat that waits behind the input register of a stream port lets one
+  // more beat in before its ready falls.
+  localparam int PORT_SLACK = 1;
 
   // The registered reset tree and the boundary flip-flops need a few edges
   // before the handshake outputs fall, so the low check starts this many
@@ -78,7 +92,9 @@ module rdoq_tb;
     T_RESET_COMPUTE,
     T_RESET_FABRIC,
     T_RESET_BOTH,
-    T_AHB
+    T_AHB,
+    T_MARKER_RESET,
+    T_MARKER_MALFORMED
   } test_t;
 
   typedef enum int {
@@ -324,20 +340,25 @@ module rdoq_tb;
   // Expected counters from the case files
   // ==========================================================================
 
-  // Counts what the block must report for the coefficient and context beats
-  // of segments first to last - 1, sent right after a compute reset, so a
-  // unit ahead of the first marker is dropped.
+  // Counts what the block must report for coefficient lines coef_from to
+  // coef_to - 1 and context lines ctx_from to ctx_to - 1, sent right after a
+  // compute reset, so a unit ahead of the first marker is dropped. Only a
+  // beat with coef_first, coef_last and coef_ctu is a marker. Any other beat
+  // with coef_ctu drops everything up to the next marker.
   int exp_units;
   int exp_beats_dropped;
   int exp_loads_dropped;
   int exp_ctus;
   int exp_cost_beats;
 
-  task automatic count_segments(input int first, input int last);
-    int  good_units;
+  int cnt_units;
+  int cnt_level_beats;
+  int cnt_beats_dropped;
+  int cnt_loads_dropped;
+  int cnt_markers;
+
+  task automatic count_lines(input int coef_from, input int coef_to, input int ctx_from, input int ctx_to);
     int  good_beats;
-    int  markers;
-    int  level_beats;
     int  needed;
     int  seen;
     bit  in_unit;
@@ -351,42 +372,40 @@ module rdoq_tb;
     logic [95:0]  word;
 
     // coefficient stream framing
-    good_units  = 0;
-    good_beats  = 0;
-    markers     = 0;
-    level_beats = 0;
-    needed      = 0;
-    seen        = 0;
-    in_unit     = 1'b0;
-    marker_seen = 1'b0;
-    for (int i = seg_coef(first); i < seg_coef(last); i++) begin
+    cnt_units       = 0;
+    cnt_level_beats = 0;
+    cnt_markers     = 0;
+    good_beats      = 0;
+    needed          = 0;
+    seen            = 0;
+    in_unit         = 1'b0;
+    marker_seen     = 1'b0;
+    for (int i = coef_from; i < coef_to; i++) begin
       beat = coef_mem[i];
-      if (beat[128]) begin
-        in_unit = 1'b0;
-        if (beat[130]) begin
-          markers     = markers + 1;
-          marker_seen = 1'b1;
-        end else if (!beat[129] && marker_seen) begin
-          in_unit = 1'b1;
-          needed  = unit_beats(beat[134:133]);
-          seen    = 1;
-        end
+      if (beat[130]) begin
+        in_unit     = 1'b0;
+        marker_seen = beat[128] && beat[129];
+        if (marker_seen) cnt_markers = cnt_markers + 1;
+      end else if (beat[128]) begin
+        in_unit = !beat[129] && marker_seen;
+        needed  = unit_beats(beat[134:133]);
+        seen    = 1;
       end else if (in_unit) begin
         seen = seen + 1;
         if (beat[129] || seen == needed) begin
           in_unit = 1'b0;
           if (beat[129] && seen == needed) begin
-            good_units  = good_units + 1;
-            good_beats  = good_beats + needed;
-            level_beats = level_beats + needed;
+            cnt_units       = cnt_units + 1;
+            good_beats      = good_beats + needed;
+            cnt_level_beats = cnt_level_beats + needed;
           end
         end
       end
     end
-    coef_total = seg_coef(last) - seg_coef(first);
+    coef_total = coef_to - coef_from;
     if (in_unit) begin
-      $display("note: segments %0d..%0d end inside a unit, its %0d beats are not counted as dropped", first,
-               last - 1, seen);
+      $display("note: coef lines %0d..%0d end inside a unit, its %0d beats are not counted as dropped", coef_from,
+               coef_to - 1, seen);
       coef_total = coef_total - seen;
     end
 
@@ -394,7 +413,7 @@ module rdoq_tb;
     good_loads = 0;
     words      = 0;
     in_load    = 1'b0;
-    for (int i = seg_ctx(first); i < seg_ctx(last); i++) begin
+    for (int i = ctx_from; i < ctx_to; i++) begin
       word = ctx_mem[i];
       if (word[64]) begin
         in_load = !word[65];
@@ -407,19 +426,30 @@ module rdoq_tb;
         end
       end
     end
-    ctx_total = seg_ctx(last) - seg_ctx(first);
+    ctx_total = ctx_to - ctx_from;
     if (in_load) ctx_total = ctx_total - words;
 
-    exp_units         = good_units;
-    exp_ctus          = markers;
-    exp_beats_dropped = coef_total - good_beats - markers;
-    exp_loads_dropped = ctx_total - 64 * good_loads;
-    exp_cost_beats    = seg_cost(last) - seg_cost(first);
+    cnt_beats_dropped = coef_total - good_beats - cnt_markers;
+    cnt_loads_dropped = ctx_total - 64 * good_loads;
+  endtask
 
-    if (good_units != exp_cost_beats || level_beats != seg_lvl(last) - seg_lvl(first)) begin
+  // Expected counters for input from the given lines to the end of segment
+  // last - 1, whose outputs are those of segments out_first to last - 1
+  task automatic count_span(input int coef_from, input int ctx_from, input int out_first, input int last);
+    count_lines(coef_from, seg_coef(last), ctx_from, seg_ctx(last));
+    exp_units         = cnt_units;
+    exp_ctus          = cnt_markers;
+    exp_beats_dropped = cnt_beats_dropped;
+    exp_loads_dropped = cnt_loads_dropped;
+    exp_cost_beats    = seg_cost(last) - seg_cost(out_first);
+    if (cnt_units != exp_cost_beats || cnt_level_beats != seg_lvl(last) - seg_lvl(out_first)) begin
       fail($sformatf("case %s: %0d good units and %0d level beats by framing, but %0d cost and %0d level lines",
-                     case_name, good_units, level_beats, exp_cost_beats, seg_lvl(last) - seg_lvl(first)));
+                     case_name, cnt_units, cnt_level_beats, exp_cost_beats, seg_lvl(last) - seg_lvl(out_first)));
     end
+  endtask
+
+  task automatic count_segments(input int first, input int last);
+    count_span(seg_coef(first), seg_ctx(first), first, last);
   endtask
 
   // ==========================================================================
@@ -492,6 +522,17 @@ module rdoq_tb;
   logic [1:0] stray_size;
   int  extra_beats_dropped;
   int  extra_loads_dropped;
+
+  // markers lost in compute resets
+  int  lost_count;
+  bit  lost_taken;
+  int  lost_seg;
+  int  lost_restart_seg;
+  int  lost_coef_from;
+  int  lost_ctx_from;
+  bit  first_marker_wait;
+  int  first_marker_ctx;
+  int  stuck_cycles;
 
   // probe segment: held outputs and a load into an idle block
   bit  hold_active;
@@ -579,6 +620,23 @@ module rdoq_tb;
     case_start_cycle = cycle;
     last_progress    = cycle;
     next_reset_cycle = cycle + 200;
+  endtask
+
+  // After a lost marker the coder goes on with the units of that CTU and
+  // sends the tables again from that CTU or the next. The outputs resume
+  // with the next segment.
+  task automatic restart_after_lost(input int s, input bit next_table);
+    point_at_segment(s + 1, 1'b0);
+    coef_ptr          = seg_coef(s) + 1;
+    ctx_ptr           = next_table ? seg_ctx(s + 1) : seg_ctx(s);
+    lost_restart_seg  = s;
+    lost_coef_from    = coef_ptr;
+    lost_ctx_from     = ctx_ptr;
+    in_marker_seen    = 1'b0;
+    post_reset_quiet  = 1'b1;
+    first_marker_wait = 1'b1;
+    first_marker_ctx  = 0;
+    last_progress     = cycle;
   endtask
 
   task automatic junk_coef();
@@ -728,20 +786,20 @@ module rdoq_tb;
   // bookkeeping of one coefficient beat sent in the case
   task automatic note_coef_beat(input logic [191:0] beat);
     if (first_coef_cycle < 0) first_coef_cycle = cycle;
-    if (beat[128]) begin
-      in_unit = 1'b0;
-      if (beat[130]) begin
-        in_marker_seen = 1'b1;
-        marker_table   = beat[132:131];
+    if (beat[130]) begin
+      in_unit        = 1'b0;
+      in_marker_seen = beat[128] && beat[129];
+      if (in_marker_seen) begin
+        marker_table = beat[132:131];
         if (cut_base >= 0 && beat[132:131] == ctx_mem[cut_base][67:66]) cut_ctu_seen = 1'b1;
-      end else begin
-        post_reset_quiet = 1'b0;
-        in_needed = unit_beats(beat[134:133]);
-        in_coefs  = in_needed * 8;
-        in_seen   = 1;
-        in_unit   = !beat[129] && in_marker_seen;
-        coef_count = coef_count + in_coefs;
       end
+    end else if (beat[128]) begin
+      if (in_marker_seen) post_reset_quiet = 1'b0;
+      in_needed  = unit_beats(beat[134:133]);
+      in_coefs   = in_needed * 8;
+      in_seen    = 1;
+      in_unit    = !beat[129] && in_marker_seen;
+      coef_count = coef_count + in_coefs;
     end else if (in_unit) begin
       in_seen = in_seen + 1;
       if (beat[129] || in_seen == in_needed) begin
@@ -926,6 +984,19 @@ module rdoq_tb;
       end
     end
 
+    // rst_n falls right after a lost marker was taken
+    if (lost_taken && rst_n && reset_left == 0) begin
+      lost_taken = 1'b0;
+      reset_left = reset_cycles;
+      $display("compute reset after the marker of segment %0d at cycle %0d: level %0d/%0d cost %0d/%0d seen of the segments before",
+               lost_seg, cycle, lvl_ptr, seg_lvl(lost_seg), cost_ptr, seg_cost(lost_seg));
+      if (lost_count > 1 && (lvl_ptr != seg_lvl(lost_seg) || cost_ptr != seg_cost(lost_seg))) begin
+        fail($sformatf("outputs of segments %0d to %0d incomplete when the marker of segment %0d was taken: level %0d/%0d cost %0d/%0d",
+                       lost_restart_seg + 1, lost_seg - 1, lost_seg, lvl_ptr, seg_lvl(lost_seg), cost_ptr,
+                       seg_cost(lost_seg)));
+      end
+    end
+
     // rst_n for the next rising edge
     if (reset_left > 0) begin
       if (rst_n) rst_fall_ns = $realtime;
@@ -949,6 +1020,9 @@ module rdoq_tb;
         last_progress    = cycle;
         rand_reset = next_random(rand_reset);
         next_reset_cycle = cycle + 300 + int'(rand_reset % 32'd1500);
+      end else if (engine_mode == MODE_CASE && test == T_MARKER_RESET && lost_seg >= 0) begin
+        restart_after_lost(lost_seg, LOST_NEXT_TABLE[lost_count - 1]);
+        lost_seg = -1;
       end
     end
 
@@ -1011,11 +1085,26 @@ module rdoq_tb;
         stray_first         = 1'b0;
         extra_beats_dropped = extra_beats_dropped + 1;
       end else if (coef_take) begin
+        if (test == T_MARKER_RESET && lost_count < LOST_MARKERS && coef_ptr == seg_coef(LOST_SEGMENT[lost_count]) &&
+            rst_n && reset_left == 0) begin
+          lost_seg   = LOST_SEGMENT[lost_count];
+          lost_count = lost_count + 1;
+          lost_taken = 1'b1;
+        end
+        if (first_marker_wait && coef_mem[coef_ptr][130:128] == 3'b111) begin
+          first_marker_wait = 1'b0;
+          $display("first marker after the reset taken at cycle %0d, after %0d context words", cycle, first_marker_ctx);
+          if (first_marker_ctx > 128 + 1 + PORT_SLACK) begin
+            fail($sformatf("%0d context words taken after a compute reset before its first marker, more than two loads",
+                           first_marker_ctx));
+          end
+        end
         note_coef_beat(coef_mem[coef_ptr]);
         coef_ptr = coef_ptr + 1;
         coef_gap = (gaps_on && coef_ptr < coef_end) ? int'(coef_mem[coef_ptr][184:169]) : 0;
       end
       if (ctx_take) begin
+        if (first_marker_wait) first_marker_ctx = first_marker_ctx + 1;
         ctx_words = ctx_mem[ctx_ptr][64] ? 1 : ctx_words + 1;
         if (cut_base < 0 && cut_on && ctx_ptr != cut_done_at && good_load(ctx_ptr)) begin
           loads_seen = loads_seen + 1;
@@ -1039,6 +1128,18 @@ module rdoq_tb;
         ctx_gap = (gaps_on && ctx_ptr < ctx_end) ? int'(ctx_mem[ctx_ptr][83:68]) : 0;
       end
     end
+    // both inputs refused with no output to send
+    if (engine_mode == MODE_CASE && rst_n && rst_high_seen > RESET_GRACE && coef_valid && coef_ready === 1'b0 &&
+        ctx_valid && ctx_ready === 1'b0 && lvl_valid === 1'b0 && cost_valid === 1'b0) begin
+      stuck_cycles = stuck_cycles + 1;
+    end else begin
+      stuck_cycles = 0;
+    end
+    if (stuck_cycles == STUCK_LIMIT) begin
+      fail($sformatf("coef_ready and ctx_ready low for %0d cycles with both streams offered and no output valid: coef %0d/%0d ctx %0d/%0d, level %0d/%0d cost %0d/%0d",
+                     STUCK_LIMIT, coef_ptr, coef_end, ctx_ptr, ctx_end, lvl_ptr, lvl_end, cost_ptr, cost_end));
+    end
+
     if (compute_armed && engine_mode != MODE_RANDOM) begin
       if (lvl_take) check_level_beat();
       if (cost_take) check_cost_beat();
@@ -1316,6 +1417,34 @@ module rdoq_tb;
       last_addr = addr;
     end
     ahb_step(1'b0, HTRANS_IDLE, 1'b0, 12'h0, HSIZE_WORD, ahb_junk(), data);
+  endtask
+
+  // The well-formed marker that ends the drop after a malformed marker must
+  // still wait for the load of the previous CTU, which the case pauses. The
+  // reads are taken during that pause.
+  task automatic check_marker_wait();
+    int marker_at;
+    int load_at;
+    int taken;
+    marker_at = seg_coef(WAIT_SEGMENT);
+    load_at   = seg_ctx(WAIT_SEGMENT - 1);
+    while (!case_done && coef_ptr < marker_at) ahb_idle(1);
+    ahb_idle(WAIT_READ_HCLK);
+    taken = coef_ptr;
+    if (ctx_ptr <= load_at || ctx_ptr >= load_at + 64) begin
+      fail($sformatf("the load of segment %0d was not paused at the reads (context line %0d, load at %0d)",
+                     WAIT_SEGMENT - 1, ctx_ptr, load_at));
+    end
+    count_lines(seg_coef(run_first_seg), marker_at, seg_ctx(run_first_seg), load_at);
+    $display("marker of segment %0d offered during a paused load: coef lines %0d taken, CTUS %0d and BEATS_DROPPED %0d expected",
+             WAIT_SEGMENT, taken, cnt_markers, cnt_beats_dropped);
+    if (taken > marker_at + 1 + PORT_SLACK) begin
+      fail($sformatf("%0d coefficient beats taken past the marker of segment %0d while its load was paused",
+                     taken - marker_at - 1, WAIT_SEGMENT));
+    end
+    check_read(REG_CTUS, 32'(cnt_markers), 32'hFFFF_FFFF, "CTUS while a marker waits for a paused load");
+    check_read(REG_BEATS_DROPPED, 32'(cnt_beats_dropped), 32'hFFFF_FFFF,
+               "BEATS_DROPPED while a marker waits for a paused load");
   endtask
 
   // Appends a segment of lone 4x4 coefficients after the case. With lambda
@@ -1644,6 +1773,8 @@ module rdoq_tb;
       "reset_fabric":  begin test = T_RESET_FABRIC;  case_name = "random";   end
       "reset_both":    begin test = T_RESET_BOTH;    case_name = "directed"; end
       "ahb":           begin test = T_AHB;           case_name = "random";   end
+      "marker_reset":     begin test = T_MARKER_RESET;     case_name = "marker_reset";     end
+      "marker_malformed": begin test = T_MARKER_MALFORMED; case_name = "marker_malformed"; end
       default: begin
         test = T_RANDOM;
         case_name = "random";
@@ -1734,6 +1865,8 @@ module rdoq_tb;
     stray_left = 0; stray_done_at = -1; stray_first = 1'b0; coef_is_stray = 1'b0; stray_size = '0;
     extra_beats_dropped = 0; extra_loads_dropped = 0;
     hold_active = 1'b0; hold_seen = -1; ctx_strict = 1'b0; restart_requested = 0;
+    lost_count = 0; lost_taken = 1'b0; lost_seg = -1; lost_restart_seg = -1; lost_coef_from = 0; lost_ctx_from = 0;
+    first_marker_wait = 1'b0; first_marker_ctx = 0; stuck_cycles = 0;
     coef_count = 0; first_coef_cycle = -1; last_lvl_cycle = 0; coef_stalls = 0; ctx_stalls = 0;
     latency_in = 0; latency_out = 0; latency_worst = -1000000; latency_worst_unit = -1;
     pending_wdata = 32'h0;
@@ -1805,6 +1938,7 @@ module rdoq_tb;
     case (test)
       T_RESET_COMPUTE: watch_compute_reset();
       T_RESET_FABRIC:  fabric_resets_during_traffic();
+      T_MARKER_MALFORMED: check_marker_wait();
       default: if (poll_on) poll_counters();
     endcase
     wait_case_done();
@@ -1836,6 +1970,10 @@ module rdoq_tb;
         exp_loads_dropped = exp_loads_dropped + loads_dropped;
         exp_ctus          = exp_ctus + ctus;
       end
+    end
+    if (test == T_MARKER_RESET) begin
+      if (lost_count < LOST_MARKERS) fail($sformatf("only %0d of %0d markers lost in a reset", lost_count, LOST_MARKERS));
+      else count_span(lost_coef_from, lost_ctx_from, lost_restart_seg + 1, run_last_seg);
     end
     check_counters("end of traffic");
     check_read(REG_STATUS, 32'h0, 32'h3, "STATUS at the end");
