@@ -7,6 +7,7 @@ BUILD        := build/$(TOP)
 MODELS       := $(BUILD)/models
 THREADS      ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
 
 # RTL in the order of design.json, globs expanded, each file once
 RTL_FILES ?= $(shell python3 -c 'import glob, json; \
@@ -15,10 +16,10 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place place cts global-route early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck scan-shift clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route detail-route final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 # ==========================================================================
 # Stage inputs
@@ -38,6 +39,10 @@ CTS_INPUTS          := $(BUILD)/place.def flow/setup.tcl flow/corners.tcl flow/c
                        flow/scan_reorder.tcl flow/stage_reports.tcl constraints/func.sdc
 GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.def flow/setup.tcl flow/corners.tcl flow/config.tcl flow/global_route.tcl \
                        flow/stage_reports.tcl constraints/func.sdc
+DETAIL_ROUTE_INPUTS := $(BUILD)/global_route.def flow/setup.tcl flow/corners.tcl flow/config.tcl \
+                       flow/detail_route.tcl flow/stage_reports.tcl constraints/func.sdc
+FINAL_INPUTS        := $(BUILD)/detail_route.def flow/setup.tcl flow/config.tcl flow/final.tcl
+GDS_INPUTS          := $(BUILD)/final.def scripts/gds_merge.py
 
 define hash
 	@mkdir -p $(@D)
@@ -62,6 +67,15 @@ $(BUILD)/cts.hash: $(BUILD)/place.def FORCE
 
 $(BUILD)/global_route.hash: $(BUILD)/cts.def FORCE
 	$(call hash,$(GLOBAL_ROUTE_INPUTS))
+
+$(BUILD)/detail_route.hash: $(BUILD)/global_route.def FORCE
+	$(call hash,$(DETAIL_ROUTE_INPUTS))
+
+$(BUILD)/final.hash: $(BUILD)/detail_route.def FORCE
+	$(call hash,$(FINAL_INPUTS))
+
+$(BUILD)/gds.hash: $(BUILD)/final.def FORCE
+	$(call hash,$(GDS_INPUTS))
 
 # ==========================================================================
 # Stages
@@ -103,12 +117,41 @@ $(BUILD)/global_route.def: $(BUILD)/global_route.hash
 	@cat $(BUILD)/global_route_congestion.txt
 	@head -9 $(BUILD)/global_route_timing.txt
 
+$(BUILD)/detail_route.def: $(BUILD)/detail_route.hash
+	$(call run,detail_route,$(call layout,flow/detail_route.tcl))
+	@cat $(BUILD)/detail_route_violations.txt
+	@head -9 $(BUILD)/detail_route_timing.txt
+
+$(BUILD)/final.def: $(BUILD)/final.hash
+	$(call run,final,$(call layout,flow/final.tcl))
+
+# The GDS: the routed DEF streamed with the kit's cell layouts. The SRAMs
+# have no layout in the kit and keep their LEF view.
+$(BUILD)/final.gds: $(BUILD)/gds.hash
+	$(call run,gds,$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
+	    --top $(TOP) --out $@ --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	    --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --allow-empty 'fakeram*')
+	@tail -1 $(BUILD)/gds.log
+
+# Hand-off views: abstract, netlist, parasitics, constraints and a timing
+# model for each corner, each corner in a session of its own.
+$(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc
+	@for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner $(call layout,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	    tail -1 $(BUILD)/views_$$corner.log; \
+	done
+
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.def
 global-place: $(BUILD)/global_place.def
 place:        $(BUILD)/place.def
 cts:          $(BUILD)/cts.def
 global-route: $(BUILD)/global_route.def
+detail-route: $(BUILD)/detail_route.def
+final:        $(BUILD)/final.def
+gds:          $(BUILD)/final.gds
+views:        $(BUILD)/views/rdoq_ff.lib
 
 # ==========================================================================
 # Checks
@@ -172,6 +215,7 @@ xcheck: $(MODELS)/fakeram_256x128.v
 # Scan shift through every chain of the stitched netlist, in both clock
 # domains. SCAN_NETLIST may name a changed copy of the netlist.
 SCAN_NETLIST ?= $(BUILD)/global_place.v
+SCAN_CHAINS  ?= $(BUILD)/scan_chains.txt
 CELL_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
 # The kit models only the R flavour, so the cells are copied for L and SL.
@@ -190,18 +234,61 @@ scan-shift: $(BUILD)/global_place.def $(MODELS)/asap7_cells.v $(MODELS)/fakeram_
 	@start=$$(date +%s); \
 	$(call simulate_netlist,rdoq_scan_tb,$(SCAN_NETLIST) $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v \
 	    tb/models/fakeram7_128x64.sv tests/scan/rdoq_scan_tb.sv,$(BUILD)/scan_shift.log, \
-	    +chains=$(BUILD)/scan_chains.txt +flops=$$(grep -cE '^\s*SDFH' $(SCAN_NETLIST))); \
+	    +chains=$(SCAN_CHAINS) +flops=$$(grep -cE '^\s*SDFH' $(SCAN_NETLIST))); \
 	status=$$?; \
 	grep -E 'FAIL|^SCAN' $(BUILD)/scan_shift.log; \
 	echo "scan_shift $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && grep -q '^SCAN PASS' $(BUILD)/scan_shift.log
 
 # ==========================================================================
+# Whole sign-off
+# ==========================================================================
+
+# Every stage to GDS and the views, the project's own checks, then the
+# sign-off command with every check in both modes at every corner. The own
+# checks run first and each writes one PASS or FAIL line, so that a miss of
+# one still leaves the sign-off run. scripts/own_verdict.py then holds their
+# misses to the rows of signoff/pending.
+SIGNOFF_JOBS ?= 2
+OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck equivalence-final
+
+signoff: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
+	@rm -f $(BUILD)/own_checks.txt
+	@for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    echo "$$result $(TOP)-$$check $$(grep -v '^make' $(BUILD)/own_$$check.log | tail -1)" | tee -a $(BUILD)/own_checks.txt; \
+	done
+	@status=0; signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 || status=$$?; \
+	tail -60 $(BUILD)/signoff.log; \
+	python3 scripts/own_verdict.py $(BUILD)/own_checks.txt signoff/pending && exit $$status
+
+# Worst setup slack of the context loop at SS on extracted parasitics
+loop-slack: $(BUILD)/final.def
+	$(call run,final_reports,$(call layout,flow/final_reports.tcl))
+	@head -4 $(BUILD)/final_timing.txt
+	@tail -1 $(BUILD)/final_loop.txt
+
+# Outline, utilization, SLVT share, macros, keep-outs, pins, layers, taps
+# and chains of the routed layout
+layout-checks: $(BUILD)/final.def
+	python3 scripts/check_floorplan.py $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef \
+	    --config flow/config.tcl --record $(BUILD)/floorplan.txt
+
+# Scan shift through the chains of the routed netlist, in their order
+# after the clock tree
+scan-shift-final: $(BUILD)/final.def
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt
+
+# Equivalence of the routed netlist with the RTL
+equivalence-final: $(BUILD)/final.def
+	$(call run,equivalence_final,$(call equivalence,$(TOP),$(BUILD)/final.v,$(RTL_FILES),$(BUILD)/equivalence_final))
+
+# ==========================================================================
 # Pictures
 # ==========================================================================
 
 picture:
-	@for stage in floorplan global_place place cts global_route; do \
+	@for stage in floorplan global_place place cts global_route detail_route final; do \
 	    if [ -f $(BUILD)/$$stage.def ]; then \
 	        QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$$stage.def \
 	        PNG=$(BUILD)/$$stage.png openroad -no_init -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \

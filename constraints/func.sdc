@@ -55,7 +55,11 @@ if {![info exists ::env(RDOQ_SCAN_EN_FREE)]} {
 # Drivers and loads
 # ==========================================================================
 
-set_driving_cell -lib_cell $driver [all_inputs]
+# The timing views for integration are written without drivers, which a
+# timing model would otherwise count into every arc (RDOQ_VIEW).
+if {![info exists ::env(RDOQ_VIEW)]} {
+    set_driving_cell -lib_cell $driver [all_inputs]
+}
 
 set_load 5  [get_ports {lvl_* coef_ready ctx_ready scan_out[*]}]
 set_load 10 [get_ports {cost_* ahb_*}]

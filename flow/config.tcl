@@ -10,6 +10,7 @@
 
 set utilization        0.54
 set utilization_limit  0.70
+set slvt_limit         0.35
 set aspect_ratio       1.1667
 set notch_width        65.0
 set notch_height       40.0
@@ -105,3 +106,9 @@ set scan_reorder       1
 # ==========================================================================
 
 set route_adjustment   0.25
+
+# ==========================================================================
+# Fill
+# ==========================================================================
+
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -59,8 +59,10 @@ foreach lane $lanes index {0 1 2} {
 # ==========================================================================
 
 # A first placement, from the lanes' starting places, gives the flops the
-# places by which the chains are cut.
-global_placement -skip_initial_place -density $place_density
+# places by which the chains are cut. It spreads cells where routes would
+# crowd, since without that the centre, where the lanes' outputs meet the
+# merge, overflowed at global route.
+global_placement -skip_initial_place -density $place_density -routability_driven
 source $flow_dir/scan_stitch.tcl
 
 # The timing-driven placement starts again from these places, now with the

@@ -9,11 +9,17 @@ if {[llength $loop_cells] == 0} {
     error "report_loop: no register matches $loop_registers"
 }
 
-set loop_report $build/place_loop.txt
+if {![info exists loop_report]} {
+    set loop_report $build/place_loop.txt
+}
 report_checks -path_delay max -from $loop_cells -to $loop_cells -format end -group_path_count 6 > $loop_report
 report_checks -path_delay max -from $loop_cells -to $loop_cells                               >> $loop_report
 
-set worst [lindex [find_timing_paths -path_delay max -from $loop_cells -to $loop_cells] 0]
+if {![info exists loop_scene]} {
+    set worst [lindex [find_timing_paths -path_delay max -from $loop_cells -to $loop_cells] 0]
+} else {
+    set worst [lindex [find_timing_paths -path_delay max -scenes $loop_scene -from $loop_cells -to $loop_cells] 0]
+}
 set summary [format "context loop: %d registers, worst setup slack %.1f ps" [llength $loop_cells] \
     [sta::time_sta_ui [$worst slack]]]
 puts $summary

@@ -323,7 +323,7 @@ proc add_counts {total counts} {
 
 set before [dict create leaf 0 branch 0 tree 0 crossing 0 gates 0 wire 0 longest 0]
 set after $before
-set record [open $build/scan_chains.txt w]
+set record [open $build/scan_chains_cts.txt w]
 puts $record [format "%-6s %-6s %6s  %s" chain clock flops last]
 foreach {chain flops} $chains {
     set in_bterm [$block findBTerm "scan_in\[$chain\]"]

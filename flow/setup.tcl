@@ -24,10 +24,17 @@ foreach vt {L R SL} {
 read_lef $platform/lef/$coef_ram.lef
 read_lef $platform/lef/$ctx_ram.lef
 
+# Every stage times at SS. The timing views for integration are written
+# one corner a session (VIEW_CORNER), since with several corners loaded a
+# model can take another corner's delays.
+set library_corner SS
+if {[info exists ::env(VIEW_CORNER)]} {
+    set library_corner $::env(VIEW_CORNER)
+}
 foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
     foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_*.lib.gz]] 0]
     }
 }
 read_liberty $platform/lib/NLDM/$coef_ram.lib

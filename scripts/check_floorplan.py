@@ -199,13 +199,36 @@ def check_utilization(report, design, masters, figures, config):
         area = info["width"] * info["height"]
         if info["class"].startswith("BLOCK"):
             macros += area
-        elif "WELLTAP" not in info["class"] and "ENDCAP" not in info["class"]:
+        elif not any(kind in info["class"] for kind in ("WELLTAP", "ENDCAP", "SPACER")):
             cells += area
     share = (cells + macros) / core
     limit = config["utilization_limit"]
     misses = [] if share <= limit else [f"{100 * share:.1f}% over {100 * limit:.0f}%"]
     report.check("utilization of this stage", misses,
                  f"{100 * share:.1f}%: cells {cells:.0f} um2, macros {macros:.0f} um2")
+
+
+def check_vt(report, design, masters, config):
+    """Share of SLVT cells among the standard cells, fill and taps aside."""
+    counts = collections.Counter()
+    for master, *_ in design.cells.values():
+        info = masters.get(master, {})
+        if info.get("class", "").startswith("BLOCK") or "WELLTAP" in info.get("class", "") \
+                or master.startswith(("FILLER", "TAPCELL", "DECAP")):
+            continue
+        flavour = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+        counts[flavour.group(1) if flavour else "?"] += 1
+    total = sum(counts.values())
+    misses = [f"{counts['?']} cells of no known flavour"] if counts["?"] else []
+    share = counts["SL"] / total if total else 1.0
+    limit = config["slvt_limit"]
+    if not total:
+        misses.append("no standard cells")
+    elif share > limit:
+        misses.append(f"{100 * share:.1f}% SLVT over {100 * limit:.0f}%")
+    report.check(f"SLVT share at most {100 * limit:.0f}% of cells", misses,
+                 f"{100 * share:.1f}% SLVT, {100 * counts['L'] / max(total, 1):.1f}% LVT, "
+                 f"{100 * counts['R'] / max(total, 1):.1f}% RVT of {total} cells")
 
 
 def check_macros(report, design, figures, lanes, config):
@@ -477,6 +500,7 @@ def main():
     report = Report()
     check_outline(report, design, figures, config)
     check_utilization(report, design, masters, figures, config)
+    check_vt(report, design, masters, config)
     check_macros(report, design, figures, lanes, config)
     check_keepouts(report, design, figures, config)
     check_pins(report, design, config)

@@ -1,0 +1,28 @@
+# ==========================================================================
+# final_reports.tcl: timing on extracted parasitics of the routed layout
+# ==========================================================================
+
+# Own figures of the hand-off layout, beside the sign-off run: timing at
+# both corners on parasitics extracted from the routed wires, and the worst
+# setup slack of the context loop at SS.
+source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/stage_reports.tcl
+
+set ::clock_tree_built 1
+load_design final
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# M8 and M9 carry only the supply; the extraction rules cover M1 to M7.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_sdc $sdc_file
+report_stage final
+
+set loop_report $build/final_loop.txt
+set loop_scene slow
+source $flow_dir/report_loop.tcl
+
+# The loop carries no exception, so a negative slack is a miss.
+if {[sta::time_sta_ui [$worst slack]] < 0} {
+    puts "final reports: the context loop misses setup at SS"
+    exit 1
+}
