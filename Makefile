@@ -16,7 +16,7 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place place cts global-route detail-route final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck scan-shift clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -41,7 +41,9 @@ GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.def flow/setup.tcl flow/corners.tcl flow/con
                        flow/stage_reports.tcl constraints/func.sdc
 DETAIL_ROUTE_INPUTS := $(BUILD)/global_route.def flow/setup.tcl flow/corners.tcl flow/config.tcl \
                        flow/detail_route.tcl flow/stage_reports.tcl constraints/func.sdc
-FINAL_INPUTS        := $(BUILD)/detail_route.def flow/setup.tcl flow/config.tcl flow/final.tcl
+ECO_INPUTS          := $(BUILD)/detail_route.def flow/setup.tcl flow/corners.tcl flow/config.tcl flow/eco.tcl \
+                       flow/stage_reports.tcl constraints/func.sdc
+FINAL_INPUTS        := $(BUILD)/eco.def flow/setup.tcl flow/config.tcl flow/final.tcl
 GDS_INPUTS          := $(BUILD)/final.def scripts/gds_merge.py
 
 define hash
@@ -71,7 +73,10 @@ $(BUILD)/global_route.hash: $(BUILD)/cts.def FORCE
 $(BUILD)/detail_route.hash: $(BUILD)/global_route.def FORCE
 	$(call hash,$(DETAIL_ROUTE_INPUTS))
 
-$(BUILD)/final.hash: $(BUILD)/detail_route.def FORCE
+$(BUILD)/eco.hash: $(BUILD)/detail_route.def FORCE
+	$(call hash,$(ECO_INPUTS))
+
+$(BUILD)/final.hash: $(BUILD)/eco.def FORCE
 	$(call hash,$(FINAL_INPUTS))
 
 $(BUILD)/gds.hash: $(BUILD)/final.def FORCE
@@ -122,6 +127,14 @@ $(BUILD)/detail_route.def: $(BUILD)/detail_route.hash
 	@cat $(BUILD)/detail_route_violations.txt
 	@head -9 $(BUILD)/detail_route_timing.txt
 
+# Timing repair on extracted parasitics of the routed wires, and routing
+# of the nets that it changed
+$(BUILD)/eco.def: $(BUILD)/eco.hash
+	$(call run,eco,$(call layout,flow/eco.tcl))
+	@cat $(BUILD)/eco_violations.txt
+	@head -4 $(BUILD)/eco_before_timing.txt
+	@head -4 $(BUILD)/eco_timing.txt
+
 $(BUILD)/final.def: $(BUILD)/final.hash
 	$(call run,final,$(call layout,flow/final.tcl))
 
@@ -149,6 +162,7 @@ place:        $(BUILD)/place.def
 cts:          $(BUILD)/cts.def
 global-route: $(BUILD)/global_route.def
 detail-route: $(BUILD)/detail_route.def
+eco:          $(BUILD)/eco.def
 final:        $(BUILD)/final.def
 gds:          $(BUILD)/final.gds
 views:        $(BUILD)/views/rdoq_ff.lib
@@ -288,7 +302,7 @@ equivalence-final: $(BUILD)/final.def
 # ==========================================================================
 
 picture:
-	@for stage in floorplan global_place place cts global_route detail_route final; do \
+	@for stage in floorplan global_place place cts global_route detail_route eco final; do \
 	    if [ -f $(BUILD)/$$stage.def ]; then \
 	        QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$$stage.def \
 	        PNG=$(BUILD)/$$stage.png openroad -no_init -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \

@@ -98,6 +98,7 @@ set clock_buffer       BUFx12_ASAP7_75t_L
 set clock_wire_layer   M5
 set clock_max_skew     40
 set hold_margin        5
+set eco_hold_margin    5
 set delay_cells        HB*xp67_ASAP7_75t_*
 set scan_reorder       1
 

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_design detail_route
+load_design eco
 set block [ord::get_db_block]
 
 # Every free site gets a filler, so that the wells and rails run on. Decap

@@ -12,8 +12,9 @@ set ::clock_tree_built 1
 load_design final
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# M8 and M9 carry only the supply; the extraction rules cover M1 to M7.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The extracted parasitics reach the timer through a SPEF file. M8 and M9
+# carry only the supply.
+extract_routed
 read_sdc $sdc_file
 report_stage final
 

@@ -55,6 +55,16 @@ proc load_design {stage} {
     source $platform/setRC.tcl
 }
 
+# Parasitics of the routed wires, from the platform's extraction rules and
+# through a SPEF file to the timer, which reads no extraction directly.
+proc extract_routed {} {
+    global build platform
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/extracted.spef
+    read_spef $build/extracted.spef
+}
+
 proc save_design {stage} {
     global build
     write_db $build/$stage.odb

@@ -16,9 +16,9 @@ set corner [string tolower $library_corner]
 # ASAP7 has one set of extraction rules, so the parasitics are the same at
 # every corner and are written once, with the netlist, the abstract and the
 # constraints as read.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 if {$library_corner eq "SS"} {
-    write_spef $views/rdoq.spef
+    file copy -force $build/extracted.spef $views/rdoq.spef
     write_verilog $views/rdoq.v
     write_abstract_lef -bloat_occupied_layers $views/rdoq.lef
     write_sdc -no_timestamp $views/rdoq_func.sdc
