@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] setup.tcl]
 load_design global_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Every port that switches meets a buffer first, so that the load seen from
+# outside and the drive of each output are those of one known cell.
+buffer_ports -inputs -outputs
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
