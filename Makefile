@@ -189,6 +189,7 @@ ci-function: $(MODELS)/fakeram_256x128.v
 	python3 model/rdoq_model.py --check tests/cases
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
 	$(MAKE) xcheck
+	$(MAKE) prove
 
 ci-equivalence: ci-flow
 	$(MAKE) equivalence
@@ -253,6 +254,19 @@ scan-shift: $(BUILD)/global_place.def $(MODELS)/asap7_cells.v $(MODELS)/fakeram_
 	grep -E 'FAIL|^SCAN' $(BUILD)/scan_shift.log; \
 	echo "scan_shift $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && grep -q '^SCAN PASS' $(BUILD)/scan_shift.log
+
+# Index range of the array reads that synthesis flags, proved by induction
+# from reset for each module alone. A failed, unknown or timed-out proof
+# stops make.
+FORMAL := build/formal
+
+.PHONY: prove
+prove:
+	@mkdir -p $(FORMAL)
+	@status=0; \
+	sby -f --prefix $(FORMAL)/bounds -j $(THREADS) formal/bounds.sby > $(FORMAL)/bounds.log 2>&1 || status=$$?; \
+	grep -E 'DONE|failed assertion|Elapsed clock' $(FORMAL)/bounds.log | sed 's/^SBY [0-9:]* //'; \
+	exit $$status
 
 # ==========================================================================
 # Whole sign-off
