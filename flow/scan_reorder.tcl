@@ -350,6 +350,21 @@ foreach {chain flops} $chains {
         puts "scan reorder: chain $chain crosses between a gated branch and the free tree [dict get $counts crossing] times"
     }
 
+    # The ports keep their own buffers: the chain starts behind the input's
+    # buffer and ends at the output's.
+    set previous [$in_bterm getNet]
+    foreach iterm [$previous getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set previous [[[$iterm getInst] getFirstOutput] getNet]
+            break
+        }
+    }
+    set out_pin $out_bterm
+    set driver [scan_driver [$out_bterm getNet]]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set out_pin [[$driver getInst] findITerm A]
+    }
+
     # Old hops are cut first, so that the buffers and inverters repair left
     # on them can be found idle and removed.
     set cut {}
@@ -358,15 +373,14 @@ foreach {chain flops} $chains {
         lappend cut [$iterm getNet]
         $iterm disconnect
     }
-    lappend cut [$out_bterm getNet]
-    $out_bterm disconnect
+    lappend cut [$out_pin getNet]
+    $out_pin disconnect
 
-    set previous [$in_bterm getNet]
     foreach flop $order {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
-    $out_bterm connect $previous
+    $out_pin connect $previous
 
     foreach net [lsort -unique $cut] {
         while {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
