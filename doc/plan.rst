@@ -636,6 +636,22 @@ Core margin                     2.16 um on each side
   corner.
 - The AHB slave, the crossings and the cost output sit along the south edge.
 
+The RTL is frozen with the files of commit bfaa71b, which no later commit
+changes, and the outline below is fixed with it. Its figures are those of
+the routed layout of commit b3a6c16. From here on a change of the RTL needs
+a reason from a report, a review or a failing test, stated in its commit.
+
+=============================== =============================================
+Item                            Value
+=============================== =============================================
+Die bounding box                261.144 x 224.640 um, origin at (0, 0)
+Notch                           65.016 x 40.230 um, north-east
+Inner corner of the die         (196.128, 184.410) um
+Die area                        58,663 um2
+Core bounding box               256.824 x 220.320 um, 2.16 um inside the die
+L core area                     53,968 um2
+=============================== =============================================
+
 ``coef_`` pins are on the west edge, ``lvl_`` pins on the notch's horizontal
 inner edge, ``ctx_`` pins on its vertical inner edge, and ``cost_``, ``ahb_``,
 clocks, resets and test pins on the south edge. Pins are kept at least 5 um

@@ -65,20 +65,35 @@ The test command is
 
 which `.ci/run` calls. It runs the reference model's self-test and its check
 of the committed test cases, the sign-off command on the lock, the design
-description, the testbench, coverage and mutants, a four-state reset simulation, the
-layout through global placement with its constraint, supply, macro,
+description, the testbench, coverage and mutants, a four-state reset
+simulation, the induction proofs that flagged array reads stay in range,
+the layout through global placement with its constraint, supply, macro,
 floorplan and scan checks, the equivalence proof of that netlist against the
 RTL, a scan shift simulation through every chain of it, and the early
 sign-off of the constraints on the placed layout. It takes about 11 minutes.
 
-`make` alone rebuilds synthesis, floorplan and placement into `build/rdoq/`.
-Each stage reruns only when the content of its inputs changes.
+`make` rebuilds every stage from synthesis to the GDS into `build/rdoq/`
+(about six minutes on 8 threads), and `make views` writes the hand-off
+views into `build/rdoq/views/`: the abstract LEF, the routed netlist, the
+SPEF, the constraints as read and a timing model at SS, TT and FF. Each
+stage reruns only when the content of its inputs changes.
+
+    make signoff
+
+rebuilds whatever is out of date, runs the project's own checks (the context
+loop's setup slack at SS on extracted parasitics, the layout checks of
+utilization, SLVT share, macros, keep-outs, pins, routing layers, taps and
+chains, the scan shift and the equivalence of the routed netlist, and the
+four-state reset check), and then the whole sign-off run in both modes at
+every corner, which takes about 90 minutes. A miss of an own check must
+stand in `signoff/pending` under a key without a colon.
 
 The project needs the sign-off command `signoff` (every check of the sign-off
-and its verdict), Python 3, Verilator, Yosys, OpenROAD, and for pictures
-ImageMagick. Synthesis, layout, simulation and equivalence each run on one
-tool. `tools/README.rst` names them, gives their versions and which step each
-one runs, and `tools/tools.mk` holds their command lines.
+and its verdict), Python 3 with the KLayout module, Verilator, Yosys,
+SymbiYosys, OpenROAD, and for pictures ImageMagick. Synthesis, layout,
+simulation and equivalence each run on one tool. `tools/README.rst` names
+them, gives their versions and which step each one runs, and `tools/tools.mk`
+holds their command lines.
 
 ## Layout of the repository
 
@@ -88,11 +103,12 @@ one runs, and `tools/tools.mk` holds their command lines.
 | `tb/` | the self-checking testbench and the model of the context SRAM |
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` |
-| `tests/xcheck/` | four-state reset check |
+| `tests/xcheck/`, `tests/scan/` | four-state reset check and scan shift simulation |
+| `formal/` | induction proofs of the array reads' index ranges |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, pins, power grid, scan, placement and report scripts |
-| `scripts/` | floorplan check and pictures |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | table of runs and their records |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill and view scripts |
+| `scripts/` | layout checks, GDS merge, pictures and the verdict of the own checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `runs/` | table of runs, their records and `signoff.csv` |
 | `doc/` | specification, interface and plan review |
 | `tools/` | tool commands, synthesis script and tool notes |
