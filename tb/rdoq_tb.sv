@@ -28,7 +28,9 @@ module rdoq_tb;
   localparam int  BOTH_EVENTS    = 5;
   localparam int  COPY_AGE_HCLK  = 32;
   localparam int  HOLD_EXTRA     = 24;
-  localparam int  PROBE_UNITS    = 8;
+  localparam int  PROBE_UNITS    = 10;
+  localparam int  PROBE_GAP      = 64;
+  localparam real WORKLOAD_MIN   = 2.8;
   localparam int  TABLE_DELAY    = 12;
   localparam int  MARKER_DELAY   = 100;
   localparam int  CUT_SETTLE     = 16;
@@ -1459,6 +1461,10 @@ module rdoq_tb;
     int li;
     int oi;
     int place;
+    int order;
+    bit empty;
+    bit alone;
+    logic [15:0]  lambda;
     logic [191:0] beat;
     logic [159:0] level;
     logic [127:0] data;
@@ -1477,6 +1483,7 @@ module rdoq_tb;
       ctx_mem[xi][31:0]    = rand_junk;
       rand_junk = next_random(rand_junk);
       ctx_mem[xi][63:32]   = rand_junk;
+      if (w == 33) ctx_mem[xi][31:16] = ctx_mem[xi][31:16] | 16'h1000;
       ctx_mem[xi][64]      = w == 0;
       ctx_mem[xi][65]      = w == 63;
       ctx_mem[xi][67:66]   = 2'd2;
@@ -1494,13 +1501,21 @@ module rdoq_tb;
     coef_mem[ci] = beat;
     ci = ci + 1;
 
-    // units: size 0, luma, QP 4, lambda 0, horizontal scan
+    // units: size 0, luma, QP 4, horizontal scan
+    // Units 1 to 3 reach an idle block, so all go to lane 0. The rate
+    // products of unit 1 (empty, lambda 0xFFFF) must not reach unit 3, which
+    // has lambda 0 and its coefficient on scan position 15.
+    order = 0;
     for (int u = 0; u < PROBE_UNITS; u++) begin
-      place = (5 * u + 3) % 16;
-      value = u % 2 == 0 ? 16'sd16384 : -16'sd16384;
+      empty  = u == 1;
+      alone  = u >= 1 && u <= 3;
+      lambda = empty ? 16'hFFFF : 16'd0;
+      place  = u == 3 ? 15 : (5 * order + 3) % 16;
+      value  = order % 2 == 0 ? 16'sd16384 : -16'sd16384;
+      if (!empty && u != 3) order = order + 1;
       for (int b = 0; b < 2; b++) begin
         data = '0;
-        if (place / 8 == b) data[16 * (place % 8) +: 16] = value;
+        if (!empty && place / 8 == b) data[16 * (place % 8) +: 16] = value;
         beat = '0;
         rand_junk = next_random(rand_junk);
         beat[168:131] = {rand_junk[5:0], rand_junk};
@@ -1512,23 +1527,23 @@ module rdoq_tb;
           beat[134:133] = 2'd0;
           beat[136:135] = 2'd0;
           beat[142:137] = 6'd4;
-          beat[158:143] = 16'd0;
+          beat[158:143] = lambda;
           beat[160:159] = 2'd1;
           beat[168:161] = 8'hC0 + 8'(u);
         end
-        beat[184:169] = 16'd0;
+        beat[184:169] = alone && b == 0 ? 16'(PROBE_GAP) : 16'd0;
         coef_mem[ci] = beat;
         ci = ci + 1;
 
         level = '0;
-        if (place / 8 == b) level[16 * (place % 8) +: 16] = u % 2 == 0 ? 16'sd512 : -16'sd512;
+        if (!empty && place / 8 == b) level[16 * (place % 8) +: 16] = value[15] ? -16'sd512 : 16'sd512;
         level[128]     = b == 0;
         level[129]     = b == 1;
         level[137:130] = 8'hC0 + 8'(u);
         lvl_mem[li] = level;
         li = li + 1;
       end
-      cost_mem[oi] = {5'd0, 1'b1, 10'(place), 8'hC0 + 8'(u), 40'd0};
+      cost_mem[oi] = {5'd0, !empty, empty ? 10'd0 : 10'(place), 8'hC0 + 8'(u), 40'd0};
       oi = oi + 1;
     end
 
@@ -1810,6 +1825,11 @@ module rdoq_tb;
       $display("workload: %0d coefficients in %0d cycles, coef stall cycles %0d, ctx stall cycles %0d", coef_count,
                span, coef_stalls, ctx_stalls);
       $display("FIGURE coefficients_per_cycle %.3f", real'(coef_count) / real'(span));
+      if (case_name == "workload" && run_first_seg == 0 && run_last_seg == segments &&
+          real'(coef_count) / real'(span) < WORKLOAD_MIN) begin
+        fail($sformatf("workload sustains %.3f coefficients per cycle, below %.1f", real'(coef_count) / real'(span),
+                       WORKLOAD_MIN));
+      end
     end
     if (test == T_LATENCY) begin
       $display("latency: %0d units, worst excess %0d cycles at unit %0d", latency_out, latency_worst,
