@@ -25,8 +25,15 @@ first placement    533a3ca  placement      0        0        not run   not run  
 second placement   9440d19  placement      0        0        not run   not run   not run 177,720 28,979 * second-placement
 first global route ba49e1f  global route   -27.1    -0.027   +5.0 (FF) 48 gcells not run 220,048 not read first-global-route
 scan reorder       89715d9  clock tree     +33.3    0        +5.8 (FF) not run   not run 186,240 28,071   scan-reorder
+first sign-off A   df800a9  sign-off       +36.0 *  0        +8.9 (FF) 28 gcells 0 **    unread  27,966 * first-signoff
+first sign-off B   b3a6c16  sign-off       +33.0 *  0        +8.8 (FF) 14 gcells 0 **    188,404 27,999 * first-signoff
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 The commit 1e7cebe+ means that working tree with later changes not yet
 committed. A figure marked * is the synthesis tool's own estimate with ideal clocks and
-wires by fan-out, before any repair, or an area at synthesis.
+wires by fan-out, before any repair, or an area at synthesis. In the
+sign-off rows, * marks sign-off's own figure (setup at SS and hold at FF on
+its extracted parasitics, cell area without fill and taps), and ** the
+sign-off DRC and routing checks, which allow no marker; the router's 420
+markers between the notch and its pins are not faults of the layout
+(``first-signoff``, section 3).

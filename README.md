@@ -13,49 +13,58 @@ return levels and per-unit costs in arrival order. Six SRAMs hold the
 coefficient rings and the per-CTU context-cost tables. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Placed layout](runs/pictures/second-placement.png)
+![Routed layout](runs/pictures/first-signoff.png)
 
-The block is **not signed off**. The RTL is not frozen, and the current
-layout has been taken through placement only.
+The whole sign-off run of commit b3a6c16 (`make signoff`, run B of
+`runs/first-signoff.rst`) gave **SIGNOFF PASS** with 28 checks passed, and the
+project's own checks all passed. The RTL is frozen, and section 10 of the
+specification gives the outline. The open items below are what that run
+left as estimates or outside its checks.
 
 ## Targets and results
 
 The following table gives each target against the latest measured figure and
-the run that gave it. Timing figures are at SS (0.63 V, 100 C) with 5%
-derates and the setup uncertainty, with ideal clocks before the clock tree.
+the run that gave it. Timing figures are sign-off's, on extracted parasitics
+with 5% derates and the setup uncertainty, at SS (0.63 V, 100 C) for setup
+and at FF for hold. Run B is the second whole sign-off run
+(`runs/first-signoff.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock `clk` | 1.25 ns at SS with OCV | WNS 0 ps, worst +44.5 ps (placement) | `runs/second-placement.rst`, 9440d19 |
-| Fabric clock `hclk` | 2.5 ns | worst +542 ps (placement) | `runs/second-placement.rst`, 9440d19 |
-| Context loop in one cycle | no exception, slack reported at SS | +83.7 ps (placement) | `runs/second-placement.rst`, 9440d19 |
-| Hold at FF | met | not run | none |
-| Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | testbench `+test=workload`, 9440d19 |
-| First level latency | within N*N + 32 cycles | N*N + 25 | testbench `+test=latency`, 9440d19 |
-| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 163,582 cells (miss) | `runs/second-placement.rst`, 9440d19 |
-| SLVT share | at most 35% of cells | 6.2% | `runs/second-placement.rst`, 9440d19 |
-| Starting utilization | 54% on the L core | 53.5% | `runs/second-placement.rst`, 9440d19 |
-| Static IR drop | within 3% per rail | not run | none |
-| Routing layers | signals M1 to M7, supply M8 and M9 | not routed yet | none |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off `--only mutants`, 9440d19 |
-| Coverage | 90% of lines and of branches | 99.6% of lines, 99.4% of branches | sign-off `--only coverage`, 53d9ffb |
-| Sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not run | CI |
+| Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +33.0 ps, TNS 0 | sign-off run B, b3a6c16 |
+| Fabric clock `hclk` | 2.5 ns | met (slack check passes in both modes) | sign-off run B, b3a6c16 |
+| Hold | met at FF | WNS +8.8 ps at FF, +16.3 ps at TT, +31.0 ps at SS | sign-off run B, b3a6c16 |
+| Scan shift | 100 MHz | setup WNS +4.34 ns at SS, hold as in `func` | sign-off run B, b3a6c16 |
+| Context loop in one cycle | no exception, slack reported at SS | +59.4 ps (own script, extracted wires) | `make signoff`, b3a6c16 |
+| Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | testbench `+test=workload`, b3a6c16 |
+| First level latency | within N*N + 32 cycles | N*N + 25 | testbench `+test=latency`, b3a6c16 |
+| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 164,751 synthesized cells (3.3 times the estimate, 1.27 times the limit's plan; the check allows 1.5) | sign-off run B, b3a6c16 |
+| SLVT share | at most 35% of cells | 5.7% of 182,385 cells | own layout check, b3a6c16 |
+| Starting utilization | 54% on the L core | 54.0% at the floorplan, 61.7% routed | own layout check, b3a6c16 |
+| Static IR drop | within 3% per rail | 1.68% on VDD, 2.55% on VSS (estimate: typical-only SRAM power) | sign-off run B, b3a6c16 |
+| Power | none given | 88.9 mW on the workload's activity, with 4 mW and 2 mW per SRAM | sign-off run B, b3a6c16 |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met; sign-off routing check clean | sign-off run B, b3a6c16 |
+| DRC and LVS | no marker beyond a stock block's | both pass (DRC on 125 of 621 windows) | sign-off run B, b3a6c16 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off run B, b3a6c16 |
+| Coverage | 90% of lines and of branches | 99.6% of lines, 99.4% of branches | sign-off run B, b3a6c16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | sign-off run B, b3a6c16 |
 
 ## Open items
 
-- The block is 3.3 times the estimated size and above the planned size of
-  the sign-off limits. Most of it is the lane core's rate tables and
-  pipeline registers.
-- Four mutants over all modules and three in control logic survive. The
-  testbench's README lists them with the reason that no test catches them.
-- The fixes of two review cases (a marker lost in a compute reset, and a
-  malformed marker; `doc/design_review.rst`, R4-1 and R4-3) have no testbench
-  case of their own yet. Reads past the end of three-entry arrays, which
-  synthesis warns about in the dispatcher, the lane buffer and the core, are
-  not shown unreachable.
-- A clock tree and global route were run once on an earlier layout
-  (`runs/first-global-route.rst`). Detailed routing, GDS and the whole
-  sign-off run have not been done.
+- The block is 3.3 times the statement of work's estimate of 50,000 cells
+  (164,751 synthesized, 188,404 placed with taps and buffers). Most of it is
+  the lane core's rate tables and pipeline registers. The sign-off size
+  check, which allows 1.5 times the 130,000 cells of the limits, passes.
+- The SRAMs have a typical timing view only, so every path through them,
+  their power and the IR drop are estimates.
+- Global routing leaves 14 gcells over capacity by one track (the corners of
+  lane 1's coefficient SRAM and the middle of the die). The detailed router
+  closes them, and sign-off's routing check is clean.
+- Five mutants survive because they change nothing that the specification
+  defines at the ports (`tb/README.rst`, section 12 gives each reason).
+- The DRC deck runs on a sample of the die's windows, as sign-off draws them.
+- The hand-off timing models come from the layout tool's model writer
+  without input drivers. They have not been checked against flat timing.
 
 ## Building and testing
 
