@@ -106,3 +106,10 @@ min = 2.8
 [[goal]]
 figure = "bench_level_latency_excess_cycles"
 max = 32
+
+# Outline fixed at RTL freeze: a 261.144 x 224.640 um die with a
+# 65.016 x 40.230 um notch at the north-east, from 54% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 58664
