@@ -36,7 +36,8 @@ GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.def flow/setup.tcl flow/config.tcl flo
 PLACE_INPUTS        := $(BUILD)/global_place.def flow/setup.tcl flow/config.tcl flow/place.tcl \
                        flow/reports.tcl flow/report_loop.tcl constraints/func.sdc
 CTS_INPUTS          := $(BUILD)/place.def flow/setup.tcl flow/corners.tcl flow/config.tcl flow/cts.tcl \
-                       flow/scan_reorder.tcl flow/stage_reports.tcl constraints/func.sdc
+                       flow/scan_reorder.tcl flow/stage_reports.tcl constraints/func.sdc \
+                       $(wildcard tools/layout_settings.tcl)
 GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.def flow/setup.tcl flow/corners.tcl flow/config.tcl flow/global_route.tcl \
                        flow/stage_reports.tcl constraints/func.sdc
 DETAIL_ROUTE_INPUTS := $(BUILD)/global_route.def flow/setup.tcl flow/corners.tcl flow/config.tcl \

@@ -9,9 +9,12 @@ load_design place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Repair would otherwise buffer nets against crosstalk, which no sign-off
-# limit asks for, at the cost of area and routing tracks.
-set_signoff_parts -noise_cures 0
+# Settings that only the layout tool has stand in the tools folder, and are
+# read where that file exists.
+set tool_settings [file normalize [file join $flow_dir .. tools layout_settings.tcl]]
+if {[file exists $tool_settings]} {
+    source $tool_settings
+}
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on
 # the middle layers, so it is estimated as M5 (19 ohm/um).
