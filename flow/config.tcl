@@ -45,6 +45,7 @@ set pin_layer_across   M4
 set pin_layer_along    M5
 set pin_corner_gap     5.0
 set pin_end_gap        2.0
+set pin_macro_gap      2.0
 set pin_depth          0.3
 
 # ==========================================================================
@@ -106,7 +107,11 @@ set scan_reorder       1
 # Global routing
 # ==========================================================================
 
-set route_adjustment   0.25
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. M2 to M4 keep a quarter for pin access and vias. M5 to M7 reach
+# no cell pin, and over an SRAM M6 is the only horizontal layer left, so a
+# quarter there overfilled the gcells at lane 1's SRAM corners.
+set route_adjustment   {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
 
 # ==========================================================================
 # Fill

@@ -14,10 +14,13 @@ set block [ord::get_db_block]
 # Routing
 # ==========================================================================
 
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# Overflow is accepted so that the database and the congestion map are
-# saved for the crowded places to be read. The map gives the overflow.
+# Overflow is accepted here so that the database and the congestion map
+# are saved for the crowded places to be read. The stage fails at its end
+# on any overflow that the map shows.
 global_route -allow_congestion -congestion_report_file $build/global_route_overflow.rpt
 
 # ==========================================================================
@@ -129,3 +132,9 @@ close $file
 
 estimate_parasitics -global_routing
 report_stage global_route
+
+# Detailed routing never starts on overflow. The stage stops here, after
+# the database, the map and the reports are written for reading.
+if {$over_cells > 0} {
+    error "global route: $over_cells gcells over capacity, detailed routing needs none"
+}

@@ -66,15 +66,56 @@ spread [ports_like ctx_*] $pin_layer_across \
     $die_inner_x [expr {$die_inner_y + $pin_corner_gap}] $die_inner_x [expr {$die_y1 - $pin_end_gap}] {-1 0}
 
 # South edge, west to east: fabric side, scan inputs, compute clock and
-# reset, scan outputs and test, cost output.
+# reset, scan outputs and test, cost output. The coefficient SRAMs stand on
+# this edge, so the stretches under them (and their halos) hold no pin: a
+# pin there reaches its logic only over the macro, and the cost bus routed
+# so crowded the horizontal tracks at lane 1's SRAM corners.
 set south [concat \
     [ports_like {hclk hrst_n ahb_*}] \
     [ports_like scan_in*] \
     [ports_like {clk rst_n}] \
     [ports_like {scan_out* scan_en test_mode}] \
     [ports_like cost_*]]
-spread $south $pin_layer_along $pin_end_gap 0 [expr {$die_x1 - $pin_end_gap}] 0 {0 1}
 
+set south_x0 $pin_end_gap
+set south_x1 [expr {$die_x1 - $pin_end_gap}]
+set taken {}
+foreach inst [instances_of $coef_ram] {
+    set box [$inst getBBox]
+    lappend taken [list [expr {double([$box xMin]) / $dbu - $pin_macro_gap}] \
+        [expr {double([$box xMax]) / $dbu + $pin_macro_gap}]]
+}
+set stretches {}
+set x $south_x0
+foreach span [lsort -real -index 0 $taken] {
+    lassign $span from to
+    if {$from > $x} {
+        lappend stretches [list $x [expr {min($from, $south_x1)}]]
+    }
+    set x [expr {max($x, $to)}]
+}
+if {$x < $south_x1} {
+    lappend stretches [list $x $south_x1]
+}
+
+# The ports are dealt out over the free stretches in proportion to their
+# lengths, keeping the west-to-east order.
+set free 0.0
+foreach stretch $stretches {
+    set free [expr {$free + [lindex $stretch 1] - [lindex $stretch 0]}]
+}
+set start 0.0
+set first 0
+foreach stretch $stretches {
+    lassign $stretch from to
+    set end [expr {$start + $to - $from}]
+    set last [expr {int(round($end / $free * [llength $south]))}]
+    if {$last > $first} {
+        spread [lrange $south $first [expr {$last - 1}]] $pin_layer_along $from 0 $to 0 {0 1}
+    }
+    set first $last
+    set start $end
+}
 set unplaced {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
