@@ -22,6 +22,9 @@ set loop_report $build/final_loop.txt
 set loop_scene slow
 source $flow_dir/report_loop.tcl
 
+set figures_report $build/final_figures.txt
+source $flow_dir/path_figures.tcl
+
 # The loop carries no exception, so a negative slack is a miss.
 if {[sta::time_sta_ui [$worst slack]] < 0} {
     puts "final reports: the context loop misses setup at SS"
