@@ -279,6 +279,10 @@ prove:
 # one still leaves the sign-off run. scripts/own_verdict.py then holds their
 # misses to the rows of signoff/pending.
 SIGNOFF_JOBS ?= 2
+
+# RELEASE=1 holds the run to the release bars, under which nothing may be
+# open and every planted fault marked for releases is run.
+SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
 OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck equivalence-final
 
 signoff: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
@@ -287,7 +291,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $
 	    if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	    echo "$$result $(TOP)-$$check $$(grep -v '^make' $(BUILD)/own_$$check.log | tail -1)" | tee -a $(BUILD)/own_checks.txt; \
 	done
-	@status=0; signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 || status=$$?; \
+	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 || status=$$?; \
 	tail -60 $(BUILD)/signoff.log; \
 	python3 scripts/own_verdict.py $(BUILD)/own_checks.txt signoff/pending && exit $$status
 
@@ -325,6 +329,9 @@ picture:
 	        && echo "$(BUILD)/$$stage.png $(BUILD)/$$stage-small.png"; \
 	    fi; \
 	done
+	@if [ -f $(BUILD)/global_route_map.txt ]; then \
+	    python3 scripts/congestion_picture.py $(BUILD)/global_route_map.txt $(BUILD)/global_route_congestion.png; \
+	fi
 
 clean:
 	rm -rf $(BUILD)
