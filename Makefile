@@ -16,7 +16,7 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck scan-shift clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -310,6 +310,11 @@ scan-shift-final: $(BUILD)/final.def
 # Equivalence of the routed netlist with the RTL
 equivalence-final: $(BUILD)/final.def
 	$(call run,equivalence_final,$(call equivalence,$(TOP),$(BUILD)/final.v,$(RTL_FILES),$(BUILD)/equivalence_final))
+
+# A layout script of one's own on the build folder (SCRIPT=FILE), such as
+# the planting of a fault in a copy of the routed database
+layout-script:
+	$(call layout,$(SCRIPT))
 
 # ==========================================================================
 # Pictures
