@@ -103,3 +103,32 @@ reason = "the gate's latch cell must run as the kit models it, or the gated regi
 top      = "rdoq_tb"
 files    = ["tb/models/fakeram7_128x64.sv", "tb/rdoq_tb.sv"]
 plusargs = ["+test=marker_reset", "+test=marker_malformed"]
+
+# Faults of the own checks, planted in the copy's routed views. The make
+# targets run with -o, so that the copy, which lacks the earlier stages,
+# rebuilds none of them.
+[[fault]]
+name    = "turned_coefficient_sram"
+build   = "python3 tests/faults/edit_def.py build/rdoq/final.def --turn 'lane\\[1\\].core.u_buffer.u_sram.u_macro' S"
+command = "make -o build/rdoq/final.def layout-checks"
+says    = "is not upright"
+needs   = ["build/rdoq/final.def"]
+
+[[fault]]
+name    = "lifted_coefficient_sram"
+build   = "python3 tests/faults/edit_def.py build/rdoq/final.def --move 'lane\\[1\\].core.u_buffer.u_sram.u_macro' 0 10"
+command = "make -o build/rdoq/final.def layout-checks"
+says    = "does not stand on the south edge"
+needs   = ["build/rdoq/final.def"]
+
+[[fault]]
+name    = "pin_on_west_edge"
+build   = "python3 tests/faults/edit_def.py build/rdoq/final.def --pin 'ahb_haddr[1]' 0.15 60"
+command = "make -o build/rdoq/final.def layout-checks"
+says    = "is not on the south"
+needs   = ["build/rdoq/final.def"]
+
+[[fault]]
+patch   = "tests/faults/unreset_level_head.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
