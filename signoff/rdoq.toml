@@ -132,3 +132,27 @@ needs   = ["build/rdoq/final.def"]
 patch   = "tests/faults/unreset_level_head.patch"
 command = "make xcheck"
 says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "broken_scan_chain"
+build   = "python3 tests/faults/edit_netlist.py build/rdoq/final.v 'coef_skid.in_ready$_DFF_P_' --tie SI"
+command = "make -o build/rdoq/global_place.def scan-shift SCAN_NETLIST=build/rdoq/final.v SCAN_CHAINS=build/rdoq/scan_chains_cts.txt THREADS=2"
+says    = "SCAN FAIL"
+needs   = ["build/rdoq/final.v", "build/rdoq/models/asap7_cells.v"]
+release = true
+
+[[fault]]
+name    = "swapped_gate"
+build   = "python3 tests/faults/edit_netlist.py build/rdoq/final.v coef_skid._0827_ --cell OR2x2_ASAP7_75t_L"
+command = "make -o build/rdoq/final.def equivalence-final THREADS=2"
+says    = "equivalence_final failed"
+needs   = ["build/rdoq/final.v", "build/rdoq/stages/*"]
+release = true
+
+[[fault]]
+name    = "slow_context_loop"
+build   = "make layout-script SCRIPT=tests/faults/slow_loop.tcl THREADS=2"
+command = "make -o build/rdoq/final.def loop-slack THREADS=2"
+says    = "the context loop misses setup at SS"
+needs   = ["build/rdoq/final.odb"]
+release = true
