@@ -104,9 +104,9 @@ top      = "rdoq_tb"
 files    = ["tb/models/fakeram7_128x64.sv", "tb/rdoq_tb.sv"]
 plusargs = ["+test=marker_reset", "+test=marker_malformed"]
 
-# Faults of the own checks, planted in the copy's routed views. The make
-# targets run with -o, so that the copy, which lacks the earlier stages,
-# rebuilds none of them.
+# Faults of the own checks, each planted in sign-off's copy of the project.
+# The make targets run with -o, so that the copy, which lacks the earlier
+# stages, rebuilds none of them.
 [[fault]]
 name    = "turned_coefficient_sram"
 build   = "python3 tests/faults/edit_def.py build/rdoq/final.def --turn 'lane\\[1\\].core.u_buffer.u_sram.u_macro' S"

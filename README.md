@@ -113,6 +113,7 @@ holds their command lines.
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` |
 | `tests/xcheck/`, `tests/scan/` | four-state reset check and scan shift simulation |
+| `tests/faults/` | faults that sign-off plants to see each own check fail |
 | `formal/` | induction proofs of the array reads' index ranges |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill and view scripts |
