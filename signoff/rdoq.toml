@@ -103,3 +103,56 @@ reason = "the gate's latch cell must run as the kit models it, or the gated regi
 top      = "rdoq_tb"
 files    = ["tb/models/fakeram7_128x64.sv", "tb/rdoq_tb.sv"]
 plusargs = ["+test=marker_reset", "+test=marker_malformed"]
+
+# Faults of the own checks, each planted in sign-off's copy of the project.
+# The make targets run with -o, so that the copy, which lacks the earlier
+# stages, rebuilds none of them.
+[[fault]]
+name    = "turned_coefficient_sram"
+build   = "python3 tests/faults/edit_def.py build/rdoq/final.def --turn 'lane\\[1\\].core.u_buffer.u_sram.u_macro' S"
+command = "make -o build/rdoq/final.def layout-checks"
+says    = "is not upright"
+needs   = ["build/rdoq/final.def"]
+
+[[fault]]
+name    = "lifted_coefficient_sram"
+build   = "python3 tests/faults/edit_def.py build/rdoq/final.def --move 'lane\\[1\\].core.u_buffer.u_sram.u_macro' 0 10"
+command = "make -o build/rdoq/final.def layout-checks"
+says    = "does not stand on the south edge"
+needs   = ["build/rdoq/final.def"]
+
+[[fault]]
+name    = "pin_on_west_edge"
+build   = "python3 tests/faults/edit_def.py build/rdoq/final.def --pin 'ahb_haddr[1]' 0.15 60"
+command = "make -o build/rdoq/final.def layout-checks"
+says    = "is not on the south"
+needs   = ["build/rdoq/final.def"]
+
+[[fault]]
+patch   = "tests/faults/unreset_level_head.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "broken_scan_chain"
+build   = "python3 tests/faults/edit_netlist.py build/rdoq/final.v 'coef_skid.in_ready$_DFF_P_' --tie SI"
+command = "make -o build/rdoq/global_place.def scan-shift SCAN_NETLIST=build/rdoq/final.v SCAN_CHAINS=build/rdoq/scan_chains_cts.txt THREADS=2"
+says    = "SCAN FAIL"
+needs   = ["build/rdoq/final.v", "build/rdoq/models/asap7_cells.v"]
+release = true
+
+[[fault]]
+name    = "swapped_gate"
+build   = "python3 tests/faults/edit_netlist.py build/rdoq/final.v coef_skid._0827_ --cell OR2x2_ASAP7_75t_L"
+command = "make -o build/rdoq/final.def equivalence-final THREADS=2"
+says    = "equivalence_final failed"
+needs   = ["build/rdoq/final.v", "build/rdoq/stages/*"]
+release = true
+
+[[fault]]
+name    = "slow_context_loop"
+build   = "make layout-script SCRIPT=tests/faults/slow_loop.tcl THREADS=2"
+command = "make -o build/rdoq/final.def loop-slack THREADS=2"
+says    = "the context loop misses setup at SS"
+needs   = ["build/rdoq/final.odb"]
+release = true
