@@ -16,7 +16,7 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck scan-shift clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck held-checks scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -189,6 +189,7 @@ ci-function: $(MODELS)/fakeram_256x128.v
 	python3 model/rdoq_model.py --check tests/cases
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
 	$(MAKE) xcheck
+	$(MAKE) held-checks
 	$(MAKE) prove
 
 ci-equivalence: ci-flow
@@ -226,6 +227,27 @@ xcheck: $(MODELS)/fakeram_256x128.v
 	    $(MODELS)/fakeram_256x128.v tests/xcheck/rdoq_xcheck_tb.sv,$(BUILD)/xcheck.log)
 	@grep -v warning $(BUILD)/xcheck.log | tail -3
 	@grep -q '^XCHECK PASS' $(BUILD)/xcheck.log
+
+# Held data of the two toggle crossings, checked inside the design on every
+# run of the design description. The sign-off bench may not reach inside the
+# design, so the checks get a build of their own.
+HELD := build/held
+
+held-checks: $(MODELS)/fakeram_256x128.v
+	@mkdir -p $(HELD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    -j $(THREADS) --Mdir $(HELD)/obj --top-module rdoq_tb -o bench $(RTL_FILES) tb/models/icg_asap7.sv \
+	    $(MODELS)/fakeram_256x128.v tb/models/fakeram7_128x64.sv tb/rdoq_tb.sv tb/rdoq_held_check.sv \
+	    > $(HELD)/build.log 2>&1 || { tail -20 $(HELD)/build.log; exit 1; }
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(HELD)/runs.txt
+	@status=0; while read -r args; do \
+	    log=$(HELD)/$$(echo $$args | tr -d + | tr ' ' ,).log; \
+	    $(HELD)/obj/bench $$args +period_ns=1.25 > $$log 2>&1; \
+	    if grep -q -e '%Error' -e 'BENCH FAIL' $$log || [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
+	        echo "FAIL $$args"; grep -m 3 -e '%Error' -e 'BENCH FAIL' $$log; status=1; \
+	    else echo "PASS $$args"; fi; \
+	done < $(HELD)/runs.txt; \
+	echo "held-checks: $$(grep -c . $(HELD)/runs.txt) runs"; exit $$status
 
 # Scan shift through every chain of the stitched netlist, in both clock
 # domains. SCAN_NETLIST may name a changed copy of the netlist.
@@ -278,7 +300,7 @@ prove:
 # one still leaves the sign-off run. scripts/own_verdict.py then holds their
 # misses to the rows of signoff/pending.
 SIGNOFF_JOBS ?= 2
-OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck equivalence-final
+OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck held-checks equivalence-final
 
 signoff: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
 	@rm -f $(BUILD)/own_checks.txt
