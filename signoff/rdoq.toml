@@ -97,9 +97,3 @@ workload = "test=workload"
 [[mutants.keep]]
 module = "rdoq_clock_gate"
 reason = "the gate's latch cell must run as the kit models it, or the gated registers sample a cycle early"
-
-# Runs beyond the design description's twelve
-[[extra_bench]]
-top      = "rdoq_tb"
-files    = ["tb/models/fakeram7_128x64.sv", "tb/rdoq_tb.sv"]
-plusargs = ["+test=marker_reset", "+test=marker_malformed"]

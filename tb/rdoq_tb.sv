@@ -38,6 +38,7 @@ module rdoq_tb;
   localparam int  STUCK_LIMIT    = 3000;
   localparam int  WAIT_SEGMENT   = 2;
   localparam int  WAIT_READ_HCLK = 48;
+  localparam real WATCHDOG_STEP  = 1000.0;
 
   // Segments whose markers are lost in the compute resets of marker_reset.
   // After each, the coder sends again the table of the lost CTU, or only
@@ -284,6 +285,7 @@ module rdoq_tb;
   int          run_last_seg;
   int          reset_cycles;
   int          error_count;
+  real         watchdog_end_ns = 1.0e9;
 
   function automatic int seg_coef(int s);
     return int'(seg_mem[s][31:0]);
@@ -1816,10 +1818,11 @@ module rdoq_tb;
     if (seg_cost(segments) > 0) $readmemh({folder, "cost.hex"}, cost_mem, 0, seg_cost(segments) - 1);
   endtask
 
-  task automatic report_figures();
+  task automatic report_figures(input bit first);
     int span;
     span = last_lvl_cycle - first_coef_cycle + 1;
-    $display("FIGURE cycles %0d", case_done_cycle - case_start_cycle);
+    if (first) $display("FIGURE cycles %0d", case_done_cycle - case_start_cycle);
+    else $display("%s: %0d cycles of traffic", test_name, case_done_cycle - case_start_cycle);
     if (test == T_WORKLOAD) begin
       if (span < 1) span = 1;
       $display("workload: %0d coefficients in %0d cycles, coef stall cycles %0d, ctx stall cycles %0d", coef_count,
@@ -1842,9 +1845,18 @@ module rdoq_tb;
     end
   endtask
 
-  initial begin : main
-    // defaults for every bench variable, so no start state matters
-    error_count      = 0;
+  // Each phase sets its own deadline from the size of its case
+  function automatic real watchdog_limit();
+    real limit_ns;
+    limit_ns = 20000.0 + clk_period *
+               real'(20 * (seg_coef(segments) + seg_ctx(segments) + 4 * seg_lvl(segments)) + 2 * STALL_LIMIT);
+    if (test == T_RESET_COMPUTE) limit_ns = 2.0 * limit_ns;
+    return limit_ns;
+  endfunction
+
+  // Defaults for every bench variable, so no start state matters. A later
+  // phase of a run starts from here too, as if the run had just begun.
+  task automatic clear_state();
     cycle            = 0;
     hcycle           = 0;
     engine_mode      = MODE_IDLE;
@@ -1902,25 +1914,10 @@ module rdoq_tb;
     ahb_hsel = 1'b0; ahb_haddr = '0; ahb_htrans = HTRANS_IDLE; ahb_hwrite = 1'b0; ahb_hsize = HSIZE_WORD;
     ahb_hburst = HBURST_SINGLE; ahb_hprot = 4'b0011; ahb_hwdata = '0; ahb_hready = 1'b1;
     scan_en = 1'b0; test_mode = 1'b0; scan_in = '0;
+  endtask
 
-    // plusargs
-    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 4;
-    if (!$value$plusargs("segments=%d", segment_limit)) segment_limit = 0;
-    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
-    hclk_phase = phase_of(seed);
-    back_pressure = $test$plusargs("bp") != 0;
-    cut_on        = $test$plusargs("cut") != 0;
-    stray_on      = $test$plusargs("stray") != 0;
-    poll_on       = $test$plusargs("poll") != 0;
-    out_bound_on  = $test$plusargs("out_bound") != 0;
-    choose_case();
-    if ($value$plusargs("case=%s", case_name)) test_name = {test_name, "/", case_name};
-
-    // The design's own assertions see the random start of reset_both too, so
-    // they stay off until a compute reset has acted.
-    if (test == T_RESET_BOTH) $assertoff;
+  // One test on its own case, from the resets to the counters at the end
+  task automatic run_phase(input bit first);
     if (test == T_DIRECTED || test == T_RESET_BOTH) back_pressure = 1'b1;
     gaps_on      = test != T_WORKLOAD;
     reset_cycles = int'($ceil(RESET_MIN_NS / clk_period));
@@ -1937,8 +1934,9 @@ module rdoq_tb;
     run_first_seg = 0;
     run_last_seg  = segments;
     if (test == T_AHB && segments > 2) run_last_seg = 2;
-    if (segment_limit > 0 && segment_limit < run_last_seg) run_last_seg = segment_limit;
+    if (first && segment_limit > 0 && segment_limit < run_last_seg) run_last_seg = segment_limit;
     count_segments(run_first_seg, run_last_seg);
+    watchdog_end_ns = $realtime + watchdog_limit();
     $display("rdoq_tb: test %s, case %s segments %0d..%0d of %0d, seed %0d, back-pressure %0d, clk %.3f ns, hclk phase %.2f ns",
              test_name, case_name, run_first_seg, run_last_seg - 1, segments, seed, back_pressure, clk_period,
              hclk_phase);
@@ -2002,7 +2000,50 @@ module rdoq_tb;
       probe_phase();
     end
 
-    report_figures();
+    report_figures(first);
+  endtask
+
+  // The marker runs go on from the end of the framing and compute reset
+  // runs, after both resets, so that every run counts at a release.
+  task automatic next_phase(input test_t next, input string name);
+    requested_mode = MODE_IDLE;
+    while (engine_mode != MODE_IDLE) ahb_idle(1);
+    clear_state();
+    test      = next;
+    test_name = name;
+    case_name = name;
+    run_phase(1'b0);
+  endtask
+
+  initial begin : main
+    error_count = 0;
+    clear_state();
+
+    // plusargs
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 4;
+    if (!$value$plusargs("segments=%d", segment_limit)) segment_limit = 0;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
+    hclk_phase = phase_of(seed);
+    back_pressure = $test$plusargs("bp") != 0;
+    cut_on        = $test$plusargs("cut") != 0;
+    stray_on      = $test$plusargs("stray") != 0;
+    poll_on       = $test$plusargs("poll") != 0;
+    out_bound_on  = $test$plusargs("out_bound") != 0;
+    choose_case();
+    if ($value$plusargs("case=%s", case_name)) test_name = {test_name, "/", case_name};
+
+    // The design's own assertions see the random start of reset_both too, so
+    // they stay off until a compute reset has acted.
+    if (test == T_RESET_BOTH) $assertoff;
+    run_phase(1'b1);
+    case (test)
+      T_FRAMING:       next_phase(T_MARKER_MALFORMED, "marker_malformed");
+      T_RESET_COMPUTE: next_phase(T_MARKER_RESET, "marker_reset");
+      default: ;
+    endcase
+
     if (error_count > 0) $fatal(1, "rdoq_tb: %0d errors", error_count);
     $display("BENCH PASS");
     $finish;
@@ -2013,16 +2054,13 @@ module rdoq_tb;
   // ==========================================================================
 
   initial begin : watchdog
-    real limit_ns;
-    #1;
-    limit_ns = 20000.0 + clk_period *
-               real'(20 * (seg_coef(segments) + seg_ctx(segments) + 4 * seg_lvl(segments)) + 2 * STALL_LIMIT);
-    if (test == T_RESET_COMPUTE) limit_ns = 2.0 * limit_ns;
-    // verilator lint_off ZERODLY
-    #(limit_ns);
-    // verilator lint_on ZERODLY
-    $display("BENCH FAIL: watchdog after %.0f ns (clk cycle %0d)", limit_ns, cycle);
-    $fatal(1, "rdoq_tb: watchdog");
+    forever begin
+      #(WATCHDOG_STEP);
+      if ($realtime > watchdog_end_ns) begin
+        $display("BENCH FAIL: watchdog at %.0f ns in test %s (clk cycle %0d)", $realtime, test_name, cycle);
+        $fatal(1, "rdoq_tb: watchdog");
+      end
+    end
   end
 
 endmodule
