@@ -27,6 +27,7 @@ module rdoq_tb;
   localparam int  FABRIC_RESETS  = 4;
   localparam int  BOTH_EVENTS    = 5;
   localparam int  COPY_AGE_HCLK  = 32;
+  localparam int  COPY_SYNC_HCLK = 2;
   localparam int  HOLD_EXTRA     = 24;
   localparam int  PROBE_UNITS    = 10;
   localparam int  PROBE_GAP      = 64;
@@ -1389,12 +1390,19 @@ module rdoq_tb;
   // allowed for the counter itself. UNITS_OUT against the beats sent by the
   // read is checked only with +out_bound, because the block counts a beat
   // when it enters its output buffer, up to two beats before the port.
+  //
+  // A read can also be too new. The snapshot holds the counts from before
+  // its request toggle, and the copies load two synchronizer stages later,
+  // on the third hclk edge after the toggle at the earliest. The read data
+  // is taken half an hclk after that edge, so no transfer of the last 2.5
+  // hclk and 1 clk cycles may be counted.
   task automatic poll_counters();
     logic [31:0] data;
     logic [11:0] addr;
     logic [11:0] last_addr;
     real at_ns;
     real oldest_ns;
+    real newest_ns;
     int  low;
     int  high;
     int  polls;
@@ -1406,17 +1414,24 @@ module rdoq_tb;
       ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, addr, HSIZE_WORD, ahb_junk(), data);
       at_ns     = $realtime;
       oldest_ns = at_ns - 2.0 * HCLK_HALF * real'(COPY_AGE_HCLK) - 4.0 * clk_period;
+      newest_ns = at_ns - HCLK_HALF - 2.0 * HCLK_HALF * real'(COPY_SYNC_HCLK) - clk_period;
       if (last_addr == REG_UNITS_OUT) begin
         low  = sent_by(oldest_ns, cost_sent, 1'b1);
         high = sent_by(at_ns, cost_sent, 1'b1);
         if (int'(data) < low || (out_bound_on && int'(data) > high)) begin
           fail($sformatf("UNITS_OUT read %0d during traffic, %0d cost beats sent by then and %0d one copy interval before",
                          data, high, low));
+        end else if (out_bound_on && int'(data) > sent_by(newest_ns, cost_sent, 1'b1)) begin
+          fail($sformatf("UNITS_OUT read %0d during traffic, newer than the crossing allows: %0d cost beats sent %.2f ns before the read",
+                         data, sent_by(newest_ns, cost_sent, 1'b1), at_ns - newest_ns));
         end
       end
       if (last_addr == REG_UNITS_IN && int'(data) > sent_by(at_ns, units_sent, 1'b0)) begin
         fail($sformatf("UNITS_IN read %0d during traffic, only %0d whole units sent", data,
                        sent_by(at_ns, units_sent, 1'b0)));
+      end else if (last_addr == REG_UNITS_IN && int'(data) > sent_by(newest_ns, units_sent, 1'b0)) begin
+        fail($sformatf("UNITS_IN read %0d during traffic, newer than the crossing allows: %0d whole units sent %.2f ns before the read",
+                       data, sent_by(newest_ns, units_sent, 1'b0), at_ns - newest_ns));
       end
       last_addr = addr;
     end
