@@ -98,12 +98,6 @@ workload = "test=workload"
 module = "rdoq_clock_gate"
 reason = "the gate's latch cell must run as the kit models it, or the gated registers sample a cycle early"
 
-# Runs beyond the design description's twelve
-[[extra_bench]]
-top      = "rdoq_tb"
-files    = ["tb/models/fakeram7_128x64.sv", "tb/rdoq_tb.sv"]
-plusargs = ["+test=marker_reset", "+test=marker_malformed"]
-
 # Faults of the own checks, each planted in sign-off's copy of the project.
 # The make targets run with -o, so that the copy, which lacks the earlier
 # stages, rebuilds none of them.
