@@ -44,3 +44,7 @@ simulate_four_state = poppy sim $(2) --top $(1) > $(3) 2>&1
 
 # $(call simulate_netlist,TOP,FILES,LOG,PLUSARGS)
 simulate_netlist = poppy sim -nospecify --timescale 1ns/10ps --threads $(THREADS) $(2) --top $(1) $(4) > $(3) 2>&1
+
+# $(call verilate,OPTIONS) builds a two-state simulation with Verilator's
+# options, as the testbench runs in sign-off
+verilate = poppy verilate $(1)
