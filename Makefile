@@ -236,9 +236,9 @@ HELD := build/held
 
 held-checks: $(MODELS)/fakeram_256x128.v
 	@mkdir -p $(HELD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	$(call verilate,--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	    -j $(THREADS) --Mdir $(HELD)/obj --top-module rdoq_tb -o bench $(RTL_FILES) tb/models/icg_asap7.sv \
-	    $(MODELS)/fakeram_256x128.v tb/models/fakeram7_128x64.sv tb/rdoq_tb.sv tb/rdoq_held_check.sv \
+	    $(MODELS)/fakeram_256x128.v tb/models/fakeram7_128x64.sv tb/rdoq_tb.sv tb/rdoq_held_check.sv) \
 	    > $(HELD)/build.log 2>&1 || { tail -20 $(HELD)/build.log; exit 1; }
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(HELD)/runs.txt
 	@status=0; while read -r args; do \

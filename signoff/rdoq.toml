@@ -128,6 +128,11 @@ command = "make xcheck"
 says    = "XCHECK FAIL"
 
 [[fault]]
+patch   = "tests/faults/reloaded_config_value.patch"
+command = "make held-checks THREADS=2"
+says    = "held value changed while the handshake was busy"
+
+[[fault]]
 name    = "broken_scan_chain"
 build   = "python3 tests/faults/edit_netlist.py build/rdoq/final.v 'coef_skid.in_ready$_DFF_P_' --tie SI"
 command = "make -o build/rdoq/global_place.def scan-shift SCAN_NETLIST=build/rdoq/final.v SCAN_CHAINS=build/rdoq/scan_chains_cts.txt THREADS=2"
