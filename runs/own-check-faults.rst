@@ -9,7 +9,7 @@ Faults of the own checks
 1 Faults
 ========
 
-Each of the five own checks that ``make signoff`` runs ahead of the
+Each of the six own checks that ``make signoff`` runs ahead of the
 sign-off command has at least one fault in ``signoff/rdoq.toml``. Sign-off
 plants each fault in a copy of the project and its build folder, runs the
 fault's command there, and counts the fault as caught when the command
@@ -29,6 +29,8 @@ Fault                       Check                 Planted                       
                                                   the west edge
 ``unreset_level_head``      xcheck                RTL patch: the output merge's ``level_active``   no
                                                   left without reset
+``reloaded_config_value``   held-checks           RTL patch: the configuration value reloaded      no
+                                                  while its crossing is busy (mutant 97)
 ``broken_scan_chain``       scan-shift-final      ``SI`` of ``coef_skid.in_ready`` tied low in the yes
                                                   routed netlist
 ``swapped_gate``            equivalence-final     ``coef_skid._0827_`` made an OR2 instead of an   yes
@@ -94,6 +96,12 @@ scan shift ``SCAN PASS: 48 chains, 36501 flops`` in 100 s and the
 equivalence check a pass in 94 s. The committed configuration, run in the
 same way into ``build/signoff/faults``, planted the four faults that are not
 for release and caught all of them in 110 s.
+
+The held-data checks were added after that run. Their fault was planted
+by hand once in a copy of commit 4c7a3d5 (``make held-checks THREADS=2``):
+eleven runs passed and ``+test=ahb +out_bound`` failed with
+``configuration value: held value changed while the handshake was busy``.
+The fault is in the configuration, so every later sign-off run plants it.
 
 4 Not checked
 =============
