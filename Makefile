@@ -146,14 +146,17 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 	    --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --allow-empty 'fakeram*')
 	@tail -1 $(BUILD)/gds.log
 
-# Hand-off views: abstract, netlist, parasitics, constraints and a timing
-# model for each corner, each corner in a session of its own.
-$(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc
+# Hand-off views: abstract, netlist, parasitics of the minimum and maximum
+# RC corners, constraints and a timing model for each corner, each corner
+# in a session of its own. The abstract's obstructions are then cut to the
+# L outline.
+$(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc scripts/lef_outline.py
 	@for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner $(call layout,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
 	    tail -1 $(BUILD)/views_$$corner.log; \
 	done
+	python3 scripts/lef_outline.py $(BUILD)/views/rdoq.lef --def $(BUILD)/final.def
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.def
