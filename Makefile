@@ -150,13 +150,23 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 # RC corners, constraints and a timing model for each corner, each corner
 # in a session of its own. The abstract's obstructions are then cut to the
 # L outline.
-$(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc scripts/lef_outline.py
+# The models then get a hold guard band. A top drives the model's clock pin
+# as a bare capacitance, where the block's clock port has a long RC wire to
+# its first buffer, so the clock reaches the model about 2.5 ps early and
+# the model's hold read up to 3.2 ps kinder than flat timing (runs,
+# views-check).
+VIEW_HOLD_MARGIN := 5
+
+$(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc \
+                            scripts/lef_outline.py scripts/lib_hold_margin.py
 	@for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner $(call layout,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
 	    tail -1 $(BUILD)/views_$$corner.log; \
 	done
 	python3 scripts/lef_outline.py $(BUILD)/views/rdoq.lef --def $(BUILD)/final.def
+	python3 scripts/lib_hold_margin.py --margin $(VIEW_HOLD_MARGIN) $(BUILD)/views/rdoq_ss.lib \
+	    $(BUILD)/views/rdoq_tt.lib $(BUILD)/views/rdoq_ff.lib
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.def
