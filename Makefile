@@ -16,7 +16,7 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck scan-shift clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -280,6 +280,32 @@ prove:
 	sby -f --prefix $(FORMAL)/bounds -j $(THREADS) formal/bounds.sby > $(FORMAL)/bounds.log 2>&1 || status=$$?; \
 	grep -E 'DONE|failed assertion|Elapsed clock' $(FORMAL)/bounds.log | sed 's/^SBY [0-9:]* //'; \
 	exit $$status
+
+# Views against the routed layout: the abstract against the DEF, the ports
+# of every view, both SPEF files read with the netlist, and each corner's
+# model in a top against the flat block with its parasitics. Outside CI.
+VIEWS_CHECK := $(BUILD)/views_check
+
+check-views: $(BUILD)/views/rdoq_ff.lib
+	@mkdir -p $(VIEWS_CHECK)
+	python3 scripts/check_views.py top --views $(BUILD)/views --work $(VIEWS_CHECK)
+	@status=0; jobs=""; \
+	for corner in SS TT FF; do \
+	    $(call views_timing,flat,$$corner) & jobs="$$jobs $$!"; \
+	done; \
+	for corner in SS TT FF; do \
+	    $(call views_timing,model,$$corner) || status=1; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h '^views_timing' $(VIEWS_CHECK)/*.log; exit $$status
+	@python3 scripts/check_views.py check --views $(BUILD)/views --def $(BUILD)/final.def \
+	    --work $(VIEWS_CHECK) > $(VIEWS_CHECK)/check_views.txt; \
+	status=$$?; cat $(VIEWS_CHECK)/check_views.txt; exit $$status
+
+# $(call views_timing,SIDE,CORNER): port timing of the flat block or its model
+views_timing = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) VIEWS_CORNER=$(2) VIEWS_SIDE=$(1) \
+               VIEWS_TOP=$(VIEWS_CHECK)/rdoq_top.v VIEWS_OUT=$(VIEWS_CHECK)/$(1)_$(2).txt \
+               sta -no_init -exit scripts/views_timing.tcl > $(VIEWS_CHECK)/$(1)_$(2).log 2>&1
 
 # ==========================================================================
 # Whole sign-off
