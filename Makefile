@@ -296,8 +296,10 @@ check-views: $(BUILD)/views/rdoq_ff.lib
 	for corner in SS TT FF; do \
 	    $(call views_timing,model,$$corner) || status=1; \
 	done; \
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) VIEWS_OUT=$(VIEWS_CHECK)/sram_ports.txt \
+	    sta -no_init -exit scripts/views_sram_ports.tcl > $(VIEWS_CHECK)/sram_ports.log 2>&1 || status=1; \
 	for job in $$jobs; do wait $$job || status=1; done; \
-	grep -h '^views_timing' $(VIEWS_CHECK)/*.log; exit $$status
+	grep -h '^views_' $(VIEWS_CHECK)/*.log; exit $$status
 	@python3 scripts/check_views.py check --views $(BUILD)/views --def $(BUILD)/final.def \
 	    --work $(VIEWS_CHECK) > $(VIEWS_CHECK)/check_views.txt; \
 	status=$$?; cat $(VIEWS_CHECK)/check_views.txt; exit $$status

@@ -411,6 +411,20 @@ def check_parasitics(folder, views):
     return table
 
 
+def check_sram_ports(folder):
+    table = Table("Ports whose model figures pass an SRAM (typical view only)", ["Direction", "Ports", "SRAMs"])
+    path = os.path.join(folder, "sram_ports.txt")
+    if not os.path.exists(path):
+        table.add("-", "-", "-", miss=f"{path} is missing")
+        return table
+    with open(path, encoding="utf-8") as ports:
+        rows = [line.split() for line in list(ports)[1:] if line.strip()]
+    for direction in ("input", "output"):
+        found = [row for row in rows if row[1] == direction]
+        table.add(direction, len(found), len({row[2] for row in found}))
+    return table
+
+
 # Sign of model minus flat that makes the model kinder than the block
 KINDER = {"latest_in": 1, "earliest_in": -1, "latest_out": -1, "earliest_out": 1}
 SIDE = {"latest_in": "setup", "earliest_in": "hold", "latest_out": "setup", "earliest_out": "hold"}
@@ -507,7 +521,7 @@ def main():
     liberties = [(path, read_liberty_pins(path)) for path in
                  (os.path.join(args.views, f"rdoq_{corner.lower()}.lib") for corner in CORNERS)]
     tables = [check_lef(lef, design), check_ports(read_netlist_ports(netlist), lef, liberties),
-              check_parasitics(args.work, args.views)]
+              check_parasitics(args.work, args.views), check_sram_ports(args.work)]
     details, summary = check_timing(args.work)
     tables += details + [summary]
     for table in tables:
