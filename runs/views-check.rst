@@ -1,0 +1,195 @@
+.. ==========================================================================
+.. views-check.rst: record of the hand-off views checked against the layout
+.. ==========================================================================
+
+=======================================
+Hand-off views against the routed block
+=======================================
+
+1 Views
+=======
+
+The block is handed to the chip as an abstract LEF, a netlist with the scan
+ports, parasitics for the minimum and maximum RC corners and a Liberty model
+at SS, TT and FF, each model written in a session of its own without
+driving cells. ``make check-views`` holds them to the routed layout. Every
+figure below comes from the routed layout of commit b3a6c16 (run B of the
+first sign-off record), with the views written by the scripts of commit
+9395d77 and checked by those of commit 50aa8fa. The check takes about 15
+minutes, most of it in the flat timing of the three corners, which run side
+by side.
+
+2 Abstract
+==========
+
+The abstract was compared with the routed DEF for size, outline, signal
+pins, supply pins and obstructions. As first written, it obstructed its
+whole bounding box on every layer, the notch included, so the ``lvl_`` and
+``ctx_`` pins on the notch's inner edges faced an obstruction on their own
+layer, and its supply pins lay on M9 only. The views step now cuts every
+obstruction layer to the two rectangles of the die's L outline, leaving the
+notch free, and adds the block's M8 supply stripes to the supply pins. The
+chip's placer still reads the block as its bounding box, so only the chip's
+wires can use the notch.
+
+The following table gives the items before and after the change.
+
+============================== ========================== ==========================
+Item                           As first written           Now
+============================== ========================== ==========================
+Size                           261.144 x 224.64 um        261.144 x 224.64 um
+Obstruction M1 to M9, L        56,047.8 um2, all covered  56,047.8 um2, all covered
+Obstruction M1 to M9, notch    2,615.6 um2 of 2,615.6     0
+Signal pins as in the DEF      642 of 642                 642 of 642
+VDD pins, M9 and M8            12 and 0 shapes            12 and 10 shapes
+VSS pins, M9 and M8            12 and 0 shapes            12 and 11 shapes
+============================== ========================== ==========================
+
+The following table gives the signal pins by group, each on the edge and
+layer that the floorplan gives them and with the DEF's exact shape.
+
+================ ===== ===== ======================================
+Group            Pins  Layer Edge
+================ ===== ===== ======================================
+``coef_``        171   M4    west
+``ctx_``         70    M4    vertical inner edge of the notch
+``lvl_``         140   M5    horizontal inner edge of the notch
+all other ports  261   M5    south
+================ ===== ===== ======================================
+
+OpenROAD reads the abstract with the kit's technology LEF without a
+message, as a block with 40 obstruction rectangles and both supply pins on
+M8 and M9.
+
+3 Netlist and parasitics
+========================
+
+The netlist, the abstract and the three models each have the same 642 port
+bits (354 inputs, 288 outputs) with the same directions, among them
+``scan_in[47:0]``, ``scan_out[47:0]``, ``scan_en`` and ``test_mode``.
+
+ASAP7 has one set of extraction rules, so ``rdoq_max.spef`` and
+``rdoq_min.spef`` hold the same extraction under the names that the chip
+reads at SS and FF. OpenSTA read the netlist with each of them and the
+following table gives its annotation.
+
+====== ================= =================== ==================== ========
+Corner SPEF              Drivers unannotated Of them with a load  Messages
+====== ================= =================== ==================== ========
+SS     ``rdoq_max.spef`` 302                 0                    0
+TT     ``rdoq_max.spef`` 302                 0                    0
+FF     ``rdoq_min.spef`` 302                 0                    0
+====== ================= =================== ==================== ========
+
+The 302 drivers are ``CON`` and ``SN`` outputs of full and half adders that
+nothing reads. Their nets have neither wire nor SPEF entry. Taps and
+fillers have no Liberty view and are read as empty black boxes.
+
+4 Models against flat timing
+============================
+
+For each corner, a top that holds the block as its Liberty model was timed
+against the routed block timed flat with its SPEF, both in OpenSTA with
+``constraints/func.sdc`` as sign-off reads it (clocks propagated, port
+budgets, drivers and loads). The crossing exceptions find no register in
+the top and are dropped there. The port budgets count from a register's
+clock arrival in the flat block and from the model's clock pin in the top,
+so ports are compared on figures that do not depend on them: for each input
+the latest and earliest arrival that its worst setup and hold paths allow,
+and for each output its latest and earliest arrival, all counted from the
+clock's edge at its source. OpenSTA's JSON report gives four digits, so the
+figures come to 0.1 ps below 1 ns and to 1 ps above.
+
+A model figure may be kinder than the flat one by 0.5 ps in hold (input hold
+and the earliest clock-to-output) and by 2 ps in setup, and stricter by 25
+ps (2% of the clk period).
+
+4.1 Cause and fix
+-----------------
+
+The first models read hold kinder than flat timing at every corner, by up
+to 3.2 ps for input hold (``scan_in[25]``) and 1.3 ps for the earliest
+clock-to-output (``ahb_hrdata``). The top drives the model's clock pin as a
+bare capacitance, while the block's clock ports have a long RC wire to the
+first tree buffer. With the same driving cell and the same 8.38 fF, the
+clock reached the top's model at 5.99 ps and the flat block's port at 8.49
+ps (FF, ``hclk``), so every hold check in the top started 2.5 ps early::
+
+    flat  8.38   17.74    8.49    8.49 ^ hclk (in)
+    top   8.38   16.10    5.99    5.99 ^ hclk (in)
+
+The models now get a hold guard band of 5 ps when they are written: every
+hold constraint grows by 5 ps, and every early clock-to-output table (the
+groups with an ``sdf_cond``) shrinks by 5 ps.
+
+The following table gives the worst differences in ps (model against flat) before
+and after the guard band. A positive figure means a model kinder than the
+block.
+
+====== ==================== ======= ======= ========= =========
+Corner Figure               Kindest Kindest Strictest Strictest
+                            before  after   before    after
+====== ==================== ======= ======= ========= =========
+SS     input setup          +1.8    +1.8    -15.3     -15.3
+SS     input hold           +3.2    -1.8    -18.1     -23.1
+SS     clock to output, max -0.2    -0.2    -2.3      -2.3
+SS     clock to output, min +1.1    -3.6    -14.6     -19.4
+TT     input setup          +1.2    +1.2    -9.4      -9.4
+TT     input hold           +2.8    -2.2    -13.3     -18.3
+TT     clock to output, max -0.1    -0.1    -2.3      -2.3
+TT     clock to output, min +1.3    -3.4    -11.0     -15.8
+FF     input setup          +1.7    +1.7    -3.2      -3.2
+FF     input hold           +2.7    -2.3    -10.4     -15.4
+FF     clock to output, max -0.1    -0.1    -1.8      -1.8
+FF     clock to output, min +1.1    -3.6    -8.2      -12.9
+====== ==================== ======= ======= ========= =========
+
+309 inputs and 286 outputs were compared at each corner. ``scan_en`` and
+``test_mode`` are held by case analysis and have no path, ``ahb_hreadyout``
+and ``ahb_hresp`` are constant, and the unread inputs have none, in both
+the top and the flat block. The kindest setup figures are ``hclk`` inputs
+above 1 ns, where the report rounds to 1 ps.
+
+4.2 Miss
+--------
+
+``hrst_n`` fails at every corner. The model times it to ``clk`` (latest
+1,215.4 ps, earliest 97.3 ps at FF), where the flat block times it to
+``hclk`` (2,192.0 and 45.0 ps), because the model leaves out the
+exceptions that name inner pins (``set_max_delay`` and ``set_false_path
+-hold`` to the synchronizer's first stage). The model is stricter, so it
+is safe, but it binds a chip to a one-cycle ``clk`` path that the block
+does not have. The check keeps it as a miss.
+
+5 SRAM timing
+=============
+
+The SRAMs have a typical view only, read at every corner with a 10%
+derate. Every port of the block is registered on the block's side. The
+following table gives the ports whose timing paths end or start at an SRAM
+pin, found by tracing each port's fan-out to its endpoints and each
+output's fan-in to its startpoints.
+
+========= ===== =====
+Direction Ports SRAMs
+========= ===== =====
+input     0     0
+output    0     0
+========= ===== =====
+
+No port figure of the three models therefore passes an SRAM.
+What rests on the typical view is the flat timing that the chip's sign-off
+reads from the netlist and the SPEF (every path into and out of the six
+SRAMs), and the models' internal figures of each clock pin
+(``minimum_period`` and the clock-tree arcs). These are estimates.
+
+6 Not checked
+=============
+
+The models were compared in the functional mode only. The shift mode, and
+with it ``scan_en``, was not timed against its model. The chip's real clock
+drive was not modelled: the guard band covers the 2.5 ps seen with the
+SDC's driving cell, not a weaker chip driver. Pin access from the notch was
+not routed in a chip, the abstract has no antenna figures, and
+``rdoq_func.sdc`` was not compared. The two SPEF files are equal, so the
+minimum and maximum RC corners are not told apart.
