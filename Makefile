@@ -149,12 +149,12 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 # Hand-off views: abstract, netlist, parasitics of the minimum and maximum
 # RC corners, constraints and a timing model for each corner, each corner
 # in a session of its own. The abstract's obstructions are then cut to the
-# L outline.
-# The models then get a hold guard band. A top drives the model's clock pin
-# as a bare capacitance, where the block's clock port has a long RC wire to
-# its first buffer, so the clock reaches the model about 2.5 ps early and
-# the model's hold read up to 3.2 ps kinder than flat timing (runs,
-# views-check).
+# L outline, and the models get a hold guard band.
+#
+# A top drives the model's clock pin as a bare capacitance, where the
+# block's clock port has a long RC wire to its first buffer, so the clock
+# reaches the model about 2.5 ps early and the model's hold read up to
+# 3.2 ps kinder than flat timing (record of the views check, section 4.1).
 VIEW_HOLD_MARGIN := 5
 
 $(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc \
