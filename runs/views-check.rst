@@ -40,7 +40,7 @@ Item                           As first written           Now
 Size                           261.144 x 224.64 um        261.144 x 224.64 um
 Obstruction M1 to M9, L        56,047.8 um2, all covered  56,047.8 um2, all covered
 Obstruction M1 to M9, notch    2,615.6 um2 of 2,615.6     0
-Signal pins as in the DEF      642 of 642                 642 of 642
+Signal pins as in the DEF      not compared               642 of 642
 VDD pins, M9 and M8            12 and 0 shapes            12 and 10 shapes
 VSS pins, M9 and M8            12 and 0 shapes            12 and 11 shapes
 ============================== ========================== ==========================
@@ -58,7 +58,7 @@ all other ports  261   M5    south
 ================ ===== ===== ======================================
 
 OpenROAD reads the abstract with the kit's technology LEF without a
-message, as a block with 40 obstruction rectangles and both supply pins on
+warning, as a block with 40 obstruction rectangles and both supply pins on
 M8 and M9.
 
 3 Netlist and parasitics
