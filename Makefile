@@ -16,7 +16,7 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck held-checks scan-shift clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck held-checks scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -147,14 +147,27 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 	    --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --allow-empty 'fakeram*')
 	@tail -1 $(BUILD)/gds.log
 
-# Hand-off views: abstract, netlist, parasitics, constraints and a timing
-# model for each corner, each corner in a session of its own.
-$(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc
+# Hand-off views: abstract, netlist, parasitics of the minimum and maximum
+# RC corners, constraints and a timing model for each corner, each corner
+# in a session of its own. The abstract's obstructions are then cut to the
+# L outline, and the models get a hold guard band.
+#
+# A top drives the model's clock pin as a bare capacitance, where the
+# block's clock port has a long RC wire to its first buffer, so the clock
+# reaches the model about 2.5 ps early and the model's hold read up to
+# 3.2 ps kinder than flat timing (record of the views check, section 4.1).
+VIEW_HOLD_MARGIN := 5
+
+$(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc \
+                            scripts/lef_outline.py scripts/lib_hold_margin.py
 	@for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner $(call layout,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
 	    tail -1 $(BUILD)/views_$$corner.log; \
 	done
+	python3 scripts/lef_outline.py $(BUILD)/views/rdoq.lef --def $(BUILD)/final.def
+	python3 scripts/lib_hold_margin.py --margin $(VIEW_HOLD_MARGIN) $(BUILD)/views/rdoq_ss.lib \
+	    $(BUILD)/views/rdoq_tt.lib $(BUILD)/views/rdoq_ff.lib
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.def
@@ -290,6 +303,34 @@ prove:
 	sby -f --prefix $(FORMAL)/bounds -j $(THREADS) formal/bounds.sby > $(FORMAL)/bounds.log 2>&1 || status=$$?; \
 	grep -E 'DONE|failed assertion|Elapsed clock' $(FORMAL)/bounds.log | sed 's/^SBY [0-9:]* //'; \
 	exit $$status
+
+# Views against the routed layout: the abstract against the DEF, the ports
+# of every view, both SPEF files read with the netlist, and each corner's
+# model in a top against the flat block with its parasitics. Outside CI.
+VIEWS_CHECK := $(BUILD)/views_check
+
+check-views: $(BUILD)/views/rdoq_ff.lib
+	@mkdir -p $(VIEWS_CHECK)
+	python3 scripts/check_views.py top --views $(BUILD)/views --work $(VIEWS_CHECK)
+	@status=0; jobs=""; \
+	for corner in SS TT FF; do \
+	    $(call views_timing,flat,$$corner) & jobs="$$jobs $$!"; \
+	done; \
+	for corner in SS TT FF; do \
+	    $(call views_timing,model,$$corner) || status=1; \
+	done; \
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) VIEWS_OUT=$(VIEWS_CHECK)/sram_ports.txt \
+	    sta -no_init -exit scripts/views_sram_ports.tcl > $(VIEWS_CHECK)/sram_ports.log 2>&1 || status=1; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h '^views_' $(VIEWS_CHECK)/*.log; exit $$status
+	@python3 scripts/check_views.py check --views $(BUILD)/views --def $(BUILD)/final.def \
+	    --work $(VIEWS_CHECK) > $(VIEWS_CHECK)/check_views.txt; \
+	status=$$?; cat $(VIEWS_CHECK)/check_views.txt; exit $$status
+
+# $(call views_timing,SIDE,CORNER): port timing of the flat block or its model
+views_timing = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) VIEWS_CORNER=$(2) VIEWS_SIDE=$(1) \
+               VIEWS_TOP=$(VIEWS_CHECK)/rdoq_top.v VIEWS_OUT=$(VIEWS_CHECK)/$(1)_$(2).txt \
+               sta -no_init -exit scripts/views_timing.tcl > $(VIEWS_CHECK)/$(1)_$(2).log 2>&1
 
 # ==========================================================================
 # Whole sign-off
