@@ -29,7 +29,8 @@ def colour(usage, capacity, overflow):
         return (255, 0, 0)
     if capacity <= 0:
         return (40, 40, 40)
-    fill = min(usage / capacity, 1.0)
+    # Fill in steps of 5%, which keeps the picture small
+    fill = min(round(usage / capacity * 20) / 20, 1.0)
 
     # White to blue up to 70%, then blue to yellow
     if fill < 0.7:
