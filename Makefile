@@ -345,8 +345,10 @@ SIGNOFF_JOBS ?= 2
 OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck held-checks equivalence-final
 
 # RELEASE=1 holds the run to the release bars, under which nothing may be
-# open and every planted fault marked for releases is run.
-SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
+# open and every planted fault marked for releases is run. A release run
+# compares its figures with runs/signoff.csv and may not rewrite it, so the
+# record is renewed by a plain run.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 
 signoff: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
 	@rm -f $(BUILD)/own_checks.txt
