@@ -27,6 +27,7 @@ first global route ba49e1f  global route   -27.1    -0.027   +5.0 (FF) 48 gcells
 scan reorder       89715d9  clock tree     +33.3    0        +5.8 (FF) not run   not run 186,240 28,071   scan-reorder
 first sign-off A   df800a9  sign-off       +36.0 *  0        +8.9 (FF) 28 gcells 0 **    unread  27,966 * first-signoff
 first sign-off B   b3a6c16  sign-off       +33.0 *  0        +8.8 (FF) 14 gcells 0 **    188,404 27,999 * first-signoff
+release C          2f9bd92  sign-off       +31.0 *  0        +8.9 (FF) 0 gcells  0 **    182,741 27,925 * release-signoff
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 The commit 1e7cebe+ means that working tree with later changes not yet

@@ -161,6 +161,40 @@ exceptions that name inner pins (``set_max_delay`` and ``set_false_path
 is safe, but it binds a chip to a one-cycle ``clk`` path that the block
 does not have. The check keeps it as a miss.
 
+4.3 Release layout
+------------------
+
+The check was run again on the routed layout of run C (commit 2f9bd92,
+``runs/release-signoff.rst``), with the three flat corners one after the
+other beside the sign-off run. The abstract, the ports, the parasitics and
+the SRAM listing passed as above (288 unannotated drivers, none with a
+load). The following table gives the worst differences in ps, model against
+flat, as the check prints them.
+
+====== ==================== ===== ============= ============== ========= ==============
+Corner Figure               Ports Worst         Port           Kindest   Kindest port
+====== ==================== ===== ============= ============== ========= ==============
+SS     input setup          309   -13.8         ``coef_data``  +1.2      ``ahb_hsize``
+SS     input hold           309   +24.5         ``coef_data``  -3.7      ``rst_n``
+SS     clock to output, max 286   +2.8          ``ahb_hrdata`` +0.1      ``lvl_valid``
+SS     clock to output, min 286   -19.0         ``ahb_hrdata`` -3.7      ``ahb_hrdata``
+TT     input setup          309   -7.1          ``coef_data``  +2.1      ``ahb_haddr``
+TT     input hold           309   +18.4         ``coef_data``  -3.5      ``rst_n``
+TT     clock to output, max 286   +2.4          ``ahb_hrdata`` +0.1      ``scan_out``
+TT     clock to output, min 286   -15.2         ``ahb_hrdata`` -3.5      ``ahb_hrdata``
+FF     input setup          309   -4.9          ``cost_ready`` +1.5      ``ahb_hsize``
+FF     input hold           309   +14.8         ``coef_data``  -4.0      ``rst_n``
+FF     clock to output, max 286   +1.9          ``ahb_hrdata`` -0.0      ``scan_out``
+FF     clock to output, min 286   -13.1         ``ahb_hrdata`` -3.8      ``ahb_hrdata``
+====== ==================== ===== ============= ============== ========= ==============
+
+Two misses were reported. ``hrst_n`` misses at every corner, as in section
+4.2. ``ahb_haddr[1]`` at TT reads an input setup limit of 2,452.0 ps in the
+model against 2,449.9 ps flat, 0.1 ps beyond the 2 ps allowed. That figure
+lies above 1 ns, where the report rounds to 1 ps, so the miss is within the
+report's resolution, but it stands as reported. ``make check-views`` exits
+with a failure on the release layout.
+
 5 SRAM timing
 =============
 

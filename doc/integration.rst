@@ -1,0 +1,281 @@
+.. ==========================================================================
+.. integration.rst: datasheet of the rdoq hard macro for chip integration
+.. ==========================================================================
+
+==================================
+rdoq hard macro: integration notes
+==================================
+
+1 Block
+=======
+
+``rdoq`` is the rate-distortion optimized quantizer of one HEVC encoder
+core, delivered as a flat ASAP7 hard macro. It is one engine of eight on
+the chip, and the entropy coder's context memory stands in the notch of its
+L-shaped outline. The function, the ports and the registers are given in
+the block specification and the interface specification (``doc/plan.rst``,
+``doc/interface.rst``). Every figure below names the run that measured it.
+Run C is the release sign-off run of ``runs/release-signoff.rst``.
+
+The following table gives the outline. The origin is the die's south-west
+corner, and the macro is placed in the orientation N.
+
+=============================== =============================================
+Item                            Value
+=============================== =============================================
+Bounding box                    261.144 x 224.640 um
+Notch                           65.016 x 40.230 um at the north-east corner
+Inner corner of the notch       (196.128, 184.410) um
+Die area                        58,663 um2
+Core                            2.16 um inside every edge, 53,968 um2
+Signal routing                  M1 to M7
+Supply                          M8 and M9 straps, pins on M9
+=============================== =============================================
+
+The abstract (``rdoq.lef``) gives the bounding box as its size, and its
+obstructions on every layer cover the L and leave the notch free. A chip's
+placer reads the block as its bounding box, so only the chip's wires can
+use the notch, and the entropy coder's memory must be placed there as a
+macro that is allowed to overlap the block's box. Section 9 lists how each
+view was checked.
+
+2 Pins
+======
+
+Every signal pin is a 0.3 um deep rectangle that ends on the die's edge,
+placed on a routing track of its layer. The order along each edge follows
+the bus order, and the exact shapes are in the LEF.
+
+The following table gives the pins by edge, with their span along the
+edge (run C).
+
+================================== ======== ======= ===================== ================
+Pins                               Edge     Layer   Span (um)             Count
+================================== ======== ======= ===================== ================
+``coef_*``                         west     M4      y 2.65 to 222.01      171
+``lvl_*``                          notch,   M5      x 201.32 to 258.92,   140
+                                   south             at y 184.41
+``ctx_*``                          notch,   M4      y 189.66 to 222.40,   70
+                                   west              at x 196.128
+``ahb_*``, ``hclk``, ``hrst_n``    south    M5      x 2.36 to 93.90       95
+``scan_in[47:0]``                  south    M5      x 94.62 to 130.14     48
+``clk``, ``rst_n``, ``scan_en``    south    M5      x 130.86 to 132.40    3
+``scan_out[47:0]``, ``test_mode``  south    M5      x 133.12 to 190.09    49
+``cost_*``                         south    M5      x 190.86 to 239.87    66
+================================== ======== ======= ===================== ================
+
+No south pin lies under a coefficient SRAM (x 71.0 to 87.7, 156.7 to 173.4
+and 242.2 to 258.9), and no pin lies within 5 um of the notch's inner
+corner.
+
+3 Notch
+=======
+
+The pins on the notch's two inner edges are reached from the notch. The
+``lvl_`` pins stand on M5 at a pitch of about 0.41 um along the horizontal
+edge, and the ``ctx_`` pins on M4 at about 0.47 um along the vertical edge.
+The entropy coder's memory in the notch must leave a routing channel along
+both edges, free of its own obstructions on M4 and M5, deep enough for the
+chip's router to leave every pin in its own track and turn (140 wires north
+from the horizontal edge and 70 wires east from the vertical edge). The
+block itself needs no keep-out beyond its edge. The 5 um next to the inner
+corner hold no pin, so the two channels meet without crossing pins.
+
+The block's router marks every notch pin as touching an obstruction, since
+it takes the notch for one. These markers are the router's and not the
+layout's. Sign-off's routing and DRC checks find no fault there, and a
+chip's router sees the notch as free space.
+
+4 Supply
+========
+
+The block's supply pins are the vertical M9 straps of its own grid, 1.6 um
+wide at a pitch of 21.6 um, and the horizontal M8 straps below them (10
+shapes of VDD and 11 of VSS). VDD straps stand at x = 14.96 + 21.6 k um and
+VSS straps 10.8 um to the west of each, k from 0 to 11. They run from
+y = 2.15 um to 222.49 um, and those under the notch's width stop at
+183.41 um.
+
+The following table gives the grid of the block.
+
+======= ============ ========== ========== ===================================
+Layer   Direction    Width (um) Pitch (um) Use
+======= ============ ========== ========== ===================================
+M1, M2  horizontal   0.018      0.27       cell rails
+M5      vertical     0.12       5.4        straps, and across each SRAM
+M6      horizontal   0.288      5.4        straps
+M7      vertical     0.544      21.6       joins M6 to M8
+M8      horizontal   1.6        21.6       straps
+M9      vertical     1.6        21.6       straps and supply pins
+======= ============ ========== ========== ===================================
+
+The chip's grid must join every M9 strap along its length, from above or
+by abutting M9 straps of its own, with vias at the cut pitch that the deck
+needs. The block was judged with every M9 strap fed along its whole length,
+so a grid that feeds the straps only at a few points sees more drop than
+section 8 gives.
+
+5 Clocks
+========
+
+``clk`` (1.25 ns) and ``hclk`` (2.5 ns) are asynchronous, and each enters
+at its south pin. The following table gives the insertion delay from the
+clock pin to every register's clock pin, and the spread of those arrivals,
+from the project's own report (``build/rdoq/final_figures.txt``) of run C
+on extracted parasitics. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C.
+
+======= ====== ========== ========== ========== ========== ==========
+Clock   Corner Registers  Least (ps) Mean (ps)  Most (ps)  Skew (ps)
+======= ====== ========== ========== ========== ========== ==========
+``clk`` SS     36,320     305.4      316.4      338.2      32.8
+``clk`` FF     36,320     181.5      188.7      204.4      22.9
+``hclk`` SS    187        144.4      151.2      155.1      10.7
+``hclk`` FF    187        86.9       92.4       96.3       9.4
+======= ====== ========== ========== ========== ========== ==========
+
+The SRAMs' clock pins are reached 339 to 361 ps after ``clk`` at SS and
+177 to 191 ps at FF.
+
+Every port budget in section 6 counts from the mean arrival of its clock at
+the block's registers, and the Liberty views carry the insertion delay in
+their arcs. The chip must therefore balance its clock at the block's
+``clk`` pin about 316 ps (SS) and 189 ps (FF) ahead of the registers that
+face the block across its ports, and ``hclk`` about 151 ps and 92 ps ahead.
+The Liberty model gives the exact figure of each port at each corner.
+
+6 Port budgets
+==============
+
+Each budget is the share of the period that the block leaves to the logic
+outside it, given as an external input or output delay. The block meets
+its timing with these delays, the drivers and the loads below.
+
+The following table gives the budgets of the functional mode ``func``.
+
+=================================== ======== ================ ============
+Ports                               Clock    Outside (ps)     Load (fF)
+=================================== ======== ================ ============
+``coef_*`` in, ``coef_ready`` out   ``clk``  500              5
+``lvl_*`` out, ``lvl_ready`` in     ``clk``  500              5
+``ctx_*`` in, ``ctx_ready`` out     ``clk``  560              5
+``cost_*`` out, ``cost_ready`` in   ``clk``  680              10
+``rst_n``, ``scan_in[46:0]``,       ``clk``  500              5
+``scan_out[46:0]``
+``ahb_*``                           ``hclk`` 1,350            10
+``hrst_n``, ``scan_in[47]``,        ``hclk`` 1,000            5
+``scan_out[47]``
+=================================== ======== ================ ============
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the block's own timing,
+and the hold budget of every port is 0 ps (minimum external delay). In the
+scan shift mode ``shift`` both clocks run at 10 ns and every port has 40%
+of the period (4 ns). ``test_mode`` is 0 in ``func`` and 1 in ``shift``.
+``scan_en`` is 0 in ``func``, and in ``shift`` it is timed as an input with
+the same 40% budget.
+
+7 Resets
+========
+
+Both resets are active low and synchronous to their own clock: ``rst_n``
+to ``clk`` and ``hrst_n`` to ``hclk``. The chip's reset controller must
+release each on an edge of its clock, inside the budget of section 6. Each
+reset must be held low for at least 16 ``hclk`` cycles (40 ns), whether
+alone or together. The two may be asserted and released in any order.
+
+While ``rst_n`` is low, and for the two ``clk`` cycles of the reset tree
+after it rises, ``coef_ready``, ``ctx_ready``, ``lvl_valid`` and
+``cost_valid`` are low. A compute reset drops every unit in flight and
+every loaded context table. The entropy coder must then send the table of
+the CTU that the next CTU marker starts.
+
+``ahb_hreadyout`` is high while ``hrst_n`` is low, and a transfer in the
+first ``hclk`` cycle after ``hrst_n`` rises is accepted, with wait states
+until the registers behind the slave are out of reset.
+
+8 Power and IR drop
+===================
+
+The following table gives the block's power and its own static IR drop,
+from sign-off run C at TT (0.7 V, 25 C) on the sustained workload's
+activity, with 4 mW for each coefficient SRAM and 2 mW for each context
+SRAM added as the specification states. The SRAM figures are estimates.
+
+=============================== ===========
+Item                            Value
+=============================== ===========
+Power on the workload           88.3 mW
+Static drop on VDD              1.67%
+Static drop on VSS              2.54%
+=============================== ===========
+
+The drop of the chip's grid down to the M9 straps adds to these figures.
+Within the specification's 3% per rail, the chip's own grid and bumps may
+therefore drop at most 1.33% on VDD and 0.46% on VSS at the straps, at this
+power.
+
+9 Hand-off views
+================
+
+Every view is rebuilt from the committed sources by make, into
+``build/rdoq`` (the routed layout) and ``build/rdoq/views``.
+
+The following table gives the views and their make targets.
+
+=============================== ================== =======================================
+View                            Target             File
+=============================== ================== =======================================
+GDS, SRAMs' layout kept by name ``make gds``       ``build/rdoq/final.gds``
+Abstract                        ``make views``     ``views/rdoq.lef``
+Netlist with scan ports         ``make views``     ``views/rdoq.v``
+Parasitics, maximum RC          ``make views``     ``views/rdoq_max.spef``
+Parasitics, minimum RC          ``make views``     ``views/rdoq_min.spef``
+Constraints of ``func``         ``make views``     ``views/rdoq_func.sdc``
+Constraints of ``shift``        none               ``constraints/shift.sdc``
+Timing models at SS, TT, FF     ``make views``     ``views/rdoq_ss.lib``, ``rdoq_tt.lib``,
+                                                   ``rdoq_ff.lib``
+=============================== ================== =======================================
+
+Each timing model is written in a session of its own corner, from
+constraints without input drivers, because a model would otherwise count
+the driver into every arc. A chip drives the model's clock pin as a bare
+capacitance, where the block's clock port has a wire to its first tree
+buffer, so the clock reaches a model about 2.5 ps early. Every model
+therefore carries a hold guard band of 5 ps. ASAP7 has one set of
+extraction rules, so the two SPEF files hold the same extraction under the
+names that a chip reads at SS and FF.
+
+``make check-views`` holds the views to the routed layout. The abstract's
+size, outline, 642 signal pins and supply pins match the DEF. The netlist,
+the abstract and the three models have the same port bits. Each model,
+timed in a small top with the block's constraints, is no kinder than the
+routed block timed flat with its SPEF, by more than the report's rounding,
+at any port and corner. The figures are in ``runs/views-check.rst``.
+
+One model figure does not follow the block. The models time ``hrst_n``
+against ``clk``, because the model writer leaves out the exceptions that
+name the block's inner pins (the maximum delay into the reset
+synchronizer), while the block times it against ``hclk``. The model is
+stricter, so a chip that meets it is safe, but it asks for a one-cycle
+``clk`` path that the block does not have. A chip that cannot meet it
+should time ``hrst_n`` flat, from the netlist and SPEF.
+
+No port of the block reaches an SRAM without a register between, so no
+port figure of the models rests on the SRAMs' typical-only view. The
+figures that do are the SRAM paths inside the block, which a chip's flat
+sign-off reads from the netlist and SPEF, and the models' clock-pin
+figures (minimum period and tree arcs). These are estimates.
+
+10 Scan
+=======
+
+Every flip-flop is a scan flip-flop, stitched into 48 chains of 187 to 773
+flip-flops after the clock tree. Chains 0 to 46 hold ``clk`` registers and
+chain 47 the ``hclk`` ones, so no chain mixes clocks. The scan flip-flop
+has only an inverted output, so each chain inverts at every stage. The
+chain order, with each flip-flop's place, is ``build/rdoq/scan_chains_cts.txt``.
+
+In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) data enters at
+``scan_in[k]`` and leaves at ``scan_out[k]`` on the rising edge of the
+chain's clock, at up to 100 MHz. Clock gates open under ``scan_en``. The
+project's scan simulation shifts a pattern through every chain of the
+routed netlist (``make scan-shift-final``).

@@ -1,0 +1,79 @@
+.. ==========================================================================
+.. release.rst: contents and checks of release 1.0 of the rdoq macro
+.. ==========================================================================
+
+=====================
+rdoq release 1.0
+=====================
+
+1 Release
+=========
+
+Release 1.0 of ``rdoq`` is commit 2f9bd92, tagged ``v1.0``. Its
+sign-off is run C (``runs/release-signoff.rst``): one ``make signoff
+RELEASE=1 THREADS=8 SIGNOFF_JOBS=4`` from a clean checkout of that commit,
+with the release bars of the sign-off command. Later commits change only
+documents and run records.
+
+2 Contents
+==========
+
+The release holds the sources and the scripts, not built files. Every
+deliverable is rebuilt from them by make into ``build/rdoq``.
+
+The following table gives the deliverables and the targets that rebuild
+them.
+
+=============================== ======================= ===============================================
+Deliverable                     Target                  Sources
+=============================== ======================= ===============================================
+RTL and testbench               none                    ``rtl/``, ``tb/``, ``design.json``
+Reference model and test cases  none                    ``model/``, ``tests/cases/``
+Constraints by mode             none                    ``constraints/func.sdc``, ``constraints/shift.sdc``
+Synthesized netlist             ``make synth``          ``tools/synth.tcl``
+Routed layout and GDS           ``make gds``            ``flow/``, ``scripts/gds_merge.py``
+LEF, netlist, SPEF, SDC,        ``make views``          ``flow/views.tcl``
+Liberty at SS, TT and FF
+Check of the views              ``make check-views``    ``scripts/``
+Own checks and sign-off         ``make signoff``        ``signoff/``, ``scripts/``, ``tests/``
+Integration notes               none                    ``doc/integration.rst``
+=============================== ======================= ===============================================
+
+3 Checks run
+============
+
+The release sign-off ran every check of the sign-off command at its release
+bars, in both modes (``func``, ``shift``) at SS, TT and FF, and the
+project's own checks ahead of it. The figures are in the README and in the
+run's record.
+
+The following table gives the checks of the release and where each is
+recorded.
+
+======================================= ================================================
+Check                                   Record
+======================================= ================================================
+Sign-off command, every check           ``runs/release-signoff.rst``, ``runs/signoff.csv``
+Context-loop slack at SS                ``runs/release-signoff.rst``, section 3
+Layout checks (outline, pins, macros,   ``runs/release-signoff.rst``, section 1
+utilization, SLVT, layers, taps, chains)
+Scan shift through every chain          ``runs/release-signoff.rst``, section 1
+Four-state reset check                  ``runs/release-signoff.rst``, section 1
+Equivalence of the routed netlist       ``runs/release-signoff.rst``, section 1
+Faults planted for each own check       ``runs/own-check-faults.rst``
+Views against the layout                ``runs/views-check.rst``
+======================================= ================================================
+
+4 Checks not run
+================
+
+The following are not part of the release's checks.
+
+- The DRC deck ran on the windows that sign-off samples, not on the whole
+  die.
+- The SRAMs have a typical timing and power view only. Every path through
+  them, the power, the IR drop and the SRAM arcs of the timing models are
+  estimates.
+- No chip-level timing, power or IR drop was run with the block in place.
+- No silicon exists. Every figure comes from the tools named in
+  ``tools/README.rst`` and from the sign-off command.
