@@ -9,7 +9,7 @@ rdoq release 1.0
 1 Release
 =========
 
-Release 1.0 of ``rdoq`` is commit 2f9bd92, tagged ``v1.0``. Its
+Release 1.0 of ``rdoq`` is commit 2f9bd92. Its
 sign-off is run C (``runs/release-signoff.rst``): one ``make signoff
 RELEASE=1 THREADS=8 SIGNOFF_JOBS=4`` from a clean checkout of that commit,
 with the release bars of the sign-off command. Later commits change only

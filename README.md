@@ -15,7 +15,7 @@ coefficient rings and the per-CTU context-cost tables. The specification is
 
 ![Routed layout of release 1.0](runs/pictures/release-signoff.png)
 
-Release 1.0 is commit 2f9bd92 (tag `v1.0`). One `make signoff RELEASE=1`
+Release 1.0 is commit 2f9bd92. One `make signoff RELEASE=1`
 from a clean checkout of it (run C, `runs/release-signoff.rst`) gave
 **SIGNOFF PASS** (29 checks passed; lock, frozen, antenna, rebuilt and levels not applicable) under sign-off's release bars, and the project's six own
 checks all passed. The RTL is frozen, and section 10 of the specification
