@@ -263,6 +263,50 @@ held-checks: $(MODELS)/fakeram_256x128.v
 	done < $(HELD)/runs.txt; \
 	echo "held-checks: $$(grep -c . $(HELD)/runs.txt) runs"; exit $$status
 
+# ==========================================================================
+# Lockstep
+# ==========================================================================
+
+# The working RTL against release 1.0 on the same inputs, every output
+# compared in every cycle of its clock. LOCKSTEP_RTL may name a changed copy.
+LOCKSTEP         ?= build/lockstep
+LOCKSTEP_RELEASE ?= 2f9bd92
+LOCKSTEP_RTL     ?= $(RTL_FILES)
+LOCKSTEP_SEEDS   ?= 1 2 3 4 5 6 7 8
+LOCKSTEP_CASES   ?= $(patsubst %/,%,$(dir $(wildcard tests/cases/*/coef.hex)))
+LOCKSTEP_TIMEOUT ?= 1800
+
+.PHONY: lockstep
+lockstep: $(MODELS)/fakeram_256x128.v
+	@mkdir -p $(LOCKSTEP)
+	python3 tests/lockstep/prefix_rtl.py --commit $(LOCKSTEP_RELEASE) --prefix ref_ --out $(LOCKSTEP)/release \
+	    || { echo "LOCKSTEP FAIL: release RTL"; exit 1; }
+	@test -n "$(LOCKSTEP_CASES)" || { echo "LOCKSTEP FAIL: no case in tests/cases"; exit 1; }
+	@start=$$(date +%s); \
+	$(call verilate,--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    -j $(THREADS) --Mdir $(LOCKSTEP)/obj --top-module rdoq_lockstep_tb -o lockstep $(LOCKSTEP_RTL) \
+	    $$(cat $(LOCKSTEP)/release/files.txt) tb/models/icg_asap7.sv $(MODELS)/fakeram_256x128.v \
+	    tb/models/fakeram7_128x64.sv tests/lockstep/rdoq_lockstep_tb.sv) \
+	    > $(LOCKSTEP)/build.log 2>&1 || { tail -20 $(LOCKSTEP)/build.log; echo "LOCKSTEP FAIL: build"; exit 1; }; \
+	echo "lockstep build $$(( $$(date +%s) - start )) s"
+	@rm -rf $(LOCKSTEP)/runs; mkdir -p $(LOCKSTEP)/runs; runs=0; failed=0; start=$$(date +%s); \
+	for case in $(LOCKSTEP_CASES); do for seed in $(LOCKSTEP_SEEDS); do \
+	    log=$(LOCKSTEP)/runs/$$(basename $$case)_$$seed.log; began=$$(date +%s); runs=$$((runs + 1)); \
+	    timeout $(LOCKSTEP_TIMEOUT) $(LOCKSTEP)/obj/lockstep +case=$$case +seed=$$seed > $$log 2>&1; rc=$$?; \
+	    took=$$(( $$(date +%s) - began )); \
+	    if [ $$rc -ne 0 ] || grep -q -e '%Error' -e 'LOCKSTEP FAIL' -e 'LOCKSTEP MISMATCH' $$log \
+	        || [ "$$(grep -v '^- ' $$log | tail -1)" != "LOCKSTEP PASS" ]; then \
+	        echo "FAIL $$case seed $$seed ($$took s, exit $$rc)"; failed=$$((failed + 1)); \
+	        grep -m 6 -e '%Error' -e 'LOCKSTEP FAIL' -e 'LOCKSTEP MISMATCH' $$log; \
+	    else echo "PASS $$case seed $$seed ($$took s) $$(grep -m 1 '^LOCKSTEP totals' $$log | cut -d' ' -f3-)"; fi; \
+	done; done; \
+	grep -h '^LOCKSTEP totals' $(LOCKSTEP)/runs/*.log /dev/null | awk '{ for (i = 3; i <= NF; i++) { \
+	    split($$i, f, "="); sum[f[1]] += f[2]; name[i] = f[1] } } END { line = "lockstep totals (" NR " runs)"; \
+	    for (i = 3; i in name; i++) line = line " " name[i] "=" sum[name[i]]; print line }'; \
+	echo "lockstep $$runs runs, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	status=$$(( runs == 0 || failed > 0 )); \
+	if [ $$status -eq 0 ]; then echo "LOCKSTEP PASS"; else echo "LOCKSTEP FAIL"; fi; exit $$status
+
 # Scan shift through every chain of the stitched netlist, in both clock
 # domains. SCAN_NETLIST may name a changed copy of the netlist.
 SCAN_NETLIST ?= $(BUILD)/global_place.v
