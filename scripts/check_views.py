@@ -23,10 +23,9 @@ SIGNAL_OBSTRUCTION_LAYERS = ROUTING_LAYERS[:7]
 EDGES = (("coef_", "west"), ("lvl_", "notch south"), ("ctx_", "notch west"))
 OTHER_EDGE = "south"
 
-# Model against flat timing, in ps. The timer's JSON report gives four
-# digits, so figures below 1 ns come to 0.1 ps and later ones to 1 ps. A
-# model may be kinder than flat timing by the rounding alone for hold, and
-# by 2 ps for setup, and stricter by 2% of the clk period.
+# Model against flat timing, in ps, on figures taken at the timer's own
+# precision. A model may be kinder than flat timing by 0.5 ps in hold and
+# 2 ps in setup, and stricter by 2% of the clk period.
 KINDER_PS = {"hold": 0.5, "setup": 2.0}
 STRICTER_PS = 25.0
 
@@ -432,6 +431,10 @@ LABELS = {"latest_in": "input setup", "earliest_in": "input hold",
           "latest_out": "clock to output, max", "earliest_out": "clock to output, min"}
 
 
+def picoseconds(value):
+    return "-" if value is None else f"{value:.2f}"
+
+
 def check_timing(folder):
     tables = []
     summary = Table("Model against flat timing, worst difference per corner (kinder by at most "
@@ -458,9 +461,10 @@ def check_timing(folder):
                 if flat_value is None and model_value is None and "error" not in (clock, model_clock):
                     continue
                 if flat_value is None or model_value is None or clock != model_clock:
-                    misses.append(f"{corner} {key[0]} {figure}: flat {clock} {flat_value}, "
-                                  f"model {model_clock} {model_value}")
-                    detail.add(key[0], figure, f"{clock}/{model_clock}", flat_value, model_value, "-", "FAIL")
+                    misses.append(f"{corner} {key[0]} {figure}: flat {clock} {picoseconds(flat_value)}, "
+                                  f"model {model_clock} {picoseconds(model_value)}")
+                    detail.add(key[0], figure, f"{clock}/{model_clock}", picoseconds(flat_value),
+                               picoseconds(model_value), "-", "FAIL")
                     continue
                 compared += 1
                 difference = model_value - flat_value
@@ -471,13 +475,13 @@ def check_timing(folder):
                 if kindest is None or kind > kindest:
                     kindest, kindest_port = kind, key[0]
                 if bad:
-                    misses.append(f"{corner} {key[0]} {LABELS[figure]}: model {model_value:.1f}, "
-                                  f"flat {flat_value:.1f} ps")
+                    misses.append(f"{corner} {key[0]} {LABELS[figure]}: model {model_value:.2f}, "
+                                  f"flat {flat_value:.2f} ps")
                 if bad or kind > 0.5:
-                    detail.add(key[0], figure, clock, f"{flat_value:.1f}", f"{model_value:.1f}",
-                               f"{difference:+.1f}", "FAIL" if bad else "PASS")
-            summary.add(corner, LABELS[figure], compared, f"{worst:+.1f}", worst_port,
-                        "-" if kindest is None else f"{kindest:+.1f}", kindest_port,
+                    detail.add(key[0], figure, clock, f"{flat_value:.2f}", f"{model_value:.2f}",
+                               f"{difference:+.2f}", "FAIL" if bad else "PASS")
+            summary.add(corner, LABELS[figure], compared, f"{worst:+.2f}", worst_port,
+                        "-" if kindest is None else f"{kindest:+.2f}", kindest_port,
                         "PASS" if not misses else "FAIL")
             summary.misses.extend(misses)
         tables.append(detail)

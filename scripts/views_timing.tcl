@@ -73,26 +73,26 @@ read_sdc $root/constraints/func.sdc
 # so that the port budgets' reference pins, which differ between the flat
 # block and the top, drop out.
 proc picoseconds {seconds} {
-    format %.2f [expr {$seconds * 1e12}]
+    format %.3f [expr {$seconds * 1e12}]
 }
 
-# The worst path of each port, from OpenSTA's JSON report: its clock, its
-# slack and the arrival at its first pin.
+# The worst path of each port: its clock, its slack and the arrival at the
+# port. The figures are taken from the path objects in seconds, because the
+# reports round them to four digits, which is 1 ps above 1 ns.
 proc worst_path {side port delay} {
-    set report [list report_checks -$side [get_ports $port] -path_delay $delay -format json \
-        -group_path_count 1 -endpoint_path_count 1]
-    if {[catch {with_output_to_variable text $report} message]} {
-        puts "views_timing: $port $delay: $message"
+    if {[catch {find_timing_paths -$side [get_ports $port] -path_delay $delay \
+                    -group_path_count 1 -endpoint_path_count 1} ends]} {
+        puts "views_timing: $port $delay: $ends"
         return error
     }
     set worst {}
-    foreach check [lrange [split [string map {"\"type\": " \x01} $text] \x01] 1 end] {
-        if {![regexp {"target_clock": "([^"]+)"} $check -> clock]} continue
-        regexp {"source_path": \[\s*\{[^\}]*?"arrival": ([-0-9.e+]+)} $check -> start
-        regexp {"data_arrival_time": ([-0-9.e+]+)} $check -> arrival
-        regexp {"slack": ([-0-9.e+]+)} $check -> slack
+    foreach end $ends {
+        set clock [$end target_clk]
+        if {$clock eq "NULL"} continue
+        set slack [$end slack]
         if {![llength $worst] || $slack < [lindex $worst 1]} {
-            set worst [list $clock $slack $start $arrival]
+            set start [[[$end path] start_path] arrival]
+            set worst [list [get_name $clock] $slack $start [$end data_arrival_time]]
         }
     }
     return $worst
