@@ -156,10 +156,14 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 # block's clock port has a long RC wire to its first buffer, so the clock
 # reaches the model about 2.5 ps early and the model's hold read up to
 # 3.2 ps kinder than flat timing (record of the views check, section 4.1).
+#
+# hrst_n reaches the clk domain only at a synchronizer's first stage, an
+# exception that the model writer leaves out, so its clk arcs are removed
+# and the models time it against hclk alone, as the block does.
 VIEW_HOLD_MARGIN := 5
 
 $(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc \
-                            scripts/lef_outline.py scripts/lib_hold_margin.py
+                            scripts/lef_outline.py scripts/lib_hold_margin.py scripts/lib_drop_arcs.py
 	@for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner $(call layout,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
@@ -167,6 +171,8 @@ $(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl con
 	done
 	python3 scripts/lef_outline.py $(BUILD)/views/rdoq.lef --def $(BUILD)/final.def
 	python3 scripts/lib_hold_margin.py --margin $(VIEW_HOLD_MARGIN) $(BUILD)/views/rdoq_ss.lib \
+	    $(BUILD)/views/rdoq_tt.lib $(BUILD)/views/rdoq_ff.lib
+	python3 scripts/lib_drop_arcs.py --arc hrst_n:clk $(BUILD)/views/rdoq_ss.lib \
 	    $(BUILD)/views/rdoq_tt.lib $(BUILD)/views/rdoq_ff.lib
 
 synth:        $(BUILD)/synth.v
@@ -429,6 +435,60 @@ equivalence-final: $(BUILD)/final.def
 # the planting of a fault in a copy of the routed database
 layout-script:
 	$(call layout,$(SCRIPT))
+
+# ==========================================================================
+# Power
+# ==========================================================================
+
+# Workload power of the routed layout at TT, by group, unit and register.
+# The activity comes from a run of the routed netlist. The load share of each
+# register comes from an RTL run in which a flop beside every load enable
+# toggles on each load (scripts/load_share_netlist.py).
+POWER       := build/power
+POWER_BENCH := tb/rdoq_tb.sv tb/models/fakeram7_128x64.sv scripts/power_trace.sv
+POWER_LINT  := -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY
+
+.PHONY: power-report
+power-report: $(POWER)/power_groups.txt
+	@cat $(POWER)/power_groups.txt
+
+# $(call power_run,NAME,FILES): the workload run of the bench on FILES,
+# which writes NAME.saif
+define power_run
+	@mkdir -p $(POWER)
+	$(call verilate,--binary --timing --trace-saif --trace-underscore $(POWER_LINT) -j $(THREADS) \
+	    --Mdir $(POWER)/$(1) --top-module rdoq_tb -o bench $(2) $(MODELS)/fakeram_256x128.v $(POWER_BENCH)) \
+	    > $(POWER)/$(1)_build.log 2>&1 || { tail -20 $(POWER)/$(1)_build.log; exit 1; }
+	@$(POWER)/$(1)/bench +test=workload +period_ns=1.25 +saif=$(POWER)/$(1).saif > $(POWER)/$(1).log 2>&1; \
+	status=$$?; grep '^FIGURE' $(POWER)/$(1).log; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(POWER)/$(1).log | tail -1)" != "BENCH PASS" ]; then \
+	    tail -5 $(POWER)/$(1).log; rm -f $(POWER)/$(1).saif; echo "$(1) run failed"; exit 1; \
+	fi
+endef
+
+$(POWER)/workload.saif: $(BUILD)/final.def $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v $(POWER_BENCH)
+	$(call power_run,workload,$(BUILD)/final.v $(MODELS)/asap7_cells.v)
+
+$(POWER)/load_share.v: $(RTL_FILES) tb/models/icg_asap7.sv scripts/load_share_netlist.py
+	@mkdir -p $(POWER)
+	@echo "== load share netlist"
+	@THREADS=$(THREADS) LOAD_SHARE_FILES="$(RTL_FILES)" LOAD_SHARE_MAP=$(POWER)/load_share_map.txt LOAD_SHARE_NETLIST=$@ \
+	LOAD_SHARE_MODELS="$(PLATFORM_DIR)/verilog/fakeram_256x128.v tb/models/fakeram7_128x64.sv tb/models/icg_asap7.sv" \
+	    yosys -q -l $(POWER)/load_share_yosys.log -y scripts/load_share_netlist.py > /dev/null \
+	    || { tail -5 $(POWER)/load_share_yosys.log; exit 1; }
+
+$(POWER)/load_share.saif: $(POWER)/load_share.v $(MODELS)/fakeram_256x128.v $(POWER_BENCH)
+	$(call power_run,load_share,$(POWER)/load_share.v tb/models/icg_asap7.sv)
+
+$(POWER)/power_summary.txt: $(POWER)/workload.saif flow/power_report.tcl flow/setup.tcl constraints/func.sdc
+	POWER_DIR=$(POWER) POWER_SAIF=$(POWER)/workload.saif $(call layout,flow/power_report.tcl) \
+	    > $(POWER)/power_report.log 2>&1 || { tail -20 $(POWER)/power_report.log; exit 1; }
+
+$(POWER)/power_groups.txt: $(POWER)/power_summary.txt $(POWER)/load_share.saif scripts/power_groups.py
+	python3 scripts/power_groups.py --def $(BUILD)/final.def --netlist $(BUILD)/final.v --out $(POWER) \
+	    --summary $(POWER)/power_summary.txt --instances $(POWER)/power_instances.txt \
+	    --annotation $(POWER)/power_annotation.txt --clock-tree $(POWER)/power_clock_tree.txt \
+	    --saif $(POWER)/workload.saif --load-map $(POWER)/load_share_map.txt --load-saif $(POWER)/load_share.saif
 
 # ==========================================================================
 # Pictures

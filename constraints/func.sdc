@@ -173,11 +173,14 @@ set_false_path -hold -from [get_clocks hclk] -to $clk_sync_first
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $hclk_sync_first
 set_false_path -hold -from [get_clocks clk] -to $hclk_sync_first
 
-# The fabric reset reaches the compute domain's synchronizer straight from its
-# port, behind the port's 1 ns input delay, which leaves no room for the clock
-# latency after the tree within one clk period. Its bound is one hclk period,
-# the clock that the reset is released on.
-set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hrst_n] -to $clk_sync_first
+# The fabric reset reaches the compute domain only at a synchronizer's first
+# stage, straight from its port, behind the port's 1 ns input delay, which
+# leaves no room for the clock latency after the tree within one clk period.
+# Its bound is one hclk period, the clock that the reset is released on, and
+# hold is again meaningless. Both are stated from the port to the clock, so
+# that a chip reading the block's constraints finds them at the port.
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hrst_n] -to [get_clocks clk]
+set_false_path -hold -from [get_ports hrst_n] -to [get_clocks clk]
 
 # The configuration bit and the counter snapshot are held still from their
 # toggle until the acknowledge returns, and are taken only after the toggle
