@@ -670,13 +670,146 @@ SRAM and 2 mW for each context SRAM.
 12 Test and clock gating
 ========================
 
+12.1 Scan
+---------
+
 Every flip-flop is a scan flip-flop. Chains never mix the two clocks, hold at
 most 1,000 flip-flops each and never end on a synchronizer's first stage. The
 RTL declares ``scan_en``, ``test_mode``, ``scan_in[47:0]`` and
 ``scan_out[47:0]`` with the outputs tied low, and the flow swaps and stitches
-the flip-flops by script. Clock gates sit behind ``rdoq_clock_gate`` around the
-platform's ICG cell, with the test enable driven by ``scan_en``. Each lane's
-logic is gated when the lane is idle. The gate opens during reset.
+the flip-flops by script. After the clock tree is built the chains are
+ordered along its leaves, gated leaves included, so that a chain steps from
+one leaf to the next.
+
+12.2 Gating rule
+----------------
+
+Clock gates sit behind ``rdoq_clock_gate`` around the platform's ICG cell
+(``ICGx1_ASAP7_75t_R``, a latch on the low phase and an AND). Each lane's
+logic is gated when the lane is idle, as before. Below that, every group of
+registers that is written under one load condition gets a gate of its own,
+and the group's registers are written on every edge of the gated clock. A
+group is gated when all of the following hold on the sustained workload of
+release 1.0.
+
+- It holds its value in more than half of the cycles of its clock.
+- It has at least 12 registers. A gate costs about as much power as 2 to 3
+  registers clocked in every cycle.
+- Its load condition is decoded from flip-flops of the block or from a port
+  whose input delay leaves the margin of section 12.5.
+
+An array written one entry at a time gets one gate per entry. An array whose
+entries are narrower than 12 bits is gated in blocks of consecutive entries
+of at least 12 bits, with the entry select kept as a load enable inside the
+block. A gate's enable is the group's load condition exactly, so that every
+register loads in the same cycles as in release 1.0, and the function is
+unchanged in every cycle. Gates in a lane's core and cost unit take the
+lane's gated clock, so they sit in series with the lane gate, which keeps
+the lane's idle behaviour as it is. The lane's buffer side, the dispatcher,
+the loader and the output merge run on ``clk``, and their gates take it.
+
+The following table gives the main gated groups, with the share of the
+workload's cycles in which the group loads, counted over all its entries,
+from the workload run of release 1.0.
+
+==================================== ============ ======= ========== ===== ==========================================
+Group                                Registers    Loads   Gates per  Gates Enable
+                                     per lane     in      instance         
+==================================== ============ ======= ========== ===== ==========================================
+``u_fill.ctx_table``                 1,440        46.6%   18         54    product write of the entry
+``u_fill.last_table``                384          47.5%   16         48    last-position product of the entry
+``u_fill.last_zero``, ``last_one``   320          5.8%    10         30    last-position context read of the entry
+``u_scan.buffer_data``               512          11.9%   4          12    capture of the half word
+``u_wb_queue.entries``               494          6.2%    2          6     push into the entry
+``u_out.fifo_data``                  414          11.7%   3          9     write of the entry
+``u_alloc.fifo_data``                274          11.9%   2          6     word take into the entry
+``u_ctx.queue_data``                 284          4.0%    4          12    push into the entry
+``u_cost.group_levels``              240          5.9%    1          3     group end, stage 1
+``u_cost.best_levels``               246          0.8%    1          3     new best group at its end
+``u_cost.slot``                      240          5.9%    16         48    record of the position
+``entry_record``                     144          0.0%    2          6     32x32 record of the entry
+``u_sdh`` change searches            333          33%     3          9     step with a change candidate
+``dispatch.slot``                    915 (top)    5.9%    3          3     push into the slot
+``dispatch.even_row``                512 (top)    14.6%   4          4     staging row write
+skid data and spare registers        878 (top)    0-36%   8          8     load of the stage
+``out_merge`` level and cost beats   202 (top)    4-36%   2          2     take of the beat
+==================================== ============ ======= ========== ===== ==========================================
+
+The rest of the gated groups (unit parameters, pointers, pending records,
+running and best costs of the last-position search) each hold 12 to 250
+registers under one enable and load in under 15% of cycles.
+
+12.3 Ungated registers
+----------------------
+
+The following table gives the registers that stay on an ungated clock or on
+the lane's clock alone, and the reason.
+
+========================================= ========== =====================================================
+Registers                                 Count      Reason
+========================================= ========== =====================================================
+Pipeline stages of the quantizer, rates,  7,908      written in every cycle of the lane clock, which is
+loop, post stage and cost unit                       open in 96.7% of cycles
+Context loop state (``u_loop.state``)     84         loads in 64% of cycles, saves under 0.03 mW, and a
+                                                     gate would take its clock edge away from the loop
+                                                     that sets the block's frequency
+Context prefetch list (``read_list``)     432        loads in 77% of cycles
+Last-position totals and sign-hiding      1,086      load in 95% of cycles
+searches that load on every step
+Feed registers of the scan (``cf_*``)     84         load in 95% of cycles
+Table store of the context loader         3,584      already behind its own gate, open in 9.7% of cycles
+Configuration and counter crossings       about 190  their qualified load is what the crossing check
+(``regs``)                                           reads, and the whole fabric domain is 187 registers
+Synchronizers and the reset tree          20         never gated
+Control registers under an enable shared  about 690  a gate would cost more than the registers
+by fewer than 12 registers
+========================================= ========== =====================================================
+
+12.4 Reset and test
+-------------------
+
+A gate whose registers have a synchronous reset opens while its domain is
+in reset (the enable is ORed with the inverted reset of the group), so
+that the registers see the reset edge, as the lane gates and the table
+store's gate do. A gate of registers without a reset opens on its load
+condition alone, so that these registers hold exactly the values that they
+held in release 1.0 in every cycle. Every gate takes ``scan_en`` as its test
+enable. In shift every gate is open and every scan flip-flop shifts, and in
+capture the gates follow their functional enables.
+
+12.5 Enable timing
+------------------
+
+A gate sits above its registers in the clock tree, so its clock pin sees the
+edge earlier than the registers by the gate's own delay and the subtree
+below it, about 100 ps at SS. Its enable must also meet the ICG's setup of
+about 60 ps at SS. With the 35 ps uncertainty and the 5% derate, an enable
+that starts at a flip-flop's output must arrive within about 1,000 ps of
+the edge at the gate, against about 1,100 ps for a register's data input.
+Every enable of section 12.2 is decoded from flip-flops in a few levels of
+logic, with two exceptions that the layout's timing is held to: the
+last-position search's restart (a 52-bit compare) and the scan's group emit
+(through the fill and the context loader). The skid gates take
+``coef_valid``, ``ctx_valid``, ``lvl_ready`` and ``cost_ready``, whose input
+delays of 500 and 560 ps leave about 400 ps.
+
+The context loop closes in one cycle with no exception, as before. Its
+state registers are not gated, and the registers that start the loop's
+paths stay on the lane clock's leaves.
+
+12.6 Placement and clock tree
+-----------------------------
+
+The gates are placed by the placer with the other cells, which pulls each
+gate to the centre of its registers and its enable logic. The clock tree is
+built through the gates: each gate is a sink of the tree above it and the
+root of a subtree below it, and the tree builder balances the gated and the
+ungated leaves within the skew bound of the flow. A gate that drives
+registers spread over more than one leaf cluster gets a buffered subtree
+below it, and a gate whose subtree misses the skew bound is split by the
+flow into copies, each nearer its share of the registers. The gating check
+(the ICG's enable setup and hold) is timed at SS and FF with the rest of
+the design.
 
 13 Verification
 ===============
