@@ -12,7 +12,10 @@ Cayuga-RDOQ plan review
 The plan was read against the statement of work by readers who had no part in
 it, each working concrete cases through it step by step. A second reading of
 the plan was made later (R2-1 to R2-5), and a third reading of the changed
-plan after the fixes of the second (R3-1 to R3-6). Every finding below was
+plan after the fixes of the second (R3-1 to R3-6). The clock gating of
+release 1.1 (specification, section 12) changed the clock architecture and
+was read once more before its RTL was written (R5-1 to R5-10). Every finding
+below was
 shown with a failing case. Each row names the testbench run (``+test=NAME``),
 the check or the flow stage that covers it.
 
@@ -258,3 +261,72 @@ The following table gives the findings of the fourth reading.
      - The sizing argument of the 128-entry order queue counted ring capacity wrongly.
      - Restated as the 4x4 units that two lanes process behind one 32x32 unit (6).
      - ``+test=workload``
+
+6 Reading of the clock gating plan
+==================================
+
+The plan of section 12 of the specification was read with the statement of
+work and the rest of the specification by a reader who had no part in it.
+The reader found no case in which a port would change, and reported the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R5-1
+     - serious
+     - The plan showed no power figure. Registers and clock tree must fall from 46.6 to 33.3 mW, about 0.68 uW for every held register, against about 1.08 uW that gating can save.
+     - Expected savings stated from the measured 0.95 uW and 0.2 uW per register, and checked on the first gated layout (12.6).
+     - Power record of release 1.1 (``runs/clock-gating.rst``)
+   * - R5-2
+     - serious
+     - The enable budget lost 142 ps against a data input, not 100, so an enable with 110 ps of slack at its 1.0 multiplexer ends near -7 ps.
+     - Budget restated (about 1,035 ps at SS). The gating check after placement decides, and an enable under 50 ps of slack is listed and fixed at its cause (12.5).
+     - Gating check at SS in the flow's reports and sign-off's timing
+   * - R5-3
+     - minor
+     - ``last_zero`` and ``last_one`` start paths into ``rate_q`` within 10 ps of the worst setup path of release 1.0, and a gate takes common-path credit from them.
+     - Those paths are compared with release 1.0 after placement (12.5).
+     - ``runs/clock-gating.rst``, worst setup paths
+   * - R5-4
+     - minor
+     - Shift links between registers of two gates (``u_cost.slot`` to ``last_table``, +10.3 ps in 1.0) lose about 6 ps of common-path credit at FF.
+     - Chains pass through every register of one gate before the next (12.1).
+     - Scan reorder report and hold at FF in sign-off
+   * - R5-5
+     - minor
+     - ``cost_ready`` was given a 500 ps input delay in the enable budget, where the constraints give 680 ps.
+     - Corrected, about 355 ps left (12.5).
+     - Gating check of the cost skid's gate
+   * - R5-6
+     - minor
+     - Section 2.2 forced every gate open in reset, 12.4 only those of registers with a reset. Read by 2.2, ``ctx_table`` would load in every reset cycle.
+     - Section 2.2 now refers to 12.4.
+     - ``make lockstep`` (resets alone and in mid-traffic)
+   * - R5-7
+     - minor
+     - The reason given for leaving groups under 12 registers ungated was wrong: an 8-register group held 90% of the time saves more than its gate costs.
+     - 12 is stated as a chosen threshold, and the power it leaves (about 0.5 mW) is given (12.2, 12.3).
+     - Document only
+   * - R5-8
+     - minor
+     - The counter snapshot (160 registers at ``clk``) met the rule and was in neither table.
+     - Listed with the crossings as ungated (12.3).
+     - Sign-off ``crossings``
+   * - R5-9
+     - minor
+     - The interface gave ``scan_in`` and ``scan_out`` as 32 bits, where the RTL and the constraints have 48.
+     - Interface corrected.
+     - Document only
+   * - R5-10
+     - minor
+     - Nothing tied the gated RTL to release 1.0: equivalence proves the netlist equal to the new RTL, not to release 1.0.
+     - Lockstep bench against release 1.0 (section 13), and the gated netlist checked for equivalence against release 1.0's RTL where the checker can take it.
+     - ``make lockstep``, ``runs/clock-gating.rst``
+

@@ -28,8 +28,8 @@ Port            Dir   Width    Description
 ``hrst_n``      in    1        fabric reset, active low, synchronous to ``hclk``
 ``scan_en``     in    1        scan shift enable
 ``test_mode``   in    1        test mode, 0 in functional operation
-``scan_in``     in    32       scan chain inputs
-``scan_out``    out   32       scan chain outputs (0 until the chains are stitched)
+``scan_in``     in    48       scan chain inputs
+``scan_out``    out   48       scan chain outputs (0 until the chains are stitched)
 =============== ===== ======== ===================================================
 
 1.2 Coefficient input (``clk``)

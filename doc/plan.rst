@@ -84,8 +84,8 @@ covers the two-stage synchronizers (3 ``hclk`` cycles with the edge
 uncertainty), the four-phase toggle of either handshake (at most 8 cycles of the
 slower clock) and the registered ``rst_n`` tree (2 ``clk`` cycles).
 
-A clock gate's enable is forced on while its domain is in reset, so gated
-registers see the synchronous reset.
+A clock gate of registers with a synchronous reset is forced open while its
+domain is in reset, so that they see the reset (section 12.4).
 
 2.3 Modes
 ---------
@@ -678,8 +678,9 @@ most 1,000 flip-flops each and never end on a synchronizer's first stage. The
 RTL declares ``scan_en``, ``test_mode``, ``scan_in[47:0]`` and
 ``scan_out[47:0]`` with the outputs tied low, and the flow swaps and stitches
 the flip-flops by script. After the clock tree is built the chains are
-ordered along its leaves, gated leaves included, so that a chain steps from
-one leaf to the next.
+ordered along its leaves. A chain passes through every register of one gate
+before it steps to the next gate, so that few shift paths cross between two
+gated branches, whose common clock path is short.
 
 12.2 Gating rule
 ----------------
@@ -694,7 +695,8 @@ release 1.0.
 
 - It holds its value in more than half of the cycles of its clock.
 - It has at least 12 registers. A gate costs about as much power as 2 to 3
-  registers clocked in every cycle.
+  registers clocked in every cycle, and 12 is the chosen threshold that keeps
+  the gate count near 370.
 - Its load condition is decoded from flip-flops of the block or from a port
   whose input delay leaves the margin of section 12.5.
 
@@ -758,11 +760,12 @@ Last-position totals and sign-hiding      1,086      load in 95% of cycles
 searches that load on every step
 Feed registers of the scan (``cf_*``)     84         load in 95% of cycles
 Table store of the context loader         3,584      already behind its own gate, open in 9.7% of cycles
-Configuration and counter crossings       about 190  their qualified load is what the crossing check
-(``regs``)                                           reads, and the whole fabric domain is 187 registers
+Configuration and counter crossings,      about 350  their qualified load is what the crossing check
+both sides (``regs``, among them the                 reads, and the whole fabric domain is 187 registers
+counter snapshot of 160 at ``clk``)
 Synchronizers and the reset tree          20         never gated
-Control registers under an enable shared  about 690  a gate would cost more than the registers
-by fewer than 12 registers
+Control registers under an enable shared  about 690  below the chosen threshold of 12 registers a gate
+by fewer than 12 registers                           (together about 0.5 mW at most)
 ========================================= ========== =====================================================
 
 12.4 Reset and test
@@ -781,23 +784,44 @@ capture the gates follow their functional enables.
 ------------------
 
 A gate sits above its registers in the clock tree, so its clock pin sees the
-edge earlier than the registers by the gate's own delay and the subtree
-below it, about 100 ps at SS. Its enable must also meet the ICG's setup of
-about 60 ps at SS. With the 35 ps uncertainty and the 5% derate, an enable
-that starts at a flip-flop's output must arrive within about 1,000 ps of
-the edge at the gate, against about 1,100 ps for a register's data input.
-Every enable of section 12.2 is decoded from flip-flops in a few levels of
-logic, with two exceptions that the layout's timing is held to: the
-last-position search's restart (a 52-bit compare) and the scan's group emit
-(through the fill and the context loader). The skid gates take
-``coef_valid``, ``ctx_valid``, ``lvl_ready`` and ``cost_ready``, whose input
-delays of 500 and 560 ps leave about 400 ps.
+edge about 100 ps earlier at SS than its registers do, and more behind a
+buffered subtree. With the 5% derate, the smaller common-path credit and the
+ICG's enable setup of about 60 ps (a flip-flop's is about 23 ps), an enable
+has about 140 ps less of the cycle than a data input into the same
+registers: about 1,035 ps from the clock edge at SS against 1,177 ps. In
+release 1.0 each of these enables drove the select of its registers'
+feedback multiplexers, which saved about 25 ps of that path. Every enable
+of section 12.2 is decoded from flip-flops in a few levels of logic, but the
+gating check at SS decides: an enable with less than 50 ps of setup slack
+after placement is listed with its figure and fixed at its cause. Two
+enables are known to be long, the last-position search's restart (a 52-bit
+compare) and the scan's group emit (through the fill and the context
+loader). The skid gates take ``coef_valid``, ``ctx_valid``, ``lvl_ready``
+and ``cost_ready``, whose input delays are 500, 560, 500 and 680 ps, which
+leaves about 355 ps at the worst.
 
 The context loop closes in one cycle with no exception, as before. Its
 state registers are not gated, and the registers that start the loop's
-paths stay on the lane clock's leaves.
+paths stay on the lane clock's leaves. The last-position contexts
+(``last_zero``, ``last_one``) are gated but start paths into ``rate_q``
+within 10 ps of release 1.0's worst setup paths, so those paths are
+compared with release 1.0 after placement.
 
-12.6 Placement and clock tree
+12.6 Power
+----------
+
+In release 1.0 a register with a load enable takes about 0.95 uW on the
+workload whether it loads or not, most of it at its clock pin, and one
+behind a closed gate about 0.2 uW. On average about 20,500 of the gated
+registers hold in a cycle, so the registers are expected to fall by about
+13 mW, less about 1 mW for the 370 gates. The clock tree below each gate is idle
+while the gate is closed, which takes a further share of the 12.6 mW, and
+removing the 23,000 feedback multiplexers lowers the other logic. The
+target is 75.0 mW at most on the workload, against 88.3 mW in release 1.0.
+The estimate is checked on the first gated layout before the layout is
+closed.
+
+12.7 Placement and clock tree
 -----------------------------
 
 The gates are placed by the placer with the other cells, which pulls each
@@ -823,3 +847,9 @@ previous CTU is processed, and the outputs are never held back. The run prints
 ``FIGURE coefficients_per_cycle``, counted from the first coefficient beat
 accepted to the last level beat sent, and a latency run prints
 ``FIGURE level_latency_excess_cycles``.
+
+A change that must keep the function in every cycle, such as the clock gates
+of section 12, is also run against release 1.0 (commit 2f9bd92) in the
+lockstep bench (``tests/lockstep``): both designs get the same inputs,
+among them random stalls, register accesses and each reset alone and in
+mid-traffic, and every output port is compared in every cycle of its clock.
