@@ -97,6 +97,64 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ==========================================================================
+# Clock gates
+# ==========================================================================
+
+# A register is gated when its clock net is driven, through clock buffers
+# alone, by a clock gate's output.
+proc gated_clock {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+            return 1
+        }
+        if {![string match BUF* [$master getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set registers 0
+set gated 0
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+        lappend gates [$inst getName]
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+        incr registers
+        if {[gated_clock [[$inst findITerm CLK] getNet]]} {
+            incr gated
+        }
+    }
+}
+puts $figures ""
+puts $figures [format "Clock gates %d, registers %d, behind a gate %d (%.1f%%)" [llength $gates] $registers \
+    $gated [expr {100.0 * $gated / $registers}]]
+
+set enable_pins {}
+foreach gate $gates {
+    lappend enable_pins [get_pins $gate/ENA]
+}
+report_paths $figures "Five worst clock gate enables, setup at SS (ps)" [lrange \
+    [find_timing_paths -to $enable_pins -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
+    -sort_by_slack] 0 4]
+report_paths $figures "Five worst clock gate enables, hold at FF (ps)" [lrange \
+    [find_timing_paths -to $enable_pins -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
+    -sort_by_slack] 0 4]
+
+# ==========================================================================
 # Worst paths
 # ==========================================================================
 
