@@ -7,6 +7,7 @@ module rdoq_buffer_alloc
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Word writes from the dispatcher
   input  logic               dw_valid,
@@ -140,8 +141,6 @@ module rdoq_buffer_alloc
       units         <= '0;
       entries       <= '0;
       queued        <= '0;
-      tail_slot     <= '0;
-      tail_base     <= '0;
       tail_entry    <= 1'b0;
       open_valid    <= 1'b0;
       ls_free_words <= 9'd256;
@@ -151,14 +150,6 @@ module rdoq_buffer_alloc
       units      <= units_next;
       entries    <= entries_next;
       queued     <= queued_next;
-
-      if (reserve) begin
-        tail_slot <= tail_slot + 7'd1;
-        tail_base <= tail_base + reserve_span;
-      end else if (abort) begin
-        tail_slot <= tail_slot - 7'd1;
-        tail_base <= tail_base - abort_span;
-      end
 
       if (reserve && reserve_size == 2'd3) begin
         tail_entry <= !tail_entry;
@@ -178,6 +169,32 @@ module rdoq_buffer_alloc
     end
   end
 
+  // Ring tail
+  logic tail_load;
+  logic tail_clk;
+
+  assign tail_load = !rst_n || reserve || abort;
+
+  rdoq_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    if (!rst_n) begin
+      tail_slot <= '0;
+      tail_base <= '0;
+    end else if (reserve) begin
+      tail_slot <= tail_slot + 7'd1;
+      tail_base <= tail_base + reserve_span;
+    end else begin
+      tail_slot <= tail_slot - 7'd1;
+      tail_base <= tail_base - abort_span;
+    end
+  end
+
   assign ls_queued       = queued;
   assign reserve_pointer = tail_slot;
   assign unit_abort      = abort;
@@ -188,15 +205,46 @@ module rdoq_buffer_alloc
 
   logic [1:0] slot_size [64];
 
-  always_ff @(posedge clk) begin
-    if (reserve) begin
-      open_base <= tail_base;
-      open_size <= reserve_size;
-      slot_size[tail_slot[5:0]] <= reserve_size;
-    end
+  // Slot sizes, in blocks of eight slots. Registers without a reset take no
+  // reset term, so they hold exactly as before.
+  for (genvar block = 0; block < 8; block++) begin : g_slot_gate
+    logic block_load;
+    logic block_clk;
 
-    if (reserve && reserve_size == 2'd3) begin
-      entry_params[tail_entry] <= dw_params;
+    assign block_load = reserve && tail_slot[5:3] == 3'(block);
+
+    rdoq_clock_gate u_block_gate (
+      .clk         (clk),
+      .enable      (block_load),
+      .test_enable (scan_en),
+      .gated_clk   (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (tail_slot[2:0] == 3'(slot)) begin
+          slot_size[8*block + slot] <= reserve_size;
+        end
+      end
+    end
+  end
+
+  // 32x32 parameter entries
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry_gate
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = reserve && reserve_size == 2'd3 && tail_entry == 1'(entry);
+
+    rdoq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_params[entry] <= dw_params;
     end
   end
 
@@ -236,11 +284,24 @@ module rdoq_buffer_alloc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reserve) begin
-      params_address <= tail_base + unit_words(reserve_size);
-      params_value   <= dw_params;
-    end
+  // Open unit and parameter word
+  logic reserve_load;
+  logic reserve_clk;
+
+  assign reserve_load = reserve;
+
+  rdoq_clock_gate u_reserve_gate (
+    .clk         (clk),
+    .enable      (reserve_load),
+    .test_enable (scan_en),
+    .gated_clk   (reserve_clk)
+  );
+
+  always_ff @(posedge reserve_clk) begin
+    open_base      <= tail_base;
+    open_size      <= reserve_size;
+    params_address <= tail_base + unit_words(reserve_size);
+    params_value   <= dw_params;
   end
 
   assign recent_params = params_value;
@@ -311,11 +372,23 @@ module rdoq_buffer_alloc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_take) begin
-      fifo_address[fifo_tail] <= word_address;
-      fifo_data[fifo_tail]    <= dw_data;
-      fifo_last[fifo_tail]    <= dw_last;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_fifo_gate
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = word_take && fifo_tail == 1'(entry);
+
+    rdoq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_address[entry] <= word_address;
+      fifo_data[entry]    <= dw_data;
+      fifo_last[entry]    <= dw_last;
     end
   end
 

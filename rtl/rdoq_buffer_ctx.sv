@@ -5,6 +5,7 @@
 module rdoq_buffer_ctx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Table words from the loader
   input  logic        cw_valid,
@@ -68,10 +69,23 @@ module rdoq_buffer_ctx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_address[queue_tail] <= cw_addr;
-      queue_data[queue_tail]    <= cw_data;
+  // Queue entries
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue_gate
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = queue_push && queue_tail == 2'(entry);
+
+    rdoq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_address[entry] <= cw_addr;
+      queue_data[entry]    <= cw_data;
     end
   end
 

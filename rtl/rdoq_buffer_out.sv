@@ -7,6 +7,7 @@ module rdoq_buffer_out
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // Finished units
   input  logic [6:0]      record_pointer,
@@ -212,23 +213,39 @@ module rdoq_buffer_out
     end
   end
 
+  // Output pointers
+  logic pointer_load;
+  logic pointer_clk;
+
+  assign pointer_load = !rst_n || out_advance;
+
+  rdoq_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (!rst_n) begin
+      out_pointer <= '0;
+      out_base    <= '0;
+      out_entry   <= 1'b0;
+    end else begin
+      out_pointer <= out_pointer + 7'd1;
+      out_base    <= out_base + out_span;
+      out_entry   <= out_entry ^ (out_size == 2'd3);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_pointer  <= '0;
-      out_base     <= '0;
-      out_entry    <= 1'b0;
       size_known   <= 1'b0;
       unit_valid   <= 1'b0;
       unit_fetch   <= 1'b0;
       cost_moved   <= 1'b0;
       words_issued <= 1'b0;
     end else begin
-      if (out_advance) begin
-        out_pointer <= out_pointer + 7'd1;
-        out_base    <= out_base + out_span;
-        out_entry   <= out_entry ^ (out_size == 2'd3);
-      end
-
       size_known <= !out_advance;
       unit_fetch <= record_read && read_grant;
 
@@ -259,17 +276,34 @@ module rdoq_buffer_out
     end
 
     if (unit_load) begin
-      unit_cost       <= record[63:0];
-      unit_tag        <= record[47:40];
-      unit_coded      <= record[58];
-      unit_last_group <= record[69:64];
-      unit_scan       <= record[71:70];
-      word            <= early_loaded ? 7'd2 : 7'd0;
-      word_zero       <= early_loaded ? early_zero : !record[58];
+      word      <= early_loaded ? 7'd2 : 7'd0;
+      word_zero <= early_loaded ? early_zero : !record[58];
     end else if (beat_issue) begin
       word      <= word_next;
       word_zero <= zero_next;
     end
+  end
+
+  // Unit record. Registers without a reset take no reset term, so they hold
+  // exactly as before.
+  logic unit_record_load;
+  logic unit_record_clk;
+
+  assign unit_record_load = unit_load;
+
+  rdoq_clock_gate u_unit_record_gate (
+    .clk         (clk),
+    .enable      (unit_record_load),
+    .test_enable (scan_en),
+    .gated_clk   (unit_record_clk)
+  );
+
+  always_ff @(posedge unit_record_clk) begin
+    unit_cost       <= record[63:0];
+    unit_tag        <= record[47:40];
+    unit_coded      <= record[58];
+    unit_last_group <= record[69:64];
+    unit_scan       <= record[71:70];
   end
 
   // ==========================================================================
@@ -334,21 +368,45 @@ module rdoq_buffer_out
     pipe_first <= word == 7'd0;
     pipe_last  <= word == word_final;
     pipe_tag   <= unit_tag;
+  end
 
-    if (early_take) begin
-      fifo_data[0]  <= early_levels[127:0];
-      fifo_first[0] <= 1'b1;
-      fifo_last[0]  <= 1'b0;
-      fifo_tag[0]   <= early_tag;
-      fifo_data[1]  <= early_levels[255:128];
-      fifo_first[1] <= 1'b0;
-      fifo_last[1]  <= out_size == 2'd0;
-      fifo_tag[1]   <= early_tag;
-    end else if (pipe_valid) begin
-      fifo_data[fifo_tail]  <= pipe_zero ? 128'd0 : read_data;
-      fifo_first[fifo_tail] <= pipe_first;
-      fifo_last[fifo_tail]  <= pipe_last;
-      fifo_tag[fifo_tail]   <= pipe_tag;
+  // FIFO entries. An early pair and a read in flight never coincide.
+  for (genvar entry = 0; entry < 3; entry++) begin : g_fifo_gate
+    logic entry_load;
+    logic entry_clk;
+
+    rdoq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (entry < 2) begin : g_early
+      assign entry_load = early_take || pipe_valid && fifo_tail == 2'(entry);
+
+      always_ff @(posedge entry_clk) begin
+        if (early_take) begin
+          fifo_data[entry]  <= early_levels[128*entry +: 128];
+          fifo_first[entry] <= entry == 0;
+          fifo_last[entry]  <= entry == 1 && out_size == 2'd0;
+          fifo_tag[entry]   <= early_tag;
+        end else begin
+          fifo_data[entry]  <= pipe_zero ? 128'd0 : read_data;
+          fifo_first[entry] <= pipe_first;
+          fifo_last[entry]  <= pipe_last;
+          fifo_tag[entry]   <= pipe_tag;
+        end
+      end
+    end else begin : g_read
+      assign entry_load = pipe_valid && fifo_tail == 2'(entry);
+
+      always_ff @(posedge entry_clk) begin
+        fifo_data[entry]  <= pipe_zero ? 128'd0 : read_data;
+        fifo_first[entry] <= pipe_first;
+        fifo_last[entry]  <= pipe_last;
+        fifo_tag[entry]   <= pipe_tag;
+      end
     end
   end
 
@@ -366,10 +424,20 @@ module rdoq_buffer_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (unit_valid && !cost_moved && (!lc_valid || lc_ready)) begin
-      lc_data <= unit_cost;
-    end
+  logic cost_load;
+  logic cost_clk;
+
+  assign cost_load = unit_valid && !cost_moved && (!lc_valid || lc_ready);
+
+  rdoq_clock_gate u_cost_gate (
+    .clk         (clk),
+    .enable      (cost_load),
+    .test_enable (scan_en),
+    .gated_clk   (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    lc_data <= unit_cost;
   end
 
   // ==========================================================================

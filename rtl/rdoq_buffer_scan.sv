@@ -7,6 +7,7 @@ module rdoq_buffer_scan
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Queued units
   input  logic [6:0]         commit_pointer,
@@ -233,9 +234,6 @@ module rdoq_buffer_scan
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seq_pointer <= '0;
-      seq_base    <= '0;
-      seq_entry   <= 1'b0;
       size_known  <= 1'b0;
       unit_valid  <= 1'b0;
       params_wait <= 1'b0;
@@ -243,12 +241,6 @@ module rdoq_buffer_scan
       outstanding <= '0;
       gd_valid    <= 1'b0;
     end else begin
-      if (seq_advance) begin
-        seq_pointer <= seq_pointer + 7'd1;
-        seq_base    <= seq_base + seq_span;
-        seq_entry   <= seq_entry ^ (scan_size == 2'd3);
-      end
-
       size_known  <= !seq_advance;
       params_wait <= params_read_grant;
 
@@ -272,33 +264,98 @@ module rdoq_buffer_scan
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (seq_advance) begin
-      unit_base <= seq_base;
-      unit_slot <= seq_pointer;
-    end
+  // Sequence pointers
+  logic seq_load;
+  logic seq_clk;
 
+  assign seq_load = !rst_n || seq_advance;
+
+  rdoq_clock_gate u_seq_gate (
+    .clk         (clk),
+    .enable      (seq_load),
+    .test_enable (scan_en),
+    .gated_clk   (seq_clk)
+  );
+
+  always_ff @(posedge seq_clk) begin
+    if (!rst_n) begin
+      seq_pointer <= '0;
+      seq_base    <= '0;
+      seq_entry   <= 1'b0;
+    end else begin
+      seq_pointer <= seq_pointer + 7'd1;
+      seq_base    <= seq_base + seq_span;
+      seq_entry   <= seq_entry ^ (scan_size == 2'd3);
+    end
+  end
+
+  // Unit place. Registers without a reset take no reset term, so they hold
+  // exactly as before.
+  logic unit_place_load;
+  logic unit_place_clk;
+
+  assign unit_place_load = seq_advance;
+
+  rdoq_clock_gate u_unit_place_gate (
+    .clk         (clk),
+    .enable      (unit_place_load),
+    .test_enable (scan_en),
+    .gated_clk   (unit_place_clk)
+  );
+
+  always_ff @(posedge unit_place_clk) begin
+    unit_base <= seq_base;
+    unit_slot <= seq_pointer;
+  end
+
+  // Unit parameters
+  logic unit_params_load;
+  logic unit_params_clk;
+
+  assign unit_params_load = fetch_entry || fetch_recent || params_wait;
+
+  rdoq_clock_gate u_unit_params_gate (
+    .clk         (clk),
+    .enable      (unit_params_load),
+    .test_enable (scan_en),
+    .gated_clk   (unit_params_clk)
+  );
+
+  always_ff @(posedge unit_params_clk) begin
     if (fetch_entry) begin
       unit_params <= entry_params[seq_entry];
     end else if (fetch_recent) begin
       unit_params <= recent_params;
-    end else if (params_wait) begin
+    end else begin
       unit_params <= read_data[$bits(unit_params_t)-1:0];
     end
+  end
 
-    if (emit) begin
-      group_index   <= walk_index - 6'd1;
-      group_x       <= walk_previous[5:3];
-      group_y       <= walk_previous[2:0];
-      gd_unit_first <= !started;
-      gd_unit_last  <= walk_index == 6'd0;
-      gd_index      <= walk_index;
-      gd_raster     <= walk_raster;
-      gd_xs         <= walk_x;
-      gd_ys         <= walk_y;
-      gd_params     <= unit_params;
-      gd_slot       <= unit_slot;
-    end
+  // Descriptor and walk position
+  logic descriptor_load;
+  logic descriptor_clk;
+
+  assign descriptor_load = emit;
+
+  rdoq_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (descriptor_load),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    group_index   <= walk_index - 6'd1;
+    group_x       <= walk_previous[5:3];
+    group_y       <= walk_previous[2:0];
+    gd_unit_first <= !started;
+    gd_unit_last  <= walk_index == 6'd0;
+    gd_index      <= walk_index;
+    gd_raster     <= walk_raster;
+    gd_xs         <= walk_x;
+    gd_ys         <= walk_y;
+    gd_params     <= unit_params;
+    gd_slot       <= unit_slot;
   end
 
   // ==========================================================================
@@ -332,10 +389,25 @@ module rdoq_buffer_scan
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      queue_address[queue_tail] <= unit_base + {1'b0, walk_raster, 1'b0};
-      queue_scan[queue_tail]    <= unit_scan;
+  // The three entries share one gate, as an entry holds only 10 bits.
+  logic queue_load;
+  logic queue_clk;
+
+  assign queue_load = emit && queue_tail != 2'd3;
+
+  rdoq_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    for (int index = 0; index < 3; index++) begin
+      if (queue_tail == 2'(index)) begin
+        queue_address[index] <= unit_base + {1'b0, walk_raster, 1'b0};
+        queue_scan[index]    <= unit_scan;
+      end
     end
   end
 
@@ -423,19 +495,32 @@ module rdoq_buffer_scan
       buffer_scan[fill_select] <= queue_scan[queue_head];
     end
 
-    if (capture_valid) begin
-      if (capture_half) begin
-        buffer_data[capture_select][255:128] <= read_data;
-      end else begin
-        buffer_data[capture_select][127:0] <= read_data;
-      end
-    end
-
     if (feed_load) begin
       cf_coef <= buffer_data[feed_select][{feed_place, 4'd0} +: 16];
       cf_pos  <= feed_position;
       cf_xp   <= feed_place[1:0];
       cf_yp   <= feed_place[3:2];
+    end
+  end
+
+  // Buffer halves
+  for (genvar select = 0; select < 2; select++) begin : g_buffer_gate
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic half_load;
+      logic half_clk;
+
+      assign half_load = capture_valid && capture_select == 1'(select) && capture_half == 1'(half);
+
+      rdoq_clock_gate u_half_gate (
+        .clk         (clk),
+        .enable      (half_load),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+      );
+
+      always_ff @(posedge half_clk) begin
+        buffer_data[select][128*half +: 128] <= read_data;
+      end
     end
   end
 

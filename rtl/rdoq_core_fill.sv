@@ -7,6 +7,7 @@ module rdoq_core_fill
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // Group descriptors
   input  logic                       gd_valid,
@@ -238,9 +239,6 @@ module rdoq_core_fill
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      if (gd_unit_first) begin
-        unit_params <= gd_params;
-      end
       prev_xs <= gd_xs;
       prev_ys <= gd_ys;
     end
@@ -249,17 +247,50 @@ module rdoq_core_fill
       preload_slot <= pv_slot;
       preload_bank <= pv_params.bank;
     end
+  end
 
-    if (accept || preload) begin
-      info_unit_first[fill_id] <= take_first;
-      info_unit_last[fill_id]  <= take_last;
-      info_index[fill_id]      <= take_index;
-      info_raster[fill_id]     <= take_raster;
-      info_xs[fill_id]         <= take_xs;
-      info_ys[fill_id]         <= take_ys;
-      info_prev_right[fill_id] <= !take_first && prev_xs == take_xs + 3'd1 && prev_ys == take_ys;
-      info_prev_below[fill_id] <= !take_first && prev_xs == take_xs && prev_ys == take_ys + 3'd1;
-      info_params[fill_id]     <= take_params;
+  // Unit parameters. Registers without a reset get no reset term in their
+  // gate enables, so they load in the same cycles as before, reset or not.
+  logic unit_params_load;
+  logic unit_params_clk;
+
+  assign unit_params_load = accept && gd_unit_first;
+
+  rdoq_clock_gate u_unit_params_gate (
+    .clk         (clk),
+    .enable      (unit_params_load),
+    .test_enable (scan_en),
+    .gated_clk   (unit_params_clk)
+  );
+
+  always_ff @(posedge unit_params_clk) begin
+    unit_params <= gd_params;
+  end
+
+  // Group information, one gate per buffer
+  for (genvar b = 0; b < 2; b++) begin : g_info_gate
+    logic info_load;
+    logic info_clk;
+
+    assign info_load = (accept || preload) && fill_id == 1'(b);
+
+    rdoq_clock_gate u_info_gate (
+      .clk         (clk),
+      .enable      (info_load),
+      .test_enable (scan_en),
+      .gated_clk   (info_clk)
+    );
+
+    always_ff @(posedge info_clk) begin
+      info_unit_first[b] <= take_first;
+      info_unit_last[b]  <= take_last;
+      info_index[b]      <= take_index;
+      info_raster[b]     <= take_raster;
+      info_xs[b]         <= take_xs;
+      info_ys[b]         <= take_ys;
+      info_prev_right[b] <= !take_first && prev_xs == take_xs + 3'd1 && prev_ys == take_ys;
+      info_prev_below[b] <= !take_first && prev_xs == take_xs && prev_ys == take_ys + 3'd1;
+      info_params[b]     <= take_params;
     end
   end
 
@@ -471,10 +502,25 @@ module rdoq_core_fill
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (product_write) begin
-      for (int i = 0; i < 4; i++) begin
-        ctx_table[fill_buffer][product_word][i] <= ctx_product[i];
+  // Table entries, one gate per word of each buffer
+  for (genvar b = 0; b < 2; b++) begin : g_ctx_table_buffer
+    for (genvar w = 0; w < 9; w++) begin : g_ctx_table_gate
+      logic ctx_table_load;
+      logic ctx_table_clk;
+
+      assign ctx_table_load = product_write && fill_buffer == 1'(b) && product_word == 4'(w);
+
+      rdoq_clock_gate u_ctx_table_gate (
+        .clk         (clk),
+        .enable      (ctx_table_load),
+        .test_enable (scan_en),
+        .gated_clk   (ctx_table_clk)
+      );
+
+      always_ff @(posedge ctx_table_clk) begin
+        for (int i = 0; i < 4; i++) begin
+          ctx_table[b][w][i] <= ctx_product[i];
+        end
       end
     end
   end
@@ -486,15 +532,37 @@ module rdoq_core_fill
   logic [1:0][4:0][15:0] last_zero;
   logic [1:0][4:0][15:0] last_one;
 
-  always_ff @(posedge clk) begin
-    if (data_kind == KIND_LASTX || data_kind == KIND_LASTY) begin
-      for (int h = 0; h < 2; h++) begin
-        for (int j = 0; j < 5; j++) begin
-          if (3'(2 * data_index) + 3'(h) == 3'(j) + {2'd0, last_odd}) begin
-            last_zero[data_kind == KIND_LASTY][j] <= cr_data[32*h +: 16];
-            last_one[data_kind == KIND_LASTY][j]  <= cr_data[32*h+16 +: 16];
-          end
-        end
+  // Each read brings two consecutive contexts, in the low and high halves
+  logic [4:0] last_low;
+  logic [4:0] last_high;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      last_low[j]  = 3'(2 * data_index) == 3'(j) + {2'd0, last_odd};
+      last_high[j] = 3'(2 * data_index) + 3'd1 == 3'(j) + {2'd0, last_odd};
+    end
+  end
+
+  // One gate per context of each axis. The low and high halves never match
+  // the same context, so the high half alone selects the data.
+  for (genvar a = 0; a < 2; a++) begin : g_last_context_axis
+    for (genvar j = 0; j < 5; j++) begin : g_last_context_gate
+      logic last_context_load;
+      logic last_context_clk;
+
+      assign last_context_load = data_kind == (a == 1 ? KIND_LASTY : KIND_LASTX)
+                              && (last_low[j] || last_high[j]);
+
+      rdoq_clock_gate u_last_context_gate (
+        .clk         (clk),
+        .enable      (last_context_load),
+        .test_enable (scan_en),
+        .gated_clk   (last_context_clk)
+      );
+
+      always_ff @(posedge last_context_clk) begin
+        last_zero[a][j] <= last_high[j] ? cr_data[32 +: 16] : cr_data[0 +: 16];
+        last_one[a][j]  <= last_high[j] ? cr_data[48 +: 16] : cr_data[16 +: 16];
       end
     end
   end
@@ -628,9 +696,27 @@ module rdoq_core_fill
     .p   (last_product)
   );
 
-  always_ff @(posedge clk) begin
-    if (last_valid) begin
-      last_table[fill_buffer][last_axis][last_place] <= last_product;
+  // Table entries, one gate per place of each axis and buffer
+  for (genvar b = 0; b < 2; b++) begin : g_last_table_buffer
+    for (genvar a = 0; a < 2; a++) begin : g_last_table_axis
+      for (genvar p = 0; p < 4; p++) begin : g_last_table_gate
+        logic last_table_load;
+        logic last_table_clk;
+
+        assign last_table_load = last_valid && fill_buffer == 1'(b) && last_axis == 1'(a)
+                              && last_place == 2'(p);
+
+        rdoq_clock_gate u_last_table_gate (
+          .clk         (clk),
+          .enable      (last_table_load),
+          .test_enable (scan_en),
+          .gated_clk   (last_table_clk)
+        );
+
+        always_ff @(posedge last_table_clk) begin
+          last_table[b][a][p] <= last_product;
+        end
+      end
     end
   end
 

@@ -5,6 +5,7 @@
 module rdoq_cost_last (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Position record
   input  logic               record_valid,
@@ -139,11 +140,22 @@ module rdoq_cost_last (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (restart) begin
-      group_best <= partial;
-      group_best_pos <= step_pos;
-    end
+  // Group best, gated on restart. Its 52-bit compare makes a long enable path.
+  logic group_best_load;
+  logic group_best_clk;
+
+  assign group_best_load = restart;
+
+  rdoq_clock_gate u_group_best_gate (
+    .clk         (clk),
+    .enable      (group_best_load),
+    .test_enable (scan_en),
+    .gated_clk   (group_best_clk)
+  );
+
+  always_ff @(posedge group_best_clk) begin
+    group_best <= partial;
+    group_best_pos <= step_pos;
   end
 
   // ==========================================================================
@@ -158,6 +170,8 @@ module rdoq_cost_last (
   logic               group_flag;
   logic               group_zero;
   logic [SUM_W-1:0]   empty_total;
+  logic               empty_total_load;
+  logic               empty_total_clk;
 
   // The zeroing terms are read only in cycle 1, the empty total until cycle 4
   always_ff @(posedge clk) begin
@@ -165,9 +179,19 @@ module rdoq_cost_last (
     keep_total <= group_chosen_next + (unit_last ? '0 : GROUP_W'(csbf_one_cost));
     group_flag <= loop_flag;
     group_zero <= unit_last;
-    if (record_valid && unit_last) begin
-      empty_total <= unit_uncoded_next;
-    end
+  end
+
+  assign empty_total_load = record_valid && unit_last;
+
+  rdoq_clock_gate u_empty_total_gate (
+    .clk         (clk),
+    .enable      (empty_total_load),
+    .test_enable (scan_en),
+    .gated_clk   (empty_total_clk)
+  );
+
+  always_ff @(posedge empty_total_clk) begin
+    empty_total <= unit_uncoded_next;
   end
 
   // Cycle 1: zeroing, and the totals of the group's best and of the running
@@ -223,13 +247,28 @@ module rdoq_cost_last (
     end
   end
 
+  // Running best total. Its valid bit and win keep their reset and stay on
+  // the lane clock, because they are too few for a gate of their own.
+  logic running_load;
+  logic running_clk;
+
+  assign running_load = group_end[2];
+
+  rdoq_clock_gate u_running_gate (
+    .clk         (clk),
+    .enable      (running_load),
+    .test_enable (scan_en),
+    .gated_clk   (running_clk)
+  );
+
+  always_ff @(posedge running_clk) begin
+    running <= win_now ? group_total : running_next;
+  end
+
   always_ff @(posedge clk) begin
-    if (group_end[2]) begin
-      running <= win_now ? group_total : running_next;
-      if (win_now) begin
-        best_group <= end_group;
-        best_pos <= group_last_pos;
-      end
+    if (group_end[2] && win_now) begin
+      best_group <= end_group;
+      best_pos <= group_last_pos;
     end
   end
 
@@ -241,10 +280,20 @@ module rdoq_cost_last (
   assign changes_base = end_unit_first ? '0 : changes;
   assign normal_change = zeroed ? '0 : DELTA_W'(normal_delta);
 
-  always_ff @(posedge clk) begin
-    if (group_end[3]) begin
-      changes <= win ? DELTA_W'(last_delta) : changes_base + normal_change;
-    end
+  logic changes_load;
+  logic changes_clk;
+
+  assign changes_load = group_end[3];
+
+  rdoq_clock_gate u_changes_gate (
+    .clk         (clk),
+    .enable      (changes_load),
+    .test_enable (scan_en),
+    .gated_clk   (changes_clk)
+  );
+
+  always_ff @(posedge changes_clk) begin
+    changes <= win ? DELTA_W'(last_delta) : changes_base + normal_change;
   end
 
   // Cycle 4: unit total, taken by the record queue in cycle 5

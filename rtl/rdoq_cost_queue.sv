@@ -10,6 +10,7 @@ module rdoq_cost_queue #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
@@ -42,9 +43,22 @@ module rdoq_cost_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[tail] <= push_data;
+  // Entries, one gate each
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry_gate
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push && tail == POINTER_W'(k);
+
+    rdoq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[k] <= push_data;
     end
   end
 

@@ -5,6 +5,7 @@
 module rdoq_cost_sdh (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               sdh_enable,
 
   // Position in stage 1
@@ -48,6 +49,9 @@ module rdoq_cost_sdh (
   } change_t;
 
   localparam change_t NO_CHANGE = '0;
+
+  // Bits below the valid bit
+  localparam int PAYLOAD_W = $bits(change_t) - 1;
 
   // ==========================================================================
   // Helpers
@@ -158,10 +162,10 @@ module rdoq_cost_sdh (
       last_started <= 1'b0;
     end else if (step_valid) begin
       normal_all <= keep_first(normal_all_base, any_change);
-      normal_above <= normal_above_base;
+      normal_above.valid <= normal_above_base.valid;
       last_all <= keep_first(last_all_base, any_change);
-      last_above <= last_above_base;
-      lowest <= lowest_base;
+      last_above.valid <= last_above_base.valid;
+      lowest.valid <= lowest_base.valid;
       zero_below <= zero_below_base;
       normal_parity <= normal_parity_base;
       last_parity <= last_parity_base;
@@ -174,9 +178,9 @@ module rdoq_cost_sdh (
 
       // New lowest nonzero
       if (step_nonzero) begin
-        normal_above <= normal_all_base;
-        last_above <= last_all_base;
-        lowest <= lowest_change;
+        normal_above.valid <= normal_all_base.valid;
+        last_above.valid <= last_all_base.valid;
+        lowest.valid <= lowest_change.valid;
         zero_below <= NO_CHANGE;
         lowest_pos <= step_pos;
         lowest_sign <= step_sign;
@@ -190,12 +194,51 @@ module rdoq_cost_sdh (
       // New best last position
       if (step_restart) begin
         last_all <= lowest_change;
-        last_above <= NO_CHANGE;
+        last_above.valid <= NO_CHANGE.valid;
         last_parity <= step_magnitude_odd;
         last_top <= step_pos;
         last_started <= 1'b1;
       end
     end
+  end
+
+  // Payloads of normal_above, last_above and lowest. They change only on a new
+  // group, a new lowest nonzero or a restart, and are gated on those steps. The
+  // valid bits stay above with the reset, and the payloads load only out of reset.
+  // A gated step that is not at a nonzero starts a group, so it clears them.
+  logic lowest_load;
+  logic lowest_clk;
+  logic last_above_load;
+  logic last_above_clk;
+
+  assign lowest_load = rst_n && step_valid && (step_group_first || step_nonzero);
+  assign last_above_load = rst_n && step_valid && (step_group_first || step_nonzero || step_restart);
+
+  rdoq_clock_gate u_lowest_gate (
+    .clk         (clk),
+    .enable      (lowest_load),
+    .test_enable (scan_en),
+    .gated_clk   (lowest_clk)
+  );
+
+  always_ff @(posedge lowest_clk) begin
+    normal_above[PAYLOAD_W-1:0] <= step_nonzero ? normal_all_base[PAYLOAD_W-1:0]
+                                                : NO_CHANGE[PAYLOAD_W-1:0];
+    lowest[PAYLOAD_W-1:0] <= step_nonzero ? lowest_change[PAYLOAD_W-1:0] : NO_CHANGE[PAYLOAD_W-1:0];
+  end
+
+  // Restart is a long enable path, through the 52-bit compare of the last
+  // position search.
+  rdoq_clock_gate u_last_above_gate (
+    .clk         (clk),
+    .enable      (last_above_load),
+    .test_enable (scan_en),
+    .gated_clk   (last_above_clk)
+  );
+
+  always_ff @(posedge last_above_clk) begin
+    last_above[PAYLOAD_W-1:0] <= (step_nonzero && !step_restart) ? last_all_base[PAYLOAD_W-1:0]
+                                                                  : NO_CHANGE[PAYLOAD_W-1:0];
   end
 
   // ==========================================================================

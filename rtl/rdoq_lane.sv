@@ -128,6 +128,7 @@ module rdoq_lane
   rdoq_lane_buffer u_buffer (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .dw_valid           (dw_valid),
     .dw_ready           (dw_ready),
     .dw_data            (dw_data),
@@ -227,6 +228,7 @@ module rdoq_lane
   rdoq_lane_core u_core (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .gd_valid       (gd_valid),
     .gd_ready       (gd_ready),
     .gd_unit_first  (gd_unit_first),
@@ -283,6 +285,7 @@ module rdoq_lane
   rdoq_lane_cost u_cost (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg_sdh        (cfg_sdh),
     .pr_valid       (pr_valid),
     .pr_unit_first  (pr_unit_first),

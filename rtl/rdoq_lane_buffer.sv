@@ -7,6 +7,7 @@ module rdoq_lane_buffer
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // Word writes from the dispatcher
   input  logic          dw_valid,
@@ -121,6 +122,7 @@ module rdoq_lane_buffer
   rdoq_buffer_alloc u_alloc (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .dw_valid        (dw_valid),
     .dw_ready        (dw_ready),
     .dw_data         (dw_data),
@@ -171,6 +173,7 @@ module rdoq_lane_buffer
   rdoq_buffer_scan u_scan (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .commit_pointer      (commit_pointer),
     .scan_slot           (scan_slot),
     .scan_size           (scan_size),
@@ -247,25 +250,14 @@ module rdoq_lane_buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flight_head    <= '0;
-      flight_tail    <= '0;
-      flight_count   <= '0;
-      record_pointer <= '0;
-      record_base    <= '0;
-      record_entry   <= 1'b0;
-      busy           <= 1'b0;
+      flight_tail  <= '0;
+      flight_count <= '0;
+      busy         <= 1'b0;
     end else begin
       flight_count <= flight_count + {3'd0, unit_start} - {3'd0, record_take};
 
       if (unit_start) begin
         flight_tail <= flight_tail + 3'd1;
-      end
-
-      if (record_take) begin
-        flight_head    <= flight_head + 3'd1;
-        record_pointer <= record_pointer + 7'd1;
-        record_base    <= record_base + record_span;
-        record_entry   <= record_entry ^ (record_size == 2'd3);
       end
 
       // The reserve itself opens the gate, so that the core sees the
@@ -274,10 +266,55 @@ module rdoq_lane_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (unit_start) begin
-      flight_size[flight_tail] <= start_size;
-      flight_scan[flight_tail] <= start_scan;
+  // Record pointers
+  logic record_load;
+  logic record_clk;
+
+  assign record_load = !rst_n || record_take;
+
+  rdoq_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (!rst_n) begin
+      flight_head    <= '0;
+      record_pointer <= '0;
+      record_base    <= '0;
+      record_entry   <= 1'b0;
+    end else begin
+      flight_head    <= flight_head + 3'd1;
+      record_pointer <= record_pointer + 7'd1;
+      record_base    <= record_base + record_span;
+      record_entry   <= record_entry ^ (record_size == 2'd3);
+    end
+  end
+
+  // Flight entries, in blocks of four. Registers without a reset take no
+  // reset term, so they hold exactly as before.
+  for (genvar block = 0; block < 2; block++) begin : g_flight_gate
+    logic block_load;
+    logic block_clk;
+
+    assign block_load = unit_start && flight_tail[2] == 1'(block);
+
+    rdoq_clock_gate u_block_gate (
+      .clk         (clk),
+      .enable      (block_load),
+      .test_enable (scan_en),
+      .gated_clk   (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+      for (int index = 0; index < 4; index++) begin
+        if (flight_tail[1:0] == 2'(index)) begin
+          flight_size[4*block + index] <= start_size;
+          flight_scan[4*block + index] <= start_scan;
+        end
+      end
     end
   end
 
@@ -294,9 +331,21 @@ module rdoq_lane_buffer
   assign record_word  = {record_scan, rc_last_group, 5'd0, rc_coded, rc_last, rc_tag, rc_cost};
   assign record_write = rc_valid && record_known && record_size != 2'd3;
 
-  always_ff @(posedge clk) begin
-    if (record_take && record_size == 2'd3) begin
-      entry_record[record_entry] <= record_word;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry_gate
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = record_take && record_size == 2'd3 && record_entry == 1'(entry);
+
+    rdoq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_record[entry] <= record_word;
     end
   end
 
@@ -311,6 +360,7 @@ module rdoq_lane_buffer
   rdoq_buffer_out u_out (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .record_pointer (record_pointer),
     .out_slot       (out_slot),
     .out_size       (out_size),
@@ -411,6 +461,7 @@ module rdoq_lane_buffer
   rdoq_buffer_ctx u_ctx (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .cw_valid     (cw_valid),
     .cw_ready     (cw_ready),
     .cw_addr      (cw_addr),

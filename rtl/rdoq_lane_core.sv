@@ -7,6 +7,7 @@ module rdoq_lane_core
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Group descriptors
   input  logic         gd_valid,
@@ -90,6 +91,7 @@ module rdoq_lane_core
   rdoq_core_fill u_fill (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .gd_valid        (gd_valid),
     .gd_ready        (gd_ready),
     .gd_unit_first   (gd_unit_first),
@@ -156,11 +158,30 @@ module rdoq_lane_core
   logic [5:0]  flag_raster;
   logic        flag_value;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_flags <= '0;
-    end else if (flag_write) begin
-      group_flags[flag_raster] <= flag_value;
+  // Blocks of 16 flags, one gate each
+  for (genvar k = 0; k < 4; k++) begin : g_group_flags_gate
+    logic group_flags_load;
+    logic group_flags_clk;
+
+    assign group_flags_load = !rst_n || (flag_write && flag_raster[5:4] == 2'(k));
+
+    rdoq_clock_gate u_group_flags_gate (
+      .clk         (clk),
+      .enable      (group_flags_load),
+      .test_enable (scan_en),
+      .gated_clk   (group_flags_clk)
+    );
+
+    always_ff @(posedge group_flags_clk) begin
+      if (!rst_n) begin
+        group_flags[16*k +: 16] <= '0;
+      end else begin
+        for (int r = 16 * k; r < 16 * k + 16; r++) begin
+          if (flag_write && flag_raster == 6'(r)) begin
+            group_flags[r] <= flag_value;
+          end
+        end
+      end
     end
   end
 

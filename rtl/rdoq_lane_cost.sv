@@ -10,6 +10,7 @@ module rdoq_lane_cost
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               cfg_sdh,
 
   // Position records
@@ -212,14 +213,24 @@ module rdoq_lane_cost
   assign record_level = record_sign ? -record_magnitude : record_magnitude;
   assign record_nonzero = record_magnitude != '0;
 
-  // Level slot, one decoded write enable a position. A variable part-select
-  // on the left side is avoided because some simulators of the word-level
-  // netlist mishandle its negative shift.
-  always_ff @(posedge clk) begin
-    for (int position = 0; position < 16; position++) begin
-      if (record_valid && record_position_raster == position[3:0]) begin
-        slot[15*position +: 15] <= record_level;
-      end
+  // Level slot, one gate a position. A variable part-select on the left side
+  // is avoided because some simulators of the word-level netlist mishandle
+  // its negative shift.
+  for (genvar position = 0; position < 16; position++) begin : g_slot_gate
+    logic slot_load;
+    logic slot_clk;
+
+    assign slot_load = record_valid && record_position_raster == 4'(position);
+
+    rdoq_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot[15*position +: 15] <= record_level;
     end
   end
 
@@ -265,14 +276,28 @@ module rdoq_lane_cost
     end
   end
 
+  // Group end fields
+  logic end_load;
+  logic end_clk;
+
+  assign end_load = record_valid && record_group_last;
+
+  rdoq_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (end_load),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    end_group <= record_group;
+    end_raster <= record_group_raster;
+    end_scan <= record_scan;
+    end_unit_first <= first_group;
+    end_unit_last <= record_unit_last;
+  end
+
   always_ff @(posedge clk) begin
-    if (record_valid && record_group_last) begin
-      end_group <= record_group;
-      end_raster <= record_group_raster;
-      end_scan <= record_scan;
-      end_unit_first <= first_group;
-      end_unit_last <= record_unit_last;
-    end
     if (record_valid && record_unit_last) begin
       end_tag <= unit_tag;
     end
@@ -280,11 +305,20 @@ module rdoq_lane_cost
 
   // Cycle 1: the slot is refilled by the next group from this cycle on
   logic [239:0] group_levels;
+  logic         group_levels_load;
+  logic         group_levels_clk;
 
-  always_ff @(posedge clk) begin
-    if (group_end[1]) begin
-      group_levels <= slot;
-    end
+  assign group_levels_load = group_end[1];
+
+  rdoq_clock_gate u_group_levels_gate (
+    .clk         (clk),
+    .enable      (group_levels_load),
+    .test_enable (scan_en),
+    .gated_clk   (group_levels_clk)
+  );
+
+  always_ff @(posedge group_levels_clk) begin
+    group_levels <= slot;
   end
 
   // ==========================================================================
@@ -320,6 +354,7 @@ module rdoq_lane_cost
   rdoq_cost_sdh u_sdh (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .sdh_enable         (cfg_sdh),
     .step_valid         (step_valid),
     .step_group_first   (step_group_first),
@@ -353,6 +388,7 @@ module rdoq_lane_cost
   rdoq_cost_last u_last (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .record_valid       (record_valid),
     .unit_first         (record_unit_first),
     .unit_last          (record_unit_last),
@@ -444,12 +480,21 @@ module rdoq_lane_cost
   // Last group kept for the rewrite after the unit decision
   logic [239:0] best_levels;
   logic [5:0]   best_raster;
+  logic         best_load;
+  logic         best_clk;
 
-  always_ff @(posedge clk) begin
-    if (group_end[3] && !end_unit_last && win) begin
-      best_levels <= build_result;
-      best_raster <= end_raster;
-    end
+  assign best_load = group_end[3] && !end_unit_last && win;
+
+  rdoq_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (best_load),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_levels <= build_result;
+    best_raster <= end_raster;
   end
 
   // The final levels of group 0 are offered to the output as they are built.
@@ -514,6 +559,7 @@ module rdoq_lane_cost
   ) u_wb_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (wb_push),
     .push_data  (wb_entry),
     .pop        (wb_pop),
@@ -528,6 +574,7 @@ module rdoq_lane_cost
   ) u_rc_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (rc_push),
     .push_data  (rc_entry),
     .pop        (rc_pop),
