@@ -130,6 +130,7 @@ module rdoq #(
   ) coef_skid (
     .clk       (clk),
     .rst_n     (reset_n[RESET_DISPATCH]),
+    .scan_en   (scan_en),
     .in_valid  (coef_valid),
     .in_ready  (coef_ready),
     .in_data   ({coef_tag, coef_scan, coef_lambda, coef_qp, coef_comp, coef_size,
@@ -153,6 +154,7 @@ module rdoq #(
   ) ctx_skid (
     .clk       (clk),
     .rst_n     (reset_n[RESET_CONTEXT]),
+    .scan_en   (scan_en),
     .in_valid  (ctx_valid),
     .in_ready  (ctx_ready),
     .in_data   ({ctx_table, ctx_last, ctx_first, ctx_data}),
@@ -173,6 +175,7 @@ module rdoq #(
   ) lvl_skid (
     .clk       (clk),
     .rst_n     (reset_n[RESET_OUTPUT]),
+    .scan_en   (scan_en),
     .in_valid  (lvl_buf_valid),
     .in_ready  (lvl_buf_ready),
     .in_data   ({lvl_buf_tag, lvl_buf_last, lvl_buf_first, lvl_buf_data}),
@@ -190,6 +193,7 @@ module rdoq #(
   ) cost_skid (
     .clk       (clk),
     .rst_n     (reset_n[RESET_OUTPUT]),
+    .scan_en   (scan_en),
     .in_valid  (cost_buf_valid),
     .in_ready  (cost_buf_ready),
     .in_data   (cost_buf_data),
@@ -239,6 +243,7 @@ module rdoq #(
   ) dispatch (
     .clk            (clk),
     .rst_n          (reset_n[RESET_DISPATCH]),
+    .scan_en        (scan_en),
     .coef_valid     (coef_buf_valid),
     .coef_ready     (coef_buf_ready),
     .coef_data      (coef_buf_data),
@@ -383,6 +388,7 @@ module rdoq #(
   ) out_merge (
     .clk        (clk),
     .rst_n      (reset_n[RESET_OUTPUT]),
+    .scan_en    (scan_en),
     .ord_valid  (ord_valid),
     .ord_lane   (ord_lane),
     .ord_free   (ord_free),

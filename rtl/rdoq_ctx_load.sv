@@ -307,7 +307,20 @@ module rdoq_ctx_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Copy ends, one gate for all lanes
+  logic copy_last_load;
+  logic copy_last_clk;
+
+  assign copy_last_load = |copy_join;
+
+  rdoq_clock_gate u_copy_last_gate (
+    .clk         (clk),
+    .enable      (copy_last_load),
+    .test_enable (scan_en),
+    .gated_clk   (copy_last_clk)
+  );
+
+  always_ff @(posedge copy_last_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (copy_join[lane]) begin
         copy_last[lane] <= (join_word == 6'd0) ? STORE_LAST : join_word - 6'd1;
@@ -334,11 +347,25 @@ module rdoq_ctx_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and data. word_last loads with them but has a reset and only
+  // three bits, so it stays on clk with word_pending.
+  logic cw_load;
+  logic cw_clk;
+
+  assign cw_load = word_forward || copy_issue;
+
+  rdoq_clock_gate u_cw_gate (
+    .clk         (clk),
+    .enable      (cw_load),
+    .test_enable (scan_en),
+    .gated_clk   (cw_clk)
+  );
+
+  always_ff @(posedge cw_clk) begin
     if (word_forward) begin
       cw_addr <= load_start ? {start_bank, 6'd0} : {load_table[0], word_index};
       cw_data <= ctx_data;
-    end else if (copy_issue) begin
+    end else begin
       cw_addr <= {load_table[0], store_head};
       cw_data <= store_word[0];
     end
@@ -408,11 +435,24 @@ module rdoq_ctx_load #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unit_count <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
+  // One gate for the two banks of a lane
+  logic [LANES-1:0] unit_count_load;
+  logic [LANES-1:0] unit_count_clk;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_unit_count_gate
+    assign unit_count_load[lane] = !rst_n || count_up[lane] != count_down[lane];
+
+    rdoq_clock_gate u_unit_count_gate (
+      .clk         (clk),
+      .enable      (unit_count_load[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (unit_count_clk[lane])
+    );
+
+    always_ff @(posedge unit_count_clk[lane]) begin
+      if (!rst_n) begin
+        unit_count[lane] <= '0;
+      end else begin
         for (int bank = 0; bank < 2; bank++) begin
           if (count_up[lane][bank] && !count_down[lane][bank]) begin
             unit_count[lane][bank] <= unit_count[lane][bank] + 1'b1;

@@ -10,6 +10,7 @@ module rdoq_dispatch #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // Coefficient beats
   input  logic                       coef_valid,
@@ -304,20 +305,42 @@ module rdoq_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (admit) begin
-      unit_params <= beat_params;
-      unit_lane   <= lane_chosen;
-    end
+  // Unit parameters
+  logic unit_load;
+  logic unit_clk;
+
+  assign unit_load = admit;
+
+  rdoq_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_load),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    unit_params <= beat_params;
+    unit_lane   <= lane_chosen;
   end
 
   // Even rows wait here for the odd row below them. The first beat of a
-  // 4x4 unit waits in the same place for the second.
-  always_ff @(posedge clk) begin
-    if (admit) begin
-      even_row[0] <= coef_data;
-    end else if (step && !beat_words) begin
-      even_row[chunk] <= coef_data;
+  // 4x4 unit waits in the same place for the second. Admission and a step
+  // never meet, because one is taken outside a unit and the other inside.
+  logic [3:0] even_row_load;
+  logic [3:0] even_row_clk;
+
+  for (genvar c = 0; c < 4; c++) begin : g_even_row_gate
+    assign even_row_load[c] = admit && c == 0 || step && !beat_words && chunk == 2'(c);
+
+    rdoq_clock_gate u_even_row_gate (
+      .clk         (clk),
+      .enable      (even_row_load[c]),
+      .test_enable (scan_en),
+      .gated_clk   (even_row_clk[c])
+    );
+
+    always_ff @(posedge even_row_clk[c]) begin
+      even_row[c] <= coef_data;
     end
   end
 
@@ -353,11 +376,22 @@ module rdoq_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (push && write_ptr == 2'(k)) begin
-        slot[k] <= entry;
-      end
+  // Queue slots
+  logic [DEPTH-1:0] slot_load;
+  logic [DEPTH-1:0] slot_clk;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_slot_gate
+    assign slot_load[k] = push && write_ptr == 2'(k);
+
+    rdoq_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[k])
+    );
+
+    always_ff @(posedge slot_clk[k]) begin
+      slot[k] <= entry;
     end
   end
 
@@ -447,7 +481,20 @@ module rdoq_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Output word
+  logic dw_load;
+  logic dw_clk;
+
+  assign dw_load = take_word || bypass;
+
+  rdoq_clock_gate u_dw_gate (
+    .clk         (clk),
+    .enable      (dw_load),
+    .test_enable (scan_en),
+    .gated_clk   (dw_clk)
+  );
+
+  always_ff @(posedge dw_clk) begin
     if (take_word) begin
       dw_data   <= half ? head.data[255:128] : head.data[127:0];
       dw_word   <= half ? high_word : head.word;
@@ -455,7 +502,7 @@ module rdoq_dispatch #(
       dw_last   <= half && head.last;
       dw_params <= head.params;
       dw_lane   <= head.lane;
-    end else if (bypass) begin
+    end else begin
       dw_data   <= entry.data[127:0];
       dw_word   <= entry.word;
       dw_first  <= entry.first;

@@ -9,6 +9,7 @@ module rdoq_out_merge #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // Unit order from the dispatcher
   input  logic                           ord_valid,
@@ -64,9 +65,32 @@ module rdoq_out_merge #(
   logic [POINTER_BITS-1:0] level_used;
   logic [POINTER_BITS-1:0] cost_used;
 
-  always_ff @(posedge clk) begin
-    if (ord_valid) begin
-      order_lane[write_pointer[INDEX_BITS-1:0]] <= ord_lane;
+  // Entries are gated in blocks of eight, 16 bits a gate
+  localparam int ENTRY_BITS    = 3;
+  localparam int BLOCK_ENTRIES = 1 << ENTRY_BITS;
+  localparam int BLOCKS        = DEPTH / BLOCK_ENTRIES;
+  localparam int BLOCK_BITS    = INDEX_BITS - ENTRY_BITS;
+
+  logic [BLOCKS-1:0] order_lane_load;
+  logic [BLOCKS-1:0] order_lane_clk;
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_order_lane_gate
+    assign order_lane_load[block] = ord_valid
+                                 && write_pointer[INDEX_BITS-1:ENTRY_BITS] == BLOCK_BITS'(block);
+
+    rdoq_clock_gate u_order_lane_gate (
+      .clk         (clk),
+      .enable      (order_lane_load[block]),
+      .test_enable (scan_en),
+      .gated_clk   (order_lane_clk[block])
+    );
+
+    always_ff @(posedge order_lane_clk[block]) begin
+      for (int entry = block * BLOCK_ENTRIES; entry < (block + 1) * BLOCK_ENTRIES; entry++) begin
+        if (ord_valid && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(entry)) begin
+          order_lane[entry] <= ord_lane;
+        end
+      end
     end
   end
 
@@ -164,13 +188,23 @@ module rdoq_out_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (level_take) begin
-      lvl_data  <= level_data;
-      lvl_first <= level_first;
-      lvl_last  <= level_last;
-      lvl_tag   <= level_tag;
-    end
+  logic lvl_load;
+  logic lvl_clk;
+
+  assign lvl_load = level_take;
+
+  rdoq_clock_gate u_lvl_gate (
+    .clk         (clk),
+    .enable      (lvl_load),
+    .test_enable (scan_en),
+    .gated_clk   (lvl_clk)
+  );
+
+  always_ff @(posedge lvl_clk) begin
+    lvl_data  <= level_data;
+    lvl_first <= level_first;
+    lvl_last  <= level_last;
+    lvl_tag   <= level_tag;
   end
 
   // ------------------------------------------------------------------------
@@ -232,17 +266,39 @@ module rdoq_out_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cost_take) begin
-      cost_data <= cost_lane_data;
-    end
+  logic cost_data_load;
+  logic cost_data_clk;
+
+  assign cost_data_load = cost_take;
+
+  rdoq_clock_gate u_cost_data_gate (
+    .clk         (clk),
+    .enable      (cost_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (cost_data_clk)
+  );
+
+  always_ff @(posedge cost_data_clk) begin
+    cost_data <= cost_lane_data;
   end
 
   // Cost beats sent at the block's port, after the output skid buffer
-  always_ff @(posedge clk) begin
+  logic units_out_load;
+  logic units_out_clk;
+
+  assign units_out_load = !rst_n || cost_sent;
+
+  rdoq_clock_gate u_units_out_gate (
+    .clk         (clk),
+    .enable      (units_out_load),
+    .test_enable (scan_en),
+    .gated_clk   (units_out_clk)
+  );
+
+  always_ff @(posedge units_out_clk) begin
     if (!rst_n) begin
       units_out <= '0;
-    end else if (cost_sent) begin
+    end else begin
       units_out <= units_out + 32'd1;
     end
   end

@@ -7,6 +7,7 @@ module rdoq_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -55,21 +56,43 @@ module rdoq_skid #(
 
   // Output data, reset so that the sideband bits at the block's ports are
   // never unknown while valid is low
-  always_ff @(posedge clk) begin
+  logic out_data_load;
+  logic out_data_clk;
+
+  assign out_data_load = !rst_n || out_free && (spare_valid || in_fire);
+
+  rdoq_clock_gate u_out_data_gate (
+    .clk         (clk),
+    .enable      (out_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
     if (!rst_n) begin
       out_data <= '0;
-    end else if (out_free && spare_valid) begin
+    end else if (spare_valid) begin
       out_data <= spare_data;
-    end else if (out_free && in_fire) begin
+    end else begin
       out_data <= in_data;
     end
   end
 
-  // Spare data
-  always_ff @(posedge clk) begin
-    if (!out_free && in_fire) begin
-      spare_data <= in_data;
-    end
+  // Spare data. It has no reset, so its gate opens on the load alone.
+  logic spare_data_load;
+  logic spare_data_clk;
+
+  assign spare_data_load = !out_free && in_fire;
+
+  rdoq_clock_gate u_spare_data_gate (
+    .clk         (clk),
+    .enable      (spare_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_data_clk)
+  );
+
+  always_ff @(posedge spare_data_clk) begin
+    spare_data <= in_data;
   end
 
 endmodule
