@@ -10,8 +10,14 @@
 
 set utilization        0.54
 set utilization_limit  0.70
+
+# Outline fixed at RTL freeze: the L core sized for release 1.0's cells at
+# the target utilization, 2.16 um inside the die on every side
+set core_width         256.824
+set core_height        220.320
+set core_notch_width   65.016
+set core_notch_height  40.230
 set slvt_limit         0.35
-set aspect_ratio       1.1667
 set notch_width        65.0
 set notch_height       40.0
 set core_margin        2.16

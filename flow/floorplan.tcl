@@ -14,10 +14,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core size
 # ==========================================================================
 
-# The L core holds the synthesized cells and the macros at the target
-# utilization. The outer box keeps the plan's aspect ratio around the fixed
-# notch, and is made tall enough that the coefficient SRAMs leave the corner
-# zone free below the notch.
+# The outline was sized at RTL freeze for the cells of release 1.0 at the
+# target utilization (specification, section 10), and stays fixed, so that
+# every later release is a drop-in for the chip. The cell area is recorded
+# for the utilization check.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,7 +29,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
@@ -38,25 +37,11 @@ foreach lib [[ord::get_db] getLibs] {
         set row_height [expr {double([$found getHeight]) / $dbu}]
     }
 }
-set coef_height [expr {double([[[ord::get_db] findMaster $coef_ram] getHeight]) / $dbu}]
 
-set height [expr {sqrt(($l_area + $notch_width * $notch_height) / $aspect_ratio)}]
-set least  [expr {$notch_height + $coef_height + $corner_zone + 2 * $macro_halo}]
-if {$height < $least} {
-    set height $least
-}
-set width  [expr {($l_area + $notch_width * $notch_height) / $height}]
-
-proc snap {value step} {
-    return [expr {ceil($value / $step - 1e-6) * $step}]
-}
-
-# The height is a whole number of 8-row steps (2.16 um), on which the M4
-# tracks and the rows meet, so that the SRAMs' M4 pins sit on tracks.
-set width         [snap $width $site_width]
-set height        [snap $height [expr {8 * $row_height}]]
-set notch_w       [snap $notch_width $site_width]
-set notch_h       [snap $notch_height $row_height]
+set width   $core_width
+set height  $core_height
+set notch_w $core_notch_width
+set notch_h $core_notch_height
 
 set core_x0 $core_margin
 set core_y0 $core_margin

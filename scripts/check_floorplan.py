@@ -180,15 +180,24 @@ def check_outline(report, design, figures, config):
 
 
 def check_utilization(report, design, masters, figures, config):
-    """The core is sized for the synthesized cells and the macros at the
-    target utilization. Scan flops and repair add cells later, which must
-    still leave room for the clock tree and hold buffers."""
-    core = ((figures["core_x1"] - figures["core_x0"]) * (figures["core_y1"] - figures["core_y0"])
-            - (figures["core_x1"] - figures["inner_x"]) * (figures["core_y1"] - figures["inner_y"]))
+    """The core is the outline fixed at RTL freeze, sized for release 1.0's
+    cells at the target utilization, and a later netlist must fit it at no
+    more than that utilization. Scan flops and repair add cells later, which
+    must still leave room for the clock tree and hold buffers."""
+    width = figures["core_x1"] - figures["core_x0"]
+    height = figures["core_y1"] - figures["core_y0"]
+    notch = (figures["core_x1"] - figures["inner_x"], figures["core_y1"] - figures["inner_y"])
+    frozen = (config["core_width"], config["core_height"], config["core_notch_width"], config["core_notch_height"])
+    misses = [f"{value:.3f} um against {fixed:.3f} um" for value, fixed in zip((width, height) + notch, frozen)
+              if abs(value - fixed) > 0.0005]
+    report.check("core as fixed at RTL freeze", misses,
+                 f"{width:.3f} x {height:.3f} um, notch {notch[0]:.3f} x {notch[1]:.3f} um")
+
+    core = width * height - notch[0] * notch[1]
     target = config["utilization"]
     sized = (figures["cell_area"] + figures["macro_area"]) / core
-    misses = [] if abs(sized - target) <= 0.01 else [f"{100 * sized:.1f}% against {100 * target:.0f}%"]
-    report.check("core sized for the synthesized design", misses,
+    misses = [] if sized <= target + 0.01 else [f"{100 * sized:.1f}% over {100 * target:.0f}%"]
+    report.check("synthesized design within the target utilization", misses,
                  f"{100 * sized:.1f}% of {core:.0f} um2 on the L core")
 
     cells = macros = 0.0
