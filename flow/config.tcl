@@ -93,8 +93,16 @@ set top_signal_layer   M7
 # Placement
 # ==========================================================================
 
-set place_density      0.60
+# Release 1.0 placed 23,800 um2 of synthesized cells at 0.60. Clock gating
+# took 12.5% of that area away in the same outline, and at 0.60 the cells
+# then gathered in lane 1's centre, where global routing overflowed. The
+# density is lowered in the same proportion, so the cells spread as before.
+set place_density      0.53
 set loop_registers     *.u_loop.state*
+
+# Start box of the output merge, west of the corner zone below the notch
+set merge_width        40.0
+set merge_height       80.0
 
 # ==========================================================================
 # Clock tree and repair
@@ -114,10 +122,12 @@ set scan_reorder       1
 # ==========================================================================
 
 # Share of each layer's tracks that global routing leaves to the detailed
-# router. M2 to M4 keep a quarter for pin access and vias. M5 to M7 reach
-# no cell pin, and over an SRAM M6 is the only horizontal layer left, so a
-# quarter there overfilled the gcells at lane 1's SRAM corners.
-set route_adjustment   {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
+# router. M3 keeps a quarter for pin access and vias, and the horizontal
+# M2 and M4 a fifth: with a quarter, the clock-gated design left one gcell
+# of lane 1's rate logic one horizontal track over. M5 to M7 reach no cell
+# pin, and over an SRAM M6 is the only horizontal layer left, so a quarter
+# there overfilled the gcells at lane 1's SRAM corners.
+set route_adjustment   {M2 0.20 M3 0.25 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
 
 # ==========================================================================
 # Fill

@@ -54,6 +54,33 @@ foreach lane $lanes index {0 1 2} {
     puts "place: lane $index ([string trimright $lane .]) starts with [llength $cells] cells in its stripe"
 }
 
+# The output merge starts below the notch's horizontal inner edge, where
+# the level pins leave, clear of the corner zone. Started at the die's
+# centre, as the placer's own start has it, it stayed in lane 1's stripe,
+# where the three lanes' level buses and its queue overflowed global routing.
+set merge {}
+foreach inst [$block getInsts] {
+    if {[string first "out_merge." [$inst getName]] == 0} {
+        lappend merge $inst
+    }
+}
+if {![llength $merge]} {
+    error "place: no cell belongs to the output merge"
+}
+set x0 [expr {$inner_x - $merge_width - $corner_zone}]
+set y0 [expr {$inner_y - $merge_height}]
+set columns [expr {max(1, int(ceil(sqrt([llength $merge] * $merge_width / $merge_height))))}]
+set rows [expr {max(1, int(ceil(double([llength $merge]) / $columns)))}]
+set position 0
+foreach inst $merge {
+    set x [expr {$x0 + ($position % $columns + 0.5) * $merge_width / $columns}]
+    set y [expr {$y0 + ($position / $columns + 0.5) * $merge_height / $rows}]
+    $inst setLocation [microns $x] [microns $y]
+    $inst setPlacementStatus PLACED
+    incr position
+}
+puts "place: the output merge starts with [llength $merge] cells below the notch"
+
 # ==========================================================================
 # Placement
 # ==========================================================================
@@ -66,8 +93,10 @@ global_placement -skip_initial_place -density $place_density -routability_driven
 source $flow_dir/scan_stitch.tcl
 
 # The timing-driven placement starts again from these places, now with the
-# chains and the scan enable in the netlist.
-global_placement -timing_driven -incremental -density $place_density
+# chains and the scan enable in the netlist. It spreads cells where routes
+# would crowd too, since without that it gathered lane 1's buffer logic
+# again at the corner of its coefficient SRAM, where global routing overflowed.
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 global_connect
 
 save_design global_place
