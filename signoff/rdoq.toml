@@ -88,6 +88,22 @@ from   = ["regs.config_crossing.request_value"]
 to     = ["regs.config_crossing.cfg_sdh"]
 reason = "the value is held from its request toggle until the acknowledge returns, and cfg_sdh loads when the synchronized request changes"
 
+# Goals of release 1.1 beside the specification's: 15% less power than
+# release 1.0's 88.3 mW on the same workload, no more cells than its
+# 164,751, and its exact cycle count, so that clock gating changes no cycle
+[[goal]]
+figure = "power_mw"
+max    = 75.0
+
+[[goal]]
+figure = "synth_cells"
+max    = 164751
+
+[[goal]]
+figure = "bench_cycles"
+min    = 21425
+max    = 21425
+
 # Power
 [power]
 mode     = "func"
@@ -142,7 +158,7 @@ release = true
 
 [[fault]]
 name    = "swapped_gate"
-build   = "python3 tests/faults/edit_netlist.py build/rdoq/final.v coef_skid._0827_ --cell OR2x2_ASAP7_75t_L"
+build   = "python3 tests/faults/edit_netlist.py build/rdoq/final.v coef_skid._0532_ --cell OR2x2_ASAP7_75t_L"
 command = "make -o build/rdoq/final.def equivalence-final THREADS=2"
 says    = "equivalence_final failed"
 needs   = ["build/rdoq/final.v", "build/rdoq/stages/*"]
