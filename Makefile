@@ -150,27 +150,28 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 # Hand-off views: abstract, netlist, parasitics of the minimum and maximum
 # RC corners, constraints and a timing model for each corner, each corner
 # in a session of its own. The abstract's obstructions are then cut to the
-# L outline, and the models get a hold guard band.
+# L outline, and the models get setup and hold guard bands.
 #
 # A top drives the model's clock pin as a bare capacitance, where the
-# block's clock port has a long RC wire to its first buffer, so the clock
-# reaches the model about 2.5 ps early and the model's hold read up to
-# 3.2 ps kinder than flat timing (record of the views check, section 4.1).
+# block's clock port has a long RC wire to its first buffer, so the model's
+# hold read up to 3.2 ps and its input setup on hclk up to 2.2 ps kinder
+# than flat timing (record of the views check, sections 4.1 and 4.4).
 #
 # hrst_n reaches the clk domain only at a synchronizer's first stage, an
 # exception that the model writer leaves out, so its clk arcs are removed
 # and the models time it against hclk alone, as the block does.
-VIEW_HOLD_MARGIN := 5
+VIEW_HOLD_MARGIN  := 5
+VIEW_SETUP_MARGIN := 3
 
 $(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc \
-                            scripts/lef_outline.py scripts/lib_hold_margin.py scripts/lib_drop_arcs.py
+                            scripts/lef_outline.py scripts/lib_guard_band.py scripts/lib_drop_arcs.py
 	@for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner $(call layout,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
 	    tail -1 $(BUILD)/views_$$corner.log; \
 	done
 	python3 scripts/lef_outline.py $(BUILD)/views/rdoq.lef --def $(BUILD)/final.def
-	python3 scripts/lib_hold_margin.py --margin $(VIEW_HOLD_MARGIN) $(BUILD)/views/rdoq_ss.lib \
+	python3 scripts/lib_guard_band.py --hold $(VIEW_HOLD_MARGIN) --setup $(VIEW_SETUP_MARGIN) $(BUILD)/views/rdoq_ss.lib \
 	    $(BUILD)/views/rdoq_tt.lib $(BUILD)/views/rdoq_ff.lib
 	python3 scripts/lib_drop_arcs.py --arc hrst_n:clk $(BUILD)/views/rdoq_ss.lib \
 	    $(BUILD)/views/rdoq_tt.lib $(BUILD)/views/rdoq_ff.lib
@@ -312,6 +313,19 @@ lockstep: $(MODELS)/fakeram_256x128.v
 	echo "lockstep $$runs runs, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	status=$$(( runs == 0 || failed > 0 )); \
 	if [ $$status -eq 0 ]; then echo "LOCKSTEP PASS"; else echo "LOCKSTEP FAIL"; fi; exit $$status
+
+# Every clock gate added since release 1.0 stuck open and stuck closed, each
+# mutant in a copy of the RTL run through the lockstep bench, then through
+# the testbench. A mutant that no run catches fails the target, unless
+# tests/lockstep/gate_equivalents.txt gives the reason it is equivalent.
+GATE_MUTANTS      ?= build/gate_mutants
+GATE_MUTANT_JOBS  ?= 6
+
+.PHONY: gate-mutants
+gate-mutants: $(MODELS)/fakeram_256x128.v
+	python3 tests/lockstep/gate_mutants.py --out $(GATE_MUTANTS) --release $(LOCKSTEP_RELEASE) \
+	    --jobs $(GATE_MUTANT_JOBS) --threads 2 --sram-model $(MODELS)/fakeram_256x128.v \
+	    --build-command '$(call verilate,)'
 
 # Scan shift through every chain of the stitched netlist, in both clock
 # domains. SCAN_NETLIST may name a changed copy of the netlist.

@@ -132,7 +132,7 @@ def load_shares(map_path, saif_path):
             fail(f"load counter {name} is missing from {saif_path}")
         return toggles[name]
 
-    edges, roots, gates, registers = {}, {}, {}, {}
+    edges, roots, gates, parts = {}, {}, {}, {}
     for line in read_lines(map_path):
         fields = line.split()
         if not fields or len(fields) != MAP_FIELDS.get(fields[0]):
@@ -143,23 +143,42 @@ def load_shares(map_path, saif_path):
             gates[fields[3]] = fields[1]
             roots[fields[3]] = fields[2]
         elif fields[0] == "enable":
-            if fields[1] in registers:
-                fail(f"register {fields[1]} has bits on two clocks")
-            registers[fields[1]] = {"clock": fields[2], "enabled": fields[3] == "yes", "bits": 0, "loads": 0}
-        elif fields[1] not in registers:
+            parts[(fields[1], fields[2])] = {"enabled": fields[3] == "yes", "bits": 0, "loads": 0}
+        elif (fields[1], fields[2]) not in parts:
             fail(f"map line before the register's enable line: {line!r}")
         elif fields[0] == "load":
-            registers[fields[1]]["bits"] += int(fields[3])
-            registers[fields[1]]["loads"] += int(fields[3]) * count(fields[4])
+            parts[(fields[1], fields[2])]["bits"] += int(fields[3])
+            parts[(fields[1], fields[2])]["loads"] += int(fields[3]) * count(fields[4])
         else:
-            registers[fields[1]]["any"] = count(fields[3])
-    for name, register in registers.items():
-        clock = register["clock"]
-        if "any" not in register or clock not in edges or roots.get(clock, clock) not in edges:
+            parts[(fields[1], fields[2])]["any"] = count(fields[3])
+
+    # A register of several entries may sit behind several gates, and gates
+    # behind a lane's gate. Its shares count the cycles of the root clock.
+    def root(clock):
+        while clock in roots:
+            clock = roots[clock]
+        return clock
+
+    registers = {}
+    for (name, clock), part in parts.items():
+        if "any" not in part or clock not in edges or root(clock) not in edges:
             fail(f"map gives no count of loads or clock edges for {name}")
-        register["cycles"] = edges[roots.get(clock, clock)]
-        register["gate"] = gates.get(clock, "")
-        register["open"] = edges[clock] / register["cycles"]
+        register = registers.setdefault(name, {"clock": clock, "enabled": False, "bits": 0, "loads": 0,
+                                               "any": 0, "open": 0.0, "gates": set(), "root": root(clock)})
+        if register["root"] != root(clock):
+            fail(f"register {name} has bits on two clocks")
+        register["enabled"] |= part["enabled"]
+        register["bits"] += part["bits"]
+        register["loads"] += part["loads"]
+        register["any"] = max(register["any"], part["any"])
+        register["open"] += part["bits"] * edges[clock]
+        if clock in gates:
+            register["gates"].add(gates[clock])
+    for name, register in registers.items():
+        register["cycles"] = edges[register["root"]]
+        register["open"] /= max(register["bits"], 1) * register["cycles"]
+        register["gate"] = " ".join(sorted(register["gates"])) if len(register["gates"]) < 2 \
+            else f"{len(register['gates'])} gates"
     return registers
 
 
@@ -363,9 +382,9 @@ def main():
         "Loads    RTL run of +test=workload with a counter on every load enable (Yosys opt_dff enables)",
         "",
         "Register groups by power at TT, the three lanes summed. Load is the share of clock cycles in which",
-        "a bit loads, Any the share in which any bit of the register loads, Open the share in which the",
-        "register's clock gate is open. An asterisk marks a register whose enable synthesis and the RTL",
-        "view judge differently."] + \
+        "a bit loads, Any the share in which any bit of the register loads (of a register behind several",
+        "gates, the largest gate's), Open the share in which the register's clock gates are open, by bits.",
+        "An asterisk marks a register whose enable synthesis and the RTL view judge differently."] + \
         table(rows, ["Register", "Bits", "Enable", "Power mW", "Load", "Any", "Clock or gate", "Open"],
               "lrlrrrll")
     with open(f"{args.out}/register_groups.txt", "w", encoding="utf-8") as out:

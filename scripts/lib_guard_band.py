@@ -1,19 +1,20 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# lib_hold_margin.py: hold guard band on the block's timing models
+# lib_guard_band.py: setup and hold guard bands on the timing models
 # ==========================================================================
-"""Add a hold guard band to the block's Liberty models in place.
+"""Add setup and hold guard bands to the block's Liberty models in place.
 
-Every hold constraint grows by the margin and every early clock-to-output
-table (the groups with an sdf_cond) shrinks by it, so that a top reading
-the model sees hold no kinder than flat timing of the routed block.
+Every hold constraint grows by the hold margin and every early
+clock-to-output table (the groups with an sdf_cond) shrinks by it, and
+every setup constraint grows by the setup margin, so that a top reading the
+model sees timing no kinder than flat timing of the routed block.
 """
 
 import argparse
 import re
 import sys
 
-MARK = "/* hold margin %g ps */"
+MARK = "/* hold margin %g ps, setup margin %g ps */"
 CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
 DELAY_TABLES = ("cell_rise", "cell_fall")
 
@@ -29,18 +30,19 @@ def shift(line, amount):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("libraries", nargs="+")
-    parser.add_argument("--margin", type=float, required=True, help="ps")
+    parser.add_argument("--hold", type=float, required=True, help="ps")
+    parser.add_argument("--setup", type=float, required=True, help="ps")
     args = parser.parse_args()
 
     for path in args.libraries:
         with open(path, encoding="utf-8") as library:
             lines = library.read().splitlines()
         if any(line.startswith("/* hold margin") for line in lines):
-            sys.exit(f"lib_hold_margin: {path} already has its margin")
+            sys.exit(f"lib_guard_band: {path} already has its margins")
 
         timing_type, early, table, amount = None, False, None, 0.0
-        counts = {"hold": 0, "early": 0}
-        out = [MARK % args.margin]
+        counts = {"hold": 0, "early": 0, "setup": 0}
+        out = [MARK % (args.hold, args.setup)]
         for line in lines:
             stripped = line.strip()
             if stripped.startswith("timing()"):
@@ -55,10 +57,13 @@ def main():
                 table = match.group(1)
                 amount = 0.0
                 if table in CONSTRAINT_TABLES and timing_type in ("hold_rising", "hold_falling"):
-                    amount = args.margin
+                    amount = args.hold
                     counts["hold"] += 1
+                elif table in CONSTRAINT_TABLES and timing_type in ("setup_rising", "setup_falling"):
+                    amount = args.setup
+                    counts["setup"] += 1
                 elif table in DELAY_TABLES and early and timing_type in ("rising_edge", "falling_edge"):
-                    amount = -args.margin
+                    amount = -args.hold
                     counts["early"] += 1
             elif match and match.group(1) != "values":
                 table = None
@@ -72,8 +77,10 @@ def main():
 
         with open(path, "w", encoding="utf-8") as library:
             library.write("\n".join(out) + "\n")
-        print(f"lib_hold_margin: {path}: {counts['hold']} hold tables +{args.margin:g} ps, "
-              f"{counts['early']} early delay tables -{args.margin:g} ps")
+        if not counts["hold"] or not counts["setup"] or not counts["early"]:
+            sys.exit(f"lib_guard_band: {path} lacks hold, setup or early delay tables")
+        print(f"lib_guard_band: {path}: {counts['hold']} hold tables +{args.hold:g} ps, "
+              f"{counts['early']} early delay tables -{args.hold:g} ps, {counts['setup']} setup tables +{args.setup:g} ps")
 
 
 if __name__ == "__main__":
