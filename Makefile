@@ -406,7 +406,8 @@ views_timing = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) VIEWS_CORNER=$(2)
 # one still leaves the sign-off run. scripts/own_verdict.py then holds their
 # misses to the rows of signoff/pending.
 SIGNOFF_JOBS ?= 2
-OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck held-checks equivalence-final
+OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck held-checks equivalence-final lockstep \
+                gate-mutants
 
 # RELEASE=1 holds the run to the release bars, under which nothing may be
 # open and every planted fault marked for releases is run. A release run
