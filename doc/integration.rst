@@ -15,7 +15,10 @@ the chip, and the entropy coder's context memory stands in the notch of its
 L-shaped outline. The function, the ports and the registers are given in
 the block specification and the interface specification (``doc/plan.rst``,
 ``doc/interface.rst``). Every figure below names the run that measured it.
-Run C is the release sign-off run of ``runs/release-signoff.rst``.
+Run C is the release sign-off run of release 1.0
+(``runs/release-signoff.rst``) and run D that of release 1.1
+(``runs/release-1-1.rst``). Release 1.1 adds clock gates and is a drop-in
+for release 1.0: section 11 lists what changed for the chip.
 
 The following table gives the outline. The origin is the die's south-west
 corner, and the macro is placed in the orientation N.
@@ -121,26 +124,28 @@ section 8 gives.
 ``clk`` (1.25 ns) and ``hclk`` (2.5 ns) are asynchronous, and each enters
 at its south pin. The following table gives the insertion delay from the
 clock pin to every register's clock pin, and the spread of those arrivals,
-from the project's own report (``build/rdoq/final_figures.txt``) of run C
-on extracted parasitics. SS is 0.63 V and 100 C, FF is 0.77 V and 0 C.
+from the project's own report (``build/rdoq/final_figures.txt``) of the
+release 1.1 layout on extracted parasitics. SS is 0.63 V and 100 C, FF is
+0.77 V and 0 C. 96.1% of the registers sit behind one of the block's 399
+clock gates (specification, section 12).
 
 ======= ====== ========== ========== ========== ========== ==========
 Clock   Corner Registers  Least (ps) Mean (ps)  Most (ps)  Skew (ps)
 ======= ====== ========== ========== ========== ========== ==========
-``clk`` SS     36,320     305.4      316.4      338.2      32.8
-``clk`` FF     36,320     181.5      188.7      204.4      22.9
-``hclk`` SS    187        144.4      151.2      155.1      10.7
-``hclk`` FF    187        86.9       92.4       96.3       9.4
+``clk`` SS     36,320     333.1      351.6      370.5      37.4
+``clk`` FF     36,320     194.9      207.8      225.9      31.1
+``hclk`` SS    187        112.3      118.0      120.4      8.1
+``hclk`` FF    187        64.0       69.3       71.9       7.8
 ======= ====== ========== ========== ========== ========== ==========
 
-The SRAMs' clock pins are reached 339 to 361 ps after ``clk`` at SS and
-177 to 191 ps at FF.
+The SRAMs' clock pins are reached 381 to 389 ps after ``clk`` at SS and
+200 to 205 ps at FF.
 
 Every port budget in section 6 counts from the mean arrival of its clock at
 the block's registers, and the Liberty views carry the insertion delay in
 their arcs. The chip must therefore balance its clock at the block's
-``clk`` pin about 316 ps (SS) and 189 ps (FF) ahead of the registers that
-face the block across its ports, and ``hclk`` about 151 ps and 92 ps ahead.
+``clk`` pin about 352 ps (SS) and 208 ps (FF) ahead of the registers that
+face the block across its ports, and ``hclk`` about 118 ps and 69 ps ahead.
 The Liberty model gives the exact figure of each port at each corner.
 
 6 Port budgets
@@ -240,7 +245,8 @@ constraints without input drivers, because a model would otherwise count
 the driver into every arc. A chip drives the model's clock pin as a bare
 capacitance, where the block's clock port has a wire to its first tree
 buffer, so the clock reaches a model about 2.5 ps early. Every model
-therefore carries a hold guard band of 5 ps. ASAP7 has one set of
+therefore carries a hold guard band of 5 ps and a setup guard band of 3 ps
+(the setup band from release 1.1 on). ASAP7 has one set of
 extraction rules, so the two SPEF files hold the same extraction under the
 names that a chip reads at SS and FF.
 
@@ -248,16 +254,17 @@ names that a chip reads at SS and FF.
 size, outline, 642 signal pins and supply pins match the DEF. The netlist,
 the abstract and the three models have the same port bits. Each model,
 timed in a small top with the block's constraints, is no kinder than the
-routed block timed flat with its SPEF, by more than the report's rounding,
-at any port and corner. The figures are in ``runs/views-check.rst``.
+routed block timed flat with its SPEF, by more than 0.5 ps in hold and 2 ps
+in setup, at any port and corner. The figures are in
+``runs/views-check.rst``.
 
-One model figure does not follow the block. The models time ``hrst_n``
-against ``clk``, because the model writer leaves out the exceptions that
-name the block's inner pins (the maximum delay into the reset
-synchronizer), while the block times it against ``hclk``. The model is
-stricter, so a chip that meets it is safe, but it asks for a one-cycle
-``clk`` path that the block does not have. A chip that cannot meet it
-should time ``hrst_n`` flat, from the netlist and SPEF.
+``hrst_n`` reaches the ``clk`` domain only at a reset synchronizer's first
+stage. The model writer leaves out exceptions that end at inner pins, so it
+wrote a one-cycle ``clk`` arc for ``hrst_n`` that the block does not have.
+The views step removes those arcs, and the models time ``hrst_n`` against
+``hclk`` alone, as the block does. The block's constraints state the
+exception from the port to ``clk`` (a maximum delay of one ``hclk`` period
+and no hold check), so a chip that reads them finds it at the port.
 
 No port of the block reaches an SRAM without a register between, so no
 port figure of the models rests on the SRAMs' typical-only view. The
@@ -279,3 +286,33 @@ In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) data enters at
 chain's clock, at up to 100 MHz. Clock gates open under ``scan_en``. The
 project's scan simulation shifts a pattern through every chain of the
 routed netlist (``make scan-shift-final``).
+
+11 Changes in release 1.1
+=========================
+
+Release 1.1 gates the clocks of the registers that hold their value
+(specification, section 12). The function is that of release 1.0 in every
+cycle at every port, and the abstract is byte for byte the same, so the
+block drops into a chip floorplanned for release 1.0.
+
+The following table gives what changed for the chip. Figures of release 1.0
+are from run C and its layout, those of release 1.1 from run D and its
+layout.
+
+=============================== ======================= =======================
+Item                            Release 1.0             Release 1.1
+=============================== ======================= =======================
+Abstract, pins and outline      as in section 1 and 2   unchanged (same LEF)
+Clock gates                     4                       399
+Power on the workload (TT)      88.3 mW                 see section 8
+``clk`` insertion, SS and FF    316 and 189 ps          352 and 208 ps
+``hclk`` insertion, SS and FF   151 and 92 ps           118 and 69 ps
+Model guard bands               hold 5 ps               hold 5 ps, setup 3 ps
+``hrst_n`` in the models        timed against ``clk``   timed against ``hclk``
+=============================== ======================= =======================
+
+A chip balanced to release 1.0 must move its ``clk`` balance point at the
+block 36 ps earlier at SS and 19 ps at FF, and its ``hclk`` point 33 ps and
+23 ps later, or take the difference into its own port budgets. The models
+carry the new insertion in their arcs.
+

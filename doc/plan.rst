@@ -590,6 +590,8 @@ Lane: clock gate and drain control                      ``rdoq_lane``           
 
 The block synthesizes to 163,582 cells (36,501 registers, 28,979 um2),
 which is the planned size from the first synthesis on (review finding DR-12).
+With the clock gates of release 1.1 it synthesizes to 132,932 cells, since
+20,900 feedback multiplexers are gone.
 It is 3.3 times the statement of work's estimate of 50,000 cells and above
 the 130,000 cells that the sign-off limits give as planned. Most of it is the
 lane core's rate tables and pipeline registers. ``LANES`` stays at 3, because
@@ -636,10 +638,13 @@ Core margin                     2.16 um on each side
   corner.
 - The AHB slave, the crossings and the cost output sit along the south edge.
 
-The RTL is frozen with the files of commit bfaa71b, which no later commit
-changes, and the outline below is fixed with it. Its figures are those of
-the routed layout of commit b3a6c16. From here on a change of the RTL needs
-a reason from a report, a review or a failing test, stated in its commit.
+The RTL was frozen with the files of commit bfaa71b for release 1.0, and
+the outline below is fixed with it. Its figures are those of the routed
+layout of commit b3a6c16. A later change of the RTL needs a reason from a
+report, a review or a failing test, stated in its commit, and keeps the
+outline: release 1.1 changed the RTL only to add the clock gates of section
+12, and its floorplan takes the core and notch below from the settings
+instead of sizing them from the netlist.
 
 =============================== =============================================
 Item                            Value
@@ -696,7 +701,7 @@ release 1.0.
 - It holds its value in more than half of the cycles of its clock.
 - It has at least 12 registers. A gate costs about as much power as 2 to 3
   registers clocked in every cycle, and 12 is the chosen threshold that keeps
-  the gate count near 370.
+  the gate count near 400 (395 in release 1.1).
 - Its load condition is decoded from flip-flops of the block or from a port
   whose input delay leaves the margin of section 12.5.
 
@@ -730,7 +735,7 @@ Group                                Registers    Loads   Gates per  Gates Enabl
 ``u_cost.best_levels``               246          0.8%    1          3     new best group at its end
 ``u_cost.slot``                      240          5.9%    16         48    record of the position
 ``entry_record``                     144          0.0%    2          6     32x32 record of the entry
-``u_sdh`` change searches            333          33%     3          9     step with a change candidate
+``u_sdh`` change searches            108          33%     2          6     step with a change candidate
 ``dispatch.slot``                    915 (top)    5.9%    3          3     push into the slot
 ``dispatch.even_row``                512 (top)    14.6%   4          4     staging row write
 skid data and spare registers        878 (top)    0-36%   8          8     load of the stage

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. release.rst: contents and checks of release 1.0 of the rdoq macro
+.. release.rst: contents and checks of the releases of the rdoq macro
 .. ==========================================================================
 
 =====================
-rdoq release 1.0
+rdoq releases
 =====================
 
 1 Release
@@ -77,3 +77,35 @@ The following are not part of the release's checks.
 - No chip-level timing, power or IR drop was run with the block in place.
 - No silicon exists. Every figure comes from the tools named in
   ``tools/README.rst`` and from the sign-off command.
+
+5 Release 1.1
+=============
+
+Release 1.1 gates the clocks of the registers that hold their value
+(specification, section 12). Its function is that of release 1.0 in every
+cycle at every port, its outline, pins, macros, layers and grid are those
+of release 1.0, and its abstract is the same file. Release 1.0 stays
+buildable from commit 2f9bd92, whose floorplan sizes the core from its own
+netlist and gives the same outline.
+
+The following table gives what changed.
+
+=============================== ============================================================
+Item                            Change
+=============================== ============================================================
+RTL                             395 clock gates on register groups that hold their value,
+                                each enabled by the group's load condition of release 1.0
+Floorplan                       core and notch taken from the settings, as fixed at RTL
+                                freeze, instead of sized from the netlist
+Placement and global routing    density 0.53, the output merge started below the notch,
+                                routability in both placements, M2 and M4 keep a fifth
+Timing models                   setup guard band of 3 ps; ``hrst_n`` timed against ``hclk``
+Checks                          lockstep comparison with release 1.0 and the gate-enable
+                                mutants among the own checks, own power report
+Sign-off goals                  power at most 75.0 mW, at most 164,751 synthesized cells,
+                                exactly 21,425 bench cycles
+=============================== ============================================================
+
+The record of the work is ``runs/clock-gating.rst``, and the record of
+the release run is ``runs/release-1-1.rst``.
+

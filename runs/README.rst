@@ -28,6 +28,12 @@ scan reorder       89715d9  clock tree     +33.3    0        +5.8 (FF) not run  
 first sign-off A   df800a9  sign-off       +36.0 *  0        +8.9 (FF) 28 gcells 0 **    unread  27,966 * first-signoff
 first sign-off B   b3a6c16  sign-off       +33.0 *  0        +8.8 (FF) 14 gcells 0 **    188,404 27,999 * first-signoff
 release C          2f9bd92  sign-off       +31.0 *  0        +8.9 (FF) 0 gcells  0 **    182,741 27,925 * release-signoff
+gated g1           8163b9c  global route   +5.0     0        +5.7 (FF) 51 gcells not run 155,968 not read clock-gating
+gated g2           e7f2058  global route   +28.0    0        +5.4 (FF) 7 gcells  not run 156,115 not read clock-gating
+gated g3           e7f2058+ global route   +27.9    0        +5.1 (FF) 9 gcells  not run unread  not read clock-gating
+gated g4           e7f2058+ global route   +21.1    0        +5.3 (FF) 5 gcells  not run unread  not read clock-gating
+gated g5, g6       e7f2058+ global route   +11.8    0        +5.8 (FF) 1 gcell   not run unread  not read clock-gating
+gated g7           175fd1a  routed, ECO    +25.3    0        +9.3 (FF) 0 gcells  420 *** 151,807 25,242   clock-gating
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 The commit 1e7cebe+ means that working tree with later changes not yet
@@ -38,3 +44,9 @@ its extracted parasitics, cell area without fill and taps), and ** the
 sign-off DRC and routing checks, which allow no marker; the router's 420
 markers between the notch and its pins are not faults of the layout
 (``first-signoff``, section 3).
+
+In the gated rows, slacks up to global route are those of the clock-tree
+stage's report, and the g7 row gives the flow's own final report on
+extracted parasitics. *** is the router's count, all 420 at the notch pins
+as in release 1.0, and cells are counted by the layout check, without taps
+and fill.

@@ -33,8 +33,9 @@ Fault                       Check                 Planted                       
                                                   while its crossing is busy (mutant 97)
 ``broken_scan_chain``       scan-shift-final      ``SI`` of ``coef_skid.in_ready`` tied low in the yes
                                                   routed netlist
-``swapped_gate``            equivalence-final     ``coef_skid._0827_`` made an OR2 instead of an   yes
-                                                  AND2 in the routed netlist
+``swapped_gate``            equivalence-final     ``coef_skid._0532_`` made an OR2 instead of an   yes
+                                                  AND2 in the routed netlist (``_0827_`` before
+                                                  release 1.1, whose synthesis renamed it)
 ``slow_context_loop``       loop-slack            every LVT and SLVT cell on the loop's worst path yes
                                                   at SS swapped for RVT in the routed database
 =========================== ===================== ================================================ ========
@@ -111,3 +112,18 @@ reset, because ``lvl_valid`` only turns unknown once a level beat reaches
 the merge, so the check catches it in the traffic phase. No release run was
 made, so the three release faults have been seen caught only in the run
 above.
+
+4 Checks of release 1.1
+=======================
+
+Release 1.1 adds two own checks to ``make signoff``, ``lockstep`` and
+``gate-mutants``. They compare with release 1.0 through git, and the copy
+that sign-off plants its faults in is not known to hold the repository's
+history, so they have no ``[[fault]]`` entry. Each was seen to fail by hand
+instead. ``tests/faults/wide_skid_enable.patch`` (the skid buffers' output
+register loading in every free cycle) made ``make lockstep
+LOCKSTEP_SEEDS=1`` fail all nine runs with ``LOCKSTEP FAIL`` in a worktree of
+commit 94c1e30. ``gate-mutants`` failed on five bad inputs (no gate found, a
+survivor not on the list, a copy that does not build, a bench that does not
+build, and a caught mutant listed as equivalent), each with exit 1.
+

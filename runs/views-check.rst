@@ -195,6 +195,58 @@ lies above 1 ns, where the report rounds to 1 ps, so the miss is within the
 report's resolution, but it stands as reported. ``make check-views`` exits
 with a failure on the release layout.
 
+4.4 Release 1.1
+---------------
+
+Both misses of section 4.3 were fixed at their cause before the check was
+run on the layout of release 1.1.
+
+- ``ahb_haddr[1]``: the check took its figures from the timer's JSON report,
+  which gives four digits, so figures above 1 ns came to 1 ps. It now reads
+  the timer's path objects at full precision. On the release 1.0 layout the
+  exact figures are 2,451.27 ps in the model against 2,449.94 ps flat, 1.33
+  ps kinder, within the tolerance.
+- ``hrst_n``: the model writer leaves out every exception that ends at an
+  inner pin, and no statement of the exception that it keeps removes only
+  the ``clk`` arc (a false path from the port removes the ``hclk`` arcs too,
+  and beats the bound into the synchronizer in flat timing). The views step
+  now removes ``hrst_n``'s ``clk`` arcs from the models
+  (``scripts/lib_drop_arcs.py``), and the constraints state the exception
+  from the port to ``clk``. The models then time ``hrst_n`` against
+  ``hclk``: on the release 1.0 layout at SS, 1,998.1 ps latest and 65.6 ps
+  earliest in the model against 1,997.3 and 59.3 flat.
+
+On the gated layout the models read the input setup of eleven ``hclk``
+inputs 2.00 to 2.17 ps kinder than flat timing at SS, TT and FF
+(``ahb_hwdata[0]`` at SS: 2,352.48 ps against 2,350.32). The cause is the
+one of section 4.1, the clock port's RC wire, which the model's clock pin
+does not see: its ``hclk`` tree is 33 ps shorter than release 1.0's and
+starts further from the port. The models now carry a setup guard band of 3
+ps beside the hold band, and the check passed every table with it. The
+following table gives the worst differences in ps, model against flat.
+
+====== ==================== ===== ======= ================ ======= ================
+Corner Figure               Ports Worst   Port             Kindest Kindest port
+====== ==================== ===== ======= ================ ======= ================
+SS     input setup          310   -10.99  ``ahb_haddr``    -0.83   ``ahb_hwdata``
+SS     input hold           310   +24.60  ``ahb_haddr``    -3.67   ``coef_data``
+SS     clock to output, max 286   +19.34  ``ahb_hrdata``   -0.04   ``scan_out``
+SS     clock to output, min 286   -5.44   ``scan_out``     -2.80   ``ahb_hrdata``
+TT     input setup          310   -7.74   ``ahb_haddr``    -0.97   ``ahb_haddr``
+TT     input hold           310   +19.12  ``ahb_haddr``    -3.97   ``coef_data``
+TT     clock to output, max 286   +13.93  ``ahb_hrdata``   -0.17   ``cost_data``
+TT     clock to output, min 286   -9.27   ``ahb_hrdata``   -2.73   ``ahb_hrdata``
+FF     input setup          310   -3.85   ``ahb_haddr``    -0.97   ``ahb_hwdata``
+FF     input hold           310   +16.16  ``ahb_haddr``    -4.08   ``coef_data``
+FF     clock to output, max 286   +11.28  ``ahb_hrdata``   -0.03   ``scan_out``
+FF     clock to output, min 286   -10.50  ``ahb_hrdata``   -2.73   ``ahb_hrdata``
+====== ==================== ===== ======= ================ ======= ================
+
+The abstract written from the release 1.1 layout is the same file, byte for
+byte, as the one written from release 1.0's (sha256 adae0eac...), and the
+abstract, port, parasitics and SRAM tables passed as before. ``make
+check-views`` exits with success on the release 1.1 layout.
+
 5 SRAM timing
 =============
 
