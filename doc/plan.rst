@@ -824,7 +824,8 @@ while the gate is closed, which takes a further share of the 12.6 mW, and
 removing the 23,000 feedback multiplexers lowers the other logic. The
 target is 75.0 mW at most on the workload, against 88.3 mW in release 1.0.
 The estimate is checked on the first gated layout before the layout is
-closed.
+closed. The routed layout of release 1.1 measured 63.5 mW, with 15.2 mW in
+the registers and 7.2 mW in the clock tree (``runs/clock-gating.rst``).
 
 12.7 Placement and clock tree
 -----------------------------

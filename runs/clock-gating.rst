@@ -191,3 +191,68 @@ cycles. The other logic lost the 20,900 feedback multiplexers and gained
 3,167 hold cells (0.13 mW in all). The pipeline stages of the lane core,
 written in every cycle of the lane clock, now lead the register power
 (``u_post`` 2.8 mW, ``u_rates`` 2.0 mW, ``u_quant`` 1.8 mW).
+
+6 Timing and the record
+=======================
+
+Sign-off was run on the release candidate's layout (commit 83c6c3c) with
+the checks that give the recorded figures, and wrote them to
+``runs/signoff.csv``::
+
+    signoff run signoff/rdoq.toml --record --only bench,placement,routing,slack,power,size,constrained,exceptions,goals --out build/signoff/record -j 4
+    PASS  slack        36 of 36 items passed, 1710 s
+    PASS  power        4 of 4 items passed, 3801 s
+    PASS  routing      6 of 6 items passed, 4649 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PARTIAL rdoq (not signed off): 9 passed; not applicable: record
+
+The following table gives the figures against release 1.0's run C.
+Timing is sign-off's, on its extracted parasitics; the loop and the
+``hclk`` slacks are the flow's own final report.
+
+======================================== =============== ===============
+Figure                                   Release 1.0 (C) Release 1.1
+======================================== =============== ===============
+Setup WNS at SS, ``func``                +31.0 ps        +35.9 ps
+Hold WNS at FF                           +8.9 ps         +8.6 ps
+Hold WNS at TT and SS                    +17.8, +30.6 ps +17.0, +26.7 ps
+Shift setup WNS at SS                    +4.09 ns        +4.12 ns
+``hclk`` setup and hold (own report)     +342.9, +11.7   +478.1, +12.1
+Context loop at SS (own report)          +58.3 ps        +50.0 ps
+Power on the workload                    88.3 mW         63.5 mW
+Registers, clock tree, other logic       34.0, 12.6, 9.5 15.2, 7.2, 8.8
+Synthesized cells                        164,751         132,926
+Placed cells (without taps and fill)     182,741         151,807
+Cell area                                27,925 um2      25,242 um2
+Wire length                              1,579,265 um    1,513,280 um
+======================================== =============== ===============
+
+Two margins of release 1.0 shrank.
+
+- The context loop lost 8.3 ps. Its worst path now runs between two leaves
+  whose common clock path is shorter in the deeper tree, so the
+  reconvergence credit fell from 47.7 to 40.4 ps, and the data path of
+  the worst lane is 8 ps longer in the new placement (1,140.9 against
+  1,133.2 ps of clock to output, cells and wires). The loop's registers
+  are not gated.
+- Hold at FF lost 0.3 ps, between two words of the table store's shift
+  ring, whose own gate is release 1.0's. Hold repair pads every end to its
+  5 ps margin, and the gated branches took 3,167 more hold cells to get
+  there (section 4).
+
+Setup at SS gained 4.9 ps. The worst path is still the rate products of
+the last-position table into ``rate_q``, which review finding R5-3 named:
+it now starts at ``rate_axis`` on the lane clock, and the gated
+``last_zero`` and ``last_one`` do not appear among the ten worst paths.
+
+7 Not checked
+=============
+
+The gated RTL was not proved equal to release 1.0's (section 2): the
+lockstep comparison stands in for it, and three of its equivalent mutants
+rest on counting arguments that were checked in simulation, not proved.
+The power figures rest on a run without cell delays, so glitch power is
+left out, and on the SRAMs' typical-only views. The clock gating check of
+each gate at SS and FF is part of sign-off's slack check, which reports only
+the worst end of each kind; the flow's own report gives the five worst
+enables.

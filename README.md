@@ -13,71 +13,78 @@ return levels and per-unit costs in arrival order. Six SRAMs hold the
 coefficient rings and the per-CTU context-cost tables. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed layout of release 1.0](runs/pictures/release-signoff.png)
+![Routed layout of release 1.1](runs/pictures/release-1-1.png)
 
-Release 1.0 is commit 2f9bd92. One `make signoff RELEASE=1`
-from a clean checkout of it (run C, `runs/release-signoff.rst`) gave
-**SIGNOFF PASS** (29 checks passed; lock, frozen, antenna, rebuilt and levels not applicable) under sign-off's release bars, and the project's six own
-checks all passed. The RTL is frozen, and section 10 of the specification
-gives the outline. `doc/integration.rst` is the datasheet for the chip
-team, and `doc/release.rst` lists the release's contents and checks. The
-open items below are what run C left as estimates or outside its checks.
+Release 1.1 adds clock gates to every register group that holds its value
+(specification, section 12) and is a drop-in for release 1.0: the same
+function in every cycle at every port, the same abstract, and 63.5 mW on
+the workload against 88.3 mW. RELEASE_STATUS
+Release 1.0 is commit 2f9bd92, signed off in run C
+(`runs/release-signoff.rst`). `doc/integration.rst` is the datasheet for
+the chip team, and `doc/release.rst` lists each release's contents and
+checks. The outline was fixed at RTL freeze and section 10 of the
+specification gives it.
 
 ## Targets and results
 
-The following table gives each target against its figure from run C.
-Timing figures are sign-off's, on extracted parasitics with 5% derates and
-the setup uncertainty, at SS (0.63 V, 100 C) for setup and at FF for hold.
+The following table gives each target against its figure in release 1.0
+(run C) and release 1.1 (RELEASE_RUN). Timing figures are sign-off's, on
+extracted parasitics with 5% derates and the setup uncertainty, at SS
+(0.63 V, 100 C) for setup and at FF for hold, except where an own report is
+named.
 
-| Target | Specification | Measured in run C |
-|---|---|---|
-| Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 |
-| Fabric clock `hclk` | 2.5 ns | met (slack check passes in both modes) |
-| Hold | met at FF | WNS +8.9 ps at FF, +17.8 ps at TT, +30.6 ps at SS |
-| Scan shift | 100 MHz | setup WNS +4.09 ns at SS, hold as in `func` |
-| Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script, extracted wires) |
-| Sustained throughput | at least 2.8 coefficients per cycle | 2.909 (`+test=workload`) |
-| First level latency | within N + 32 cycles | N + 25 (`+test=latency`) |
-| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 164,751 synthesized cells (3.3 times the estimate; the check allows 1.5 times the plan) |
-| SLVT share | at most 35% of cells | 6.3% of 182,741 cells (own layout check) |
-| Starting utilization | 54% on the L core | 54.0% at the floorplan, 61.6% routed (own layout check) |
-| Outline | fixed at RTL freeze, die area at most 58,664 um2 | 261.144 x 224.640 um with a 65.016 x 40.230 um notch, 58,663 um2 |
-| Global route | no overflow before detailed routing | 0 gcells over capacity |
-| Static IR drop | within 3% per rail | 1.67% on VDD, 2.54% on VSS (estimate: typical-only SRAM power) |
-| Power | none given | 88.3 mW on the workload's activity, with 4 mW and 2 mW per SRAM |
-| Routing layers | signals M1 to M7, supply M8 and M9 | met; sign-off routing check clean |
-| DRC and LVS | no marker beyond a stock block's | both pass (DRC on 125 of 621 windows, as sign-off samples them) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 |
-| Coverage | 90% of lines and of branches | 99.6% of lines, 99.4% of branches |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS with `--release`, 29 passed, 5 not applicable |
+| Target | Specification | Release 1.0, run C | Release 1.1, RELEASE_RUN |
+|---|---|---|---|
+| Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +35.9 ps, TNS 0 |
+| Fabric clock `hclk` | 2.5 ns | setup WNS +342.9 ps, hold +11.7 ps (own report) | setup WNS +478.1 ps, hold +12.1 ps (own report) |
+| Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +8.6 ps at FF, +17.0 at TT, +26.7 at SS |
+| Scan shift | 100 MHz | setup WNS +4.09 ns | setup WNS +4.12 ns |
+| Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script) | +50.0 ps (own script) |
+| Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | 2.909, in 21,425 cycles as before |
+| First level latency | within N + 32 cycles | N + 25 | N + 25 |
+| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 164,751 synthesized cells | 132,926 synthesized cells |
+| SLVT share | at most 35% of cells | 6.3% of 182,741 cells | 7.1% of 151,807 cells |
+| Starting utilization | 54% on the L core | 54.0% at the floorplan | 48.5% (the outline is release 1.0's) |
+| Outline | fixed at RTL freeze, die area at most 58,664 um2 | 261.144 x 224.640 um, notch 65.016 x 40.230 um | the same, and the same abstract |
+| Global route | no overflow before detailed routing | 0 gcells over capacity | 0 gcells over capacity |
+| Static IR drop | within 3% per rail | 1.67% on VDD, 2.54% on VSS (estimate) | IR_DROP |
+| Power (goal of 1.1: at most 75.0 mW) | none in the specification | 88.3 mW on the workload | 63.5 mW on the workload |
+| Clock gating | throughout | 4 gates, 68.7% of registers behind one | 399 gates, 96.1% of registers behind one |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met | met |
+| DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | DRC_LVS |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | MUTANTS |
+| Coverage | 90% of lines and of branches | 99.6%, 99.4% | COVERAGE |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | VERDICT |
+
+Power includes 4 mW for each coefficient SRAM and 2 mW for each context
+SRAM, as the specification states. The 1.1 clock, power and size figures
+come from the record run of the release candidate (`runs/clock-gating.rst`).
 
 ## Open items
 
-- The block is 3.3 times the statement of work's estimate of 50,000 cells
-  (164,751 synthesized, 182,741 placed cells beside the taps and fill). Most of it is
-  the lane core's rate tables and pipeline registers. The sign-off size
-  check, which allows 1.5 times the 130,000 cells of the limits, passes.
+- The block is 2.7 times the statement of work's estimate of 50,000 cells
+  (132,926 synthesized in release 1.1). Most of it is the lane core's rate
+  tables and pipeline registers. The sign-off size check, which allows 1.5
+  times the 130,000 cells of the limits, passes.
 - The SRAMs have a typical timing view only, so every path through them,
   their power and the IR drop are estimates.
 - The router reports 420 markers, two at each pin on the notch's edges,
   because it takes the notch for an obstruction. Sign-off's routing and DRC
   checks find none, and the pins must end on the edge for the chip to reach
-  them (`tools/README.rst`). OpenROAD's detailed-route checker run bare on
-  the routed DEF reports 1,822 other markers that sign-off's routing check,
-  which leaves out the checker's tile-edge markers, does not; they were not
-  traced one by one.
+  them (`tools/README.rst`).
 - The DRC deck runs on a sample of the die's windows, as sign-off draws them.
-- Mutants 1, 18, 27 and 97 survive sign-off's draw. Each changes nothing
-  that the specification defines at the ports (`tb/README.rst`, section 12).
-  The held-data checks (`make held-checks`) catch mutant 97, but sign-off
-  cannot run them, since its bench may not reach inside the design.
-- The timing models time `hrst_n` against `clk` instead of `hclk`, because
-  the model writer drops the exceptions that name inner pins. The model is
-  stricter than the block, and `make check-views` reports it as its one
-  miss (`runs/views-check.rst`).
-- A release run compares with `runs/signoff.csv` and may not rewrite it, so
-  the record still holds the figures of run B, which run C's record check
-  found within 2%.
+- Mutants 1, 18, 27 and 97 survived sign-off's draw in release 1.0 (each
+  changes nothing that the specification defines at the ports,
+  `tb/README.rst`, section 12).
+- The gated RTL is compared with release 1.0 by the lockstep simulation
+  and the gate-enable mutants, not by a proof: the equivalence checker gave
+  no answer on the gated netlist against release 1.0's RTL. Three of the 13
+  equivalent gate mutants rest on counting arguments checked in simulation.
+- The gated clock tree took 3,167 more hold cells than release 1.0, and
+  the context loop's margin fell from +58.3 to +50.0 ps
+  (`runs/clock-gating.rst`, sections 4 and 6).
+- The models carry a setup guard band of 3 ps for the clock port's wire,
+  which the model's clock pin does not see.
 
 ## Building and testing
 
@@ -111,8 +118,12 @@ loop's setup slack at SS on extracted parasitics, with the clock insertion
 and the worst paths split into clock, cell and wire delay; the layout checks
 of utilization, SLVT share, macros, keep-outs, pins, routing layers, taps
 and chains; the scan shift and the equivalence of the routed netlist; the
-four-state reset check; and the held-data checks), and then the whole
-sign-off run in both modes at every corner, which takes about 100 minutes.
+four-state reset check; the held-data checks; the lockstep comparison of
+every output in every cycle with release 1.0, which needs the repository's
+history; and the mutants of the clock gates' enables), and then the whole
+sign-off run in both modes at every corner, which takes about two hours.
+`make power-report` gives the workload's power by group, unit and register
+(about 30 minutes).
 `RELEASE=1` applies the release bars, under which nothing may be open and
 the slow planted faults of `tests/faults/` are run too. A miss of an own
 check must stand in `signoff/pending` under a key without a colon.
@@ -133,6 +144,7 @@ holds their command lines.
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` |
 | `tests/xcheck/`, `tests/scan/` | four-state reset check and scan shift simulation |
+| `tests/lockstep/` | comparison with release 1.0 and the clock gates' enable mutants |
 | `tests/faults/` | faults that sign-off plants to see each own check fail |
 | `formal/` | induction proofs of the array reads' index ranges |
 | `constraints/` | SDC of the `func` and `shift` modes |
