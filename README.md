@@ -18,7 +18,7 @@ coefficient rings and the per-CTU context-cost tables. The specification is
 Release 1.1 adds clock gates to every register group that holds its value
 (specification, section 12) and is a drop-in for release 1.0: the same
 function in every cycle at every port, the same abstract, and 63.5 mW on
-the workload against 88.3 mW. RELEASE_STATUS
+the workload against 88.3 mW. Its release sign-off from a clean checkout of commit 5603650 has not finished, so release 1.1 is not signed off yet; the figures below come from the record run of that layout.
 Release 1.0 is commit 2f9bd92, signed off in run C
 (`runs/release-signoff.rst`). `doc/integration.rst` is the datasheet for
 the chip team, and `doc/release.rst` lists each release's contents and
@@ -28,12 +28,12 @@ specification gives it.
 ## Targets and results
 
 The following table gives each target against its figure in release 1.0
-(run C) and release 1.1 (RELEASE_RUN). Timing figures are sign-off's, on
+(run C) and release 1.1 (record run of commit 5603650). Timing figures are sign-off's, on
 extracted parasitics with 5% derates and the setup uncertainty, at SS
 (0.63 V, 100 C) for setup and at FF for hold, except where an own report is
 named.
 
-| Target | Specification | Release 1.0, run C | Release 1.1, RELEASE_RUN |
+| Target | Specification | Release 1.0, run C | Release 1.1, record run |
 |---|---|---|---|
 | Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +35.9 ps, TNS 0 |
 | Fabric clock `hclk` | 2.5 ns | setup WNS +342.9 ps, hold +11.7 ps (own report) | setup WNS +478.1 ps, hold +12.1 ps (own report) |
@@ -47,14 +47,14 @@ named.
 | Starting utilization | 54% on the L core | 54.0% at the floorplan | 48.5% (the outline is release 1.0's) |
 | Outline | fixed at RTL freeze, die area at most 58,664 um2 | 261.144 x 224.640 um, notch 65.016 x 40.230 um | the same, and the same abstract |
 | Global route | no overflow before detailed routing | 0 gcells over capacity | 0 gcells over capacity |
-| Static IR drop | within 3% per rail | 1.67% on VDD, 2.54% on VSS (estimate) | IR_DROP |
+| Static IR drop | within 3% per rail | 1.67% on VDD, 2.54% on VSS (estimate) | not run yet |
 | Power (goal of 1.1: at most 75.0 mW) | none in the specification | 88.3 mW on the workload | 63.5 mW on the workload |
 | Clock gating | throughout | 4 gates, 68.7% of registers behind one | 399 gates, 96.1% of registers behind one |
 | Routing layers | signals M1 to M7, supply M8 and M9 | met | met |
-| DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | DRC_LVS |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | MUTANTS |
-| Coverage | 90% of lines and of branches | 99.6%, 99.4% | COVERAGE |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | VERDICT |
+| DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | not run yet |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | not run yet (gate enables: 181 caught, 13 equivalent) |
+| Coverage | 90% of lines and of branches | 99.6%, 99.4% | not run yet |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PARTIAL (record run, 9 passed), release run not finished |
 
 Power includes 4 mW for each coefficient SRAM and 2 mW for each context
 SRAM, as the specification states. The 1.1 clock, power and size figures
