@@ -203,7 +203,7 @@ module rdoq_buffer_alloc
   // Unit table and 32x32 parameter entries
   // ==========================================================================
 
-  logic [1:0] slot_size [64];
+  logic [63:0][1:0] slot_size;
 
   // Slot sizes, in blocks of eight slots. Registers without a reset take no
   // reset term, so they hold exactly as before.
@@ -313,9 +313,9 @@ module rdoq_buffer_alloc
   // An abort drops the open unit's words that are still queued. Written
   // late, they could land on the parameter word of the unit that takes
   // the space next, because that word does not queue behind them.
-  logic [7:0]   fifo_address [2];
-  logic [127:0] fifo_data [2];
-  logic         fifo_last [2];
+  logic [1:0][7:0]   fifo_address;
+  logic [1:0][127:0] fifo_data;
+  logic [1:0]        fifo_last;
   logic [1:0]   fifo_open;
   logic [1:0]   fifo_count;
   logic         fifo_head;

@@ -26,8 +26,8 @@ module rdoq_buffer_ctx (
   // Write queue
   // ==========================================================================
 
-  logic [6:0]  queue_address [4];
-  logic [63:0] queue_data [4];
+  logic [3:0][6:0]  queue_address;
+  logic [3:0][63:0] queue_data;
   logic [3:0]  queue_valid;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;

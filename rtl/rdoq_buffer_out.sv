@@ -316,10 +316,10 @@ module rdoq_buffer_out
   logic         pipe_first;
   logic         pipe_last;
   logic [7:0]   pipe_tag;
-  logic [127:0] fifo_data [3];
-  logic         fifo_first [3];
-  logic         fifo_last [3];
-  logic [7:0]   fifo_tag [3];
+  logic [2:0][127:0] fifo_data;
+  logic [2:0]        fifo_first;
+  logic [2:0]        fifo_last;
+  logic [2:0][7:0]   fifo_tag;
   logic [1:0]   fifo_head;
   logic [1:0]   fifo_tail;
   logic         fifo_pop;

@@ -419,7 +419,7 @@ module rdoq_buffer_scan
   // reaches half 0 on its third position at the earliest, which is after
   // the second read has landed.
 
-  logic [255:0] buffer_data [2];
+  logic [1:0][255:0] buffer_data;
   logic [1:0]   buffer_scan [2];
   logic [1:0]   buffer_full;
   logic         fill_select;

@@ -19,7 +19,7 @@ module rdoq_cost_queue #(
   output logic [COUNT_W-1:0] count
 );
 
-  logic [WIDTH-1:0]     entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_W-1:0] head;
   logic [POINTER_W-1:0] tail;
 

@@ -348,7 +348,7 @@ module rdoq_dispatch #(
   // Word queue
   // --------------------------------------------------------------------------
 
-  entry_t       slot [DEPTH];
+  entry_t [DEPTH-1:0] slot;
   logic [1:0]   write_ptr;
   logic [1:0]   read_ptr;
   logic         push;

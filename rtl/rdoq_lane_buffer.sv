@@ -226,8 +226,8 @@ module rdoq_lane_buffer
   // Size and scan of every started unit wait here for the unit's record.
   // Eight entries cover the 4x4 units that fit between the scan and the
   // record at full rate.
-  logic [1:0] flight_size [8];
-  logic [1:0] flight_scan [8];
+  logic [7:0][1:0] flight_size;
+  logic [7:0][1:0] flight_scan;
   logic [2:0] flight_head;
   logic [2:0] flight_tail;
   logic [3:0] flight_count;

@@ -55,7 +55,7 @@ module rdoq_out_merge #(
   // Order queue
   // ------------------------------------------------------------------------
 
-  logic [LANE_BITS-1:0] order_lane [DEPTH];
+  logic [DEPTH-1:0][LANE_BITS-1:0] order_lane;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] level_pointer;
   logic [POINTER_BITS-1:0] cost_pointer;
