@@ -256,3 +256,52 @@ left out, and on the SRAMs' typical-only views. The clock gating check of
 each gate at SS and FF is part of sign-off's slack check, which reports only
 the worst end of each kind; the flow's own report gives the five worst
 enables.
+
+8 Release candidate
+===================
+
+The first release run, from a clean clone of commit 5603650, stopped at
+sign-off's rtl check::
+
+    ERROR rtl          0 of 1 items passed, 270 s
+            error run: read_slang: these cells are in no Liberty file and no
+            [[macro]]: $mem_v2; read_verilog: yosys exited with 1: ...
+
+The check reads the RTL through Yosys, which took each unpacked array that
+is written one entry at a time behind gates of its own (the queues and
+FIFOs of the lanes' buffer side, the cost queues, the dispatcher's slots,
+the flight records and the order queue) for a memory with write ports on
+several clocks, and its memory mapping cannot make registers of such a
+memory. Commit ec8e870 declares these arrays packed, which gives plain
+registers and the same function (``make lockstep`` passes, 72 runs). The
+run was stopped, and ``signoff run --only rtl`` on the new netlist read
+the RTL without the error.
+
+The register names of these arrays changed from two indexes to one, so
+synthesis and the layout differ from g7 in detail, and the release layout
+is that of commit ec8e870. Global route again ended with no overflow at
+the first run. The following table gives its own figures beside g7's.
+
+==================================== =============== ===============
+Figure (flow's own final report)     g7 (175fd1a)    ec8e870
+==================================== =============== ===============
+Setup WNS at SS                      +25.3 ps        +20.8 ps
+Hold WNS at FF                       +9.3 ps         +9.8 ps
+Context loop at SS                   +50.0 ps        +34.8 ps
+clk insertion at SS, mean (skew)     351.6 (37.4)    356.5 (51.7)
+clk insertion at FF, mean (skew)     207.8 (31.1)    207.6 (27.9)
+hclk setup and hold WNS              +478.1, +12.1   +478.1, +11.2
+Worst gate enable, setup at SS       +67.5 ps        +86.4 ps
+Worst gate enable, hold at FF        +76.2 ps        +62.3 ps
+Clock buffers, tree levels           2,277, 10       2,227, 9
+Hold cells after routing             4,959           5,090
+Cells without taps and fill          151,807         151,676
+SLVT share                           7.1%            8.0%
+==================================== =============== ===============
+
+The context loop lost a further 15 ps in this placement. Its worst path is
+lane 1's (``state[13]`` to ``state[21]``), with 1,160.2 ps of clock to
+output, cells and wires against 1,133.2 in release 1.0 (its cells take
+1,028.7 ps against 1,001.7 and its first flip-flop 115.1 ps against 110.4,
+for a heavier load), and a net skew of -5.1 ps against -0.6. The loop is still met at SS with no exception, 24 ps below
+release 1.0's margin.

@@ -18,7 +18,7 @@ coefficient rings and the per-CTU context-cost tables. The specification is
 Release 1.1 adds clock gates to every register group that holds its value
 (specification, section 12) and is a drop-in for release 1.0: the same
 function in every cycle at every port, the same abstract, and 63.5 mW on
-the workload against 88.3 mW. Its release sign-off from a clean checkout of commit 5603650 has not finished, so release 1.1 is not signed off yet; the figures below come from the record run of that layout.
+the workload against 88.3 mW. Its release sign-off from a clean checkout of commit ec8e870 has not finished, so release 1.1 is not signed off yet; the figures below come from the record run of that layout.
 Release 1.0 is commit 2f9bd92, signed off in run C
 (`runs/release-signoff.rst`). `doc/integration.rst` is the datasheet for
 the chip team, and `doc/release.rst` lists each release's contents and
@@ -28,7 +28,7 @@ specification gives it.
 ## Targets and results
 
 The following table gives each target against its figure in release 1.0
-(run C) and release 1.1 (record run of commit 5603650). Timing figures are sign-off's, on
+(run C) and release 1.1 (record run of the layout of commit 5603650; the release layout of ec8e870 differs in detail, `runs/clock-gating.rst`, section 8). Timing figures are sign-off's, on
 extracted parasitics with 5% derates and the setup uncertainty, at SS
 (0.63 V, 100 C) for setup and at FF for hold, except where an own report is
 named.
