@@ -18,7 +18,7 @@ coefficient rings and the per-CTU context-cost tables. The specification is
 Release 1.1 adds clock gates to every register group that holds its value
 (specification, section 12) and is a drop-in for release 1.0: the same
 function in every cycle at every port, the same abstract, and 63.5 mW on
-the workload against 88.3 mW. Its release sign-off from a clean checkout of commit ec8e870 has not finished, so release 1.1 is not signed off yet; the figures below come from the record run of that layout.
+the workload against 88.3 mW. Its release sign-off from a clean checkout of commit ec8e870 has not finished, so release 1.1 is not signed off yet; the figures below come from the record run of commit 5603650's layout.
 Release 1.0 is commit 2f9bd92, signed off in run C
 (`runs/release-signoff.rst`). `doc/integration.rst` is the datasheet for
 the chip team, and `doc/release.rst` lists each release's contents and
