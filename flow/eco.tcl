@@ -29,6 +29,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Repair in placement may take out a buffer that timing-driven global
+# placement put on a port, which buffer_ports there had found and passed
+# over (ahb_haddr[4] and [5] of release 1.1's first layout), so ports
+# without a buffer get one here.
+buffer_ports -inputs -outputs
 repair_timing -setup -skip_pin_swap
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
