@@ -34,6 +34,9 @@ gated g3           e7f2058+ global route   +27.9    0        +5.1 (FF) 9 gcells 
 gated g4           e7f2058+ global route   +21.1    0        +5.3 (FF) 5 gcells  not run unread  not read clock-gating
 gated g5, g6       e7f2058+ global route   +11.8    0        +5.8 (FF) 1 gcell   not run unread  not read clock-gating
 gated g7           175fd1a  routed, ECO    +25.3    0        +9.3 (FF) 0 gcells  420 *** 151,807 25,242   clock-gating
+record of g7       5603650  sign-off, part +35.9 *  0        +8.6 (FF) 0 gcells  0 **    151,807 25,242 * clock-gating
+release D          ec8e870  sign-off, part see rec. 0        see rec.  0 gcells  0 **    151,676 25,293   release-1-1
+port buffers       8e626eb  routed, ECO    +20.8    0        +9.8 (FF) 0 gcells  420 *** unread  unread   release-1-1
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 The commit 1e7cebe+ means that working tree with later changes not yet
