@@ -30,8 +30,8 @@ run of commit 5603650's layout wrote (``runs/clock-gating.rst``, section 6).
 =======
 
 The following lines are run D's verdicts up to the end of the session,
-which stopped the run before its last checks (routing, ir, clocks, sdc,
-constrained, exceptions, mutants, goals, faults and record)::
+which stopped the run before its last checks (routing, clocks, sdc,
+constrained, exceptions, goals, faults and record)::
 
     PASS  size         2 of 2 items passed, 53 s
     PASS  design       14 of 14 items passed, 53 s
@@ -53,6 +53,8 @@ constrained, exceptions, mutants, goals, faults and record)::
     PASS  corners      11 of 11 items passed, 3062 s
     PASS  macros       11 of 11 items passed, 3073 s
     PASS  drc          3 of 3 items passed, 4222 s
+    PASS  mutants      3 of 3 items passed, 4595 s
+    PASS  ir           2 of 2 items passed, 5199 s
 
 3 Cause and fix of the electrical miss
 ======================================
@@ -70,6 +72,13 @@ setup +20.8 ps at SS and hold +9.8 ps at FF in the flow's own final report,
 in the placement or clock-tree stage instead moved cells, and global route
 then left one or two gcells a track over.
 
-The views check on ec8e870's layout also missed by 0.2 ps: the models read
-the input hold of ``ahb_haddr[6]`` and ``[7]`` at SS 25.2 ps stricter than
-flat timing, against 25 ps allowed. A stricter model is safe for the chip.
+On that layout ``make loop-slack`` (+34.8 ps), ``layout-checks``,
+``scan-shift-final`` and ``equivalence-final`` pass. Sign-off's electrical
+check on it (``--only electrical``) had not finished at the end of the
+session.
+
+The views check on the layouts of ec8e870 and 8e626eb missed by 0.2 ps:
+the models read the input hold of ``ahb_haddr[6]`` and ``[7]`` at SS 25.2
+ps stricter than flat timing (41.50 ps against 16.32 ps for ``[6]``),
+against 25 ps allowed. A stricter model is safe for the chip, and the cause
+was not traced.

@@ -22,8 +22,8 @@ the workload against 88.3 mW. Release 1.1 is **not signed off yet**: its
 release run D (commit ec8e870) passed every own check and, up to the end of
 the session, every sign-off check but one, `electrical`, where two AHB
 inputs had lost their port buffers; the ECO stage now restores them
-(commit 8e626eb), and the remaining checks of run D (routing, IR drop,
-clocks, mutants, faults, record) did not finish (`runs/release-1-1.rst`).
+(commit 8e626eb), and the remaining checks of run D (routing, clocks,
+faults, record and four more) did not finish (`runs/release-1-1.rst`).
 Release 1.0 is commit 2f9bd92, signed off in run C
 (`runs/release-signoff.rst`). `doc/integration.rst` is the datasheet for
 the chip team, and `doc/release.rst` lists each release's contents and
@@ -52,14 +52,14 @@ named.
 | Starting utilization | 54% on the L core | 54.0% at the floorplan | 48.5% (the outline is release 1.0's) |
 | Outline | fixed at RTL freeze, die area at most 58,664 um2 | 261.144 x 224.640 um, notch 65.016 x 40.230 um | the same, and the same abstract |
 | Global route | no overflow before detailed routing | 0 gcells over capacity | 0 gcells over capacity |
-| Static IR drop | within 3% per rail | 1.67% on VDD, 2.54% on VSS (estimate) | not finished in run D |
+| Static IR drop | within 3% per rail | 1.67% on VDD, 2.54% on VSS (estimate) | `ir` passed in run D (estimate) |
 | Power (goal of 1.1: at most 75.0 mW) | none in the specification | 88.3 mW on the workload | 63.5 mW on the workload |
 | Clock gating | throughout | 4 gates, 68.7% of registers behind one | 399 gates, 96.1% of registers behind one |
 | Routing layers | signals M1 to M7, supply M8 and M9 | met | met |
 | DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass in run D (DRC on 125 of 621 windows) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | not finished in run D (gate enables: 181 caught, 13 equivalent) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `mutants` passed in run D (gate enables: 181 caught, 13 equivalent) |
 | Coverage | 90% of lines and of branches | 99.6%, 99.4% | pass in run D (99.6% of lines in the first release run) |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | run D: 18 passed, `electrical` failed (fixed in 8e626eb), 10 not finished |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | run D: 20 passed, `electrical` failed (fixed in 8e626eb), 8 not finished |
 
 Power includes 4 mW for each coefficient SRAM and 2 mW for each context
 SRAM, as the specification states. The 1.1 clock, power and size figures
@@ -90,7 +90,7 @@ come from the record run of the release candidate (`runs/clock-gating.rst`).
   (`runs/clock-gating.rst`, sections 4 and 6).
 - The models carry a setup guard band of 3 ps for the clock port's wire,
   which the model's clock pin does not see. On the layout of commit ec8e870
-  the views check missed by 0.2 ps: the models read the input hold of
+  and of 8e626eb the views check missed by 0.2 ps: the models read the input hold of
   `ahb_haddr[6]` and `[7]` at SS 25.2 ps stricter than flat timing, against
   25 ps allowed (safe for the chip).
 - Release 1.1 needs one whole release run of commit 8e626eb or later.
