@@ -44,7 +44,7 @@ named.
 | Fabric clock `hclk` | 2.5 ns | setup WNS +342.9 ps, hold +11.7 ps (own report) | setup WNS +478.1 ps, hold +12.1 ps (own report) |
 | Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +8.6 ps at FF, +17.0 at TT, +26.7 at SS |
 | Scan shift | 100 MHz | setup WNS +4.09 ns | setup WNS +4.12 ns |
-| Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script) | +50.0 ps (own script) |
+| Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script) | +34.8 ps on the release layout (own script) |
 | Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | 2.909, in 21,425 cycles as before |
 | First level latency | within N + 32 cycles | N + 25 | N + 25 |
 | Size | about 50,000 cells (estimate), 130,000 planned in the limits | 164,751 synthesized cells | 132,926 synthesized cells |
@@ -85,14 +85,14 @@ come from the record run of the release candidate (`runs/clock-gating.rst`).
   and the gate-enable mutants, not by a proof: the equivalence checker gave
   no answer on the gated netlist against release 1.0's RTL. Three of the 13
   equivalent gate mutants rest on counting arguments checked in simulation.
-- The gated clock tree took 3,167 more hold cells than release 1.0, and
-  the context loop's margin fell from +58.3 to +50.0 ps
-  (`runs/clock-gating.rst`, sections 4 and 6).
+- The gated clock tree took about 3,300 more hold cells than release 1.0,
+  and the context loop's margin fell from +58.3 to +34.8 ps on the release
+  layout (`runs/clock-gating.rst`, sections 4, 6 and 8).
 - The models carry a setup guard band of 3 ps for the clock port's wire,
-  which the model's clock pin does not see. On the layout of commit ec8e870
-  and of 8e626eb the views check missed by 0.2 ps: the models read the input hold of
-  `ahb_haddr[6]` and `[7]` at SS 25.2 ps stricter than flat timing, against
-  25 ps allowed (safe for the chip).
+  which the model's clock pin does not see. On the layouts of commits
+  ec8e870 and 8e626eb the views check missed by 0.2 ps: the models read the
+  input hold of `ahb_haddr[6]` and `[7]` at SS 25.2 ps stricter than flat
+  timing, against 25 ps allowed (safe for the chip; cause not traced).
 - Release 1.1 needs one whole release run of commit 8e626eb or later.
 
 ## Building and testing
