@@ -30,8 +30,8 @@ run of commit 5603650's layout wrote (``runs/clock-gating.rst``, section 6).
 =======
 
 The following lines are run D's verdicts up to the end of the session,
-which stopped the run before its last checks (routing, exceptions, goals,
-faults and record)::
+which stopped the run before its last checks (routing, goals, faults and
+record)::
 
     PASS  size         2 of 2 items passed, 53 s
     PASS  design       14 of 14 items passed, 53 s
@@ -55,6 +55,7 @@ faults and record)::
     PASS  drc          3 of 3 items passed, 4222 s
     PASS  mutants      3 of 3 items passed, 4595 s
     PASS  ir           2 of 2 items passed, 5199 s
+    PASS  exceptions   3 of 3 items passed, 5543 s
     PASS  constrained  19 of 19 items passed, 5544 s
     PASS  clocks       16 of 16 items passed, 5545 s
     PASS  sdc          21 of 21 items passed, 5545 s

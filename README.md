@@ -23,7 +23,7 @@ release run D (commit ec8e870) passed every own check and, up to the end of
 the session, every sign-off check but one, `electrical`, where two AHB
 inputs had lost their port buffers; the ECO stage now restores them
 (commit 8e626eb, where the electrical check passes alone), and run D's
-routing, exceptions, goals, faults and record checks did not finish
+routing, goals, faults and record checks did not finish
 (`runs/release-1-1.rst`).
 Release 1.0 is commit 2f9bd92, signed off in run C
 (`runs/release-signoff.rst`). `doc/integration.rst` is the datasheet for
@@ -60,7 +60,7 @@ named.
 | DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass in run D (DRC on 125 of 621 windows) |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `mutants` passed in run D (gate enables: 181 caught, 13 equivalent) |
 | Coverage | 90% of lines and of branches | 99.6%, 99.4% | pass in run D (99.6% of lines in the first release run) |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | run D: 23 passed, `electrical` failed (passes on 8e626eb), 5 not finished |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | run D: 24 passed, `electrical` failed (passes on 8e626eb), 4 not finished |
 
 Power includes 4 mW for each coefficient SRAM and 2 mW for each context
 SRAM, as the specification states. The 1.1 clock, power and size figures
