@@ -164,7 +164,7 @@ VIEW_HOLD_MARGIN  := 5
 VIEW_SETUP_MARGIN := 3
 
 $(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc \
-                            scripts/lef_outline.py scripts/lib_guard_band.py scripts/lib_drop_arcs.py
+                            tools/view_settings.tcl scripts/lef_outline.py scripts/lib_guard_band.py scripts/lib_drop_arcs.py
 	@for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner $(call layout,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \

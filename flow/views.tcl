@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 load_design final
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The models must time each gate as sign-off and the chip do, and the
+# layout tool's settings for that stand in the tools folder. The session
+# stops where the file is missing, since the models would then differ.
+set view_settings [file normalize [file join [file dirname [info script]] .. tools view_settings.tcl]]
+source $view_settings
+
 set views $build/views
 file mkdir $views
 set corner [string tolower $library_corner]

@@ -247,6 +247,54 @@ byte, as the one written from release 1.0's (sha256 adae0eac...), and the
 abstract, port, parasitics and SRAM tables passed as before. ``make
 check-views`` exits with success on the release 1.1 layout.
 
+4.5 Release 1.1, layout of commit 8e626eb
+------------------------------------------
+
+On the layouts of commits ec8e870 and 8e626eb the check missed at SS by
+0.3 ps: the models read the input hold of ``ahb_haddr[6]`` and ``[7]``
+25.2 and 25.3 ps stricter than flat timing (41.50 ps against 16.32 for
+``[6]``), against 25 ps allowed.
+
+Cause. The worst hold path of ``ahb_haddr[6]`` runs through the port buffer
+and ``regs._053_`` (AO32x1), whose inputs A2 and A3 are on the same net.
+The layout tool that writes the models times inputs that carry one signal
+as switching together, and gave that gate's falling edge 32.2 ps where its
+Liberty table gives 58.1 ps at the same slew and load (its ``report_dcalc``
+of the arc names the cut). OpenSTA, which this check and sign-off run,
+takes each input's arc alone and gave 48.9 ps. With every other figure of
+the path within 0.2 ps in the two timers, the model's hold constraint came
+out 16.7 ps higher, and the rest of the 25.3 ps is the 5 ps guard band and
+the clock port's wire of section 4.1.
+
+Fix. The session that writes the models now times each input alone
+(``tools/view_settings.tcl``, read by ``flow/views.tcl``). In that session
+the gate takes 48.9 ps, as in OpenSTA. The layout stages keep the tool's
+default. The following table gives the worst differences in ps, model
+against flat, on the layout of commit 8e626eb (rebuilt from a clean build
+folder, the same DEF byte for byte), before and after.
+
+====== ==================== ===== ======================= ======================
+Corner Figure               Ports Worst before            Worst after
+====== ==================== ===== ======================= ======================
+SS     input setup          310   -9.82 ``ahb_haddr[7]``  -0.99 ``ctx_data[62]``
+SS     input hold           310   +25.32 ``ahb_haddr[7]`` +8.54 ``ahb_haddr[0]``
+SS     clock to output, max 286   +19.27 ``ahb_hrdata[6]`` +4.00 ``lvl_data[70]``
+SS     clock to output, min 286   -18.25 ``ahb_hrdata[30]`` -3.06 ``scan_out[32]``
+TT     input setup          310   -6.84 ``ahb_haddr[6]``  -1.06 ``cost_ready``
+TT     input hold           310   +20.15 ``ahb_haddr[7]`` +8.34 ``scan_in[34]``
+TT     clock to output, max 286   +13.67 ``ahb_hrdata[6]`` +3.81 ``scan_out[35]``
+TT     clock to output, min 286   -14.48 ``ahb_hrdata[29]`` -2.80 ``scan_out[33]``
+FF     input setup          310   -2.70 ``ahb_haddr[6]``  -1.06 ``cost_ready``
+FF     input hold           310   +17.29 ``ahb_haddr[7]`` +8.21 ``cost_ready``
+FF     clock to output, max 286   +10.78 ``ahb_hrdata[9]`` +3.70 ``lvl_tag[0]``
+FF     clock to output, min 286   -11.48 ``ahb_hrdata[30]`` -2.51 ``scan_out[46]``
+====== ==================== ===== ======================= ======================
+
+The kindest figures did not move: -7.50 ps in input hold (``ctx_data[62]``)
+and +0.12 ps in input setup at SS (``ahb_haddr[3]``), within the 0.5 ps and
+2 ps allowed. Every table of the check passed and ``make check-views``
+exits with success. The check took 14 minutes beside a sign-off run.
+
 5 SRAM timing
 =============
 
