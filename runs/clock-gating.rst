@@ -159,6 +159,17 @@ at FF between gated branches, and the later SRAM clock pins, took 3,167
 more hold cells: 2,401 on data inputs, 1,640 on scan inputs and 717 on the
 SRAMs' write data, against 974, 485 and 187 before.
 
+A further share comes from the layout tool's timer, which times the inputs
+of a gate that one net drives as switching together and so reads such
+gates' early edges faster than sign-off does (``runs/views-check.rst``,
+section 4.5). A trial on commit 70e9e66's sources, with every layout stage
+timing each input alone and nothing else changed, inserted 2,370 hold
+buffers at the clock-tree stage against 2,740, and held 2,507 at global
+route against 3,048 (18% fewer), with setup at SS within 1.5 ps at both
+stages. Its global route left one gcell one track over, so it stopped
+there, and the released layout keeps the tool's default. The trial is a
+lead for a later release, not a result of this one.
+
 The worst gate enable is the cost output's ``cost_ready``, whose input
 delay of 680 ps leaves the least room (specification, section 12.5). All
 395 new enables meet the plan's bar of 50 ps.
