@@ -83,8 +83,9 @@ check on it passed::
     signoff run signoff/rdoq.toml --only electrical --out build/signoff/electrical -j 4
     PASS  electrical   13 of 13 items passed, 1625 s
 
-The views check on the layouts of ec8e870 and 8e626eb missed by 0.2 ps:
+The views check on the layouts of ec8e870 and 8e626eb missed by 0.3 ps:
 the models read the input hold of ``ahb_haddr[6]`` and ``[7]`` at SS 25.2
-ps stricter than flat timing (41.50 ps against 16.32 ps for ``[6]``),
-against 25 ps allowed. A stricter model is safe for the chip, and the cause
-was not traced.
+and 25.3 ps stricter than flat timing, against 25 ps allowed. The cause was
+the layout tool's timing of gate inputs on one net as switching together;
+the models are now written with each input timed alone, and the check
+passes (``runs/views-check.rst``, section 4.5).

@@ -90,10 +90,11 @@ come from the record run of the release candidate (`runs/clock-gating.rst`).
   and the context loop's margin fell from +58.3 to +34.8 ps on the release
   layout (`runs/clock-gating.rst`, sections 4, 6 and 8).
 - The models carry a setup guard band of 3 ps for the clock port's wire,
-  which the model's clock pin does not see. On the layouts of commits
-  ec8e870 and 8e626eb the views check missed by 0.2 ps: the models read the
-  input hold of `ahb_haddr[6]` and `[7]` at SS 25.2 ps stricter than flat
-  timing, against 25 ps allowed (safe for the chip; cause not traced).
+  which the model's clock pin does not see. They are written with each gate
+  input timed alone, as sign-off times them; with the layout tool's default
+  the views check had missed by 0.3 ps on the layout of 8e626eb, and it now
+  passes with the models at most 8.5 ps stricter than flat timing
+  (`runs/views-check.rst`, section 4.5).
 - Release 1.1 needs one whole release run of commit 8e626eb or later.
 
 ## Building and testing
