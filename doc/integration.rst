@@ -246,7 +246,10 @@ the driver into every arc. A chip drives the model's clock pin as a bare
 capacitance, where the block's clock port has a wire to its first tree
 buffer, so the clock reaches a model about 2.5 ps early. Every model
 therefore carries a hold guard band of 5 ps and a setup guard band of 3 ps
-(the setup band from release 1.1 on). ASAP7 has one set of
+(the setup band from release 1.1 on). From release 1.1 the models are
+written with each gate input timed alone, as OpenSTA and sign-off time
+them; inputs of one gate on one net are not taken as switching together.
+ASAP7 has one set of
 extraction rules, so the two SPEF files hold the same extraction under the
 names that a chip reads at SS and FF.
 
@@ -255,7 +258,9 @@ size, outline, 642 signal pins and supply pins match the DEF. The netlist,
 the abstract and the three models have the same port bits. Each model,
 timed in a small top with the block's constraints, is no kinder than the
 routed block timed flat with its SPEF, by more than 0.5 ps in hold and 2 ps
-in setup, at any port and corner. The figures are in
+in setup, at any port and corner, nor stricter by more than 25 ps. On the
+release 1.1 layout the models are at most 8.5 ps stricter and 0.12 ps
+kinder in setup. The figures are in
 ``runs/views-check.rst``.
 
 ``hrst_n`` reaches the ``clk`` domain only at a reset synchronizer's first
@@ -309,6 +314,8 @@ Power on the workload (TT)      88.3 mW                 see section 8
 ``hclk`` insertion, SS and FF   151 and 92 ps           118 and 69 ps
 Model guard bands               hold 5 ps               hold 5 ps, setup 3 ps
 ``hrst_n`` in the models        timed against ``clk``   timed against ``hclk``
+Gate inputs on one net          as switching together   each timed alone
+(in the models)
 =============================== ======================= =======================
 
 A chip balanced to release 1.0 must move its ``clk`` balance point at the
