@@ -89,3 +89,39 @@ and 25.3 ps stricter than flat timing, against 25 ps allowed. The cause was
 the layout tool's timing of gate inputs on one net as switching together;
 the models are now written with each input timed alone, and the check
 passes (``runs/views-check.rst``, section 4.5).
+
+4 Record of the release layout
+==============================
+
+Before the next release run, ``runs/signoff.csv`` was written again by a
+record run on the layout of commit 8e626eb, rebuilt from a clean build
+folder (the final DEF is byte for byte that of the earlier build), with
+sign-off 1.6d::
+
+    signoff run signoff/rdoq.toml --record --only bench,placement,routing,slack,power,size,constrained,exceptions,goals --out build/signoff/record -j 4
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  bench        16 of 16 items passed, 94 s
+    PASS  placement    4 of 4 items passed, 110 s
+    PASS  power        4 of 4 items passed, 1869 s
+    PASS  slack        36 of 36 items passed, 2166 s
+    PASS  exceptions   3 of 3 items passed, 4641 s
+    PASS  constrained  19 of 19 items passed, 4641 s
+    PASS  routing      6 of 6 items passed, 5214 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+The figures that moved against the record of commit 5603650's layout:
+
+==================== ================ ================
+Figure               5603650's layout 8e626eb's layout
+==================== ================ ================
+``setup_slack_ns``   0.035914         0.030127
+``hold_slack_ns``    0.008574         0.009295
+``power_mw``         63.486           63.613
+``cell_area_um2``    25,242.2         25,317.9
+``wire_length_um``   1,513,280        1,517,370
+``synth_cells``      132,926          132,903
+==================== ================ ================
+
+The synthesized cells differ because the per-entry gated arrays are
+declared packed since commit ec8e870.

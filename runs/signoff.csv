@@ -2,16 +2,16 @@ name,figure,value
 rdoq,bench_coefficients_per_cycle,2.909
 rdoq,bench_cycles,21425
 rdoq,bench_level_latency_excess_cycles,25
-rdoq,cell_area_um2,25242.2
+rdoq,cell_area_um2,25317.9
 rdoq,core_area_um2,56583.5
 rdoq,die_area_um2,58663.4
 rdoq,excepted_endpoints,670
 rdoq,exceptions,21
-rdoq,hold_slack_ns,0.008574
+rdoq,hold_slack_ns,0.009295
 rdoq,max_delays_ns,13.75
 rdoq,period_ns,1.25
-rdoq,power_mw,63.4863
-rdoq,setup_slack_ns,0.035914
-rdoq,synth_cells,132926
+rdoq,power_mw,63.6128
+rdoq,setup_slack_ns,0.030127
+rdoq,synth_cells,132903
 rdoq,timed_endpoints,185090
-rdoq,wire_length_um,1.51328e+06
+rdoq,wire_length_um,1.51737e+06
