@@ -37,6 +37,8 @@ gated g7           175fd1a  routed, ECO    +25.3    0        +9.3 (FF) 0 gcells 
 record of g7       5603650  sign-off, part +35.9 *  0        +8.6 (FF) 0 gcells  0 **    151,807 25,242 * clock-gating
 release D          ec8e870  sign-off, part see rec. 0        see rec.  0 gcells  0 **    151,676 25,293   release-1-1
 port buffers       8e626eb  routed, ECO    +20.8    0        +9.8 (FF) 0 gcells  420 *** unread  unread   release-1-1
+record of 8e626eb  ffcf416  sign-off, part +30.1 *  0        +9.3 (FF) 0 gcells  0 **    151,962 25,318 * release-1-1
+joint-input trial  70e9e66+ global route   +16.8    0        +5.2 (FF) 1 gcell   not run unread  not read clock-gating
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 The commit 1e7cebe+ means that working tree with later changes not yet
@@ -52,4 +54,7 @@ In the gated rows, slacks up to global route are those of the clock-tree
 stage's report, and the g7 row gives the flow's own final report on
 extracted parasitics. *** is the router's count, all 420 at the notch pins
 as in release 1.0, and cells are counted by the layout check, without taps
-and fill.
+and fill. The record of 8e626eb ran on that layout, rebuilt from a clean
+build folder at commit ffcf416, whose record it is; the joint-input trial
+timed every gate input alone in every layout stage (``clock-gating``,
+section 4) and stopped at its global route's one gcell.
