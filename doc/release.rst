@@ -99,7 +99,10 @@ Floorplan                       core and notch taken from the settings, as fixed
                                 freeze, instead of sized from the netlist
 Placement and global routing    density 0.53, the output merge started below the notch,
                                 routability in both placements, M2 and M4 keep a fifth
-Timing models                   setup guard band of 3 ps; ``hrst_n`` timed against ``hclk``
+Timing models                   setup guard band of 3 ps; ``hrst_n`` timed against ``hclk``;
+                                each gate input timed alone, as sign-off times it
+ECO stage                       buffers the ports again on the routed layout, where repair
+                                had taken out a port's buffer
 Checks                          lockstep comparison with release 1.0 and the gate-enable
                                 mutants among the own checks, own power report
 Sign-off goals                  power at most 75.0 mW, at most 164,751 synthesized cells,
