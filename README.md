@@ -17,14 +17,11 @@ coefficient rings and the per-CTU context-cost tables. The specification is
 
 Release 1.1 adds clock gates to every register group that holds its value
 (specification, section 12) and is a drop-in for release 1.0: the same
-function in every cycle at every port, the same abstract, and 63.5 mW on
-the workload against 88.3 mW. Release 1.1 is **not signed off yet**: its
-release run D (commit ec8e870) passed every own check and, up to the end of
-the session, every sign-off check but one, `electrical`, where two AHB
-inputs had lost their port buffers; the ECO stage now restores them
-(commit 8e626eb, where the electrical check passes alone), and run D's
-routing, goals, faults and record checks did not finish
-(`runs/release-1-1.rst`).
+function in every cycle at every port, the same abstract, and 63.6 mW on
+the workload against 88.3 mW. Release 1.1 is commit ffcf416, signed off
+in release run E: SIGNOFF PASS at the release bars, 30 checks passed and 4
+not applicable, with all eight own checks passing (`runs/release-1-1.rst`).
+Commits after ffcf416 change only documents and run records.
 Release 1.0 is commit 2f9bd92, signed off in run C
 (`runs/release-signoff.rst`). `doc/integration.rst` is the datasheet for
 the chip team, and `doc/release.rst` lists each release's contents and
@@ -34,37 +31,38 @@ specification gives it.
 ## Targets and results
 
 The following table gives each target against its figure in release 1.0
-(run C) and release 1.1 (record run of the layout of commit 5603650; the release layout of ec8e870 differs in detail, `runs/clock-gating.rst`, section 8). Timing figures are sign-off's, on
+(run C) and release 1.1 (run E of commit ffcf416, whose figures equal
+those of the record run of its layout, `runs/release-1-1.rst`). Timing figures are sign-off's, on
 extracted parasitics with 5% derates and the setup uncertainty, at SS
 (0.63 V, 100 C) for setup and at FF for hold, except where an own report is
 named.
 
-| Target | Specification | Release 1.0, run C | Release 1.1, record run |
+| Target | Specification | Release 1.0, run C | Release 1.1, run E |
 |---|---|---|---|
-| Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +35.9 ps, TNS 0 |
-| Fabric clock `hclk` | 2.5 ns | setup WNS +342.9 ps, hold +11.7 ps (own report) | setup WNS +478.1 ps, hold +12.1 ps (own report) |
-| Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +8.6 ps at FF, +17.0 at TT, +26.7 at SS |
-| Scan shift | 100 MHz | setup WNS +4.09 ns | setup WNS +4.12 ns |
-| Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script) | +34.8 ps on the release layout (own script) |
+| Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +30.1 ps, TNS 0 |
+| Fabric clock `hclk` | 2.5 ns | setup WNS +342.9 ps, hold +11.7 ps (own report) | setup WNS +460.2 ps, hold +11.2 ps (own report) |
+| Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +9.3 ps at FF, +17.0 at TT, +26.4 at SS |
+| Scan shift | 100 MHz | setup WNS +4.09 ns | setup WNS +4.23 ns |
+| Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script) | +34.8 ps (own script) |
 | Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | 2.909, in 21,425 cycles as before |
 | First level latency | within N + 32 cycles | N + 25 | N + 25 |
-| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 164,751 synthesized cells | 132,926 synthesized cells |
-| SLVT share | at most 35% of cells | 6.3% of 182,741 cells | 7.1% of 151,807 cells |
+| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 164,751 synthesized cells | 132,903 synthesized cells |
+| SLVT share | at most 35% of cells | 6.3% of 182,741 cells | 8.2% of 151,962 cells |
 | Starting utilization | 54% on the L core | 54.0% at the floorplan | 48.5% (the outline is release 1.0's) |
 | Outline | fixed at RTL freeze, die area at most 58,664 um2 | 261.144 x 224.640 um, notch 65.016 x 40.230 um | the same, and the same abstract |
 | Global route | no overflow before detailed routing | 0 gcells over capacity | 0 gcells over capacity |
-| Static IR drop | within 3% per rail | 1.67% on VDD, 2.54% on VSS (estimate) | `ir` passed in run D (estimate) |
-| Power (goal of 1.1: at most 75.0 mW) | none in the specification | 88.3 mW on the workload | 63.5 mW on the workload |
+| Static IR drop | within 3% per rail | 1.67% on VDD, 2.54% on VSS (estimate) | 1.64% on VDD, 2.50% on VSS (estimate) |
+| Power (goal of 1.1: at most 75.0 mW) | none in the specification | 88.3 mW on the workload | 63.6 mW on the workload |
 | Clock gating | throughout | 4 gates, 68.7% of registers behind one | 399 gates, 96.1% of registers behind one |
 | Routing layers | signals M1 to M7, supply M8 and M9 | met | met |
-| DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass in run D (DRC on 125 of 621 windows) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `mutants` passed in run D (gate enables: 181 caught, 13 equivalent) |
-| Coverage | 90% of lines and of branches | 99.6%, 99.4% | pass in run D (99.6% of lines in the first release run) |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | run D: 24 passed, `electrical` failed (passes on 8e626eb), 4 not finished |
+| DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 (gate enables: 181 caught, 13 equivalent) |
+| Coverage | 90% of lines and of branches | 99.6%, 99.4% | 99.6%, 99.4% |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 
 Power includes 4 mW for each coefficient SRAM and 2 mW for each context
 SRAM, as the specification states. The 1.1 clock, power and size figures
-come from the record run of the release candidate (`runs/clock-gating.rst`).
+come from run E (`runs/release-1-1.rst`).
 
 ## Open items
 
@@ -95,7 +93,9 @@ come from the record run of the release candidate (`runs/clock-gating.rst`).
   the views check had missed by 0.3 ps on the layout of 8e626eb, and it now
   passes with the models at most 8.5 ps stricter than flat timing
   (`runs/views-check.rst`, section 4.5).
-- Release 1.1 needs one whole release run of commit 8e626eb or later.
+- Mutants 1, 19, 27, 97 and 98 survived release 1.1's draw; 97 is an
+  equivalent gate-enable mutant and the others are release 1.0's 1, 18, 27
+  and 97 under new numbers (`tb/README.rst`, section 12).
 
 ## Building and testing
 
