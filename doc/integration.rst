@@ -16,8 +16,8 @@ L-shaped outline. The function, the ports and the registers are given in
 the block specification and the interface specification (``doc/plan.rst``,
 ``doc/interface.rst``). Every figure below names the run that measured it.
 Run C is the release sign-off run of release 1.0
-(``runs/release-signoff.rst``) and run D that of release 1.1
-(``runs/release-1-1.rst``). Release 1.1 adds clock gates and is a drop-in
+(``runs/release-signoff.rst``) and run E that of release 1.1 (commit
+ffcf416, ``runs/release-1-1.rst``). Release 1.1 adds clock gates and is a drop-in
 for release 1.0: section 11 lists what changed for the chip.
 
 The following table gives the outline. The origin is the die's south-west
@@ -201,22 +201,23 @@ until the registers behind the slave are out of reset.
 ===================
 
 The following table gives the block's power and its own static IR drop,
-from sign-off run C at TT (0.7 V, 25 C) on the sustained workload's
-activity, with 4 mW for each coefficient SRAM and 2 mW for each context
-SRAM added as the specification states. The SRAM figures are estimates.
+from the release sign-off runs at TT (0.7 V, 25 C) on the sustained
+workload's activity, with 4 mW for each coefficient SRAM and 2 mW for each
+context SRAM added as the specification states. The SRAM figures are
+estimates.
 
-=============================== ===========
-Item                            Value
-=============================== ===========
-Power on the workload           88.3 mW
-Static drop on VDD              1.67%
-Static drop on VSS              2.54%
-=============================== ===========
+=============================== ================= =================
+Item                            Release 1.0 (C)   Release 1.1 (E)
+=============================== ================= =================
+Power on the workload           88.3 mW           63.6 mW
+Static drop on VDD              1.67%             1.64%
+Static drop on VSS              2.54%             2.50%
+=============================== ================= =================
 
 The drop of the chip's grid down to the M9 straps adds to these figures.
 Within the specification's 3% per rail, the chip's own grid and bumps may
-therefore drop at most 1.33% on VDD and 0.46% on VSS at the straps, at this
-power.
+therefore drop at most 1.36% on VDD and 0.50% on VSS at the straps with
+release 1.1 at this power (1.33% and 0.46% with release 1.0).
 
 9 Hand-off views
 ================
@@ -301,7 +302,7 @@ cycle at every port, and the abstract is byte for byte the same, so the
 block drops into a chip floorplanned for release 1.0.
 
 The following table gives what changed for the chip. Figures of release 1.0
-are from run C and its layout, those of release 1.1 from run D and its
+are from run C and its layout, those of release 1.1 from run E and its
 layout.
 
 =============================== ======================= =======================
@@ -309,7 +310,7 @@ Item                            Release 1.0             Release 1.1
 =============================== ======================= =======================
 Abstract, pins and outline      as in section 1 and 2   unchanged (same LEF)
 Clock gates                     4                       399
-Power on the workload (TT)      88.3 mW                 see section 8
+Power on the workload (TT)      88.3 mW                 63.6 mW (section 8)
 ``clk`` insertion, SS and FF    316 and 189 ps          352 and 208 ps
 ``hclk`` insertion, SS and FF   151 and 92 ps           118 and 69 ps
 Model guard bands               hold 5 ps               hold 5 ps, setup 3 ps

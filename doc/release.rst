@@ -109,6 +109,12 @@ Sign-off goals                  power at most 75.0 mW, at most 164,751 synthesiz
                                 exactly 21,425 bench cycles
 =============================== ============================================================
 
+Release 1.1 is commit ffcf416. Its release run E, ``make signoff
+RELEASE=1 THREADS=8 SIGNOFF_JOBS=4`` from a fresh clone with an empty build
+folder, gave SIGNOFF PASS at the release bars (30 checks passed; frozen,
+antenna, rebuilt and levels not applicable), and all eight own checks
+passed. Commits after ffcf416 change only documents and run records.
+
 The record of the work is ``runs/clock-gating.rst``, and the record of
 the release run is ``runs/release-1-1.rst``.
 

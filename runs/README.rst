@@ -38,6 +38,7 @@ record of g7       5603650  sign-off, part +35.9 *  0        +8.6 (FF) 0 gcells 
 release D          ec8e870  sign-off, part see rec. 0        see rec.  0 gcells  0 **    151,676 25,293   release-1-1
 port buffers       8e626eb  routed, ECO    +20.8    0        +9.8 (FF) 0 gcells  420 *** unread  unread   release-1-1
 record of 8e626eb  ffcf416  sign-off, part +30.1 *  0        +9.3 (FF) 0 gcells  0 **    151,962 25,318 * release-1-1
+release E          ffcf416  sign-off       +30.1 *  0        +9.3 (FF) 0 gcells  0 **    151,962 25,318 * release-1-1
 joint-input trial  70e9e66+ global route   +16.8    0        +5.2 (FF) 1 gcell   not run unread  not read clock-gating
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
