@@ -14,9 +14,10 @@ it, each working concrete cases through it step by step. A second reading of
 the plan was made later (R2-1 to R2-5), and a third reading of the changed
 plan after the fixes of the second (R3-1 to R3-6). The clock gating of
 release 1.1 (specification, section 12) changed the clock architecture and
-was read once more before its RTL was written (R5-1 to R5-10). Every finding
-below was
-shown with a failing case. Each row names the testbench run (``+test=NAME``),
+was read once more before its RTL was written (R5-1 to R5-10), and so was
+the counter clear of release 1.2 (specification, section 14) before its patch
+was written (R6-1 to R6-7). Every finding below was shown with a failing
+case. Each row names the testbench run (``+test=NAME``),
 the check or the flow stage that covers it.
 
 2 First reading
@@ -330,3 +331,57 @@ following.
      - Lockstep bench against release 1.0 (section 13), and the gated netlist checked for equivalence against release 1.0's RTL where the checker can take it.
      - ``make lockstep``, ``runs/clock-gating.rst``
 
+
+7 Reading of the counter clear
+==============================
+
+The clear of release 1.2 adds a register bit and a message on the
+configuration crossing. The specification and interface changes were read
+with the rest of the specification and the crossing RTL of release 1.1, and
+the first two findings were reproduced in a simulation of that RTL with the
+planned clear logic beside it. The following table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R6-1
+     - serious
+     - A ``CLEAR`` written in the first ``hclk`` cycle after ``hrst_n`` rises was dropped, because the fabric's view of the compute reset is itself reset by ``hrst_n`` and reads "in reset" for two more cycles. The interface said that such a clear takes effect.
+     - A write wins over the drop of the pending flag, and a real compute reset still drops it one cycle later (14.2). The interface row for a write during a compute reset now says that the clear is dropped if ``COMPUTE_RESET`` still reads 1 in the cycle after the write.
+     - ``clear_after_fabric_reset`` and ``clear_after_compute_reset`` in the testbench
+   * - R6-2
+     - serious
+     - The plan gave no priority between events on one edge. A pipelined ``CLEAR`` write on the edge that sends the previous toggle was lost if the send won. A second clear's toggle on the edge of a counter copy left one copy awaited if the decrement won. A decrement at 0 wrapped to 3 with ``CLEAR`` never written, so ``CFG_BUSY`` read 1 most of the time.
+     - Priorities written in 14.2: the write sets the flag over the send, a toggle with the clear sets the count to 2 over a decrement, and the count is lowered only when it is not 0.
+     - ``clear_twice`` and ``clear_in_crossing``; held-data checks on the count; ``make lockstep`` against release 1.1
+   * - R6-3
+     - minor
+     - The read rule said that every read after ``CFG_BUSY`` falls holds only counts after the clear, but a clear dropped by a compute reset leaves drops counted between the end of that reset and the write.
+     - The rule now says after the clear, or after the end of the compute reset that dropped it (interface, section 2).
+     - ``clear_after_compute_reset``
+   * - R6-4
+     - minor
+     - The 72-cycle bound on ``CFG_BUSY`` did not cover a clear written behind a crossing already in flight (80 cycles), and did not say from which write it ran.
+     - 2 x 8 + 2 x 32 = 80 ``hclk`` cycles from the last ``CTRL`` write (interface, section 2).
+     - ``clear_read``, bound checked in the testbench
+   * - R6-5
+     - minor
+     - The counted event was not defined. A dropped 32x32 unit adds all its beats when it is dropped, and the drop counters add one cycle after the drop is decided, so a bench could not tell which event the clear may lose.
+     - A counter's event is the amount that its register adds at one edge (14.2, interface section 2).
+     - ``clear_count`` (assertion inside the design) and ``clear_read``
+   * - R6-6
+     - minor
+     - Several rules can't be seen at the ports: the counters at 0 after the clear's edge, the one-cycle clear, the two copies awaited.
+     - Checked by assertions bound inside the design in the held-data build, and at the ports by windows between the write and the fall of ``CFG_BUSY``, an exact 0 after a clear with no traffic, and either outcome where the rule allows two.
+     - ``make held-checks``; the clear cases of the testbench
+   * - R6-7
+     - minor
+     - The claim that release 1.2 equals 1.1 with ``CLEAR`` never written held only if the lockstep bench kept ``ahb_hwdata[1]`` at 0 in ``CTRL`` writes and allowed the revision of ``ID``. The timing models also change at ``ahb_hrdata[0]`` and ``ahb_hrdata[4]``.
+     - Both stated in 14.4.
+     - ``make lockstep`` against commit ffcf416; the views check on the ECO's layout

@@ -120,8 +120,10 @@ The following table gives the register map. Offsets are byte addresses.
 ====== ================= ==== =========== ==========================================
 Offset Name              Type Reset       Description
 ====== ================= ==== =========== ==========================================
-0x000  ``ID``            RO   0x5244_0103 block identifier and lane count (bits 3:0)
-0x004  ``CTRL``          RW   0x0000_0001 bit 0 ``SDH``: sign-data hiding enable
+0x000  ``ID``            RO   0x5244_0113 block identifier, revision (bits 7:4) and
+                                          lane count (bits 3:0)
+0x004  ``CTRL``          RW   0x0000_0001 bit 0 ``SDH``: sign-data hiding enable;
+                                          bit 1 ``CLEAR``: write 1 to clear the counters
 0x008  ``STATUS``        RO   see below   crossing and reset state
 0x010  ``UNITS_IN``      RO   0           units accepted
 0x014  ``UNITS_OUT``     RO   0           cost beats sent
@@ -130,18 +132,36 @@ Offset Name              Type Reset       Description
 0x020  ``CTUS``          RO   0           CTU markers accepted
 ====== ================= ==== =========== ==========================================
 
+The revision field of ``ID`` is 0 in releases 1.0 and 1.1 (``ID`` =
+0x5244_0103) and 1 in release 1.2, which adds ``CLEAR``. ``CLEAR`` always reads
+0, and a write with bit 1 set clears the five counters in the same write that
+sets ``SDH``.
+
 ``STATUS`` bit 0 (``CFG_BUSY``) is 1 while a configuration change is crossing
 to the compute domain, and bit 1 (``COMPUTE_RESET``) is 1 while the fabric
 domain sees the compute domain in reset. The counters count in the compute
-domain, wrap at 2^32 and are cleared by a compute reset. They are copied to
-the fabric domain by the handshake at least every 32 ``hclk`` cycles, so a
-read returns a value at most that old.
+domain, wrap at 2^32 and are cleared by a compute reset and by ``CLEAR``.
+They are copied to the fabric domain by the handshake at least every 32
+``hclk`` cycles, so a read returns a value at most that old.
+
+After a ``CLEAR`` write, ``CFG_BUSY`` stays 1 until the configuration
+handshake has been acknowledged and two more counter copies have been
+loaded, because a copy in flight when the clear takes effect holds older
+counts. From the first read of ``CFG_BUSY`` = 0 on, every counter read
+returns a count of events after the clear, or after the end of the compute
+reset that dropped it. With no reset, ``CFG_BUSY`` falls within
+2 x 8 + 2 x 32 = 80 ``hclk`` cycles of the last ``CTRL`` write: a crossing
+already in flight, the clear's own crossing and two counter copies. A
+counter's event is the amount that its register adds in one cycle (block
+specification, section 14.2), so a dropped unit counts all its beats in the
+cycle in which it is dropped.
 
 3 Ordering and conflicts
 ========================
 
 The following table gives the outcome wherever two requests meet on one
-resource or address.
+resource or address. The rows from ``CLEAR`` on apply to release 1.2, and
+each names its testbench case.
 
 ============================================== ===============================================
 Case                                           Outcome
@@ -178,4 +198,34 @@ AHB write and read of ``CTRL`` back to back    The read returns the new value.
                                                compute domain within 16 ``hclk`` cycles.
 An AHB access in the first cycle after         It is taken and completes normally.
 ``hrst_n`` rises
+A clear and a counted event on the same        The counter reads 0 after that cycle, and the
+counter in the same ``clk`` cycle              event is not counted (``clear_count``).
+``CLEAR`` written while a ``CTRL`` change is   The clear is held with the latest ``SDH`` value,
+crossing                                       and both arrive in the next toggle after the
+                                               current one is acknowledged
+                                               (``clear_in_crossing``).
+Two ``CLEAR`` writes back to back              The second joins the first if that has not been
+                                               sent, or goes in the next toggle. The last
+                                               clear takes effect after the last write, and
+                                               ``CFG_BUSY`` covers it (``clear_twice``).
+A counter read after ``CFG_BUSY`` falls        It returns a count of events after the clear
+following a ``CLEAR`` write                    (``clear_read``).
+``rst_n`` asserted while a clear is pending    The reset zeroes the counters and the clear is
+or crossing                                    dropped. The counters count from the end of the
+                                               reset (``clear_reset_compute``).
+``CLEAR`` written while the fabric domain      The clear is dropped if ``COMPUTE_RESET`` is
+sees the compute reset, among them a write     still 1 in the cycle after the write. The
+in the first ``hclk`` cycle after              counters count from the end of the compute
+``rst_n`` rises                                reset, which the fabric domain sees up to 3
+                                               ``hclk`` cycles late
+                                               (``clear_after_compute_reset``).
+``hrst_n`` asserted while a clear is pending   The clear is dropped (``clear_reset_fabric``).
+``hrst_n`` asserted while a clear's toggle is  The clear takes effect if the compute domain
+in flight                                      took the toggle before it saw the fabric reset,
+                                               and is dropped otherwise. It never takes effect
+                                               after ``hrst_n`` rises (``clear_reset_fabric``).
+Both resets asserted with a clear pending or   The counters are zeroed and the clear is
+in flight                                      dropped (``clear_reset_both``).
+``CLEAR`` written in the first ``hclk`` cycle  It is taken and takes effect, and ``CFG_BUSY``
+after ``hrst_n`` rises                         covers it (``clear_after_fabric_reset``).
 ============================================== ===============================================

@@ -859,3 +859,88 @@ of section 12, is also run against release 1.0 (commit 2f9bd92) in the
 lockstep bench (``tests/lockstep``): both designs get the same inputs,
 among them random stalls, register accesses and each reset alone and in
 mid-traffic, and every output port is compared in every cycle of its clock.
+
+14 Release 1.2: counter clear
+=============================
+
+Release 1.2 adds a clear of the five status counters that software can write
+in traffic. Before it, only a compute reset zeroed them, which also empties
+the engine. The change is delivered as a functional ECO on the routed
+database of release 1.1 (commit ffcf416), so the outline, pins, macros, clock
+tree and every placed cell of release 1.1 stay where they are.
+
+14.1 Function
+-------------
+
+A write of ``CTRL`` with bit 1 (``CLEAR``) set clears ``UNITS_IN``,
+``UNITS_OUT``, ``BEATS_DROPPED``, ``LOADS_DROPPED`` and ``CTUS``. The same
+write sets bit 0 (``SDH``) as before, and bit 1 always reads 0. A write with
+bit 1 at 0 leaves the counters alone. ``ID`` gains a revision field in bits
+7:4, which reads 0 in releases 1.0 and 1.1 and 1 in release 1.2, so
+software can tell whether ``CLEAR`` exists. The lane count stays in bits 3:0,
+and ``ID`` reads 0x5244_0113.
+
+14.2 Crossing
+-------------
+
+The clear reaches the compute domain in the configuration handshake of
+section 2.1, so no clock, reset, port or crossing scheme is added. The
+fabric side keeps a pending clear flag, which a ``CLEAR`` write sets. The
+next toggle of the handshake carries the flag beside the ``SDH`` value in
+its held snapshot, and the pending flag drops in the cycle that the toggle
+is sent. A ``CLEAR`` write makes the handshake send, as every ``CTRL``
+write does. In the compute domain, the cycle that takes a snapshot with the
+flag set raises a registered clear for one cycle, and every counter is 0
+after the next edge of ``clk``.
+
+A counter's event is the amount that its register adds at an edge: one for
+``UNITS_IN``, ``UNITS_OUT`` and ``CTUS``, and the beats of a dropped unit or
+load for ``BEATS_DROPPED`` and ``LOADS_DROPPED``, which add them one cycle
+after the drop is decided. The clear has priority, so the amount that a
+counter would add at the edge of the clear is not counted.
+
+The following list gives the priorities of the fabric side's clear state at
+one ``hclk`` edge, highest first.
+
+- Pending flag: ``hrst_n`` low clears it, a ``CLEAR`` write sets it, and
+  then the compute reset seen by the fabric domain or a sent toggle clears
+  it. The write wins over the compute reset, so that a clear written in the
+  first cycle after ``hrst_n`` rises, while the synchronizer of the compute
+  reset is still filling, survives.
+- Count of awaited copies: either reset sets it to 0, a toggle sent with
+  the flag sets it to 2, and a copy loaded while no toggle is in flight
+  lowers it by one if it is not 0.
+
+A compute reset zeroes the counters itself, so a clear that meets one is
+dropped, and a clear never arrives after the end of a reset that it met.
+
+14.3 Reads and ordering
+-----------------------
+
+A copy of the counters that is in flight when the clear takes effect holds
+counts from before it, so ``STATUS.CFG_BUSY`` stays 1 after a ``CLEAR``
+write until the configuration acknowledge has returned and two more counter
+copies have been loaded. The interface, sections 2 and 3, gives that rule,
+its time bound and the outcome of each case in which a clear meets another
+request or a reset.
+
+14.4 Implementation
+-------------------
+
+The ECO adds five flip-flops: the pending clear, the clear bit of the held
+snapshot and a two-bit count of the copies still awaited on the fabric side,
+and the registered clear on the compute side. Each counter bit gets one gate
+on its data input, the gate of ``UNITS_OUT`` opens for the clear, and the
+read data gets the new ``ID`` bit and the longer ``CFG_BUSY``. The new
+flip-flops are scan flip-flops, stitched into chains of their own clock, and
+the new cells are placed in free sites beside their loads with every cell of
+release 1.1 locked. Only the changed nets are routed again. The abstract is
+unchanged. The timing models differ only where the change reaches: the
+setup and hold of ``ahb_hwdata[1]``, which is now read, and the output
+arcs of ``ahb_hrdata[0]`` and ``ahb_hrdata[4]``, whose read logic changed.
+
+With ``CLEAR`` never written, every output of release 1.2 equals that of
+release 1.1 in every cycle, apart from the revision field of ``ID``. The
+lockstep bench of section 13 checks this against commit ffcf416, with bit 1
+held at 0 in every ``CTRL`` write and bits 7:4 of ``ID`` reads compared
+against the revision of each design.
