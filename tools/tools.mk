@@ -48,3 +48,8 @@ simulate_netlist = poppy sim -nospecify --timescale 1ns/10ps --threads $(THREADS
 # $(call verilate,OPTIONS) builds a two-state simulation with Verilator's
 # options, as the testbench runs in sign-off
 verilate = poppy verilate $(1)
+
+# $(call layout_in,SCRIPT,FOLDER) runs a layout script on another build
+# folder, as the ECO stages do
+layout_in = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(2) THREADS=$(THREADS) \
+            laypnr -exit $(1)
