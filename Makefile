@@ -16,10 +16,11 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
+.PHONY: signoff-base eco-src eco-synth eco-edit eco-route eco-final eco-gds eco-views eco-own-checks eco-check
 .PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck held-checks scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds
+all: gds eco-gds
 
 # ==========================================================================
 # Stage inputs
@@ -400,8 +401,9 @@ views_timing = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) VIEWS_CORNER=$(2)
 # Whole sign-off
 # ==========================================================================
 
-# Every stage to GDS and the views, the project's own checks, then the
-# sign-off command with every check in both modes at every corner. The own
+# Release 1.1 alone: every stage to GDS and the views, the project's own
+# checks, then the sign-off command with every check in both modes at
+# every corner. The own
 # checks run first and each writes one PASS or FAIL line, so that a miss of
 # one still leaves the sign-off run. scripts/own_verdict.py then holds their
 # misses to the rows of signoff/pending.
@@ -415,7 +417,7 @@ OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck held-checks equ
 # record is renewed by a plain run.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 
-signoff: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
+signoff-base: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
 	@rm -f $(BUILD)/own_checks.txt
 	@for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
@@ -450,6 +452,148 @@ equivalence-final: $(BUILD)/final.def
 # the planting of a fault in a copy of the routed database
 layout-script:
 	$(call layout,$(SCRIPT))
+
+# ==========================================================================
+# Release 1.2: counter clear, an ECO on release 1.1's routed database
+# ==========================================================================
+
+# The patched copy holds the project's sources with the patches of eco/
+# applied, and the ECO's own checks run in it. The files of release 1.1
+# stay as they are, so that make still rebuilds its database, which is the
+# ECO's start.
+ECO          := build/$(TOP)_clear
+ECO_SRC      := $(ECO)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_COPY     := Makefile design.json rtl tb tests model formal constraints flow tools scripts
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RELEASE  := ffcf416
+
+# $(call in_eco,ARGUMENTS) runs make in the patched copy on the ECO's build
+# folder, which is the copy's parent
+in_eco = GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=.. THREADS=$(THREADS) $(1)
+
+# $(call eco_run,STAGE,COMMAND) logs a stage of the ECO and adds its run time
+define eco_run
+	@echo "== eco $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(ECO)/$(1).log 2>&1; then \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/runtimes.txt; \
+	else \
+	    tail -40 $(ECO)/$(1).log; echo "eco $(1) failed, see $(ECO)/$(1).log"; exit 1; \
+	fi
+endef
+
+eco_layout = ECO_START=$(BUILD)/final.odb ECO_START_CHAINS=$(BUILD)/scan_chains_cts.txt \
+             $(call layout_in,$(ECO_SRC)/flow/$(1),$(ECO))
+
+ECO_SOURCES       = $(sort $(shell find $(filter-out Makefile design.json,$(ECO_COPY)) -type f)) Makefile design.json
+ECO_FLOW          = $(addprefix $(ECO_SRC)/flow/,setup.tcl corners.tcl config.tcl stage_reports.tcl) \
+                    $(ECO_SRC)/constraints/func.sdc
+ECO_SYNTH_INPUTS  = $(ECO_RTL) $(ECO_SRC)/constraints/func.sdc tools/synth.tcl flow/cell_counts.py
+ECO_EDIT_INPUTS   = $(ECO)/cones.tcl $(BUILD)/final.def $(BUILD)/scan_chains_cts.txt \
+                    $(ECO_SRC)/flow/eco_clear_edit.tcl $(ECO_FLOW)
+ECO_ROUTE_INPUTS  = $(ECO)/eco_edit.def $(BUILD)/eco_violations.txt $(ECO_SRC)/flow/eco_clear_route.tcl $(ECO_FLOW)
+ECO_FINAL_INPUTS  = $(ECO)/eco_route.def $(ECO_SRC)/flow/eco_clear_final.tcl $(ECO_FLOW)
+ECO_GDS_INPUTS    = $(ECO)/final.def scripts/gds_merge.py
+
+$(ECO)/src.hash: FORCE
+	$(call hash,$(ECO_SOURCES) $(ECO_PATCHES))
+
+# The copy, the patches, and a design description whose paths start at
+# the project's root, for sign-off
+$(ECO)/design.json: $(ECO)/src.hash scripts/eco_design.py
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "patch $$patch"; \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json --prefix $(ECO_SRC) -o $@
+
+$(ECO)/synth.hash: $(ECO)/design.json FORCE
+	$(call hash,$(ECO_SYNTH_INPUTS))
+
+$(ECO)/synth.v: $(ECO)/synth.hash
+	@rm -rf $(ECO)/stages
+	$(call eco_run,synth,$(call synthesize,$(TOP),$(ECO_SRC)/constraints/func.sdc,$(ECO_RTL),$(ECO)))
+	python3 flow/cell_counts.py $@ --top $(TOP) --rtl $(ECO_RTL) -o $(ECO)/synth_cells.txt
+	@tail -3 $(ECO)/synth_cells.txt
+
+# New registers and the cells of their input cones, found by comparing the
+# patched RTL's netlist with the start's
+$(ECO)/cones.tcl: $(ECO)/synth.v $(BUILD)/final.def scripts/eco_cones.py
+	python3 scripts/eco_cones.py --netlist $(ECO)/synth.v --start $(BUILD)/final.v -o $@
+
+$(ECO)/eco_edit.hash: $(ECO)/cones.tcl $(BUILD)/final.def FORCE
+	$(call hash,$(ECO_EDIT_INPUTS))
+
+$(ECO)/eco_route.hash: $(ECO)/eco_edit.def FORCE
+	$(call hash,$(ECO_ROUTE_INPUTS))
+
+$(ECO)/final.hash: $(ECO)/eco_route.def FORCE
+	$(call hash,$(ECO_FINAL_INPUTS))
+
+$(ECO)/gds.hash: $(ECO)/final.def FORCE
+	$(call hash,$(ECO_GDS_INPUTS))
+
+# Cells, placement and scan chains of the change, every start cell locked
+$(ECO)/eco_edit.def: $(ECO)/eco_edit.hash
+	$(call eco_run,eco_edit,$(call eco_layout,eco_clear_edit.tcl))
+	@grep '^eco:' $(ECO)/eco_edit.log
+	@head -4 $(ECO)/eco_edit_timing.txt
+
+# Global and detailed routing of the changed nets
+$(ECO)/eco_route.def: $(ECO)/eco_route.hash
+	$(call eco_run,eco_route,$(call eco_layout,eco_clear_route.tcl))
+	@cat $(ECO)/eco_route_violations.txt
+	@head -4 $(ECO)/eco_route_timing.txt
+
+$(ECO)/final.def: $(ECO)/final.hash
+	$(call eco_run,final,$(call eco_layout,eco_clear_final.tcl))
+
+$(ECO)/final.gds: $(ECO)/gds.hash
+	$(call eco_run,gds,$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO)/final.def --platform $(PLATFORM_DIR) \
+	    --top $(TOP) --out $@ --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	    --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --allow-empty 'fakeram*')
+	@tail -1 $(ECO)/gds.log
+
+# Views of the ECO's layout, written by the patched copy's flow
+$(ECO)/views/rdoq_ff.lib: $(ECO)/final.def
+	$(call in_eco,-o ../final.def views)
+
+eco-src:   $(ECO)/design.json
+eco-synth: $(ECO)/synth.v
+eco-edit:  $(ECO)/eco_edit.def
+eco-route: $(ECO)/eco_route.def
+eco-final: $(ECO)/final.def
+eco-gds:   $(ECO)/final.gds
+eco-views: $(ECO)/views/rdoq_ff.lib
+
+# A check of the patched copy on the ECO's layout (CHECK=TARGET), as the
+# planted faults of the ECO's sign-off run them
+eco-check: $(ECO)/design.json
+	$(call in_eco,-o ../final.def -o ../global_place.def LOCKSTEP_RELEASE=$(ECO_RELEASE) $(CHECK))
+
+# The own checks of release 1.2: those of release 1.1 on the ECO's layout
+# and the patched copy, with the lockstep comparison against release 1.1
+eco-own-checks: $(ECO)/final.gds $(ECO)/views/rdoq_ff.lib
+	@rm -f $(ECO)/own_checks.txt
+	@for check in $(OWN_CHECKS); do \
+	    release=$(ECO_RELEASE); [ $$check = gate-mutants ] && release=$(LOCKSTEP_RELEASE); \
+	    if $(call in_eco,-o ../final.def -o ../global_place.def LOCKSTEP_RELEASE=$$release $$check) \
+	        > $(ECO)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    echo "$$result $(TOP)_clear-$$check $$(grep -v '^make' $(ECO)/own_$$check.log | tail -1)" \
+	        | tee -a $(ECO)/own_checks.txt; \
+	done
+
+# Release 1.2: both databases, the own checks on the ECO's layout, then the
+# sign-off command with the ECO's configuration
+signoff: $(BUILD)/final.gds eco-own-checks
+	@status=0; signoff run signoff/$(TOP)_clear.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(ECO)/signoff.log 2>&1 \
+	    || status=$$?; \
+	tail -60 $(ECO)/signoff.log; \
+	python3 scripts/own_verdict.py $(ECO)/own_checks.txt signoff/pending && exit $$status
 
 # ==========================================================================
 # Power

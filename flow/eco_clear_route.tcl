@@ -1,0 +1,73 @@
+# ==========================================================================
+# eco_clear_route.tcl: routing of the nets that the clear ECO changed
+# ==========================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/stage_reports.tcl
+
+set ::clock_tree_built 1
+load_design eco_edit
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# ==========================================================================
+# Global route of the changed nets
+# ==========================================================================
+
+# Every net that gained or lost a pin loses its wires and is routed again;
+# the others keep theirs.
+global_route -start_incremental
+
+set file [open $build/eco_nets.txt]
+set names [split [string trim [read $file]] \n]
+close $file
+set rerouted 0
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco route: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco route: [llength $names] nets to route, $rerouted of them had wires"
+
+global_route -end_incremental
+global_connect
+
+# ==========================================================================
+# Detailed route
+# ==========================================================================
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $build/eco_route_drc.rpt \
+    -verbose 1
+
+# The router marks each notch-edge pin twice in every run (the tool
+# notes), so the start layout's own count is the bar.
+set file [open [file join [file dirname $::env(ECO_START)] eco_violations.txt]]
+set start_violations [lindex [read $file] 2]
+close $file
+set violations [detailed_route_num_drvs]
+set file [open $build/eco_route_violations.txt w]
+puts $file "eco route: $violations violations (start $start_violations), [llength $names] nets routed, $rerouted of them again"
+close $file
+puts "eco route: $violations violations, start $start_violations"
+if {$violations > $start_violations} {
+    error "eco route: $violations violations, more than the start's $start_violations"
+}
+
+save_design eco_route
+
+extract_routed
+read_sdc $sdc_file
+report_stage eco_route
+report_checks -through [get_pins eco_clear*/*] -path_delay max -scene slow -format full_clock_expanded \
+    -digits 1 > $build/eco_route_paths.txt
+report_checks -through [get_pins eco_clear*/*] -path_delay min -scene fast -format full_clock_expanded \
+    -digits 1 >> $build/eco_route_paths.txt
