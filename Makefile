@@ -16,8 +16,8 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-.PHONY: signoff-base eco-src eco-synth eco-edit eco-route eco-final eco-gds eco-views eco-own-checks eco-check
-.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck held-checks scan-shift clean FORCE
+.PHONY: eco-picture signoff-base eco-src eco-synth eco-edit eco-route eco-final eco-gds eco-views eco-own-checks eco-check
+.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan ci-eco equivalence xcheck held-checks scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds eco-gds
@@ -204,7 +204,7 @@ ci-flow: $(BUILD)/global_place.def $(MODELS)/fakeram_256x128.v
 # The whole CI run: the model, the testbench and mutants, the four-state
 # check, and the layout through global placement with its checks, the
 # equivalence proof and the early sign-off of the constraints.
-ci: ci-function ci-equivalence ci-early ci-scan
+ci: ci-function ci-equivalence ci-early ci-scan ci-eco
 
 ci-function: $(MODELS)/fakeram_256x128.v
 	python3 model/rdoq_model.py --selftest
@@ -220,6 +220,11 @@ ci-equivalence: ci-flow
 # The sub-makes that check the stage hashes run one after the other.
 ci-scan: ci-equivalence
 	$(MAKE) scan-shift
+
+# Release 1.2: the patches applied to a copy, and the ECO configuration's
+# lock, design and bench checks on it
+ci-eco: $(ECO)/design.json
+	signoff run signoff/$(TOP)_clear.toml --only lock,design,bench --out build/signoff/ci_eco -j 4
 
 ci-early: ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place.def --out build/signoff/early -j 4
@@ -490,7 +495,7 @@ ECO_SOURCES       = $(sort $(shell find $(filter-out Makefile design.json,$(ECO_
 ECO_FLOW          = $(addprefix $(ECO_SRC)/flow/,setup.tcl corners.tcl config.tcl stage_reports.tcl) \
                     $(ECO_SRC)/constraints/func.sdc
 ECO_SYNTH_INPUTS  = $(ECO_RTL) $(ECO_SRC)/constraints/func.sdc tools/synth.tcl flow/cell_counts.py
-ECO_EDIT_INPUTS   = $(ECO)/cones.tcl $(BUILD)/final.def $(BUILD)/scan_chains_cts.txt \
+ECO_EDIT_INPUTS   = $(ECO)/cones.tcl $(BUILD)/final.def $(BUILD)/scan_chains_cts.txt $(BUILD)/floorplan.txt \
                     $(ECO_SRC)/flow/eco_clear_edit.tcl $(ECO_FLOW)
 ECO_ROUTE_INPUTS  = $(ECO)/eco_edit.def $(BUILD)/eco_violations.txt $(ECO_SRC)/flow/eco_clear_route.tcl $(ECO_FLOW)
 ECO_FINAL_INPUTS  = $(ECO)/eco_route.def $(ECO_SRC)/flow/eco_clear_final.tcl $(ECO_FLOW)
@@ -537,9 +542,11 @@ $(ECO)/final.hash: $(ECO)/eco_route.def FORCE
 $(ECO)/gds.hash: $(ECO)/final.def FORCE
 	$(call hash,$(ECO_GDS_INPUTS))
 
-# Cells, placement and scan chains of the change, every start cell locked
+# Cells, placement and scan chains of the change, every start cell locked.
+# The ECO keeps release 1.1's floorplan, whose record the layout checks read.
 $(ECO)/eco_edit.def: $(ECO)/eco_edit.hash
 	$(call eco_run,eco_edit,$(call eco_layout,eco_clear_edit.tcl))
+	cp $(BUILD)/floorplan.txt $(ECO)/floorplan.txt
 	@grep '^eco:' $(ECO)/eco_edit.log
 	@head -4 $(ECO)/eco_edit_timing.txt
 
@@ -558,9 +565,12 @@ $(ECO)/final.gds: $(ECO)/gds.hash
 	    --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --allow-empty 'fakeram*')
 	@tail -1 $(ECO)/gds.log
 
-# Views of the ECO's layout, written by the patched copy's flow
-$(ECO)/views/rdoq_ff.lib: $(ECO)/final.def
+# Views of the ECO's layout, written by the patched copy's flow. The chip
+# sees no change in the abstract, so the LEF must equal release 1.1's.
+$(ECO)/views/rdoq_ff.lib: $(ECO)/final.def $(BUILD)/views/rdoq_ff.lib
 	$(call in_eco,-o ../final.def views)
+	cmp $(ECO)/views/rdoq.lef $(BUILD)/views/rdoq.lef
+	@echo "views: the LEF equals release 1.1's, sha256 $$(sha256sum < $(ECO)/views/rdoq.lef | cut -c1-16)"
 
 eco-src:   $(ECO)/design.json
 eco-synth: $(ECO)/synth.v
@@ -576,16 +586,34 @@ eco-check: $(ECO)/design.json
 	$(call in_eco,-o ../final.def -o ../global_place.def LOCKSTEP_RELEASE=$(ECO_RELEASE) $(CHECK))
 
 # The own checks of release 1.2: those of release 1.1 on the ECO's layout
-# and the patched copy, with the lockstep comparison against release 1.1
+# and the patched copy, with the lockstep comparison against release 1.1.
+# The scan shift is called directly, because the ECO's folder has no
+# placement stage of its own and -o does not reach a nested make.
 eco-own-checks: $(ECO)/final.gds $(ECO)/views/rdoq_ff.lib
 	@rm -f $(ECO)/own_checks.txt
 	@for check in $(OWN_CHECKS); do \
 	    release=$(ECO_RELEASE); [ $$check = gate-mutants ] && release=$(LOCKSTEP_RELEASE); \
-	    if $(call in_eco,-o ../final.def -o ../global_place.def LOCKSTEP_RELEASE=$$release $$check) \
+	    target=$$check; \
+	    [ $$check = scan-shift-final ] && target="scan-shift SCAN_NETLIST=../final.v SCAN_CHAINS=../scan_chains_cts.txt"; \
+	    if $(call in_eco,-o ../final.def -o ../global_place.def LOCKSTEP_RELEASE=$$release $$target) \
 	        > $(ECO)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	    echo "$$result $(TOP)_clear-$$check $$(grep -v '^make' $(ECO)/own_$$check.log | tail -1)" \
 	        | tee -a $(ECO)/own_checks.txt; \
 	done
+	@$(MAKE) --no-print-directory eco-loop-margin | tail -1 | tee -a $(ECO)/own_checks.txt
+
+# The ECO's own bar on the context loop: release 1.1's +34.8 ps less 5 ps,
+# rounded down. A missing or unreadable figure fails.
+ECO_LOOP_MIN ?= 30.0
+
+.PHONY: eco-loop-margin
+eco-loop-margin:
+	@figure=$$(sed -n 's/^context loop: .* worst setup slack \(-\{0,1\}[0-9.]*\) ps$$/\1/p' $(ECO)/final_loop.txt 2>/dev/null); \
+	if [ -n "$$figure" ] && awk -v figure=$$figure -v bar=$(ECO_LOOP_MIN) 'BEGIN { exit !(figure >= bar) }'; then \
+	    echo "PASS $(TOP)_clear-loop-margin context loop $$figure ps, at least $(ECO_LOOP_MIN) ps"; \
+	else \
+	    echo "FAIL $(TOP)_clear-loop-margin context loop '$$figure' ps, at least $(ECO_LOOP_MIN) ps"; exit 1; \
+	fi
 
 # Release 1.2: both databases, the own checks on the ECO's layout, then the
 # sign-off command with the ECO's configuration
@@ -666,7 +694,16 @@ picture:
 	    python3 scripts/congestion_picture.py $(BUILD)/global_route_map.txt $(BUILD)/global_route_congestion.png; \
 	fi
 
+# The ECO's new cells, ringed on the window of the die that holds them
+ECO_PICTURE_AREA := 40 0 180 160
+
+eco-picture: $(ECO)/final.def $(ECO)/eco_cells.txt
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO)/final.def AREA="$(ECO_PICTURE_AREA)" \
+	    PNG=$(ECO)/eco_window.png openroad -no_init -exit scripts/eco_picture.tcl > $(ECO)/picture.log 2>&1
+	python3 scripts/eco_marks.py $(ECO)/eco_window.png --cells $(ECO)/eco_cells.txt \
+	    --area $(ECO_PICTURE_AREA) -o $(ECO)/eco_cells.png
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 
 FORCE:

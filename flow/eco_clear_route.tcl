@@ -67,6 +67,27 @@ save_design eco_route
 extract_routed
 read_sdc $sdc_file
 report_stage eco_route
+
+# The changed nets are buffered by the edit stage and get no repair of
+# their own, so no net may break a slew, capacitance or fanout limit here.
+proc electrical_violations {scene report} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -scene $scene > $report.$scene
+    set file [open $report.$scene]
+    set text [read $file]
+    close $file
+    file delete $report.$scene
+    set violations [regexp -all -line {\(VIOLATED\)} $text]
+    set file [open $report a]
+    puts $file "$scene: $violations violations"
+    puts $file $text
+    close $file
+    return $violations
+}
+file delete $build/eco_route_electrical.txt
+if {[electrical_violations slow $build/eco_route_electrical.txt] ||
+    [electrical_violations fast $build/eco_route_electrical.txt]} {
+    error "eco route: slew, capacitance or fanout violations, see $build/eco_route_electrical.txt"
+}
 report_checks -through [get_pins eco_clear*/*] -path_delay max -scene slow -format full_clock_expanded \
     -digits 1 > $build/eco_route_paths.txt
 report_checks -through [get_pins eco_clear*/*] -path_delay min -scene fast -format full_clock_expanded \
