@@ -505,15 +505,18 @@ $(ECO)/src.hash: FORCE
 	$(call hash,$(ECO_SOURCES) $(ECO_PATCHES))
 
 # The copy, the patches, and a design description whose paths start at
-# the project's root, for sign-off
+# the project's root, for sign-off. The copy is patched beside the old one
+# and then takes its place, so that a failed patch leaves no half copy.
 $(ECO)/design.json: $(ECO)/src.hash scripts/eco_design.py
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	cp -r $(ECO_COPY) $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
 	    echo "patch $$patch"; \
-	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; \
 	done
+	@rm -rf $(ECO_SRC)
+	@mv $(ECO_SRC).new $(ECO_SRC)
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json --prefix $(ECO_SRC) -o $@
 
 $(ECO)/synth.hash: $(ECO)/design.json FORCE
@@ -693,6 +696,15 @@ picture:
 	@if [ -f $(BUILD)/global_route_map.txt ]; then \
 	    python3 scripts/congestion_picture.py $(BUILD)/global_route_map.txt $(BUILD)/global_route_congestion.png; \
 	fi
+
+# Port figures of release 1.1's and release 1.2's models, from the two views
+# checks. The specification expects moves only at the ports that the change
+# reaches (section 14.4).
+ECO_REACHED := 'ahb_hwdata[[]1]' 'ahb_hrdata[[]0]' 'ahb_hrdata[[]4]'
+
+.PHONY: eco-compare-models
+eco-compare-models:
+	python3 scripts/compare_models.py $(BUILD)/views_check $(ECO)/views_check --reached $(ECO_REACHED)
 
 # The ECO's new cells, ringed on the window of the die that holds them
 ECO_PICTURE_AREA := 40 0 180 160

@@ -18,7 +18,9 @@ the block specification and the interface specification (``doc/plan.rst``,
 Run C is the release sign-off run of release 1.0
 (``runs/release-signoff.rst``) and run E that of release 1.1 (commit
 ffcf416, ``runs/release-1-1.rst``). Release 1.1 adds clock gates and is a drop-in
-for release 1.0: section 11 lists what changed for the chip.
+for release 1.0: section 11 lists what changed for the chip. Release 1.2
+adds a software clear of the status counters as an ECO on release 1.1's
+layout, with the same abstract: section 12 lists what changed.
 
 The following table gives the outline. The origin is the die's south-west
 corner, and the macro is placed in the orientation N.
@@ -324,3 +326,43 @@ block 36 ps earlier at SS and 19 ps at FF, and its ``hclk`` point 33 ps and
 23 ps later, or take the difference into its own port budgets. The models
 carry the new insertion in their arcs.
 
+
+12 Changes in release 1.2
+=========================
+
+Release 1.2 adds ``CTRL.CLEAR``, which clears the five status counters in
+traffic, and a revision field in ``ID`` (interface, section 2). It was made
+as an ECO on release 1.1's routed database: 218 cells were added in free
+sites and no cell of release 1.1 moved, so the abstract is the same file.
+
+For software, the following changes. ``ID`` reads 0x5244_0113, and a
+revision of 1 or more in bits 7:4 means that ``CLEAR`` exists. A ``CTRL``
+write with bit 1 set clears the counters, and bit 1 reads 0. ``STATUS``
+bit 0 (``CFG_BUSY``) stays 1 after a ``CLEAR`` write until the counter
+copies have caught up, so software that polls it and then reads the
+counters sees counts from after the clear, within 80 ``hclk`` cycles of the
+write. A clear that meets a compute reset is dropped, since the reset
+clears the counters too, and one that meets a fabric reset while crossing
+may or may not take effect (interface, section 3). Software that never
+writes bit 1 sees release 1.1's behaviour, apart from ``ID``.
+
+For the chip, the following table gives what changed between the views of
+release 1.1 (run E's layout) and release 1.2 (the ECO's layout, views in
+``build/rdoq_clear/views``).
+
+=============================== ======================= =======================
+Item                            Release 1.1             Release 1.2
+=============================== ======================= =======================
+Abstract, pins and outline      as in section 1 and 2   unchanged (same LEF)
+``ahb_hwdata[1]``               not read                read, with setup and
+                                                        hold arcs to ``hclk``
+``clk`` insertion, SS and FF    356.5 and 207.6 ps      356.5 and 207.6 ps
+``hclk`` insertion, SS and FF   115.2 and 66.6 ps       115.6 and 66.8 ps
+Scan chains                     187 to 773 flip-flops   chain 14 holds 774,
+                                                        chain 47 191
+=============================== ======================= =======================
+
+The insertion figures are the mean at the register clock pins from the own
+path report of each layout. Five flip-flops joined leaf nets of the
+register block's clock trees, so the ``hclk`` arrivals there moved by up to
+0.6 ps.

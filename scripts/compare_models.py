@@ -24,7 +24,8 @@ def read_figures(path):
             fields = line.split()
             if len(fields) != 5:
                 sys.exit(f"compare_models: line {number} of {path} is not 'port direction figure clock ps'")
-            figures[(fields[0], fields[2], fields[3])] = float(fields[4])
+            # A port with no path of that kind reads "-"
+            figures[(fields[0], fields[2], fields[3])] = None if fields[4] == "-" else float(fields[4])
     if not figures:
         sys.exit(f"compare_models: no figure in {path}")
     return figures
@@ -47,6 +48,10 @@ def main():
             port, figure, clock = key
             if key not in before or key not in after:
                 change = "new figure" if key not in before else "figure gone"
+            elif before[key] is None or after[key] is None:
+                if before[key] is None and after[key] is None:
+                    continue
+                change = f"{before[key]} to {after[key]}"
             else:
                 delta = after[key] - before[key]
                 if abs(delta) <= args.tolerance:

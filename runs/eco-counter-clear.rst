@@ -1,0 +1,191 @@
+.. ==========================================================================
+.. eco-counter-clear.rst: record of the counter clear ECO of release 1.2
+.. ==========================================================================
+
+==============================
+Counter clear ECO
+==============================
+
+1 Build
+=======
+
+Release 1.2 adds ``CTRL.CLEAR`` (specification, section 14) as a
+functional ECO on release 1.1's routed database. The start is
+``build/rdoq/final.odb`` as ``make`` rebuilds it from the frozen scripts.
+Its DEF has SHA-256 cb1625e2a208657824219b3e537b3186d2f72501122a11cec6ce30457d930c8b,
+which is the hash of release run E's DEF, so the ECO starts from the
+released layout byte for byte.
+
+``make eco-gds THREADS=8`` runs these steps into ``build/rdoq_clear``, in
+about 80 seconds after the start exists, and saves a database after each
+of the three layout steps.
+
+==================== ================================================================
+Step                 Work
+==================== ================================================================
+copy                 ``rtl``, ``tb``, ``tests``, ``constraints``, ``flow`` and the rest
+                     copied to ``src/``, with the RTL, test and constraint patches of
+                     ``eco/`` applied
+synthesis            the patched RTL, by the frozen synthesis script, into
+                     ``synth.v`` (132,850 cells), which sign-off's equiv check reads
+cones                ``scripts/eco_cones.py`` compares ``synth.v`` with the start's
+                     netlist: five registers are new, and their input cones hold
+                     34 cells, cut at registers and ports
+edit                 the five scan flip-flops and their cones; one AND gate on the
+                     data input of each of the 160 counter bits, behind a buffer for
+                     each counter; an OR on the enable of the ``UNITS_OUT`` gate; the
+                     ``ID`` and ``STATUS`` terms ORed ahead of the ``ahb_hrdata[4]``
+                     and ``[0]`` port buffers; a port buffer for ``ahb_hwdata[1]``;
+                     the new flip-flops stitched into the chains behind their clock
+                     neighbours; placement with every start cell locked
+route                incremental global route and detailed route of the 417 nets
+                     that gained or lost a pin (198 of them had wires); the slew,
+                     capacitance and fanout of every net checked on extracted
+                     parasitics
+final                fill of every free site, supply connections, the GDS merge
+==================== ================================================================
+
+Every object is found by query: the counters by their register names, the
+gate and the read-data buffers by their connections, the clock and scan
+enable of each new flip-flop from its neighbour in the configuration
+crossing, and the scan successor by walking the chain from that neighbour.
+The chain figures that the scan shift and the layout checks read
+(``scan_chains_cts.txt``) are written again by walking every chain from
+its input port: chain 14 (``clk``) grew from 773 to 774 flip-flops and
+chain 47 (``hclk``) from 187 to 191.
+
+2 What failed on the way
+========================
+
+The following table gives each failure of the ECO's first runs, its cause
+and the fix.
+
+=================================== ============================================ ============================================
+Failure                             Cause                                        Fix
+=================================== ============================================ ============================================
+No counter register found           the database keeps the brackets of           names are escaped before each query
+                                    flattened names escaped
+Placement error in Tcl              a sum written as a string inside ``expr``    the sum taken by ``tcl::mathop::+``
+Chain walk stopped at a flop        scan hops may pass inverter pairs that       the walk follows inverters too
+                                    repair put on a shared output
+Chain 33 ended at ``coef_ready``    a functional output port on a scan           only ``scan_out`` ports end a chain
+                                    flop's output net was taken for the
+                                    chain's end
+Hold -101.8 ps at FF on             the crossing lists of the constraints are    the patched constraints list the clear as
+``request_clear`` to                found by register name and were read         held data, and are read again after the
+``counters_clear``                  before the new registers existed             edit
+420 router markers after the route  the notch-edge pins, two markers each, as    the start's own count is the bar
+                                    in every run of release 1.1
+Sign-off frozen check stopped       a new net and a new cell shared the name     every new net name ends in ``_net``
+                                    ``eco_clear_access_valid``, which the
+                                    netlist reader refuses
+Layout checks found no              the ECO keeps release 1.1's floorplan, and   the edit step copies the start's record
+floorplan record                    its folder had no record of it
+Scan shift rebuilt placement in     ``-o`` does not reach a nested make, so the  the ECO's own checks call the scan shift
+the ECO's folder                    scan shift's dependence on a placement       directly
+                                    stage ran the base flow there
+=================================== ============================================ ============================================
+
+3 Frozen check
+==============
+
+Sign-off's frozen check compares the ECO's DEF with the start's, keeping
+ports, pins, pin order, outline, placement and clock tree. It passed, with
+the five new flip-flops allowed as new sinks of the clock tree. The
+following lines are from the check's report::
+
+    PASS  frozen       7 of 7 items passed, 288 s
+            note: clock_tree: frozen.except allows 5 changes
+
+The following table gives its figures.
+
+================ ======= ==================================================
+Figure           Value   Note
+================ ======= ==================================================
+cells_added      218     goal at most 400
+cells_removed    0       goal at most 20
+cells_resized    0
+cells_moved      0       goal at most 0
+nets_rerouted    426     sign-off's count of nets whose wires differ from
+                         the start's; the route step gave 417 nets to the
+                         router
+================ ======= ==================================================
+
+The check of slew, capacitance and fanout on the routed ECO found no
+violation at either corner. It was seen to fail once, when a fanout limit
+of 4 was set on the same database (16,015 violations).
+
+4 Record run
+============
+
+The record run was ``make signoff THREADS=8 SIGNOFF_JOBS=4`` (``--record``)
+on the ECO's layout in the working build folder, with the sources of
+commit 1a5ddc1 and the Makefile changes of the next two commits. Its final
+DEF has SHA-256 68676e7bda7bfff6f8829d9001ee1118d902822cfa8e08d7817315805ae49c64.
+It wrote the ECO's 16 figures into ``runs/signoff.csv`` and took 2 hours
+5 minutes. 29 checks passed and antenna, rebuilt, levels and record were
+not applicable. The following lines are from its report::
+
+    PASS  bench        16 of 16 items passed, 316 s
+    PASS  coverage     3 of 3 items passed, 646 s
+    PASS  crossings    10 of 10 items passed, 656 s
+    PASS  frozen       7 of 7 items passed, 688 s
+    PASS  equiv        6 of 6 items passed, 712 s
+    PASS  rtl          7 of 7 items passed, 2630 s
+    ERROR gatesim      0 of 1 items passed, 2955 s
+    PASS  electrical   13 of 13 items passed, 3052 s
+    PASS  slack        36 of 36 items passed, 3061 s
+    PASS  ir           2 of 2 items passed, 3101 s
+    PASS  drc          3 of 3 items passed, 4458 s
+    PASS  mutants      3 of 3 items passed, 4770 s
+    PASS  routing      6 of 6 items passed, 6246 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 58 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+The gatesim error was made in the run itself: a check of the patched copy
+started by hand during the run copied the sources again, and gatesim found
+``tb/rdoq_tb.sv`` missing in that moment. The copy is now patched beside
+the old one and renamed into place. The layout checks failed in the run's
+own checks because the ECO's folder had no floorplan record (section 2).
+Both checks were run again on the same layout (section 5).
+
+The following table gives the figures of release 1.1 (run E) and of the
+ECO's layout (the record run). Timing is sign-off's, at SS for setup and at
+FF for hold, unless an own report is named.
+
+=============================== ================== ==================
+Figure                          Release 1.1, run E Release 1.2, record
+=============================== ================== ==================
+Setup WNS at SS                 +30.1 ps           +30.1 ps
+Hold WNS at FF, TT, SS          +9.3, +17.0, +26.4 +9.3, +17.0, +26.4
+Shift setup WNS at SS           +4.23 ns           +4.23 ns
+Context loop at SS (own)        +34.8 ps           +34.6 ps
+``hclk`` setup WNS (own)        +460.2 ps          +449.8 ps
+Power on the workload (TT)      63.6 mW            63.6 mW
+IR drop VDD, VSS                1.64%, 2.50%       1.64%, 2.50%
+Clock skew (sign-off)           53.2 ps            53.0 ps
+Hold cells (own count)          5,088              5,088
+Placed cells                    151,962            152,180
+Cell area                       25,318 um2         25,338 um2
+Synthesized cells (sign-off)    132,903            132,824
+Coverage, lines and branches    99.6%, 99.4%       99.6%, 99.4%
+Mutants, all and control        27 of 30, 18 of 20 26 of 30, 19 of 20
+=============================== ================== ==================
+
+The worst setup path is release 1.1's and unchanged. The ``hclk`` margin
+fell by 10.4 ps because ``ahb_hrdata[0]`` now passes the OR of the
+``CFG_BUSY`` term ahead of its port buffer (the worst ``hclk`` path, 741.2
+ps of arrival against 1,191.0 ps required). The loop lost 0.2 ps, from the
+rerouted nets beside it. The ECO added no hold cell: no path through the
+new cells needed one. The synthesized count is that of the patched RTL's
+own netlist, which is the reference of the equivalence check and is not
+placed.
+
+Survivors of the mutant draw were 1, 20, 27 and 97, which are release
+1.1's 1, 19, 27 and 97, and a new one, 5, in the ``copy_loaded`` term of
+the count of awaited copies. The ports see it only within a window of about
+one ``hclk`` cycle, so the held-data build now answers it with a rule that
+judges a copy load from the counter crossing's acknowledge. It was seen to
+fail in three runs with the mutant placed by hand (``tb/README.rst`` of the
+patched copy, section 12).

@@ -67,7 +67,7 @@ come from run E (`runs/release-1-1.rst`).
 ## Open items
 
 - The block is 2.7 times the statement of work's estimate of 50,000 cells
-  (132,926 synthesized in release 1.1). Most of it is the lane core's rate
+  (132,903 synthesized in release 1.1, run E). Most of it is the lane core's rate
   tables and pipeline registers. The sign-off size check, which allows 1.5
   times the 130,000 cells of the limits, passes.
 - The SRAMs have a typical timing view only, so every path through them,
@@ -111,28 +111,44 @@ bench run, the induction proofs that flagged array reads stay in range, the
 layout through global placement with its constraint, supply, macro,
 floorplan and scan checks, the equivalence proof of that netlist against
 the RTL, a scan shift simulation through every chain of it, and the early
-sign-off of the constraints on the placed layout. It takes about 10 minutes.
+sign-off of the constraints on the placed layout. It then applies release
+1.2's patches to a copy and runs the sign-off command on its lock, design
+description and testbench with release 1.2's configuration. It takes about
+12 minutes.
 
-`make THREADS=8` rebuilds every stage from synthesis to the GDS into
-`build/rdoq/` (about six minutes), and `make views` writes the hand-off
-views into `build/rdoq/views/`: the abstract LEF, the routed netlist, the
-SPEF for both RC corners, the constraints as read and a timing model at SS,
-TT and FF. Each stage reruns only when the content of its inputs changes.
-The layout stages give the same result for the same thread count, and the
-recorded runs use 8. `make check-views` holds the views to the routed
-layout (about 15 minutes, outside CI).
+`make THREADS=8` rebuilds release 1.1's layout from synthesis to the GDS
+into `build/rdoq/` (about six minutes) and then release 1.2's ECO on it
+into `build/rdoq_clear/` (about a minute and a half). The ECO copies the
+sources to `build/rdoq_clear/src/`, applies the patches of `eco/` there and
+runs its stages from that copy, so release 1.1's files stay as they are.
+`make views` writes release 1.1's hand-off views into `build/rdoq/views/`
+and `make eco-views` release 1.2's into `build/rdoq_clear/views/`: the
+abstract LEF, the routed netlist, the SPEF for both RC corners, the
+constraints as read and a timing model at SS, TT and FF. Each stage reruns
+only when the content of its inputs changes. The layout stages give the
+same result for the same thread count, and the recorded runs use 8.
+`make check-views` holds release 1.1's views to its routed layout, and
+`make eco-check CHECK=check-views` does the same for release 1.2 (about 15
+minutes each, outside CI).
 
     make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=4
 
-rebuilds whatever is out of date, runs the project's own checks (the context
+builds both layouts and release 1.2's views, runs the project's own checks
+on release 1.2's layout and patched sources, and then the sign-off command
+with release 1.2's configuration (`signoff/rdoq_clear.toml`), which holds
+the ECO to release 1.1's layout in its frozen table. `make signoff-base`
+runs release 1.1 alone with `signoff/rdoq.toml`. Either target rebuilds
+whatever is out of date and runs the project's own checks (the context
 loop's setup slack at SS on extracted parasitics, with the clock insertion
 and the worst paths split into clock, cell and wire delay; the layout checks
 of utilization, SLVT share, macros, keep-outs, pins, routing layers, taps
 and chains; the scan shift and the equivalence of the routed netlist; the
 four-state reset check; the held-data checks; the lockstep comparison of
-every output in every cycle with release 1.0, which needs the repository's
-history; and the mutants of the clock gates' enables), and then the whole
-sign-off run in both modes at every corner, which takes about two hours.
+every output in every cycle with the previous release, which needs the
+repository's history; the mutants of the clock gates' enables; and for
+release 1.2 the context loop's margin of at least +30.0 ps), and then the
+whole sign-off run in both modes at every corner, which takes about two
+hours.
 `make power-report` gives the workload's power by group, unit and register
 (about 30 minutes).
 `RELEASE=1` applies the release bars, under which nothing may be open and
@@ -159,9 +175,10 @@ holds their command lines.
 | `tests/faults/` | faults that sign-off plants to see each own check fail |
 | `formal/` | induction proofs of the array reads' index ranges |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill and view scripts |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill and view scripts, and the stages of release 1.2's ECO |
 | `scripts/` | layout checks, GDS merge, pictures and the verdict of the own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `eco/` | release 1.2's RTL, test and constraint patches, and the faults planted in its patched copy |
+| `signoff/` | sign-off configurations of releases 1.1 and 1.2, the locked limits and the pending list |
 | `runs/` | table of runs, their records and `signoff.csv` |
 | `doc/` | specification, interface, plan review, integration notes and release notes |
 | `tools/` | tool commands, synthesis script and tool notes |
