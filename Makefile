@@ -16,6 +16,18 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
+# Release 1.2 is an ECO on release 1.1's routed database (its section
+# below). The patched copy holds the project's sources with the patches of
+# eco/ applied, and the ECO's own checks run in it. The files of release
+# 1.1 stay as they are, so that make still rebuilds its database, which is
+# the ECO's start.
+ECO          := build/$(TOP)_clear
+ECO_SRC      := $(ECO)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_COPY     := Makefile design.json rtl tb tests model formal constraints flow tools scripts
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RELEASE  := ffcf416
+
 .PHONY: eco-picture signoff-base eco-src eco-synth eco-edit eco-route eco-final eco-gds eco-views eco-own-checks eco-check
 .PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan ci-eco equivalence xcheck held-checks scan-shift clean FORCE
 .DELETE_ON_ERROR:
@@ -462,16 +474,6 @@ layout-script:
 # Release 1.2: counter clear, an ECO on release 1.1's routed database
 # ==========================================================================
 
-# The patched copy holds the project's sources with the patches of eco/
-# applied, and the ECO's own checks run in it. The files of release 1.1
-# stay as they are, so that make still rebuilds its database, which is the
-# ECO's start.
-ECO          := build/$(TOP)_clear
-ECO_SRC      := $(ECO)/src
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_COPY     := Makefile design.json rtl tb tests model formal constraints flow tools scripts
-ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_RELEASE  := ffcf416
 
 # $(call in_eco,ARGUMENTS) runs make in the patched copy on the ECO's build
 # folder, which is the copy's parent

@@ -37,28 +37,28 @@ extracted parasitics with 5% derates and the setup uncertainty, at SS
 (0.63 V, 100 C) for setup and at FF for hold, except where an own report is
 named.
 
-| Target | Specification | Release 1.0, run C | Release 1.1, run E |
-|---|---|---|---|
-| Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +30.1 ps, TNS 0 |
-| Fabric clock `hclk` | 2.5 ns | setup WNS +342.9 ps, hold +11.7 ps (own report) | setup WNS +460.2 ps, hold +11.2 ps (own report) |
-| Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +9.3 ps at FF, +17.0 at TT, +26.4 at SS |
-| Scan shift | 100 MHz | setup WNS +4.09 ns | setup WNS +4.23 ns |
-| Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script) | +34.8 ps (own script) |
-| Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | 2.909, in 21,425 cycles as before |
-| First level latency | within N + 32 cycles | N + 25 | N + 25 |
-| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 164,751 synthesized cells | 132,903 synthesized cells |
-| SLVT share | at most 35% of cells | 6.3% of 182,741 cells | 8.2% of 151,962 cells |
-| Starting utilization | 54% on the L core | 54.0% at the floorplan | 48.5% (the outline is release 1.0's) |
-| Outline | fixed at RTL freeze, die area at most 58,664 um2 | 261.144 x 224.640 um, notch 65.016 x 40.230 um | the same, and the same abstract |
-| Global route | no overflow before detailed routing | 0 gcells over capacity | 0 gcells over capacity |
-| Static IR drop | within 3% per rail | 1.67% on VDD, 2.54% on VSS (estimate) | 1.64% on VDD, 2.50% on VSS (estimate) |
-| Power (goal of 1.1: at most 75.0 mW) | none in the specification | 88.3 mW on the workload | 63.6 mW on the workload |
-| Clock gating | throughout | 4 gates, 68.7% of registers behind one | 399 gates, 96.1% of registers behind one |
-| Routing layers | signals M1 to M7, supply M8 and M9 | met | met |
-| DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 (gate enables: 181 caught, 13 equivalent) |
-| Coverage | 90% of lines and of branches | 99.6%, 99.4% | 99.6%, 99.4% |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| Target | Specification | Release 1.0, run C | Release 1.1, run E | Release 1.2, run G |
+|---|---|---|---|---|
+| Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +30.1 ps, TNS 0 | setup WNS +30.1 ps, TNS 0 |
+| Fabric clock `hclk` | 2.5 ns | setup WNS +342.9 ps, hold +11.7 ps (own report) | setup WNS +460.2 ps, hold +11.2 ps (own report) | setup WNS +449.8 ps, hold +11.2 ps (own report) |
+| Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +9.3 ps at FF, +17.0 at TT, +26.4 at SS | +9.3 ps at FF, +17.0 at TT, +26.4 at SS |
+| Scan shift | 100 MHz | setup WNS +4.09 ns | setup WNS +4.23 ns | setup WNS +4.23 ns |
+| Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script) | +34.8 ps (own script) | +34.6 ps (own script, at least +30.0 in 1.2) |
+| Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | 2.909, in 21,425 cycles as before | 2.909, in 21,425 cycles |
+| First level latency | within N + 32 cycles | N + 25 | N + 25 | N + 25 |
+| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 164,751 synthesized cells | 132,903 synthesized cells | 132,824 synthesized cells; 218 cells added by the ECO |
+| SLVT share | at most 35% of cells | 6.3% of 182,741 cells | 8.2% of 151,962 cells | 8.2% of 152,180 cells |
+| Starting utilization | 54% on the L core | 54.0% at the floorplan | 48.5% (the outline is release 1.0's) | 48.5% (the outline is release 1.0's) |
+| Outline | fixed at RTL freeze, die area at most 58,664 um2 | 261.144 x 224.640 um, notch 65.016 x 40.230 um | the same, and the same abstract | the same, and the same abstract (LEF equal to 1.1's) |
+| Global route | no overflow before detailed routing | 0 gcells over capacity | 0 gcells over capacity | incremental, on the 417 changed nets |
+| Static IR drop | within 3% per rail | 1.67% on VDD, 2.54% on VSS (estimate) | 1.64% on VDD, 2.50% on VSS (estimate) | 1.64% on VDD, 2.50% on VSS (estimate) |
+| Power (goal of 1.1: at most 75.0 mW) | none in the specification | 88.3 mW on the workload | 63.6 mW on the workload | 63.6 mW on the workload |
+| Clock gating | throughout | 4 gates, 68.7% of registers behind one | 399 gates, 96.1% of registers behind one | 399 gates, 96.1% of registers behind one |
+| Routing layers | signals M1 to M7, supply M8 and M9 | met | met | met |
+| DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 (gate enables: 181 caught, 13 equivalent) | 26 of 30, 19 of 20 |
+| Coverage | 90% of lines and of branches | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | see the release record |
 
 Power includes 4 mW for each coefficient SRAM and 2 mW for each context
 SRAM, as the specification states. The 1.1 clock, power and size figures
@@ -96,6 +96,16 @@ come from run E (`runs/release-1-1.rst`).
 - Mutants 1, 19, 27, 97 and 98 survived release 1.1's draw; 97 is an
   equivalent gate-enable mutant and the others are release 1.0's 1, 18, 27
   and 97 under new numbers (`tb/README.rst`, section 12).
+- Release 1.2's ECO moved the models' port figures beyond the ports that
+  the change reaches: the other `ahb_hrdata` bits by up to 43 ps later at
+  SS, `hrst_n` by up to 9 ps and the outputs of scan chains 11 and 14 by up
+  to 11 ps. The new read decode hangs on the address registers' outputs,
+  which feed the whole read multiplexer, and those nets were routed again.
+  Every figure stays within its budget and the views check passes
+  (`runs/eco-counter-clear.rst`, section 5).
+- In release 1.2's draw, mutant 5 (the copy-load term of the clear's count
+  of awaited copies) survives the port-level bench, which sees it only in a
+  window of about one `hclk` cycle. The held-data build catches it.
 
 ## Building and testing
 
