@@ -700,13 +700,18 @@ picture:
 	fi
 
 # Port figures of release 1.1's and release 1.2's models, from the two views
-# checks. The specification expects moves only at the ports that the change
-# reaches (section 14.4).
-ECO_REACHED := 'ahb_hwdata[[]1]' 'ahb_hrdata[[]0]' 'ahb_hrdata[[]4]'
-
+# checks, against the ports that the change reaches: those whose worst
+# setup or hold path, on either layout, passes a net whose pins or wires
+# the ECO changed, or a clock leaf net of such a path's registers.
 .PHONY: eco-compare-models
 eco-compare-models:
-	python3 scripts/compare_models.py $(BUILD)/views_check $(ECO)/views_check --reached $(ECO_REACHED)
+	python3 scripts/def_net_changes.py $(BUILD)/final.def $(ECO)/final.def -o $(ECO)/eco_nets_changed.txt
+	FLOW_DIR=$(ECO_SRC)/flow ECO_NETS=$(ECO)/eco_nets_changed.txt REACH_OUT=$(ECO)/eco_reach.txt \
+	    $(call layout_in,scripts/eco_reach.tcl,$(ECO)) > $(ECO)/eco_reach.log 2>&1
+	FLOW_DIR=flow ECO_NETS=$(ECO)/eco_nets_changed.txt REACH_OUT=$(ECO)/eco_reach_start.txt \
+	    $(call layout_in,scripts/eco_reach.tcl,$(BUILD)) > $(ECO)/eco_reach_start.log 2>&1
+	python3 scripts/compare_models.py $(BUILD)/views_check $(ECO)/views_check \
+	    --reached-file $(ECO)/eco_reach.txt --reached-file $(ECO)/eco_reach_start.txt
 
 # The ECO's new cells, ringed on the window of the die that holds them
 ECO_PICTURE_AREA := 40 0 180 160

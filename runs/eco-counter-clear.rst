@@ -189,3 +189,61 @@ one ``hclk`` cycle, so the held-data build now answers it with a rule that
 judges a copy load from the counter crossing's acknowledge. It was seen to
 fail in three runs with the mutant placed by hand (``tb/README.rst`` of the
 patched copy, section 12).
+
+5 Views
+=======
+
+The ECO's LEF, written by the patched copy's view flow, equals release
+1.1's byte for byte (``cmp`` in the views target). ``make eco-check
+CHECK=check-views`` passed on the ECO's layout: the abstract against the
+DEF, the ports of every view, the SPEF read with the netlist, and each
+corner's model in a small top against the flat block, which it follows
+within the same bounds as release 1.1's. The following lines are from
+its report::
+
+    PASS Abstract against the routed DEF
+    PASS Ports of the netlist, the abstract and the models
+    PASS Parasitics read by the timer with the netlist
+    PASS Port figures at SS
+    PASS Port figures at TT
+    PASS Port figures at FF
+    PASS Model against flat timing, worst difference per corner
+
+``make eco-compare-models`` compares the port figures that the two views
+checks read from the models. The change reaches a port when the worst
+setup or hold path of that port, on either layout, passes one of the 426
+nets whose pins or wires differ between the two DEFs, or the clock leaf
+net of one of its registers. 31 ports are reached on the ECO's layout and
+30 on the start: ``ahb_hwdata[1]``, ``hrst_n``, ``scan_en``, ``ahb_htrans[1]``,
+``ahb_hwdata[0]``, 26 of the 32 ``ahb_hrdata`` bits, ``scan_in[16]`` and
+``scan_out[14]``. The following table gives the largest moves.
+
+============================== =================== ================ ============
+Port and figure                Release 1.1 (SS)    Release 1.2 (SS) Reached
+============================== =================== ================ ============
+``ahb_hrdata[4]``, latest out  625.4 ps            728.8 ps         yes
+``ahb_hrdata[0]``, latest out  672.3 ps            744.6 ps         yes
+``ahb_hrdata[5]``, latest out  633.4 ps            676.4 ps         yes
+``ahb_hrdata[31]``, latest out 602.5 ps            639.1 ps         yes
+``hrst_n``, latest in          1,926.6 ps          1,917.6 ps       yes
+``scan_out[14]``, latest out   781.4 ps            792.2 ps         yes
+``ahb_hrdata[9]``, earliest    398.4 ps            407.7 ps         no
+out
+``scan_out[11]``, latest out   657.5 ps            661.8 ps         no
+============================== =================== ================ ============
+
+The read data moved most, because the new read decode and the clear's
+cone hang on the outputs of the address registers (``access_word``,
+``access_valid``, ``access_write``), which feed the whole read
+multiplexer, and those nets were routed again with more load. Every
+figure stays inside its port budget (``hclk`` setup +449.8 ps).
+
+48 figures at 19 ports moved by more than 0.5 ps without a changed net on
+their worst paths, so the comparison fails. All but six moved by 2.9 ps
+or less, and the largest are ``ahb_hrdata[9]`` (+9.3 ps at SS),
+``scan_out[11]`` (+4.3 ps) and ``ahb_hrdata[18]`` (+2.9 ps at FF). Their
+paths were not traced net by net. The likely cause is the coupling
+capacitance to neighbouring wires that the router moved, which extraction
+counts, but that was not shown. Hanging the new logic on the address
+registers through a buffer placed at each register would keep those nets'
+load, and was not tried.

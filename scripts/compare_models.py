@@ -36,8 +36,15 @@ def main():
     parser.add_argument("before", help="views check folder of the earlier release")
     parser.add_argument("after", help="views check folder of the later release")
     parser.add_argument("--reached", nargs="*", default=[], help="ports that the change may move (patterns)")
+    parser.add_argument("--reached-file", action="append", default=[],
+                        help="a file whose lines start with a port that the change may move")
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps")
     args = parser.parse_args()
+
+    for path in args.reached_file:
+        with open(path) as listed:
+            names = [line.split()[0] for line in listed if line.strip()]
+        args.reached += [name.replace("[", "[[]") for name in names]
 
     unexpected = 0
     for corner in ("SS", "TT", "FF"):
