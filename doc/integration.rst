@@ -131,14 +131,14 @@ release 1.1 layout on extracted parasitics. SS is 0.63 V and 100 C, FF is
 0.77 V and 0 C. 96.1% of the registers sit behind one of the block's 399
 clock gates (specification, section 12).
 
-======= ====== ========== ========== ========== ========== ==========
-Clock   Corner Registers  Least (ps) Mean (ps)  Most (ps)  Skew (ps)
-======= ====== ========== ========== ========== ========== ==========
-``clk`` SS     36,320     333.1      351.6      370.5      37.4
-``clk`` FF     36,320     194.9      207.8      225.9      31.1
-``hclk`` SS    187        112.3      118.0      120.4      8.1
-``hclk`` FF    187        64.0       69.3       71.9       7.8
-======= ====== ========== ========== ========== ========== ==========
+======== ====== ========== ========== ========== ========== ==========
+Clock    Corner Registers  Least (ps) Mean (ps)  Most (ps)  Skew (ps)
+======== ====== ========== ========== ========== ========== ==========
+``clk``  SS     36,320     333.1      351.6      370.5      37.4
+``clk``  FF     36,320     194.9      207.8      225.9      31.1
+``hclk`` SS     187        112.3      118.0      120.4      8.1
+``hclk`` FF     187        64.0       69.3       71.9       7.8
+======== ====== ========== ========== ========== ========== ==========
 
 The SRAMs' clock pins are reached 381 to 389 ps after ``clk`` at SS and
 200 to 205 ps at FF.
@@ -366,3 +366,14 @@ The insertion figures are the mean at the register clock pins from the own
 path report of each layout. Five flip-flops joined leaf nets of the
 register block's clock trees, so the ``hclk`` arrivals there moved by up to
 0.6 ps.
+
+The timing models changed at the ports whose paths pass the rerouted nets.
+The read data moved most: ``ahb_hrdata[0]`` and ``ahb_hrdata[4]`` now pass
+the new terms, and every bit's read multiplexer hangs on the address
+registers, whose output nets now also feed the new decode. At SS the
+latest ``ahb_hrdata`` output is 744.6 ps after ``hclk`` against 722.6 ps in
+release 1.1, still 449.8 ps inside the port budget. ``hrst_n`` moved by up
+to 9 ps and the outputs of scan chains 11 and 14 by up to 11 ps. A chip
+that timed release 1.1's models must read release 1.2's again. The port
+figures of both releases are compared in ``runs/eco-counter-clear.rst``,
+section 5, and ``make eco-check CHECK=check-views`` passes on release 1.2.

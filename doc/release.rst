@@ -19,7 +19,8 @@ documents and run records.
 ==========
 
 The release holds the sources and the scripts, not built files. Every
-deliverable is rebuilt from them by make into ``build/rdoq``.
+deliverable is rebuilt from them by make into ``build/rdoq``, and those of
+release 1.2 into ``build/rdoq_clear``.
 
 The following table gives the deliverables and the targets that rebuild
 them.
@@ -35,7 +36,13 @@ Routed layout and GDS           ``make gds``            ``flow/``, ``scripts/gds
 LEF, netlist, SPEF, SDC,        ``make views``          ``flow/views.tcl``
 Liberty at SS, TT and FF
 Check of the views              ``make check-views``    ``scripts/``
-Own checks and sign-off         ``make signoff``        ``signoff/``, ``scripts/``, ``tests/``
+Own checks and sign-off         ``make signoff-base``   ``signoff/``, ``scripts/``, ``tests/``
+of release 1.1
+Release 1.2's layout and GDS    ``make eco-gds``        ``eco/``, ``flow/eco_clear_*.tcl``,
+                                                        ``scripts/eco_cones.py``
+Release 1.2's views             ``make eco-views``      the patched copy's ``flow/views.tcl``
+Own checks and sign-off         ``make signoff``        ``signoff/rdoq_clear.toml``, ``eco/``
+of release 1.2
 Integration notes               none                    ``doc/integration.rst``
 =============================== ======================= ===============================================
 
@@ -50,19 +57,19 @@ run's record.
 The following table gives the checks of the release and where each is
 recorded.
 
-======================================= ================================================
-Check                                   Record
-======================================= ================================================
-Sign-off command, every check           ``runs/release-signoff.rst``, ``runs/signoff.csv``
-Context-loop slack at SS                ``runs/release-signoff.rst``, section 3
-Layout checks (outline, pins, macros,   ``runs/release-signoff.rst``, section 1
+======================================== ================================================
+Check                                    Record
+======================================== ================================================
+Sign-off command, every check            ``runs/release-signoff.rst``, ``runs/signoff.csv``
+Context-loop slack at SS                 ``runs/release-signoff.rst``, section 3
+Layout checks (outline, pins, macros,    ``runs/release-signoff.rst``, section 1
 utilization, SLVT, layers, taps, chains)
-Scan shift through every chain          ``runs/release-signoff.rst``, section 1
-Four-state reset check                  ``runs/release-signoff.rst``, section 1
-Equivalence of the routed netlist       ``runs/release-signoff.rst``, section 1
-Faults planted for each own check       ``runs/own-check-faults.rst``
-Views against the layout                ``runs/views-check.rst``
-======================================= ================================================
+Scan shift through every chain           ``runs/release-signoff.rst``, section 1
+Four-state reset check                   ``runs/release-signoff.rst``, section 1
+Equivalence of the routed netlist        ``runs/release-signoff.rst``, section 1
+Faults planted for each own check        ``runs/own-check-faults.rst``
+Views against the layout                 ``runs/views-check.rst``
+======================================== ================================================
 
 4 Checks not run
 ================
@@ -118,3 +125,38 @@ passed. Commits after ffcf416 change only documents and run records.
 The record of the work is ``runs/clock-gating.rst``, and the record of
 the release run is ``runs/release-1-1.rst``.
 
+
+6 Release 1.2
+=============
+
+Release 1.2 adds a software clear of the five status counters
+(``CTRL.CLEAR``) and a revision field in ``ID`` (specification, section
+14). It is a functional ECO on release 1.1's routed database: the files of
+release 1.1 are unchanged, so ``make`` still rebuilds release 1.1's layout
+(its DEF equals release run E's byte for byte) and then applies the ECO to
+it. Release 1.1 stays buildable from commit ffcf416.
+
+The following table gives what changed.
+
+=============================== ============================================================
+Item                            Change
+=============================== ============================================================
+RTL, testbench, constraints     patches in ``eco/``, applied by make to a copy in
+                                ``build/rdoq_clear/src``
+Layout                          ``flow/eco_clear_*.tcl`` on release 1.1's routed database:
+                                218 cells added (five scan flip-flops), none removed,
+                                resized or moved, 426 nets with new wires
+Abstract                        unchanged, the same LEF file
+Timing models                   ``ahb_hwdata[1]`` gains setup and hold arcs, and the read
+                                data and the ports whose paths pass the changed nets moved
+                                (``runs/eco-counter-clear.rst``, section 5)
+Sign-off                        its own configuration, ``signoff/rdoq_clear.toml``, with a
+                                ``[frozen]`` table against release 1.1's DEF and goals of
+                                at most 400 added, 20 removed and 0 moved cells, setup of
+                                at least +25 ps and hold of at least +5 ps
+Own checks                      those of release 1.1 on the ECO's layout and patched
+                                sources, the lockstep comparison against release 1.1, and
+                                the context loop's margin of at least +30.0 ps
+=============================== ============================================================
+
+RELEASE12_RUN

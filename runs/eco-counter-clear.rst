@@ -45,6 +45,13 @@ route                incremental global route and detailed route of the 417 nets
 final                fill of every free site, supply connections, the GDS merge
 ==================== ================================================================
 
+The incremental global route of the 417 nets first left an overflow of 7
+and then routed them again with the nets around the congestion, in up to
+three passes. It printed no final overflow, so detailed routing was
+started without that figure. The detailed router ended with the start's
+420 markers and no other, and sign-off's routing and DRC checks pass on the
+result.
+
 Every object is found by query: the counters by their register names, the
 gate and the read-data buffers by their connections, the clock and scan
 enable of each new flip-flop from its neighbour in the configuration

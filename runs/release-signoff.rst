@@ -107,14 +107,14 @@ credit (the common part of the two clock paths, counted once) on top.
 The following table gives the clock insertion delay from the clock pin to
 every register's clock pin.
 
-======= ====== ========== ========== ========== ========== ==========
-Clock   Corner Registers  Least (ps) Mean (ps)  Most (ps)  Skew (ps)
-======= ====== ========== ========== ========== ========== ==========
-``clk`` SS     36,320     305.4      316.4      338.2      32.8
-``clk`` FF     36,320     181.5      188.7      204.4      22.9
-``hclk`` SS    187        144.4      151.2      155.1      10.7
-``hclk`` FF    187        86.9       92.4       96.3       9.4
-======= ====== ========== ========== ========== ========== ==========
+======== ====== ========== ========== ========== ========== ==========
+Clock    Corner Registers  Least (ps) Mean (ps)  Most (ps)  Skew (ps)
+======== ====== ========== ========== ========== ========== ==========
+``clk``  SS     36,320     305.4      316.4      338.2      32.8
+``clk``  FF     36,320     181.5      188.7      204.4      22.9
+``hclk`` SS     187        144.4      151.2      155.1      10.7
+``hclk`` FF     187        86.9       92.4       96.3       9.4
+======== ====== ========== ========== ========== ========== ==========
 
 The SRAM clock pins are reached 339.0 to 360.5 ps after ``clk`` at SS and
 176.7 to 191.3 ps at FF.

@@ -273,22 +273,22 @@ default. The following table gives the worst differences in ps, model
 against flat, on the layout of commit 8e626eb (rebuilt from a clean build
 folder, the same DEF byte for byte), before and after.
 
-====== ==================== ===== ======================= ======================
-Corner Figure               Ports Worst before            Worst after
-====== ==================== ===== ======================= ======================
-SS     input setup          310   -9.82 ``ahb_haddr[7]``  -0.99 ``ctx_data[62]``
-SS     input hold           310   +25.32 ``ahb_haddr[7]`` +8.54 ``ahb_haddr[0]``
-SS     clock to output, max 286   +19.27 ``ahb_hrdata[6]`` +4.00 ``lvl_data[70]``
+====== ==================== ===== ========================= ======================
+Corner Figure               Ports Worst before              Worst after
+====== ==================== ===== ========================= ======================
+SS     input setup          310   -9.82 ``ahb_haddr[7]``    -0.99 ``ctx_data[62]``
+SS     input hold           310   +25.32 ``ahb_haddr[7]``   +8.54 ``ahb_haddr[0]``
+SS     clock to output, max 286   +19.27 ``ahb_hrdata[6]``  +4.00 ``lvl_data[70]``
 SS     clock to output, min 286   -18.25 ``ahb_hrdata[30]`` -3.06 ``scan_out[32]``
-TT     input setup          310   -6.84 ``ahb_haddr[6]``  -1.06 ``cost_ready``
-TT     input hold           310   +20.15 ``ahb_haddr[7]`` +8.34 ``scan_in[34]``
-TT     clock to output, max 286   +13.67 ``ahb_hrdata[6]`` +3.81 ``scan_out[35]``
+TT     input setup          310   -6.84 ``ahb_haddr[6]``    -1.06 ``cost_ready``
+TT     input hold           310   +20.15 ``ahb_haddr[7]``   +8.34 ``scan_in[34]``
+TT     clock to output, max 286   +13.67 ``ahb_hrdata[6]``  +3.81 ``scan_out[35]``
 TT     clock to output, min 286   -14.48 ``ahb_hrdata[29]`` -2.80 ``scan_out[33]``
-FF     input setup          310   -2.70 ``ahb_haddr[6]``  -1.06 ``cost_ready``
-FF     input hold           310   +17.29 ``ahb_haddr[7]`` +8.21 ``cost_ready``
-FF     clock to output, max 286   +10.78 ``ahb_hrdata[9]`` +3.70 ``lvl_tag[0]``
+FF     input setup          310   -2.70 ``ahb_haddr[6]``    -1.06 ``cost_ready``
+FF     input hold           310   +17.29 ``ahb_haddr[7]``   +8.21 ``cost_ready``
+FF     clock to output, max 286   +10.78 ``ahb_hrdata[9]``  +3.70 ``lvl_tag[0]``
 FF     clock to output, min 286   -11.48 ``ahb_hrdata[30]`` -2.51 ``scan_out[46]``
-====== ==================== ===== ======================= ======================
+====== ==================== ===== ========================= ======================
 
 The kindest figures did not move: -7.50 ps in input hold (``ctx_data[62]``)
 and +0.12 ps in input setup at SS (``ahb_haddr[3]``), within the 0.5 ps and
