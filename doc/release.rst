@@ -159,4 +159,6 @@ Own checks                      those of release 1.1 on the ECO's layout and pat
                                 the context loop's margin of at least +30.0 ps
 =============================== ============================================================
 
-RELEASE12_RUN
+The release candidate is commit 8a7c03c. Its release run G is ``make
+signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=4`` from a fresh clone with an
+empty build folder; its record is ``runs/eco-counter-clear.rst``.
