@@ -159,6 +159,11 @@ Own checks                      those of release 1.1 on the ECO's layout and pat
                                 the context loop's margin of at least +30.0 ps
 =============================== ============================================================
 
-The release candidate is commit 8a7c03c. Its release run G is ``make
-signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=4`` from a fresh clone with an
-empty build folder; its record is ``runs/eco-counter-clear.rst``.
+Release 1.2 is commit 8a7c03c. Its release run G, ``make signoff
+RELEASE=1 THREADS=8 SIGNOFF_JOBS=4`` from a fresh clone with an empty
+build folder, gave SIGNOFF PASS at the release bars with
+``signoff/rdoq_clear.toml`` (31 checks passed; antenna, rebuilt and levels
+not applicable), and all nine own checks passed. Commits after 8a7c03c add
+the comparison of the models' port figures (``make eco-compare-models``)
+and change documents and run records. The record is
+``runs/eco-counter-clear.rst``.

@@ -41,7 +41,7 @@ record of 8e626eb  ffcf416  sign-off, part +30.1 *  0        +9.3 (FF) 0 gcells 
 release E          ffcf416  sign-off       +30.1 *  0        +9.3 (FF) 0 gcells  0 **    151,962 25,318 * release-1-1
 joint-input trial  70e9e66+ global route   +16.8    0        +5.2 (FF) 1 gcell   not run unread  not read clock-gating
 ECO record F       1a5ddc1+ sign-off       +30.1 *  0        +9.3 (FF) see rec.  0 **    152,180 25,338 * eco-counter-clear
-release G          8a7c03c  sign-off       running
+release G          8a7c03c  sign-off       +30.1 *  0        +9.3 (FF) see rec.  0 **    152,180 25,338 * eco-counter-clear
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 The commit 1e7cebe+ means that working tree with later changes not yet

@@ -254,3 +254,82 @@ capacitance to neighbouring wires that the router moved, which extraction
 counts, but that was not shown. Hanging the new logic on the address
 registers through a buffer placed at each register would keep those nets'
 load, and was not tried.
+
+6 Release run G
+===============
+
+Release 1.2 is commit 8a7c03c. Release run G was ``make signoff RELEASE=1
+THREADS=8 SIGNOFF_JOBS=4`` in a fresh clone of that commit beside the
+lock, with an empty build folder, and took 2 hours 8 minutes. Both layouts
+were rebuilt from the committed files: release 1.1's final DEF has the
+SHA-256 of run E's (cb1625e2...) and the ECO's that of the record run
+(68676e7b...), and the ECO's LEF equals release 1.1's. All nine own checks
+passed::
+
+    PASS rdoq_clear-loop-slack context loop: 84 registers, worst setup slack 34.6 ps
+    PASS rdoq_clear-layout-checks 11 passed, 0 failed
+    PASS rdoq_clear-scan-shift-final scan_shift 119 s
+    PASS rdoq_clear-xcheck XCHECK PASS
+    PASS rdoq_clear-held-checks held-checks: 12 runs
+    PASS rdoq_clear-equivalence-final equivalence_final 50 s
+    PASS rdoq_clear-lockstep LOCKSTEP PASS
+    PASS rdoq_clear-gate-mutants GATE MUTANTS PASS
+    PASS rdoq_clear-loop-margin context loop 34.6 ps, at least 30.0 ps
+
+The sign-off command gave SIGNOFF PASS at the release bars, with its lock
+check run against the locked limits. Its verdict lines are::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  size         2 of 2 items passed, 55 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 131 s
+    PASS  bench        16 of 16 items passed, 298 s
+    PASS  placement    4 of 4 items passed, 331 s
+    PASS  design       14 of 14 items passed, 395 s
+    PASS  equiv        6 of 6 items passed, 503 s
+    PASS  crossings    10 of 10 items passed, 581 s
+    PASS  coverage     3 of 3 items passed, 601 s
+    PASS  frozen       7 of 7 items passed, 672 s
+    PASS  lvs          7 of 7 items passed, 1084 s
+    PASS  grid         7 of 7 items passed, 2432 s
+    PASS  rtl          7 of 7 items passed, 2547 s
+    PASS  power        4 of 4 items passed, 2830 s
+    PASS  gatesim      24 of 24 items passed, 2840 s
+    PASS  electrical   13 of 13 items passed, 2957 s
+    PASS  parasitics   3 of 3 items passed, 2959 s
+    PASS  slack        36 of 36 items passed, 2968 s
+    PASS  corners      11 of 11 items passed, 2968 s
+    PASS  macros       11 of 11 items passed, 3021 s
+    PASS  drc          3 of 3 items passed, 4534 s
+    PASS  mutants      3 of 3 items passed, 4789 s
+    PASS  ir           2 of 2 items passed, 5384 s
+    PASS  exceptions   3 of 3 items passed, 5549 s
+    PASS  constrained  19 of 19 items passed, 5551 s
+    PASS  clocks       16 of 16 items passed, 5551 s
+    PASS  sdc          21 of 21 items passed, 5552 s
+    PASS  routing      6 of 6 items passed, 6329 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 336 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rdoq_clear: 31 passed; not applicable: antenna, rebuilt, levels
+
+The record check found all 18 recorded figures within 2% of the record
+run's, and every figure of section 4 came out the same. The eight planted
+faults, the three release-only ones among them, were all caught. The goals
+read 218 cells added, 0 removed, 0 moved, setup +30.1 ps, hold +9.3 ps,
+63.6 mW, 132,824 synthesized cells and 21,425 bench cycles.
+
+7 Open
+======
+
+The following items are open after the release run.
+
+- The models' port figures moved at 19 ports that no changed net reaches
+  by the worst paths, by up to 9.3 ps (section 5). Not traced.
+- Mutant 5 survives sign-off's port-level bench and is caught by the
+  held-data build (section 4).
+- The incremental global route printed no final overflow (section 1).
+- From release 1.1: the SRAM figures are estimates, DRC runs on a sample
+  of windows, and the size is 2.7 times the statement of work's estimate.

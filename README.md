@@ -13,7 +13,20 @@ return levels and per-unit costs in arrival order. Six SRAMs hold the
 coefficient rings and the per-CTU context-cost tables. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed layout of release 1.1](runs/pictures/release-1-1.png)
+![Routed layout of release 1.2](runs/pictures/release-1-2.png)
+
+Release 1.2 adds a software clear of the status counters (`CTRL.CLEAR`)
+and a revision field in `ID` (specification, section 14). It is a
+functional ECO on release 1.1's routed database, which `make` rebuilds
+byte for byte and then changes by script: 218 cells added in free sites,
+none of release 1.1's moved, removed or resized, the same abstract, and
+the same function as release 1.1 at every port in every cycle while
+`CLEAR` is never written. Release 1.2 is commit 8a7c03c. Its release run G gave
+SIGNOFF PASS at the release bars with its own configuration
+(`signoff/rdoq_clear.toml`): 31 checks passed and 3 not applicable, with
+all nine own checks passing (`runs/eco-counter-clear.rst`). Release 1.1
+(commit ffcf416, run E) stays buildable and is what `make signoff-base`
+signs off.
 
 Release 1.1 adds clock gates to every register group that holds its value
 (specification, section 12) and is a drop-in for release 1.0: the same
@@ -58,7 +71,7 @@ named.
 | DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 (gate enables: 181 caught, 13 equivalent) | 26 of 30, 19 of 20 |
 | Coverage | 90% of lines and of branches | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | see the release record |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
 
 Power includes 4 mW for each coefficient SRAM and 2 mW for each context
 SRAM, as the specification states. The 1.1 clock, power and size figures
