@@ -16,23 +16,11 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
-# Release 1.2 is an ECO on release 1.1's routed database (its section
-# below). The patched copy holds the project's sources with the patches of
-# eco/ applied, and the ECO's own checks run in it. The files of release
-# 1.1 stay as they are, so that make still rebuilds its database, which is
-# the ECO's start.
-ECO          := build/$(TOP)_clear
-ECO_SRC      := $(ECO)/src
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_COPY     := Makefile design.json rtl tb tests model formal constraints flow tools scripts
-ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_RELEASE  := ffcf416
 
-.PHONY: eco-picture signoff-base eco-src eco-synth eco-edit eco-route eco-final eco-gds eco-views eco-own-checks eco-check
-.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan ci-eco equivalence xcheck held-checks scan-shift clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck held-checks scan-shift clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds eco-gds
+all: gds
 
 # ==========================================================================
 # Stage inputs
@@ -212,11 +200,12 @@ ci-flow: $(BUILD)/global_place.def $(MODELS)/fakeram_256x128.v
 	@cat $(BUILD)/ci_checks.txt
 	python3 scripts/check_floorplan.py $(BUILD)/global_place.def --lef-dir $(PLATFORM_DIR)/lef \
 	    --config flow/config.tcl --record $(BUILD)/floorplan.txt
+	@echo "ci step ci-flow passed"
 
 # The whole CI run: the model, the testbench and mutants, the four-state
 # check, and the layout through global placement with its checks, the
 # equivalence proof and the early sign-off of the constraints.
-ci: ci-function ci-equivalence ci-early ci-scan ci-eco
+ci: ci-function ci-flow ci-equivalence ci-early ci-scan
 
 ci-function: $(MODELS)/fakeram_256x128.v
 	python3 model/rdoq_model.py --selftest
@@ -225,21 +214,20 @@ ci-function: $(MODELS)/fakeram_256x128.v
 	$(MAKE) xcheck
 	$(MAKE) held-checks
 	$(MAKE) prove
+	@echo "ci step ci-function passed"
 
-ci-equivalence: ci-flow
+ci-equivalence: $(BUILD)/global_place.def
 	$(MAKE) equivalence
+	@echo "ci step ci-equivalence passed"
 
 # The sub-makes that check the stage hashes run one after the other.
 ci-scan: ci-equivalence
 	$(MAKE) scan-shift
+	@echo "ci step ci-scan passed"
 
-# Release 1.2: the patches applied to a copy, and the ECO configuration's
-# lock, design and bench checks on it
-ci-eco: $(ECO)/design.json
-	signoff run signoff/$(TOP)_clear.toml --only lock,design,bench --out build/signoff/ci_eco -j 4
-
-ci-early: ci-flow
+ci-early: $(BUILD)/global_place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place.def --out build/signoff/early -j 4
+	@echo "ci step ci-early passed"
 
 check-floorplan: $(BUILD)/place.def
 	python3 scripts/check_floorplan.py $< --lef-dir $(PLATFORM_DIR)/lef \
@@ -292,10 +280,11 @@ held-checks: $(MODELS)/fakeram_256x128.v
 # Lockstep
 # ==========================================================================
 
-# The working RTL against release 1.0 on the same inputs, every output
-# compared in every cycle of its clock. LOCKSTEP_RTL may name a changed copy.
+# The working RTL against release 1.1 on the same inputs, every output
+# compared in every cycle of its clock, with CTRL.CLEAR never written.
+# LOCKSTEP_RTL may name a changed copy.
 LOCKSTEP         ?= build/lockstep
-LOCKSTEP_RELEASE ?= 2f9bd92
+LOCKSTEP_RELEASE ?= ffcf416
 LOCKSTEP_RTL     ?= $(RTL_FILES)
 LOCKSTEP_SEEDS   ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_CASES   ?= $(patsubst %/,%,$(dir $(wildcard tests/cases/*/coef.hex)))
@@ -336,12 +325,13 @@ lockstep: $(MODELS)/fakeram_256x128.v
 # mutant in a copy of the RTL run through the lockstep bench, then through
 # the testbench. A mutant that no run catches fails the target, unless
 # tests/lockstep/gate_equivalents.txt gives the reason it is equivalent.
-GATE_MUTANTS      ?= build/gate_mutants
-GATE_MUTANT_JOBS  ?= 6
+GATE_MUTANTS        ?= build/gate_mutants
+GATE_MUTANT_JOBS    ?= 6
+GATE_MUTANT_RELEASE ?= 2f9bd92
 
 .PHONY: gate-mutants
 gate-mutants: $(MODELS)/fakeram_256x128.v
-	python3 tests/lockstep/gate_mutants.py --out $(GATE_MUTANTS) --release $(LOCKSTEP_RELEASE) \
+	python3 tests/lockstep/gate_mutants.py --out $(GATE_MUTANTS) --release $(GATE_MUTANT_RELEASE) \
 	    --jobs $(GATE_MUTANT_JOBS) --threads 2 --sram-model $(MODELS)/fakeram_256x128.v \
 	    --build-command '$(call verilate,)'
 
@@ -418,9 +408,8 @@ views_timing = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) VIEWS_CORNER=$(2)
 # Whole sign-off
 # ==========================================================================
 
-# Release 1.1 alone: every stage to GDS and the views, the project's own
-# checks, then the sign-off command with every check in both modes at
-# every corner. The own
+# Every stage to GDS and the views, the project's own checks, then the
+# sign-off command with every check in both modes at every corner. The own
 # checks run first and each writes one PASS or FAIL line, so that a miss of
 # one still leaves the sign-off run. scripts/own_verdict.py then holds their
 # misses to the rows of signoff/pending.
@@ -434,7 +423,7 @@ OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck held-checks equ
 # record is renewed by a plain run.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 
-signoff-base: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
+signoff: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
 	@rm -f $(BUILD)/own_checks.txt
 	@for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
@@ -469,164 +458,6 @@ equivalence-final: $(BUILD)/final.def
 # the planting of a fault in a copy of the routed database
 layout-script:
 	$(call layout,$(SCRIPT))
-
-# ==========================================================================
-# Release 1.2: counter clear, an ECO on release 1.1's routed database
-# ==========================================================================
-
-
-# $(call in_eco,ARGUMENTS) runs make in the patched copy on the ECO's build
-# folder, which is the copy's parent
-in_eco = GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=.. THREADS=$(THREADS) $(1)
-
-# $(call eco_run,STAGE,COMMAND) logs a stage of the ECO and adds its run time
-define eco_run
-	@echo "== eco $(1)"
-	@start=$$(date +%s); \
-	if $(2) > $(ECO)/$(1).log 2>&1; then \
-	    echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/runtimes.txt; \
-	else \
-	    tail -40 $(ECO)/$(1).log; echo "eco $(1) failed, see $(ECO)/$(1).log"; exit 1; \
-	fi
-endef
-
-eco_layout = ECO_START=$(BUILD)/final.odb ECO_START_CHAINS=$(BUILD)/scan_chains_cts.txt \
-             $(call layout_in,$(ECO_SRC)/flow/$(1),$(ECO))
-
-ECO_SOURCES       = $(sort $(shell find $(filter-out Makefile design.json,$(ECO_COPY)) -type f)) Makefile design.json
-ECO_FLOW          = $(addprefix $(ECO_SRC)/flow/,setup.tcl corners.tcl config.tcl stage_reports.tcl) \
-                    $(ECO_SRC)/constraints/func.sdc
-ECO_SYNTH_INPUTS  = $(ECO_RTL) $(ECO_SRC)/constraints/func.sdc tools/synth.tcl flow/cell_counts.py
-ECO_EDIT_INPUTS   = $(ECO)/cones.tcl $(BUILD)/final.def $(BUILD)/scan_chains_cts.txt $(BUILD)/floorplan.txt \
-                    $(ECO_SRC)/flow/eco_clear_edit.tcl $(ECO_FLOW)
-ECO_ROUTE_INPUTS  = $(ECO)/eco_edit.def $(BUILD)/eco_violations.txt $(ECO_SRC)/flow/eco_clear_route.tcl $(ECO_FLOW)
-ECO_FINAL_INPUTS  = $(ECO)/eco_route.def $(ECO_SRC)/flow/eco_clear_final.tcl $(ECO_FLOW)
-ECO_GDS_INPUTS    = $(ECO)/final.def scripts/gds_merge.py
-
-$(ECO)/src.hash: FORCE
-	$(call hash,$(ECO_SOURCES) $(ECO_PATCHES))
-
-# The copy, the patches, and a design description whose paths start at
-# the project's root, for sign-off. The copy is patched beside the old one
-# and then takes its place, so that a failed patch leaves no half copy.
-$(ECO)/design.json: $(ECO)/src.hash scripts/eco_design.py
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	cp -r $(ECO_COPY) $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-	    echo "patch $$patch"; \
-	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; \
-	done
-	@rm -rf $(ECO_SRC)
-	@mv $(ECO_SRC).new $(ECO_SRC)
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json --prefix $(ECO_SRC) -o $@
-
-$(ECO)/synth.hash: $(ECO)/design.json FORCE
-	$(call hash,$(ECO_SYNTH_INPUTS))
-
-$(ECO)/synth.v: $(ECO)/synth.hash
-	@rm -rf $(ECO)/stages
-	$(call eco_run,synth,$(call synthesize,$(TOP),$(ECO_SRC)/constraints/func.sdc,$(ECO_RTL),$(ECO)))
-	python3 flow/cell_counts.py $@ --top $(TOP) --rtl $(ECO_RTL) -o $(ECO)/synth_cells.txt
-	@tail -3 $(ECO)/synth_cells.txt
-
-# New registers and the cells of their input cones, found by comparing the
-# patched RTL's netlist with the start's
-$(ECO)/cones.tcl: $(ECO)/synth.v $(BUILD)/final.def scripts/eco_cones.py
-	python3 scripts/eco_cones.py --netlist $(ECO)/synth.v --start $(BUILD)/final.v -o $@
-
-$(ECO)/eco_edit.hash: $(ECO)/cones.tcl $(BUILD)/final.def FORCE
-	$(call hash,$(ECO_EDIT_INPUTS))
-
-$(ECO)/eco_route.hash: $(ECO)/eco_edit.def FORCE
-	$(call hash,$(ECO_ROUTE_INPUTS))
-
-$(ECO)/final.hash: $(ECO)/eco_route.def FORCE
-	$(call hash,$(ECO_FINAL_INPUTS))
-
-$(ECO)/gds.hash: $(ECO)/final.def FORCE
-	$(call hash,$(ECO_GDS_INPUTS))
-
-# Cells, placement and scan chains of the change, every start cell locked.
-# The ECO keeps release 1.1's floorplan, whose record the layout checks read.
-$(ECO)/eco_edit.def: $(ECO)/eco_edit.hash
-	$(call eco_run,eco_edit,$(call eco_layout,eco_clear_edit.tcl))
-	cp $(BUILD)/floorplan.txt $(ECO)/floorplan.txt
-	@grep '^eco:' $(ECO)/eco_edit.log
-	@head -4 $(ECO)/eco_edit_timing.txt
-
-# Global and detailed routing of the changed nets
-$(ECO)/eco_route.def: $(ECO)/eco_route.hash
-	$(call eco_run,eco_route,$(call eco_layout,eco_clear_route.tcl))
-	@cat $(ECO)/eco_route_violations.txt
-	@head -4 $(ECO)/eco_route_timing.txt
-
-$(ECO)/final.def: $(ECO)/final.hash
-	$(call eco_run,final,$(call eco_layout,eco_clear_final.tcl))
-
-$(ECO)/final.gds: $(ECO)/gds.hash
-	$(call eco_run,gds,$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO)/final.def --platform $(PLATFORM_DIR) \
-	    --top $(TOP) --out $@ --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-	    --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --allow-empty 'fakeram*')
-	@tail -1 $(ECO)/gds.log
-
-# Views of the ECO's layout, written by the patched copy's flow. The chip
-# sees no change in the abstract, so the LEF must equal release 1.1's.
-$(ECO)/views/rdoq_ff.lib: $(ECO)/final.def $(BUILD)/views/rdoq_ff.lib
-	$(call in_eco,-o ../final.def views)
-	cmp $(ECO)/views/rdoq.lef $(BUILD)/views/rdoq.lef
-	@echo "views: the LEF equals release 1.1's, sha256 $$(sha256sum < $(ECO)/views/rdoq.lef | cut -c1-16)"
-
-eco-src:   $(ECO)/design.json
-eco-synth: $(ECO)/synth.v
-eco-edit:  $(ECO)/eco_edit.def
-eco-route: $(ECO)/eco_route.def
-eco-final: $(ECO)/final.def
-eco-gds:   $(ECO)/final.gds
-eco-views: $(ECO)/views/rdoq_ff.lib
-
-# A check of the patched copy on the ECO's layout (CHECK=TARGET), as the
-# planted faults of the ECO's sign-off run them
-eco-check: $(ECO)/design.json
-	$(call in_eco,-o ../final.def -o ../global_place.def LOCKSTEP_RELEASE=$(ECO_RELEASE) $(CHECK))
-
-# The own checks of release 1.2: those of release 1.1 on the ECO's layout
-# and the patched copy, with the lockstep comparison against release 1.1.
-# The scan shift is called directly, because the ECO's folder has no
-# placement stage of its own and -o does not reach a nested make.
-eco-own-checks: $(ECO)/final.gds $(ECO)/views/rdoq_ff.lib
-	@rm -f $(ECO)/own_checks.txt
-	@for check in $(OWN_CHECKS); do \
-	    release=$(ECO_RELEASE); [ $$check = gate-mutants ] && release=$(LOCKSTEP_RELEASE); \
-	    target=$$check; \
-	    [ $$check = scan-shift-final ] && target="scan-shift SCAN_NETLIST=../final.v SCAN_CHAINS=../scan_chains_cts.txt"; \
-	    if $(call in_eco,-o ../final.def -o ../global_place.def LOCKSTEP_RELEASE=$$release $$target) \
-	        > $(ECO)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	    echo "$$result $(TOP)_clear-$$check $$(grep -v '^make' $(ECO)/own_$$check.log | tail -1)" \
-	        | tee -a $(ECO)/own_checks.txt; \
-	done
-	@$(MAKE) --no-print-directory eco-loop-margin | tail -1 | tee -a $(ECO)/own_checks.txt
-
-# The ECO's own bar on the context loop: release 1.1's +34.8 ps less 5 ps,
-# rounded down. A missing or unreadable figure fails.
-ECO_LOOP_MIN ?= 30.0
-
-.PHONY: eco-loop-margin
-eco-loop-margin:
-	@figure=$$(sed -n 's/^context loop: .* worst setup slack \(-\{0,1\}[0-9.]*\) ps$$/\1/p' $(ECO)/final_loop.txt 2>/dev/null); \
-	if [ -n "$$figure" ] && awk -v figure=$$figure -v bar=$(ECO_LOOP_MIN) 'BEGIN { exit !(figure >= bar) }'; then \
-	    echo "PASS $(TOP)_clear-loop-margin context loop $$figure ps, at least $(ECO_LOOP_MIN) ps"; \
-	else \
-	    echo "FAIL $(TOP)_clear-loop-margin context loop '$$figure' ps, at least $(ECO_LOOP_MIN) ps"; exit 1; \
-	fi
-
-# Release 1.2: both databases, the own checks on the ECO's layout, then the
-# sign-off command with the ECO's configuration
-signoff: $(BUILD)/final.gds eco-own-checks
-	@status=0; signoff run signoff/$(TOP)_clear.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(ECO)/signoff.log 2>&1 \
-	    || status=$$?; \
-	tail -60 $(ECO)/signoff.log; \
-	python3 scripts/own_verdict.py $(ECO)/own_checks.txt signoff/pending && exit $$status
 
 # ==========================================================================
 # Power
@@ -699,30 +530,7 @@ picture:
 	    python3 scripts/congestion_picture.py $(BUILD)/global_route_map.txt $(BUILD)/global_route_congestion.png; \
 	fi
 
-# Port figures of release 1.1's and release 1.2's models, from the two views
-# checks, against the ports that the change reaches: those whose worst
-# setup or hold path, on either layout, passes a net whose pins or wires
-# the ECO changed, or a clock leaf net of such a path's registers.
-.PHONY: eco-compare-models
-eco-compare-models:
-	python3 scripts/def_net_changes.py $(BUILD)/final.def $(ECO)/final.def -o $(ECO)/eco_nets_changed.txt
-	FLOW_DIR=$(ECO_SRC)/flow ECO_NETS=$(ECO)/eco_nets_changed.txt REACH_OUT=$(ECO)/eco_reach.txt \
-	    $(call layout_in,scripts/eco_reach.tcl,$(ECO)) > $(ECO)/eco_reach.log 2>&1
-	FLOW_DIR=flow ECO_NETS=$(ECO)/eco_nets_changed.txt REACH_OUT=$(ECO)/eco_reach_start.txt \
-	    $(call layout_in,scripts/eco_reach.tcl,$(BUILD)) > $(ECO)/eco_reach_start.log 2>&1
-	python3 scripts/compare_models.py $(BUILD)/views_check $(ECO)/views_check \
-	    --reached-file $(ECO)/eco_reach.txt --reached-file $(ECO)/eco_reach_start.txt
-
-# The ECO's new cells, ringed on the window of the die that holds them
-ECO_PICTURE_AREA := 40 0 180 160
-
-eco-picture: $(ECO)/final.def $(ECO)/eco_cells.txt
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO)/final.def AREA="$(ECO_PICTURE_AREA)" \
-	    PNG=$(ECO)/eco_window.png openroad -no_init -exit scripts/eco_picture.tcl > $(ECO)/picture.log 2>&1
-	python3 scripts/eco_marks.py $(ECO)/eco_window.png --cells $(ECO)/eco_cells.txt \
-	    --area $(ECO_PICTURE_AREA) -o $(ECO)/eco_cells.png
-
 clean:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD)
 
 FORCE:

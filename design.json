@@ -81,10 +81,10 @@
       "+test=ctx +cut",
       "+test=nosdh",
       "+test=framing",
-      "+test=reset_compute",
-      "+test=reset_fabric",
-      "+test=reset_both",
-      "+test=ahb +out_bound"
+      "+test=reset_compute +clear",
+      "+test=reset_fabric +clear",
+      "+test=reset_both +clear",
+      "+test=ahb +out_bound +clear"
     ]
   },
   "spec": "doc/plan.rst",

@@ -236,6 +236,7 @@ module rdoq #(
   logic [31:0]              beats_dropped;
   logic [31:0]              loads_dropped;
   logic [31:0]              ctus;
+  logic                     counters_clear;
 
   rdoq_dispatch #(
     .LANES       (LANES),
@@ -278,6 +279,7 @@ module rdoq #(
     .ord_valid      (ord_valid),
     .ord_lane       (ord_lane),
     .ord_free       (ord_free),
+    .counters_clear (counters_clear),
     .units_in       (units_in),
     .beats_dropped  (beats_dropped),
     .ctus           (ctus)
@@ -321,6 +323,7 @@ module rdoq #(
     .cw_ready       (cw_ready),
     .cw_addr        (cw_addr),
     .cw_data        (cw_data),
+    .counters_clear (counters_clear),
     .loads_dropped  (loads_dropped)
   );
 
@@ -386,32 +389,33 @@ module rdoq #(
     .LANES (LANES),
     .DEPTH (ORDER_DEPTH)
   ) out_merge (
-    .clk        (clk),
-    .rst_n      (reset_n[RESET_OUTPUT]),
-    .scan_en    (scan_en),
-    .ord_valid  (ord_valid),
-    .ord_lane   (ord_lane),
-    .ord_free   (ord_free),
-    .lo_valid   (lo_valid),
-    .lo_ready   (lo_ready),
-    .lo_data    (lo_data),
-    .lo_first   (lo_first),
-    .lo_last    (lo_last),
-    .lo_tag     (lo_tag),
-    .lc_valid   (lc_valid),
-    .lc_ready   (lc_ready),
-    .lc_data    (lc_data),
-    .lvl_valid  (lvl_buf_valid),
-    .lvl_ready  (lvl_buf_ready),
-    .lvl_data   (lvl_buf_data),
-    .lvl_first  (lvl_buf_first),
-    .lvl_last   (lvl_buf_last),
-    .lvl_tag    (lvl_buf_tag),
-    .cost_valid (cost_buf_valid),
-    .cost_ready (cost_buf_ready),
-    .cost_data  (cost_buf_data),
-    .cost_sent  (cost_valid && cost_ready),
-    .units_out  (units_out)
+    .clk            (clk),
+    .rst_n          (reset_n[RESET_OUTPUT]),
+    .scan_en        (scan_en),
+    .ord_valid      (ord_valid),
+    .ord_lane       (ord_lane),
+    .ord_free       (ord_free),
+    .lo_valid       (lo_valid),
+    .lo_ready       (lo_ready),
+    .lo_data        (lo_data),
+    .lo_first       (lo_first),
+    .lo_last        (lo_last),
+    .lo_tag         (lo_tag),
+    .lc_valid       (lc_valid),
+    .lc_ready       (lc_ready),
+    .lc_data        (lc_data),
+    .lvl_valid      (lvl_buf_valid),
+    .lvl_ready      (lvl_buf_ready),
+    .lvl_data       (lvl_buf_data),
+    .lvl_first      (lvl_buf_first),
+    .lvl_last       (lvl_buf_last),
+    .lvl_tag        (lvl_buf_tag),
+    .cost_valid     (cost_buf_valid),
+    .cost_ready     (cost_buf_ready),
+    .cost_data      (cost_buf_data),
+    .cost_sent      (cost_valid && cost_ready),
+    .counters_clear (counters_clear),
+    .units_out      (units_out)
   );
 
   // --------------------------------------------------------------------------
@@ -421,26 +425,27 @@ module rdoq #(
   rdoq_regs #(
     .LANES (LANES)
   ) regs (
-    .clk           (clk),
-    .rst_n         (reset_n[RESET_REGS]),
-    .hclk          (hclk),
-    .hrst_n        (hrst_n),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hrdata    (ahb_hrdata),
-    .ahb_hresp     (ahb_hresp),
-    .units_in      (units_in),
-    .units_out     (units_out),
-    .beats_dropped (beats_dropped),
-    .loads_dropped (loads_dropped),
-    .ctus          (ctus),
-    .cfg_sdh       (cfg_sdh)
+    .clk            (clk),
+    .rst_n          (reset_n[RESET_REGS]),
+    .hclk           (hclk),
+    .hrst_n         (hrst_n),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hresp      (ahb_hresp),
+    .units_in       (units_in),
+    .units_out      (units_out),
+    .beats_dropped  (beats_dropped),
+    .loads_dropped  (loads_dropped),
+    .ctus           (ctus),
+    .cfg_sdh        (cfg_sdh),
+    .counters_clear (counters_clear)
   );
 
 endmodule

@@ -36,6 +36,7 @@ module rdoq_ctx_load #(
   output logic [63:0]                cw_data,
 
   // Status
+  input  logic                       counters_clear,
   output logic [31:0]                loads_dropped
 );
 
@@ -222,7 +223,11 @@ module rdoq_ctx_load #(
       loads_dropped <= '0;
     end else begin
       drop_pending  <= drop_amount;
-      loads_dropped <= loads_dropped + {25'd0, drop_pending};
+      if (counters_clear) begin
+        loads_dropped <= '0;
+      end else begin
+        loads_dropped <= loads_dropped + {25'd0, drop_pending};
+      end
     end
   end
 

@@ -57,6 +57,7 @@ module rdoq_dispatch #(
   input  logic [FREE_BITS-1:0]       ord_free,
 
   // Counters
+  input  logic                       counters_clear,
   output logic [31:0]                units_in,
   output logic [31:0]                beats_dropped,
   output logic [31:0]                ctus
@@ -577,9 +578,15 @@ module rdoq_dispatch #(
         drop_count <= 8'd0;
       end
 
-      beats_dropped <= beats_dropped + {24'd0, drop_count};
-      units_in      <= units_in + {31'd0, finish};
-      ctus          <= ctus + {31'd0, marker_take};
+      if (counters_clear) begin
+        beats_dropped <= 32'd0;
+        units_in      <= 32'd0;
+        ctus          <= 32'd0;
+      end else begin
+        beats_dropped <= beats_dropped + {24'd0, drop_count};
+        units_in      <= units_in + {31'd0, finish};
+        ctus          <= ctus + {31'd0, marker_take};
+      end
     end
   end
 

@@ -44,6 +44,7 @@ module rdoq_out_merge #(
 
   // Status
   input  logic                           cost_sent,
+  input  logic                           counters_clear,
   output logic [31:0]                    units_out
 );
 
@@ -286,7 +287,7 @@ module rdoq_out_merge #(
   logic units_out_load;
   logic units_out_clk;
 
-  assign units_out_load = !rst_n || cost_sent;
+  assign units_out_load = !rst_n || cost_sent || counters_clear;
 
   rdoq_clock_gate u_units_out_gate (
     .clk         (clk),
@@ -296,7 +297,7 @@ module rdoq_out_merge #(
   );
 
   always_ff @(posedge units_out_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || counters_clear) begin
       units_out <= '0;
     end else begin
       units_out <= units_out + 32'd1;

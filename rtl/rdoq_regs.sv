@@ -33,7 +33,8 @@ module rdoq_regs #(
   input  logic [31:0] ctus,
 
   // Configuration in the compute domain
-  output logic        cfg_sdh
+  output logic        cfg_sdh,
+  output logic        counters_clear
 );
 
   // Word offsets
@@ -46,7 +47,9 @@ module rdoq_regs #(
   localparam logic [9:0] ADDR_LOADS_DROPPED = 10'h007;
   localparam logic [9:0] ADDR_CTUS          = 10'h008;
 
-  localparam logic [31:0] ID_VALUE = 32'h5244_0100 | 32'(LANES);
+  // Revision 1 adds CTRL.CLEAR
+  localparam logic [3:0]  REVISION = 4'd1;
+  localparam logic [31:0] ID_VALUE = 32'h5244_0100 | {24'd0, REVISION, 4'(LANES)};
 
   // ------------------------------------------------------------------------
   // Reset views of the other domain
@@ -101,9 +104,9 @@ module rdoq_regs #(
   assign ahb_hresp     = 1'b0;
 
   // Sequential and non-sequential transfers are treated alike, and only
-  // CTRL bit 0 is writable
+  // CTRL bits 1:0 are written
   logic unused_inputs;
-  assign unused_inputs = ^{ahb_htrans[0], ahb_hsize[2], ahb_hwdata[31:1]};
+  assign unused_inputs = ^{ahb_htrans[0], ahb_hsize[2], ahb_hwdata[31:2]};
 
   // ------------------------------------------------------------------------
   // Writes
@@ -111,6 +114,7 @@ module rdoq_regs #(
 
   logic byte_zero;
   logic ctrl_written;
+  logic clear_written;
   logic ctrl_sdh;
 
   // Byte lane 0 select
@@ -122,7 +126,8 @@ module rdoq_regs #(
     endcase
   end
 
-  assign ctrl_written = access_valid && access_write && access_word == ADDR_CTRL && byte_zero;
+  assign ctrl_written  = access_valid && access_write && access_word == ADDR_CTRL && byte_zero;
+  assign clear_written = ctrl_written && ahb_hwdata[1];
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
@@ -138,6 +143,7 @@ module rdoq_regs #(
 
   logic             cfg_busy;
   logic [4:0][31:0] counter_copies;
+  logic             copy_loaded;
 
   rdoq_regs_config config_crossing (
     .hclk            (hclk),
@@ -145,11 +151,14 @@ module rdoq_regs #(
     .compute_running (compute_running),
     .ctrl_sdh        (ctrl_sdh),
     .ctrl_written    (ctrl_written),
+    .clear_written   (clear_written),
+    .copy_loaded     (copy_loaded),
     .cfg_busy        (cfg_busy),
     .clk             (clk),
     .rst_n           (rst_n),
     .fabric_running  (fabric_running),
-    .cfg_sdh         (cfg_sdh)
+    .cfg_sdh         (cfg_sdh),
+    .counters_clear  (counters_clear)
   );
 
   rdoq_regs_counters #(
@@ -162,7 +171,8 @@ module rdoq_regs #(
     .hclk            (hclk),
     .hrst_n          (hrst_n),
     .compute_running (compute_running),
-    .copies          (counter_copies)
+    .copies          (counter_copies),
+    .copy_loaded     (copy_loaded)
   );
 
   // ------------------------------------------------------------------------

@@ -15,7 +15,8 @@ module rdoq_regs_counters #(
   input  logic                  hclk,
   input  logic                  hrst_n,
   input  logic                  compute_running,
-  output logic [COUNT-1:0][31:0] copies
+  output logic [COUNT-1:0][31:0] copies,
+  output logic                  copy_loaded
 );
 
   logic                   request;
@@ -66,6 +67,8 @@ module rdoq_regs_counters #(
     .data_in  (request),
     .data_out (request_seen)
   );
+
+  assign copy_loaded = hrst_n && compute_running && request_seen != acknowledge;
 
   // Counters read 0 while the compute domain is in reset
   always_ff @(posedge hclk) begin

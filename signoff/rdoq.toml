@@ -50,8 +50,8 @@ names  = ["ahb_hburst", "ahb_hprot", "ahb_hsize[2]", "ahb_htrans[0]", "ahb_hwdat
           "ahb_hwdata[19]", "ahb_hwdata[18]", "ahb_hwdata[17]", "ahb_hwdata[16]", "ahb_hwdata[15]",
           "ahb_hwdata[14]", "ahb_hwdata[13]", "ahb_hwdata[12]", "ahb_hwdata[11]", "ahb_hwdata[10]",
           "ahb_hwdata[9]", "ahb_hwdata[8]", "ahb_hwdata[7]", "ahb_hwdata[6]", "ahb_hwdata[5]",
-          "ahb_hwdata[4]", "ahb_hwdata[3]", "ahb_hwdata[2]", "ahb_hwdata[1]"]
-reason = "hburst and hprot are ignored, no transfer is wider than a word, NONSEQ and SEQ are served alike, and CTRL bit 0 is the only writable bit (interface, sections 1.6 and 2)"
+          "ahb_hwdata[4]", "ahb_hwdata[3]", "ahb_hwdata[2]"]
+reason = "hburst and hprot are ignored, no transfer is wider than a word, NONSEQ and SEQ are served alike, and CTRL bits 0 (SDH) and 1 (CLEAR) are the only bits written (interface, sections 1.6 and 2)"
 
 [[allow]]
 what   = "unread_input"
@@ -87,6 +87,12 @@ scheme = "qualified"
 from   = ["regs.config_crossing.request_value"]
 to     = ["regs.config_crossing.cfg_sdh"]
 reason = "the value is held from its request toggle until the acknowledge returns, and cfg_sdh loads when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["regs.config_crossing.request_clear"]
+to     = ["regs.config_crossing.counters_clear"]
+reason = "the clear bit is held with the SDH value from its request toggle until the acknowledge returns, and counters_clear loads it when the synchronized request changes"
 
 # Goals of release 1.1 beside the specification's: 15% less power than
 # release 1.0's 88.3 mW on the same workload, no more cells than its

@@ -41,6 +41,19 @@ module rdoq_tb;
   localparam int  WAIT_READ_HCLK = 48;
   localparam real WATCHDOG_STEP  = 1000.0;
 
+  // Counter clear (+clear, interface sections 2 and 3). CFG_BUSY must fall
+  // within 80 hclk cycles of the last CTRL write. A beat reaches its counter
+  // once CLEAR_SLACK more beats have been taken at its port and
+  // CLEAR_PIPE_CLK clk cycles have passed, which bounds the instant of each
+  // counted event as seen from the ports.
+  localparam int  CLEAR_BUSY_HCLK  = 80;
+  localparam int  CLEAR_SLACK      = 2;
+  localparam int  CLEAR_PIPE_CLK   = 8;
+  localparam int  CLEAR_EVENTS     = 6;
+  localparam int  CLEAR_ORIGINS    = 4;
+  localparam int  LOG_LINES        = 131072;
+  localparam int  COUNTERS         = 5;
+
   // Segments whose markers are lost in the compute resets of marker_reset.
   // After each, the coder sends again the table of the lost CTU, or only
   // the tables from the next CTU on.
@@ -73,7 +86,10 @@ module rdoq_tb;
   localparam logic [11:0] REG_CTUS          = 12'h020;
 
   localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
-  localparam logic [27:0] ID_UPPER   = 28'h5244_010;
+  localparam logic [31:0] CTRL_CLEAR = 32'h0000_0002;
+  localparam logic [31:0] ID_VALUE   = 32'h5244_0113;
+  // Identifier and revision 1 (release 1.2) above the lane count
+  localparam logic [27:0] ID_UPPER   = 28'h5244_011;
 
   // AHB encodings
   localparam logic [1:0] HTRANS_IDLE   = 2'b00;
@@ -269,6 +285,7 @@ module rdoq_tb;
   bit    stray_on;
   bit    poll_on;
   bit    out_bound_on;
+  bit    clear_on;
   int    max_errors;
   int    segment_limit;
 
@@ -568,6 +585,31 @@ module rdoq_tb;
   real          cost_sent_ns [COST_LINES];
   int           units_sent;
   real          units_sent_ns [COST_LINES];
+
+  // Beats taken at the ports since the last compute reset ended, for the
+  // windows of the counter clear (+clear only). Each coefficient entry holds
+  // {first, last, ctu, size} and each context entry {first, last}.
+  int          coef_log_n;
+  real         coef_log_ns   [LOG_LINES];
+  logic [4:0]  coef_log_bits [LOG_LINES];
+  int          ctx_log_n;
+  real         ctx_log_ns    [LOG_LINES];
+  logic [1:0]  ctx_log_bits  [LOG_LINES];
+  int          out_log_n;
+  real         out_log_ns    [LOG_LINES];
+  byte         log_class     [LOG_LINES];
+  real         epoch_ns;
+  real         settled_ns;
+
+  // Possible instants of the last clear that took effect, each bounded by
+  // [origin_lo_ns, origin_hi_ns]: the counters count the events after it.
+  int          origin_n;
+  real         origin_lo_ns [CLEAR_ORIGINS];
+  real         origin_hi_ns [CLEAR_ORIGINS];
+
+  // engine and AHB master agree on a compute reset that follows a clear
+  bit          clear_reset_ask;
+  bit          clear_reset_go;
 
   // figures
   int    coef_count;
@@ -906,6 +948,30 @@ module rdoq_tb;
     end
   endtask
 
+  // Beats taken at the next rising edge, as the ports see them
+  task automatic log_takes(input bit coef_take, input bit ctx_take, input bit cost_take);
+    real edge_ns;
+    edge_ns = $realtime + clk_period / 2.0;
+    if (coef_take || ctx_take || cost_take) settled_ns = -1.0;
+    if (coef_take && coef_log_n < LOG_LINES) begin
+      coef_log_ns[coef_log_n]   = edge_ns;
+      coef_log_bits[coef_log_n] = {coef_first, coef_last, coef_ctu, coef_size};
+      coef_log_n = coef_log_n + 1;
+    end
+    if (ctx_take && ctx_log_n < LOG_LINES) begin
+      ctx_log_ns[ctx_log_n]   = edge_ns;
+      ctx_log_bits[ctx_log_n] = {ctx_first, ctx_last};
+      ctx_log_n = ctx_log_n + 1;
+    end
+    if (cost_take && out_log_n < LOG_LINES) begin
+      out_log_ns[out_log_n] = edge_ns;
+      out_log_n = out_log_n + 1;
+    end
+    if (coef_log_n == LOG_LINES || ctx_log_n == LOG_LINES || out_log_n == LOG_LINES) begin
+      fail("more beats than the clear windows can log");
+    end
+  endtask
+
   task automatic engine_step();
     bit coef_take;
     bit ctx_take;
@@ -975,11 +1041,21 @@ module rdoq_tb;
         1:       trigger = ctx_words >= 16 && ctx_words <= 48;
         default: trigger = 1'b1;
       endcase
-      if (!trigger && cycle >= next_reset_cycle + STALL_LIMIT) begin
+      if (!trigger && !clear_reset_ask && cycle >= next_reset_cycle + STALL_LIMIT) begin
         $display("note: no point of the planned kind for compute reset %0d, taking the current one", planned_resets + 1);
         trigger = 1'b1;
       end
+      // With +clear the AHB master first writes CLEAR, so that the reset
+      // meets it pending or crossing (clear_reset_compute).
+      if (clear_reset_go) begin
+        trigger = 1'b1;
+      end else if (trigger && clear_on) begin
+        clear_reset_ask = 1'b1;
+        trigger = 1'b0;
+      end
       if (trigger) begin
+        clear_reset_ask = 1'b0;
+        clear_reset_go  = 1'b0;
         reset_left     = reset_cycles;
         restart_seg    = segment_after(coef_ptr);
         planned_resets = planned_resets + 1;
@@ -1011,6 +1087,17 @@ module rdoq_tb;
       rst_n = 1'b1;
       rst_rise_ns = $realtime;
       compute_resets = compute_resets + 1;
+      if (clear_on) begin
+        // The reset zeroed the counters and dropped any clear it met
+        coef_log_n      = 0;
+        ctx_log_n       = 0;
+        out_log_n       = 0;
+        epoch_ns        = $realtime;
+        settled_ns      = -1.0;
+        origin_n        = 1;
+        origin_lo_ns[0] = $realtime;
+        origin_hi_ns[0] = $realtime;
+      end
       extra_beats_dropped = 0;
       extra_loads_dropped = 0;
       cost_sent = 0;
@@ -1153,6 +1240,7 @@ module rdoq_tb;
       cost_sent_ns[cost_sent] = $realtime + clk_period / 2.0;
       cost_sent = cost_sent + 1;
     end
+    if (clear_on) log_takes(coef_take, ctx_take, cost_take);
     if (coef_take || ctx_take || lvl_take || cost_take) last_progress = cycle;
 
     lvl_held       = lvl_valid === 1'b1 && !lvl_ready;
@@ -1210,6 +1298,7 @@ module rdoq_tb;
       if (ahb_hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout is %b (hrst_n %b)", ahb_hreadyout, hrst_n));
       if (ahb_hresp !== 1'b0) fail($sformatf("ahb_hresp is %b (hrst_n %b)", ahb_hresp, hrst_n));
     end
+    if (!hrst_n && hrst_next) hrst_rise_ns = $realtime;
     hrst_n     = hrst_next;
     ahb_hwdata = pending_wdata;
     ahb_hsel   = sel;
@@ -1278,6 +1367,9 @@ module rdoq_tb;
   task automatic fabric_reset(input int variant, input int compute_at);
     logic [31:0] data;
     logic [31:0] unused;
+    int  h;
+    real w_ns;
+    real f_ns;
     hrst_next = 1'b0;
     for (int i = 0; i < HRESET_CYCLES; i++) begin
       if (i == compute_at) reset_requests = reset_requests + 1;
@@ -1286,6 +1378,14 @@ module rdoq_tb;
       if (hrst_n) fail("hrst_n high inside a fabric reset");
     end
     hrst_next = 1'b1;
+    // clear_after_fabric_reset: a CLEAR in the first cycle after hrst_n
+    // takes effect, and CFG_BUSY covers it
+    if (variant < 0) begin
+      clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+      clear_wait_busy("clear_after_fabric_reset", h, CLEAR_BUSY_HCLK, f_ns, data);
+      clear_origin_set(w_ns, f_ns);
+      return;
+    end
     case (variant % 3)
       0: begin
         check_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL read in the first cycle after hrst_n");
@@ -1351,10 +1451,33 @@ module rdoq_tb;
     int  last_expect;
     real fall_at;
     int  polls;
+    int  resets_seen;
     last_addr   = REG_ID;
     last_expect = -1;
     polls       = 0;
+    resets_seen = compute_resets;
     while (!case_done) begin
+      // +clear: a CLEAR ahead of each planned reset, and checks after it
+      if (clear_on && clear_reset_ask && !clear_reset_go) begin
+        clear_before_compute_reset(planned_resets);
+        last_addr   = REG_ID;
+        last_expect = -1;
+        continue;
+      end
+      if (clear_on && planned_resets == 3 && !rst_n && reset_left >= 4 && reset_left <= 8 &&
+          compute_resets == resets_seen) begin
+        clear_in_compute_reset();
+        last_addr   = REG_ID;
+        last_expect = -1;
+        continue;
+      end
+      if (clear_on && compute_resets != resets_seen && rst_n) begin
+        resets_seen = compute_resets;
+        clear_after_compute_reset(planned_resets);
+        last_addr   = REG_ID;
+        last_expect = -1;
+        continue;
+      end
       polls = polls + 1;
       addr = (polls % 16 == 0) ? REG_CTRL : REG_STATUS;
       if (!rst_n && $realtime - rst_fall_ns >= STATUS_SET_NS) expect_reset = 1;
@@ -1464,6 +1587,713 @@ module rdoq_tb;
     check_read(REG_CTUS, 32'(cnt_markers), 32'hFFFF_FFFF, "CTUS while a marker waits for a paused load");
     check_read(REG_BEATS_DROPPED, 32'(cnt_beats_dropped), 32'hFFFF_FFFF,
                "BEATS_DROPPED while a marker waits for a paused load");
+  endtask
+
+  // ==========================================================================
+  // Counter clear (+clear)
+  // ==========================================================================
+
+  // The instant of a clear is seen at the ports only as a bound: after the
+  // CLEAR write and before CFG_BUSY falls. A counter read must therefore lie
+  // in a window, from the events that surely reached the counter after the
+  // latest possible instant and by the oldest copy the read may return, to
+  // the events that may have reached it after the earliest instant and by
+  // the read. Each bound comes from the beats logged at the ports.
+
+  localparam int CC_REGISTERS           = 0;
+  localparam int CC_COUNT               = 1;
+  localparam int CC_IN_CROSSING         = 2;
+  localparam int CC_TWICE               = 3;
+  localparam int CC_READ                = 4;
+  localparam int CC_RESET_COMPUTE       = 5;
+  localparam int CC_AFTER_COMPUTE_RESET = 6;
+  localparam int CC_RESET_FABRIC        = 7;
+  localparam int CC_RESET_BOTH          = 8;
+  localparam int CC_AFTER_FABRIC_RESET  = 9;
+  localparam int CLEAR_CASES            = 10;
+
+  int          clear_passes [CLEAR_CASES];
+  int          clear_fails  [CLEAR_CASES];
+  logic [31:0] clear_value  [COUNTERS];
+  real         clear_read_ns [COUNTERS];
+  real         hrst_rise_ns;
+  test_t       clear_test;
+
+  function automatic string clear_case_name(input int which);
+    case (which)
+      CC_REGISTERS:           return "clear_registers";
+      CC_COUNT:               return "clear_count";
+      CC_IN_CROSSING:         return "clear_in_crossing";
+      CC_TWICE:               return "clear_twice";
+      CC_READ:                return "clear_read";
+      CC_RESET_COMPUTE:       return "clear_reset_compute";
+      CC_AFTER_COMPUTE_RESET: return "clear_after_compute_reset";
+      CC_RESET_FABRIC:        return "clear_reset_fabric";
+      CC_RESET_BOTH:          return "clear_reset_both";
+      default:                return "clear_after_fabric_reset";
+    endcase
+  endfunction
+
+  function automatic string counter_name(input int which);
+    case (which)
+      0:       return "UNITS_IN";
+      1:       return "UNITS_OUT";
+      2:       return "BEATS_DROPPED";
+      3:       return "LOADS_DROPPED";
+      default: return "CTUS";
+    endcase
+  endfunction
+
+  // A case passes an application when no failure was added during it
+  task automatic clear_note(input int which, input int errors_before);
+    if (error_count == errors_before) clear_passes[which] = clear_passes[which] + 1;
+    else clear_fails[which] = clear_fails[which] + 1;
+  endtask
+
+  // One line for each case of the run that passed, a failure for a case
+  // that the run should hold but never applied
+  task automatic clear_report();
+    int first;
+    int last;
+    case (clear_test)
+      T_AHB:           begin first = CC_REGISTERS;     last = CC_READ;          end
+      T_RESET_COMPUTE: begin first = CC_RESET_COMPUTE; last = CC_AFTER_COMPUTE_RESET; end
+      T_RESET_FABRIC:  begin first = CC_RESET_FABRIC;  last = CC_AFTER_FABRIC_RESET; end
+      T_RESET_BOTH:    begin first = CC_RESET_BOTH;    last = CC_RESET_BOTH;    end
+      default: begin
+        fail($sformatf("+clear holds no case in test %s", test_name));
+        return;
+      end
+    endcase
+    for (int c = first; c <= last; c++) begin
+      if (c == CC_RESET_BOTH && clear_test == T_RESET_FABRIC) continue;
+      if (clear_fails[c] > 0) continue;
+      if (clear_passes[c] == 0) fail($sformatf("clear case %s was never applied", clear_case_name(c)));
+      else $display("CLEAR PASS %s (%0d applications)", clear_case_name(c), clear_passes[c]);
+    end
+  endtask
+
+  // Entries of a log at or before a time; the times ascend
+  function automatic int coef_by(input real at_ns);
+    int lo;
+    int hi;
+    int mid;
+    lo = 0;
+    hi = coef_log_n;
+    while (lo < hi) begin
+      mid = (lo + hi) / 2;
+      if (coef_log_ns[mid] <= at_ns) lo = mid + 1;
+      else hi = mid;
+    end
+    return lo;
+  endfunction
+
+  function automatic int ctx_by(input real at_ns);
+    int lo;
+    int hi;
+    int mid;
+    lo = 0;
+    hi = ctx_log_n;
+    while (lo < hi) begin
+      mid = (lo + hi) / 2;
+      if (ctx_log_ns[mid] <= at_ns) lo = mid + 1;
+      else hi = mid;
+    end
+    return lo;
+  endfunction
+
+  function automatic int out_by(input real at_ns);
+    int lo;
+    int hi;
+    int mid;
+    lo = 0;
+    hi = out_log_n;
+    while (lo < hi) begin
+      mid = (lo + hi) / 2;
+      if (out_log_ns[mid] <= at_ns) lo = mid + 1;
+      else hi = mid;
+    end
+    return lo;
+  endfunction
+
+  // Classes of the first count logged beats by the framing rules of
+  // section 4: 0 dropped (or not yet known good), 1 in a good unit or load,
+  // 2 last beat of a good unit or load, 3 marker. Each log starts after a
+  // compute reset, so a unit ahead of the first marker is dropped.
+  task automatic classify_coef(input int count);
+    bit         unit_open;
+    bit         marker_seen;
+    int         needed;
+    int         seen;
+    int         start;
+    logic [4:0] bits;
+    unit_open   = 1'b0;
+    marker_seen = 1'b0;
+    needed      = 0;
+    seen        = 0;
+    start       = 0;
+    for (int i = 0; i < count; i++) begin
+      bits = coef_log_bits[i];
+      log_class[i] = 8'd0;
+      if (bits[2]) begin
+        unit_open   = 1'b0;
+        marker_seen = bits[4] && bits[3];
+        if (marker_seen) log_class[i] = 8'd3;
+      end else if (bits[4]) begin
+        unit_open = !bits[3] && marker_seen;
+        needed    = unit_beats(bits[1:0]);
+        seen      = 1;
+        start     = i;
+      end else if (unit_open) begin
+        seen = seen + 1;
+        if (bits[3] || seen == needed) begin
+          unit_open = 1'b0;
+          if (bits[3] && seen == needed) begin
+            for (int j = start; j < i; j++) log_class[j] = 8'd1;
+            log_class[i] = 8'd2;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic classify_ctx(input int count);
+    bit load_open;
+    int words;
+    int start;
+    load_open = 1'b0;
+    words     = 0;
+    start     = 0;
+    for (int i = 0; i < count; i++) begin
+      log_class[i] = 8'd0;
+      if (ctx_log_bits[i][1]) begin
+        load_open = !ctx_log_bits[i][0];
+        words     = 1;
+        start     = i;
+      end else if (load_open) begin
+        words = words + 1;
+        if (ctx_log_bits[i][0] || words == 64) begin
+          load_open = 1'b0;
+          if (ctx_log_bits[i][0] && words == 64) begin
+            for (int j = start; j < i; j++) log_class[j] = 8'd1;
+            log_class[i] = 8'd2;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Window of counter which (0 UNITS_IN to 4 CTUS) for a clear at an
+  // instant in [from_ns, to_ns] and a read taken at at_ns. An event of a
+  // beat reaches its counter after the beat is taken, and surely once
+  // CLEAR_SLACK more beats of its stream have been taken CLEAR_PIPE_CLK
+  // cycles before, or once the traffic has settled. Dropped beats count in
+  // runs: every beat of a run may count when the beat after the run is
+  // taken, and the whole run counts by then. UNITS_OUT counts at the port.
+  task automatic clear_window(input int which, input real from_ns, input real to_ns, input real at_ns,
+                              output int low, output int high);
+    real pipe_ns;
+    real old_ns;
+    int  taken;
+    int  maybe_from;
+    int  sure_to;
+    int  after;
+    int  run_start;
+    bit  ctx_stream;
+    pipe_ns = real'(CLEAR_PIPE_CLK) * clk_period;
+    old_ns  = at_ns - 2.0 * HCLK_HALF * real'(COPY_AGE_HCLK);
+    low  = 0;
+    high = 0;
+    if (which == 1) begin
+      high = out_by(at_ns) - out_by(from_ns);
+      low  = out_by(old_ns - pipe_ns) - out_by(to_ns);
+      if (low < 0) low = 0;
+      return;
+    end
+    ctx_stream = which == 3;
+    if (ctx_stream) begin
+      taken      = ctx_by(at_ns);
+      maybe_from = ctx_by(from_ns - pipe_ns) - CLEAR_SLACK;
+      sure_to    = ctx_by(old_ns - pipe_ns) - CLEAR_SLACK;
+      after      = ctx_by(to_ns);
+      if (settled_ns >= 0.0 && settled_ns <= from_ns && ctx_by(settled_ns) > maybe_from) maybe_from = ctx_by(settled_ns);
+      if (settled_ns >= 0.0 && settled_ns <= old_ns && ctx_by(settled_ns) > sure_to) sure_to = ctx_by(settled_ns);
+      classify_ctx(taken);
+    end else begin
+      taken      = coef_by(at_ns);
+      maybe_from = coef_by(from_ns - pipe_ns) - CLEAR_SLACK;
+      sure_to    = coef_by(old_ns - pipe_ns) - CLEAR_SLACK;
+      after      = coef_by(to_ns);
+      if (settled_ns >= 0.0 && settled_ns <= from_ns && coef_by(settled_ns) > maybe_from) maybe_from = coef_by(settled_ns);
+      if (settled_ns >= 0.0 && settled_ns <= old_ns && coef_by(settled_ns) > sure_to) sure_to = coef_by(settled_ns);
+      classify_coef(taken);
+    end
+    run_start = -1;
+    for (int i = 0; i <= taken; i++) begin
+      if (i < taken && log_class[i] == 8'd0) begin
+        if (run_start < 0) run_start = i;
+      end else begin
+        // a run closed by beat i, or still open at the read
+        if (run_start >= 0 && (which == 2 || which == 3)) begin
+          if (i == taken || i >= maybe_from) high = high + i - run_start;
+          if (i < taken && run_start >= after && i < sure_to) low = low + i - run_start;
+        end
+        run_start = -1;
+        if (i < taken && ((which == 0 && log_class[i] == 8'd2) || (which == 4 && log_class[i] == 8'd3))) begin
+          if (i >= maybe_from) high = high + 1;
+          if (i >= after && i < sure_to) low = low + 1;
+        end
+      end
+    end
+  endtask
+
+  task automatic clear_origin_set(input real from_ns, input real to_ns);
+    origin_n        = 1;
+    origin_lo_ns[0] = from_ns;
+    origin_hi_ns[0] = to_ns;
+  endtask
+
+  task automatic clear_origin_add(input real from_ns, input real to_ns);
+    if (origin_n >= CLEAR_ORIGINS) begin
+      fail("too many possible clear instants");
+      return;
+    end
+    origin_lo_ns[origin_n] = from_ns;
+    origin_hi_ns[origin_n] = to_ns;
+    origin_n = origin_n + 1;
+  endtask
+
+  // Reads the five counters back to back. The reads must fit the windows of
+  // at least one possible clear instant, and the instants that fit all five
+  // stay possible.
+  task automatic clear_check_reads(input string what);
+    logic [31:0] data;
+    logic [31:0] unused;
+    int  low;
+    int  high;
+    int  keep;
+    bit  fits;
+    string text;
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, REG_UNITS_IN, HSIZE_WORD, ahb_junk(), unused);
+    for (int k = 1; k <= COUNTERS; k++) begin
+      if (k < COUNTERS) ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, REG_UNITS_IN + 12'(4 * k), HSIZE_WORD, ahb_junk(), data);
+      else ahb_step(1'b0, HTRANS_IDLE, 1'b0, 12'h0, HSIZE_WORD, ahb_junk(), data);
+      clear_value[k - 1]   = data;
+      clear_read_ns[k - 1] = $realtime;
+    end
+    keep = 0;
+    text = "";
+    for (int o = 0; o < origin_n; o++) begin
+      fits = 1'b1;
+      text = {text, $sformatf(" | clear in [%.1f, %.1f] ns:", origin_lo_ns[o], origin_hi_ns[o])};
+      for (int k = 0; k < COUNTERS; k++) begin
+        clear_window(k, origin_lo_ns[o], origin_hi_ns[o], clear_read_ns[k], low, high);
+        if (int'(clear_value[k]) < low || int'(clear_value[k]) > high) fits = 1'b0;
+        text = {text, $sformatf(" %0d..%0d", low, high)};
+      end
+      if (fits) begin
+        origin_lo_ns[keep] = origin_lo_ns[o];
+        origin_hi_ns[keep] = origin_hi_ns[o];
+        keep = keep + 1;
+      end
+    end
+    if (keep == 0) begin
+      fail($sformatf("%s: counters read %0d %0d %0d %0d %0d (UNITS_IN to CTUS) at %.1f ns, outside every window%s",
+                     what, clear_value[0], clear_value[1], clear_value[2], clear_value[3], clear_value[4],
+                     clear_read_ns[0], text));
+    end else begin
+      $display("%s: counters read %0d %0d %0d %0d %0d at %.1f ns, windows%s", what, clear_value[0], clear_value[1],
+               clear_value[2], clear_value[3], clear_value[4], clear_read_ns[0], text);
+      origin_n = keep;
+    end
+  endtask
+
+  // The address phase of a CTRL write. Its data follows with the next step.
+  task automatic clear_write(input logic [31:0] data, output int at_hcycle, output real at_ns);
+    logic [31:0] unused;
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b1, REG_CTRL, HSIZE_WORD, data, unused);
+    at_hcycle = hcycle;
+    at_ns     = $realtime;
+  endtask
+
+  // STATUS read in every cycle from the cycle after the write whose address
+  // phase was in hclk cycle write_hcycle, which must find CFG_BUSY set, until
+  // CFG_BUSY reads 0. It must fall within limit cycles of the write (no
+  // limit if negative). Returns the time of the read of 0 and the first
+  // STATUS value.
+  task automatic clear_wait_busy(input string what, input int write_hcycle, input int limit, output real fall_ns,
+                                 output logic [31:0] first_status);
+    logic [31:0] data;
+    logic [31:0] unused;
+    int  elapsed;
+    bit  first;
+    first = hcycle == write_hcycle;
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, HSIZE_WORD, ahb_junk(), unused);
+    first_status = 32'h0;
+    forever begin
+      ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, HSIZE_WORD, ahb_junk(), data);
+      elapsed = hcycle - write_hcycle - 2;
+      if (first) begin
+        first_status = data;
+        first = 1'b0;
+        if (data[0] !== 1'b1) fail($sformatf("%s: STATUS.CFG_BUSY is 0 in the cycle after a CLEAR write", what));
+      end
+      if (data[0] === 1'b0) begin
+        fall_ns = $realtime;
+        break;
+      end
+      if ((limit >= 0 && elapsed >= limit) || elapsed >= 4 * CLEAR_BUSY_HCLK) begin
+        fail($sformatf("%s: STATUS.CFG_BUSY still set %0d hclk cycles after the last CTRL write", what, elapsed));
+        fall_ns = $realtime;
+        break;
+      end
+    end
+    ahb_step(1'b0, HTRANS_IDLE, 1'b0, 12'h0, HSIZE_WORD, ahb_junk(), unused);
+    $display("%s: STATUS.CFG_BUSY fell %0d hclk cycles after the last CTRL write", what, elapsed);
+  endtask
+
+  // ID, CTRL read-back and CFG_BUSY of a CLEAR, before any traffic
+  task automatic clear_register_checks();
+    logic [31:0] data;
+    logic [31:0] status;
+    int  errors_before;
+    int  h;
+    real w_ns;
+    real f_ns;
+    errors_before = error_count;
+    ahb_read(REG_ID, data);
+    if (data !== ID_VALUE) fail($sformatf("ID reads %08h, expected %08h", data, ID_VALUE));
+    clear_write(CTRL_RESET | CTRL_CLEAR, h, w_ns);
+    clear_wait_busy("clear_registers", h, CLEAR_BUSY_HCLK, f_ns, status);
+    check_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after a write of SDH and CLEAR (CLEAR reads 0)");
+    ahb_write_read(REG_CTRL, CTRL_CLEAR, data);
+    if (data !== 32'h0) fail($sformatf("CTRL read back to back after writing CLEAR alone: %08h", data));
+    wait_config_idle("CLEAR alone");
+    ahb_write_read(REG_CTRL, CTRL_RESET | CTRL_CLEAR, data);
+    if (data !== CTRL_RESET) fail($sformatf("CTRL read back to back after writing SDH and CLEAR: %08h", data));
+    wait_config_idle("SDH and CLEAR");
+    ahb_write(REG_CTRL, 32'hFFFF_FF02, HSIZE_BYTE);
+    check_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a byte write of CLEAR to byte 0");
+    wait_config_idle("byte write of CLEAR");
+    ahb_write(REG_CTRL, CTRL_RESET);
+    wait_config_idle("CTRL back to its reset value");
+    check_read(REG_UNITS_IN, 32'h0, 32'hFFFF_FFFF, "UNITS_IN after CLEAR writes");
+    check_read(REG_CTUS, 32'h0, 32'hFFFF_FFFF, "CTUS after CLEAR writes");
+    clear_note(CC_REGISTERS, errors_before);
+  endtask
+
+  // One clear during the traffic of the ahb run, then the counters
+  task automatic clear_event(input int kind);
+    logic [31:0] status;
+    int  errors_before;
+    int  h;
+    int  which;
+    real w_ns;
+    real last_ns;
+    real f_ns;
+    string name;
+    errors_before = error_count;
+    case (kind)
+      1: begin
+        // a CLEAR behind a crossing of CTRL, and the same the other way round
+        which = CC_IN_CROSSING;
+        clear_write(meta_ctrl, h, w_ns);
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+      end
+      2: begin
+        which = CC_TWICE;
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+      end
+      3: begin
+        // the second while the first one's toggle is crossing
+        which = CC_TWICE;
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+        ahb_idle(3);
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+      end
+      4: begin
+        which = CC_IN_CROSSING;
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+        clear_write(meta_ctrl, h, last_ns);
+      end
+      default: begin
+        which = CC_COUNT;
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+      end
+    endcase
+    name = clear_case_name(which);
+    $display("%s: CLEAR written at hclk cycle %0d, clk cycle %0d, coef beat %0d%s", name, hcycle, cycle, coef_ptr,
+             case_done ? ", after the traffic" : "");
+    clear_wait_busy(name, h, CLEAR_BUSY_HCLK, f_ns, status);
+    clear_origin_set(w_ns, f_ns);
+    clear_check_reads(name);
+    clear_note(which, errors_before);
+    // every later read counts from the same clear
+    errors_before = error_count;
+    ahb_idle(100);
+    clear_check_reads("clear_read");
+    clear_note(CC_READ, errors_before);
+  endtask
+
+  task automatic clear_during_traffic();
+    int  mark;
+    int  storm;
+    int  errors_before;
+    int  h;
+    real w_ns;
+    real f_ns;
+    for (int i = 0; i < CLEAR_EVENTS; i++) begin
+      mark = seg_coef(run_first_seg) + (i + 1) * (seg_coef(run_last_seg) - seg_coef(run_first_seg)) / (CLEAR_EVENTS + 1);
+      while (!case_done && coef_ptr < mark) ahb_idle(1);
+      ahb_idle(int'(ahb_junk() % 32'd16));
+      clear_event(i % 5);
+    end
+    // Then a CLEAR every few cycles to the end of the traffic, so that
+    // clears meet counted events at their edge (clear_count, seen by the
+    // held checks). Each must still drop CFG_BUSY in time.
+    storm = 0;
+    errors_before = error_count;
+    while (!case_done) begin
+      clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+      clear_wait_busy_quiet("clear_count", h, f_ns);
+      clear_origin_set(w_ns, f_ns);
+      storm = storm + 1;
+      ahb_idle(int'(ahb_junk() % 32'd4));
+    end
+    $display("clear_count: %0d more CLEAR writes to the end of the traffic", storm);
+    clear_note(CC_COUNT, errors_before);
+  endtask
+
+  // As clear_wait_busy with the bound of 80 cycles, without its line
+  task automatic clear_wait_busy_quiet(input string what, input int write_hcycle, output real fall_ns);
+    logic [31:0] data;
+    logic [31:0] unused;
+    int  elapsed;
+    bit  first;
+    first = 1'b1;
+    ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, HSIZE_WORD, ahb_junk(), unused);
+    forever begin
+      ahb_step(1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, HSIZE_WORD, ahb_junk(), data);
+      elapsed = hcycle - write_hcycle - 2;
+      if (first && data[0] !== 1'b1) fail($sformatf("%s: STATUS.CFG_BUSY is 0 in the cycle after a CLEAR write", what));
+      first = 1'b0;
+      if (data[0] === 1'b0) break;
+      if (elapsed >= CLEAR_BUSY_HCLK) begin
+        fail($sformatf("%s: STATUS.CFG_BUSY still set %0d hclk cycles after the last CTRL write", what, elapsed));
+        break;
+      end
+    end
+    fall_ns = $realtime;
+    ahb_step(1'b0, HTRANS_IDLE, 1'b0, 12'h0, HSIZE_WORD, ahb_junk(), unused);
+  endtask
+
+  // End of the traffic of the ahb run: the counters against the last clear,
+  // then a clear with no traffic, after which every counter reads 0
+  task automatic clear_after_traffic();
+    logic [31:0] status;
+    int  errors_before;
+    int  h;
+    real w_ns;
+    real f_ns;
+    errors_before = error_count;
+    settled_ns = $realtime;
+    clear_check_reads("clear_count at the end of the traffic");
+    clear_note(CC_COUNT, errors_before);
+    errors_before = error_count;
+    clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+    clear_wait_busy("clear_read", h, CLEAR_BUSY_HCLK, f_ns, status);
+    clear_origin_set(w_ns, f_ns);
+    clear_check_reads("clear_read with no traffic");
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (clear_value[k] !== 32'h0) fail($sformatf("clear_read: %s reads %0d after a CLEAR with no traffic",
+                                                   counter_name(k), clear_value[k]));
+    end
+    clear_note(CC_READ, errors_before);
+  endtask
+
+  // A CLEAR just ahead of a planned compute reset, which meets it pending or
+  // crossing. The engine waits for clear_reset_go.
+  task automatic clear_before_compute_reset(input int index);
+    int  h;
+    real w_ns;
+    case (index % 4)
+      0: clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+      1: begin
+        clear_write(meta_ctrl, h, w_ns);
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+        ahb_idle(1);
+      end
+      2: begin
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+        ahb_idle(3);
+      end
+      default: begin
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+        ahb_idle(6);
+      end
+    endcase
+    $display("clear_reset_compute: CLEAR written at hclk cycle %0d, compute reset %0d follows", h, index + 1);
+    clear_reset_go = 1'b1;
+  endtask
+
+  // A CLEAR 2 to 4 hclk cycles before rst_n rises, seen by the fabric
+  // domain while it still sees the reset (clear_after_compute_reset)
+  real         clear_reset_w_ns;
+  real         clear_reset_f_ns;
+  logic [31:0] clear_reset_status;
+
+  task automatic clear_in_compute_reset();
+    int h;
+    clear_write(meta_ctrl | CTRL_CLEAR, h, clear_reset_w_ns);
+    clear_wait_busy("clear_after_compute_reset", h, -1, clear_reset_f_ns, clear_reset_status);
+  endtask
+
+  // After a planned compute reset: the clear it met is dropped and the
+  // counters count from the end of the reset. After resets 1 and 3 a CLEAR
+  // goes in the first or second hclk cycle after rst_n rises; STATUS in the
+  // cycle after the write says whether the fabric domain still sees the
+  // reset, which drops it (clear_after_compute_reset).
+  task automatic clear_after_compute_reset(input int index);
+    logic [31:0] status;
+    int  errors_before;
+    int  h;
+    real w_ns;
+    real f_ns;
+    errors_before = error_count;
+    if (index == 1 || index == 3) begin
+      if (index == 1) begin
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+        clear_wait_busy("clear_after_compute_reset", h, -1, f_ns, status);
+      end else begin
+        // written during the reset by clear_in_compute_reset
+        w_ns   = clear_reset_w_ns;
+        f_ns   = clear_reset_f_ns;
+        status = clear_reset_status;
+      end
+      if (status[1] === 1'b1) begin
+        $display("clear_after_compute_reset: CLEAR %.1f ns after rst_n rose, COMPUTE_RESET still 1, so it is dropped",
+                 w_ns - rst_rise_ns);
+      end else begin
+        $display("clear_after_compute_reset: CLEAR %.1f ns after rst_n rose, COMPUTE_RESET 0, so it takes effect",
+                 w_ns - rst_rise_ns);
+        if (f_ns - w_ns > 2.0 * HCLK_HALF * real'(CLEAR_BUSY_HCLK + 2)) begin
+          fail($sformatf("clear_after_compute_reset: CFG_BUSY fell %.1f ns after the CLEAR write", f_ns - w_ns));
+        end
+        clear_origin_set(w_ns, f_ns);
+      end
+      clear_check_reads("clear_after_compute_reset");
+      ahb_idle(100);
+      clear_check_reads("clear_after_compute_reset, later");
+      clear_note(CC_AFTER_COMPUTE_RESET, errors_before);
+    end else begin
+      wait_config_idle("after a compute reset");
+      clear_check_reads("clear_reset_compute");
+      ahb_idle(100);
+      clear_check_reads("clear_reset_compute, later");
+      clear_note(CC_RESET_COMPUTE, errors_before);
+    end
+  endtask
+
+  // Writes ahead of fabric reset i of the reset_fabric run: a CLEAR held
+  // behind a crossing, so still pending at the reset, or a CLEAR whose
+  // toggle is crossing. Reset 3 gets its CLEAR in the first cycle after
+  // hrst_n rises instead (fabric_reset variant -1).
+  task automatic clear_before_fabric_reset(input int i, output real w_ns);
+    int h;
+    case (i)
+      0: begin
+        clear_write(meta_ctrl, h, w_ns);
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+        ahb_idle(1);
+      end
+      1: begin
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+        ahb_idle(2);
+      end
+      2: begin
+        clear_write(meta_ctrl | CTRL_CLEAR, h, w_ns);
+        ahb_idle(5);
+      end
+      default: w_ns = -1.0;
+    endcase
+  endtask
+
+  // After fabric reset i: a pending clear is dropped, a crossing one may
+  // have taken effect before hrst_n rose, and one written in the first
+  // cycle after the release takes effect
+  task automatic clear_after_fabric_reset(input int i, input real w_ns, input int errors_before);
+    if (i == 1 || i == 2) clear_origin_add(w_ns, hrst_rise_ns);
+    if (i == 3) begin
+      clear_check_reads("clear_after_fabric_reset");
+      clear_note(CC_AFTER_FABRIC_RESET, errors_before);
+    end else begin
+      wait_config_idle("after a fabric reset");
+      clear_check_reads("clear_reset_fabric");
+      clear_note(CC_RESET_FABRIC, errors_before);
+    end
+  endtask
+
+  // With the traffic over, counts N: a pending clear at a fabric reset
+  // must leave N, and a crossing one N or 0 in every counter
+  task automatic clear_fabric_quiet();
+    logic [31:0] kept_value [COUNTERS];
+    int  errors_before;
+    real w_ns;
+    bit  all_zero;
+    bit  all_kept;
+    errors_before = error_count;
+    settled_ns = $realtime;
+    clear_check_reads("clear_reset_fabric at the end of the traffic");
+    for (int k = 0; k < COUNTERS; k++) kept_value[k] = clear_value[k];
+    for (int variant = 0; variant < 2; variant++) begin
+      clear_before_fabric_reset(variant, w_ns);
+      fabric_reset(variant, -1);
+      if (variant == 1) clear_origin_add(w_ns, hrst_rise_ns);
+      ahb_idle(24);
+      wait_config_idle("after a fabric reset with no traffic");
+      if (variant == 0) clear_check_reads("clear_reset_fabric, pending, no traffic");
+      else clear_check_reads("clear_reset_fabric, crossing, no traffic");
+      all_zero = 1'b1;
+      all_kept = 1'b1;
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (clear_value[k] !== 32'h0) all_zero = 1'b0;
+        if (clear_value[k] !== kept_value[k]) all_kept = 1'b0;
+      end
+      if (!all_kept && (variant == 0 || !all_zero)) begin
+        fail($sformatf("clear_reset_fabric: counters read %0d %0d %0d %0d %0d after a %s clear met hrst_n with no traffic, before %0d %0d %0d %0d %0d",
+                       clear_value[0], clear_value[1], clear_value[2], clear_value[3], clear_value[4],
+                       variant == 0 ? "pending" : "crossing", kept_value[0], kept_value[1], kept_value[2], kept_value[3],
+                       kept_value[4]));
+      end
+      if (variant == 0) $display("clear_reset_fabric: pending clear at a fabric reset with no traffic: counters %s",
+                                 all_kept ? "kept" : "cleared");
+      else $display("clear_reset_fabric: crossing clear at a fabric reset with no traffic: counters %s",
+                    all_kept ? "kept" : "cleared");
+    end
+    clear_note(CC_RESET_FABRIC, errors_before);
+  endtask
+
+  // After reset event 4 of reset_both, in random traffic, the counters count
+  // from the end of its compute reset
+  task automatic clear_reset_both_random();
+    int errors_before;
+    errors_before = error_count;
+    wait_config_idle("after both resets");
+    clear_check_reads("clear_reset_both, random traffic");
+    ahb_idle(100);
+    clear_check_reads("clear_reset_both, random traffic, later");
+    clear_note(CC_RESET_BOTH, errors_before);
+  endtask
+
+  // After the resets of reset_both, the first counts of the case count from
+  // the end of the last compute reset
+  task automatic clear_reset_both_check();
+    int errors_before;
+    errors_before = error_count;
+    while (!case_done && coef_ptr < seg_coef(run_first_seg) + 200) ahb_idle(1);
+    clear_check_reads("clear_reset_both");
+    clear_note(CC_RESET_BOTH, errors_before);
   endtask
 
   // Appends a segment of lone 4x4 coefficients after the case. With lambda
@@ -1609,6 +2439,8 @@ module rdoq_tb;
   // resets spread over the traffic whatever its pace.
   task automatic fabric_resets_during_traffic();
     int mark;
+    int errors_before;
+    real w_ns;
     logic [31:0] status;
     for (int i = 0; i < FABRIC_RESETS; i++) begin
       mark = seg_coef(run_first_seg) + (i + 1) * (seg_coef(run_last_seg) - seg_coef(run_first_seg)) / (FABRIC_RESETS + 1);
@@ -1617,11 +2449,14 @@ module rdoq_tb;
       if (case_done) $display("fabric reset %0d at hclk cycle %0d, after the traffic", i + 1, hcycle);
       else $display("fabric reset %0d at hclk cycle %0d, clk cycle %0d, coef beat %0d, during traffic", i + 1, hcycle,
                     cycle, coef_ptr);
-      fabric_reset(i, -1);
+      errors_before = error_count;
+      if (clear_on) clear_before_fabric_reset(i, w_ns);
+      fabric_reset(clear_on && i == FABRIC_RESETS - 1 ? -1 : i, -1);
       ahb_idle(24);
       ahb_read(REG_STATUS, status);
       if (status[1:0] !== 2'b00) fail($sformatf("STATUS %08h 24 hclk cycles after hrst_n", status));
       if (meta_ctrl != CTRL_RESET) ahb_write(REG_CTRL, meta_ctrl);
+      if (clear_on) clear_after_fabric_reset(i, w_ns, errors_before);
     end
   endtask
 
@@ -1653,6 +2488,13 @@ module rdoq_tb;
       end
       resets_before = compute_resets;
       $display("reset event %0d at hclk cycle %0d", event_index + 1, hcycle);
+      // clear_reset_both: a CLEAR pending or crossing when the resets come
+      if (clear_on) begin
+        int  h;
+        real w_ns;
+        clear_write(32'(ahb_junk() % 2) | CTRL_CLEAR, h, w_ns);
+        ahb_idle(event_index % 3);
+      end
       case (event_index)
         0: fabric_reset(0, int'(ahb_junk() % 4));
         1: begin
@@ -1673,6 +2515,9 @@ module rdoq_tb;
         end
       endcase
       while (compute_resets == resets_before) ahb_idle(1);
+      // The random traffic goes on after event 4, so a clear that survived
+      // its resets would show in the counts that follow
+      if (clear_on && event_index == BOTH_EVENTS - 2) clear_reset_both_random();
     end
     requested_mode = MODE_IDLE;
     ahb_idle(16);
@@ -1766,6 +2611,8 @@ module rdoq_tb;
     if (burst[0][31:4] !== ID_UPPER || burst[1][0] !== 1'b1 || burst[2][1:0] !== 2'b00 || burst[3] !== 32'h0) begin
       fail($sformatf("INCR4 read of 000..00C: %08h %08h %08h %08h", burst[0], burst[1], burst[2], burst[3]));
     end
+
+    if (clear_on) clear_register_checks();
   endtask
 
   // Counters after a compute reset with no traffic
@@ -1920,6 +2767,9 @@ module rdoq_tb;
     burst_kind    = HBURST_SINGLE;
     fabric_armed  = 1'b0;
     clear_expectation();
+    coef_log_n = 0; ctx_log_n = 0; out_log_n = 0; epoch_ns = 0.0; settled_ns = -1.0;
+    origin_n = 1; origin_lo_ns[0] = 0.0; origin_hi_ns[0] = 0.0;
+    clear_reset_ask = 1'b0; clear_reset_go = 1'b0; hrst_rise_ns = 0.0;
 
     coef_valid = 1'b0; coef_data = '0; coef_first = 1'b0; coef_last = 1'b0; coef_ctu = 1'b0;
     coef_table = '0; coef_size = '0; coef_comp = '0; coef_qp = '0; coef_lambda = '0; coef_scan = '0;
@@ -1972,6 +2822,8 @@ module rdoq_tb;
       T_RESET_COMPUTE: watch_compute_reset();
       T_RESET_FABRIC:  fabric_resets_during_traffic();
       T_MARKER_MALFORMED: check_marker_wait();
+      T_RESET_BOTH: if (clear_on) clear_reset_both_check();
+      T_AHB: if (clear_on) clear_during_traffic();
       default: if (poll_on) poll_counters();
     endcase
     wait_case_done();
@@ -2008,7 +2860,10 @@ module rdoq_tb;
       if (lost_count < LOST_MARKERS) fail($sformatf("only %0d of %0d markers lost in a reset", lost_count, LOST_MARKERS));
       else count_span(lost_coef_from, lost_ctx_from, lost_restart_seg + 1, run_last_seg);
     end
-    check_counters("end of traffic");
+    // With +clear the counters of these runs count from the last clear
+    if (clear_on && test == T_AHB) clear_after_traffic();
+    else if (clear_on && test == T_RESET_FABRIC) clear_fabric_quiet();
+    else check_counters("end of traffic");
     check_read(REG_STATUS, 32'h0, 32'h3, "STATUS at the end");
     if (test == T_AHB) begin
       compute_reset_idle_check();
@@ -2046,12 +2901,18 @@ module rdoq_tb;
     stray_on      = $test$plusargs("stray") != 0;
     poll_on       = $test$plusargs("poll") != 0;
     out_bound_on  = $test$plusargs("out_bound") != 0;
+    clear_on      = $test$plusargs("clear") != 0;
+    for (int c = 0; c < CLEAR_CASES; c++) begin
+      clear_passes[c] = 0;
+      clear_fails[c]  = 0;
+    end
     choose_case();
     if ($value$plusargs("case=%s", case_name)) test_name = {test_name, "/", case_name};
 
     // The design's own assertions see the random start of reset_both too, so
     // they stay off until a compute reset has acted.
     if (test == T_RESET_BOTH) $assertoff;
+    clear_test = test;
     run_phase(1'b1);
     case (test)
       T_FRAMING:       next_phase(T_MARKER_MALFORMED, "marker_malformed");
@@ -2059,6 +2920,7 @@ module rdoq_tb;
       default: ;
     endcase
 
+    if (clear_on) clear_report();
     if (error_count > 0) $fatal(1, "rdoq_tb: %0d errors", error_count);
     $display("BENCH PASS");
     $finish;

@@ -352,6 +352,23 @@ module rdoq_lockstep_tb;
     end
   endtask
 
+  // A read of ID differs in the revision field alone (bits 7:4): 0 in the
+  // release, 1 in the working RTL (release 1.2, interface section 2)
+  localparam logic [3:0] REVISION_RELEASE = 4'd0;
+  localparam logic [3:0] REVISION_WORKING = 4'd1;
+
+  task automatic compare_id(input int edge_count, input logic [31:0] release_value, input logic [31:0] working_value);
+    if (release_value[7:4] === REVISION_RELEASE &&
+        working_value === {release_value[31:8], REVISION_WORKING, release_value[3:0]}) return;
+    mismatches = mismatches + 1;
+    $display("LOCKSTEP MISMATCH hclk cycle %0d (%t) ahb_hrdata (ID read): release 32'h%0h working 32'h%0h, expected revisions %0d and %0d",
+             edge_count, $realtime, release_value, working_value, REVISION_RELEASE, REVISION_WORKING);
+    if (mismatches >= max_mismatches) begin
+      $display("LOCKSTEP FAIL: stopping after %0d mismatches", mismatches);
+      $fatal(1, "rdoq_lockstep_tb: outputs differ");
+    end
+  endtask
+
   always @(posedge clk) begin
     #(COMPARE_DELAY);
     clk_edges = clk_edges + 1;
@@ -371,7 +388,8 @@ module rdoq_lockstep_tb;
     #(COMPARE_DELAY);
     hclk_edges = hclk_edges + 1;
     compare("ahb_hreadyout", "hclk", hclk_edges, 128'(ahb_hreadyout_release), 128'(ahb_hreadyout_working), 1);
-    compare("ahb_hrdata", "hclk", hclk_edges, 128'(ahb_hrdata_release), 128'(ahb_hrdata_working), 32);
+    if (id_read_phase) compare_id(hclk_edges, ahb_hrdata_release, ahb_hrdata_working);
+    else compare("ahb_hrdata", "hclk", hclk_edges, 128'(ahb_hrdata_release), 128'(ahb_hrdata_working), 32);
     compare("ahb_hresp", "hclk", hclk_edges, 128'(ahb_hresp_release), 128'(ahb_hresp_working), 1);
   end
 
@@ -686,6 +704,8 @@ module rdoq_lockstep_tb;
   bit          final_done;
   logic        data_phase_ours;
   logic        data_phase_write;
+  logic [11:0] data_phase_addr = 12'h0;
+  logic        id_read_phase   = 1'b0;
   logic [31:0] write_data;
 
   task automatic address_phase(input logic [11:0] addr, input logic write, input logic [2:0] size,
@@ -832,6 +852,8 @@ module rdoq_lockstep_tb;
     // write data of the transfer taken at the last edge
     rand_ahb = next_random(rand_ahb);
     ahb_hwdata = data_phase_write ? write_data : rand_ahb;
+    // CTRL.CLEAR (bit 1) is never written, so both releases must agree
+    if (data_phase_write && data_phase_addr[11:2] == REG_CTRL[11:2]) ahb_hwdata[1] = 1'b0;
 
     // The address phase is held while ahb_hready is low
     if (ahb_hready) new_address_phase();
@@ -843,6 +865,8 @@ module rdoq_lockstep_tb;
     taken = ahb_hsel && ahb_htrans[1] && ahb_hready;
     data_phase_ours  = taken;
     data_phase_write = taken && ahb_hwrite;
+    data_phase_addr  = ahb_haddr;
+    id_read_phase    = taken && hrst_n && !ahb_hwrite && ahb_haddr[11:2] == 10'd0;
     if (taken && !hrst_n) ahb_in_reset = ahb_in_reset + 1;
     else if (taken && ahb_hwrite) ahb_writes = ahb_writes + 1;
     else if (taken) ahb_reads = ahb_reads + 1;

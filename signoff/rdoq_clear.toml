@@ -1,207 +1,0 @@
-# ==========================================================================
-# rdoq_clear.toml: sign-off of release 1.2, the counter clear ECO
-# ==========================================================================
-
-include  = "signoff/rdoq.limits.toml"
-design   = "build/rdoq_clear/design.json"
-patience = 3
-
-# The ECO's views: the patched RTL's netlist, and the layout that the ECO
-# stages made from release 1.1's routed database
-[files]
-synth = "build/rdoq_clear/synth.v"
-def   = "build/rdoq_clear/final.def"
-gds   = "build/rdoq_clear/final.gds"
-
-# Modes, with the patched constraints
-[[mode]]
-name = "func"
-sdc  = ["build/rdoq_clear/src/constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["build/rdoq_clear/src/constraints/shift.sdc"]
-
-# Macros
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-# Scan
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement; the ECO's new flip-flops are stitched into chains of their own clock"
-
-# Start and what the ECO keeps
-[frozen]
-start  = "build/rdoq/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["regs.config_crossing.clear_pending*", "regs.config_crossing.request_clear*",
-          "regs.config_crossing.clear_wait*", "regs.config_crossing.counters_clear*"]
-reason = "the five flip-flops of the clear are new sinks of the clock tree, on the leaf nets of their neighbours in the configuration crossing (specification, section 14.4)"
-
-# Structure
-[[allow]]
-what   = "constant_output"
-names  = ["ahb_hreadyout", "ahb_hresp"]
-reason = "every AHB transfer completes with zero wait states and an OKAY response (interface, section 1.6)"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_hburst", "ahb_hprot", "ahb_hsize[2]", "ahb_htrans[0]", "ahb_hwdata[31]", "ahb_hwdata[30]",
-          "ahb_hwdata[29]", "ahb_hwdata[28]", "ahb_hwdata[27]", "ahb_hwdata[26]", "ahb_hwdata[25]",
-          "ahb_hwdata[24]", "ahb_hwdata[23]", "ahb_hwdata[22]", "ahb_hwdata[21]", "ahb_hwdata[20]",
-          "ahb_hwdata[19]", "ahb_hwdata[18]", "ahb_hwdata[17]", "ahb_hwdata[16]", "ahb_hwdata[15]",
-          "ahb_hwdata[14]", "ahb_hwdata[13]", "ahb_hwdata[12]", "ahb_hwdata[11]", "ahb_hwdata[10]",
-          "ahb_hwdata[9]", "ahb_hwdata[8]", "ahb_hwdata[7]", "ahb_hwdata[6]", "ahb_hwdata[5]",
-          "ahb_hwdata[4]", "ahb_hwdata[3]", "ahb_hwdata[2]"]
-reason = "hburst and hprot are ignored, no transfer is wider than a word, NONSEQ and SEQ are served alike, and CTRL bits 0 (SDH) and 1 (CLEAR) are the only bits written (interface, sections 1.6 and 2)"
-
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "test_mode selects the shift mode for timing only; the clock gates take their test enable from scan_en (specification, section 12)"
-
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from   = ["regs.config_crossing.request", "regs.config_crossing.acknowledge",
-          "regs.counter_crossing.request", "regs.counter_crossing.acknowledge"]
-reason = "toggle handshakes of the configuration and counter crossings, each into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["hrst_n"]
-to     = ["regs.fabric_reset_sync.stage_first"]
-reason = "the compute domain sees the fabric reset through its own synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["reset_tree.rst_n_out[3]"]
-reason = "the fabric domain sees the compute reset through its own synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["regs.counter_crossing.snapshot"]
-to     = ["regs.counter_crossing.copies"]
-reason = "the snapshot is held from its request toggle until the acknowledge returns, and the copies load when the synchronized request changes"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["regs.config_crossing.request_value"]
-to     = ["regs.config_crossing.cfg_sdh"]
-reason = "the value is held from its request toggle until the acknowledge returns, and cfg_sdh loads when the synchronized request changes"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["regs.config_crossing.request_clear"]
-to     = ["regs.config_crossing.counters_clear"]
-reason = "the clear bit is held with the SDH value from its request toggle until the acknowledge returns, and counters_clear loads it when the synchronized request changes"
-
-# Goals of release 1.2: a small ECO that keeps release 1.1's placement and
-# margins. Setup is release 1.1's +30.1 ps less 5 ps.
-[[goal]]
-figure = "cells_added"
-max    = 400
-
-[[goal]]
-figure = "cells_removed"
-max    = 20
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.025
-
-[[goal]]
-figure = "hold_slack_ns"
-min    = 0.005
-
-[[goal]]
-figure = "power_mw"
-max    = 75.0
-
-[[goal]]
-figure = "synth_cells"
-max    = 164751
-
-[[goal]]
-figure = "bench_cycles"
-min    = 21425
-max    = 21425
-
-# Power
-[power]
-mode     = "func"
-workload = "test=workload"
-
-# Mutants
-[[mutants.keep]]
-module = "rdoq_clock_gate"
-reason = "the gate's latch cell must run as the kit models it, or the gated registers sample a cycle early"
-
-# Faults of the own checks, each planted in sign-off's copy of the project
-# and its build. The checks of the patched copy run inside it, on the ECO's
-# build folder, so that the copy keeps the planted fault.
-[[fault]]
-name    = "turned_coefficient_sram"
-build   = "python3 tests/faults/edit_def.py build/rdoq_clear/final.def --turn 'lane\\[1\\].core.u_buffer.u_sram.u_macro' S"
-command = "make -o build/rdoq_clear/final.def layout-checks BUILD=build/rdoq_clear"
-says    = "is not upright"
-needs   = ["build/rdoq_clear/final.def"]
-
-[[fault]]
-name    = "lifted_coefficient_sram"
-build   = "python3 tests/faults/edit_def.py build/rdoq_clear/final.def --move 'lane\\[1\\].core.u_buffer.u_sram.u_macro' 0 10"
-command = "make -o build/rdoq_clear/final.def layout-checks BUILD=build/rdoq_clear"
-says    = "does not stand on the south edge"
-needs   = ["build/rdoq_clear/final.def"]
-
-[[fault]]
-name    = "pin_on_west_edge"
-build   = "python3 tests/faults/edit_def.py build/rdoq_clear/final.def --pin 'ahb_haddr[1]' 0.15 60"
-command = "make -o build/rdoq_clear/final.def layout-checks BUILD=build/rdoq_clear"
-says    = "is not on the south"
-needs   = ["build/rdoq_clear/final.def"]
-
-[[fault]]
-patch   = "eco/faults/unreset_level_head.patch"
-command = "make -C build/rdoq_clear/src BUILD=.. xcheck"
-says    = "XCHECK FAIL"
-
-[[fault]]
-patch   = "eco/faults/reloaded_config_value.patch"
-command = "make -C build/rdoq_clear/src BUILD=.. held-checks THREADS=2"
-says    = "held value changed while the handshake was busy"
-
-[[fault]]
-name    = "broken_scan_chain"
-build   = "python3 tests/faults/edit_netlist.py build/rdoq_clear/final.v 'coef_skid.in_ready$_DFF_P_' --tie SI"
-command = "make -o build/rdoq_clear/global_place.def scan-shift BUILD=build/rdoq_clear SCAN_NETLIST=build/rdoq_clear/final.v SCAN_CHAINS=build/rdoq_clear/scan_chains_cts.txt THREADS=2"
-says    = "SCAN FAIL"
-needs   = ["build/rdoq_clear/final.v", "build/rdoq_clear/models/asap7_cells.v"]
-release = true
-
-[[fault]]
-name    = "swapped_gate"
-build   = "python3 tests/faults/edit_netlist.py build/rdoq_clear/final.v coef_skid._0532_ --cell OR2x2_ASAP7_75t_L"
-command = "make -C build/rdoq_clear/src -o ../final.def BUILD=.. equivalence-final THREADS=2"
-says    = "equivalence_final failed"
-needs   = ["build/rdoq_clear/final.v", "build/rdoq_clear/stages/*"]
-release = true
-
-[[fault]]
-name    = "slow_context_loop"
-build   = "make -C build/rdoq_clear/src BUILD=.. layout-script SCRIPT=tests/faults/slow_loop.tcl THREADS=2"
-command = "make -C build/rdoq_clear/src -o ../final.def BUILD=.. loop-slack THREADS=2"
-says    = "the context loop misses setup at SS"
-needs   = ["build/rdoq_clear/final.odb"]
-release = true
