@@ -16,6 +16,9 @@ RTL_FILES ?= $(shell python3 -c 'import glob, json; \
 
 include tools/tools.mk
 
+# A comma for arguments of call
+, := ,
+
 
 .PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck held-checks scan-shift clean FORCE
 .DELETE_ON_ERROR:
@@ -26,26 +29,29 @@ all: gds
 # Stage inputs
 # ==========================================================================
 
+# Every layout stage reads the tool's own settings where they exist.
+LAYOUT_SETTINGS     := $(wildcard tools/layout_settings.tcl)
+
 # A stage reruns when the content of its inputs changes. Each stage's hash
 # file is rewritten only when the hashes of its inputs differ, so make's
 # time stamps follow content rather than dates.
 SYNTH_INPUTS        := $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/cell_counts.py
 FLOORPLAN_INPUTS    := $(BUILD)/synth.v flow/setup.tcl flow/config.tcl flow/floorplan.tcl \
-                       flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+                       flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl \
+                       flow/spare_cells.tcl $(LAYOUT_SETTINGS)
 GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.def flow/setup.tcl flow/config.tcl flow/global_place.tcl \
-                       flow/scan_stitch.tcl constraints/func.sdc
+                       flow/scan_stitch.tcl constraints/func.sdc $(LAYOUT_SETTINGS)
 PLACE_INPUTS        := $(BUILD)/global_place.def flow/setup.tcl flow/config.tcl flow/place.tcl \
-                       flow/reports.tcl flow/report_loop.tcl constraints/func.sdc
+                       flow/reports.tcl flow/report_loop.tcl constraints/func.sdc $(LAYOUT_SETTINGS)
 CTS_INPUTS          := $(BUILD)/place.def flow/setup.tcl flow/corners.tcl flow/config.tcl flow/cts.tcl \
-                       flow/scan_reorder.tcl flow/stage_reports.tcl constraints/func.sdc \
-                       $(wildcard tools/layout_settings.tcl)
+                       flow/clock_balance.tcl flow/scan_reorder.tcl flow/stage_reports.tcl constraints/func.sdc $(LAYOUT_SETTINGS)
 GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.def flow/setup.tcl flow/corners.tcl flow/config.tcl flow/global_route.tcl \
-                       flow/stage_reports.tcl constraints/func.sdc
+                       flow/stage_reports.tcl constraints/func.sdc $(LAYOUT_SETTINGS)
 DETAIL_ROUTE_INPUTS := $(BUILD)/global_route.def flow/setup.tcl flow/corners.tcl flow/config.tcl \
-                       flow/detail_route.tcl flow/stage_reports.tcl constraints/func.sdc
+                       flow/detail_route.tcl flow/stage_reports.tcl constraints/func.sdc $(LAYOUT_SETTINGS)
 ECO_INPUTS          := $(BUILD)/detail_route.def flow/setup.tcl flow/corners.tcl flow/config.tcl flow/eco.tcl \
-                       flow/stage_reports.tcl constraints/func.sdc
-FINAL_INPUTS        := $(BUILD)/eco.def flow/setup.tcl flow/config.tcl flow/final.tcl
+                       flow/stage_reports.tcl constraints/func.sdc $(LAYOUT_SETTINGS)
+FINAL_INPUTS        := $(BUILD)/eco.def flow/setup.tcl flow/config.tcl flow/final.tcl $(LAYOUT_SETTINGS)
 GDS_INPUTS          := $(BUILD)/final.def scripts/gds_merge.py
 
 define hash
@@ -161,11 +167,14 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 # hrst_n reaches the clk domain only at a synchronizer's first stage, an
 # exception that the model writer leaves out, so its clk arcs are removed
 # and the models time it against hclk alone, as the block does.
+#
+# The list of spare cells for later metal-only changes comes last.
 VIEW_HOLD_MARGIN  := 5
 VIEW_SETUP_MARGIN := 3
 
 $(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl constraints/func.sdc \
-                            tools/view_settings.tcl scripts/lef_outline.py scripts/lib_guard_band.py scripts/lib_drop_arcs.py
+                            tools/view_settings.tcl scripts/lef_outline.py scripts/lib_guard_band.py scripts/lib_drop_arcs.py \
+                            flow/spare_list.tcl
 	@for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner $(call layout,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
@@ -176,6 +185,7 @@ $(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl con
 	    $(BUILD)/views/rdoq_tt.lib $(BUILD)/views/rdoq_ff.lib
 	python3 scripts/lib_drop_arcs.py --arc hrst_n:clk $(BUILD)/views/rdoq_ss.lib \
 	    $(BUILD)/views/rdoq_tt.lib $(BUILD)/views/rdoq_ff.lib
+	$(call layout,flow/spare_list.tcl) > $(BUILD)/spare_list.log 2>&1 || { tail -20 $(BUILD)/spare_list.log; exit 1; }
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.def
@@ -193,13 +203,16 @@ views:        $(BUILD)/views/rdoq_ff.lib
 # Checks
 # ==========================================================================
 
+# Spare cells that a metal-only change has used, one instance a line
+SPARE_USED ?= flow/spare_used.txt
+
 # The CI flow: through global placement, then the checks of the
 # constraints, the supply, the macros, the floorplan and the scan chains.
-ci-flow: $(BUILD)/global_place.def $(MODELS)/fakeram_256x128.v
+ci-flow: $(BUILD)/global_place.def $(MODELS)/fakeram_256x128.v $(SPARE_USED)
 	$(call run,ci_checks,$(call layout,flow/ci_checks.tcl))
 	@cat $(BUILD)/ci_checks.txt
 	python3 scripts/check_floorplan.py $(BUILD)/global_place.def --lef-dir $(PLATFORM_DIR)/lef \
-	    --config flow/config.tcl --record $(BUILD)/floorplan.txt
+	    --config flow/config.tcl --record $(BUILD)/floorplan.txt --spare-used $(SPARE_USED)
 	@echo "ci step ci-flow passed"
 
 # The whole CI run: the model, the testbench and mutants, the four-state
@@ -229,9 +242,9 @@ ci-early: $(BUILD)/global_place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place.def --out build/signoff/early -j 4
 	@echo "ci step ci-early passed"
 
-check-floorplan: $(BUILD)/place.def
+check-floorplan: $(BUILD)/place.def $(SPARE_USED)
 	python3 scripts/check_floorplan.py $< --lef-dir $(PLATFORM_DIR)/lef \
-	    --config flow/config.tcl --record $(BUILD)/floorplan.txt
+	    --config flow/config.tcl --record $(BUILD)/floorplan.txt --spare-used $(SPARE_USED)
 
 early: $(BUILD)/place.def
 	signoff run signoff/$(TOP).toml --early $<
@@ -336,7 +349,8 @@ gate-mutants: $(MODELS)/fakeram_256x128.v
 	    --build-command '$(call verilate,)'
 
 # Scan shift through every chain of the stitched netlist, in both clock
-# domains. SCAN_NETLIST may name a changed copy of the netlist.
+# domains. SCAN_NETLIST may name a changed copy of the netlist. A spare
+# flop (spare_*) counts only when SPARE_USED lists it.
 SCAN_NETLIST ?= $(BUILD)/global_place.v
 SCAN_CHAINS  ?= $(BUILD)/scan_chains.txt
 CELL_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -352,12 +366,14 @@ $(MODELS)/asap7_cells.v: $(CELL_MODELS)
 	done > $@
 	@grep -q 'SDFHx1_ASAP7_75t_SL' $@ && ! grep -q 'buf (QN' $@
 
-scan-shift: $(BUILD)/global_place.def $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
+scan-shift: $(BUILD)/global_place.def $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v $(SPARE_USED)
 	@echo "== scan_shift"
 	@start=$$(date +%s); \
 	$(call simulate_netlist,rdoq_scan_tb,$(SCAN_NETLIST) $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v \
 	    tb/models/fakeram7_128x64.sv tests/scan/rdoq_scan_tb.sv,$(BUILD)/scan_shift.log, \
-	    +chains=$(SCAN_CHAINS) +flops=$$(grep -cE '^\s*SDFH' $(SCAN_NETLIST))); \
+	    +chains=$(SCAN_CHAINS) +flops=$$(awk 'FILENAME == ARGV[1] { if (NF && $$1 !~ /^#/) used[$$1] = 1; next } \
+	        $$1 ~ /^SDFH/ && ($$2 !~ /^spare_/ || $$2 in used) { count++ } END { print count + 0 }' \
+	        $(SPARE_USED) $(SCAN_NETLIST))); \
 	status=$$?; \
 	grep -E 'FAIL|^SCAN' $(BUILD)/scan_shift.log; \
 	echo "scan_shift $$(( $$(date +%s) - start )) s"; \
@@ -415,7 +431,7 @@ views_timing = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) VIEWS_CORNER=$(2)
 # misses to the rows of signoff/pending.
 SIGNOFF_JOBS ?= 2
 OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck held-checks equivalence-final lockstep \
-                gate-mutants
+                gate-mutants loop-margin clock-skew hold-cells
 
 # RELEASE=1 holds the run to the release bars, under which nothing may be
 # open and every planted fault marked for releases is run. A release run
@@ -439,11 +455,50 @@ loop-slack: $(BUILD)/final.def
 	@head -4 $(BUILD)/final_timing.txt
 	@tail -1 $(BUILD)/final_loop.txt
 
-# Outline, utilization, SLVT share, macros, keep-outs, pins, layers, taps
-# and chains of the routed layout
-layout-checks: $(BUILD)/final.def
+# Targets of release 1.3 on the final reports (specification, section 15):
+# the context loop's setup slack at SS, the flip-flops' clock skew at SS
+# and the count of hold cells. A missing or unreadable figure fails.
+LOOP_MIN        ?= 45.0
+CLOCK_SKEW_MAX  ?= 35.0
+HOLD_CELLS_MAX  ?= 2500
+
+# $(call bound,NAME,FIGURE,TEST,TEXT) prints one PASS or FAIL line
+define bound
+	@figure="$(2)"; \
+	if [ -n "$$figure" ] && awk -v figure="$$figure" 'BEGIN { exit !($(3)) }'; then \
+	    echo "PASS $(TOP)-$(1) $(4)"; \
+	else \
+	    echo "FAIL $(TOP)-$(1) $(4)"; exit 1; \
+	fi
+endef
+
+.PHONY: loop-margin clock-skew hold-cells clock-diagnosis layout-pictures
+
+loop-margin:
+	$(call bound,loop-margin,$$(sed -n 's/^context loop: .* worst setup slack \(-\{0,1\}[0-9.]*\) ps$$/\1/p' \
+	    $(BUILD)/final_loop.txt 2>/dev/null),figure >= $(LOOP_MIN),context loop $$figure ps at SS$(,) at least $(LOOP_MIN))
+
+clock-skew:
+	$(call bound,clock-skew,$$(awk '/flip-flops alone/ { alone = 1 } alone && $$1 == "clk" && $$2 == "slow" \
+	    { print $$7; exit }' $(BUILD)/final_figures.txt 2>/dev/null),figure <= $(CLOCK_SKEW_MAX),flip-flop clock \
+	    skew $$figure ps at SS$(,) at most $(CLOCK_SKEW_MAX))
+
+hold-cells:
+	$(call bound,hold-cells,$$(awk '/^hold buffers/ { print $$3 }' $(BUILD)/final_timing.txt 2>/dev/null),figure \
+	    <= $(HOLD_CELLS_MAX),$$figure hold cells$(,) at most $(HOLD_CELLS_MAX))
+
+# Clock tree, skew and hold cells of the routed layout by gate, SRAM and
+# endpoint group (record of the clock tree recovery, section 1)
+clock-diagnosis: $(BUILD)/final.def
+	DIAGNOSIS_OUT=$(BUILD)/clock_diagnosis.txt $(call layout,scripts/clock_diagnosis.tcl) \
+	    > $(BUILD)/clock_diagnosis.log 2>&1 || { tail -20 $(BUILD)/clock_diagnosis.log; exit 1; }
+	@head -20 $(BUILD)/clock_diagnosis.txt
+
+# Outline, utilization, SLVT share, macros, keep-outs, pins, layers, taps,
+# chains and spare cells of the routed layout
+layout-checks: $(BUILD)/final.def $(SPARE_USED)
 	python3 scripts/check_floorplan.py $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef \
-	    --config flow/config.tcl --record $(BUILD)/floorplan.txt
+	    --config flow/config.tcl --record $(BUILD)/floorplan.txt --spare-used $(SPARE_USED)
 
 # Scan shift through the chains of the routed netlist, in their order
 # after the clock tree
@@ -458,6 +513,16 @@ equivalence-final: $(BUILD)/final.def
 # the planting of a fault in a copy of the routed database
 layout-script:
 	$(call layout,$(SCRIPT))
+
+# Nearest free spare cell of a type to a place, such as SPARE_TYPE=nand2
+# SPARE_AT="120 80" (um), in the routed database or the one SPARE_ODB names
+SPARE_ODB ?= $(BUILD)/final.odb
+
+.PHONY: find-spare
+find-spare:
+	@SPARE_ODB=$(SPARE_ODB) SPARE_TYPE=$(SPARE_TYPE) SPARE_AT="$(SPARE_AT)" $(call layout,flow/find_spare.tcl) \
+	    > $(BUILD)/find_spare.log 2>&1 || { tail -5 $(BUILD)/find_spare.log; exit 1; }
+	@grep '^find spare' $(BUILD)/find_spare.log
 
 # ==========================================================================
 # Power
@@ -529,6 +594,17 @@ picture:
 	@if [ -f $(BUILD)/global_route_map.txt ]; then \
 	    python3 scripts/congestion_picture.py $(BUILD)/global_route_map.txt $(BUILD)/global_route_congestion.png; \
 	fi
+
+# The clock tree and the spare groups marked on the routed layout: clock
+# buffers, clock gates and the SRAMs' own clock buffers, and one mark for
+# each spare group
+layout-pictures: $(BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/final.def PNG=$(BUILD)/final.png \
+	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+	python3 scripts/mark_cells.py $(BUILD)/final.png --def $(BUILD)/final.def -o $(BUILD)/clock_tree.png \
+	    --mark name 'clkbuf_*' red 3 --mark master 'ICG*' blue 4 --mark name 'sram_clock*' green 9
+	python3 scripts/mark_cells.py $(BUILD)/final.png --def $(BUILD)/final.def -o $(BUILD)/spare_groups.png \
+	    --groups --mark name 'spare_g*' magenta 6
 
 clean:
 	rm -rf $(BUILD)

@@ -74,6 +74,21 @@ set m89_cut_pitch      0.114
 set supply_pin_layer   M9
 
 # ==========================================================================
+# Spare cells
+# ==========================================================================
+
+# Groups of LVT cells (type, cell, count) on a grid of at most this pitch.
+# The inputs of the types in spare_tie_high go to the group's TIEHI, all
+# others to its TIELO. Keep-outs are {x0 y0 x1 y1} boxes. The reach bounds
+# the Manhattan distance from every cell to the nearest group's centre.
+set spare_pitch        22.0
+set spare_reach        36.5
+set spare_flavour      _ASAP7_75t_L
+set spare_cells        {nand2 NAND2x1 2 nor2 NOR2x1 2 inv INVx2 2 buf BUFx4 1 aoi22 AOI22x1 1 oai22 OAI22x1 1 ao22 AO22x1 1 xor2 XOR2x1 1 sdfh SDFHx1 1 tiehi TIEHIx1 1 tielo TIELOx1 1}
+set spare_tie_high     {nor2 aoi22 oai22}
+set spare_keepouts     {}
+
+# ==========================================================================
 # Scan
 # ==========================================================================
 
@@ -100,6 +115,12 @@ set top_signal_layer   M7
 set place_density      0.53
 set loop_registers     *.u_loop.state*
 
+# Setup reserve of the context loop in repair (ps): its target of 45 ps and
+# 5 ps that routing has taken from it before. The loop's clock pins carry
+# the clock's setup uncertainty plus this while repair runs.
+set loop_reserve       50
+set setup_uncertainty  35
+
 # Start box of the output merge, west of the corner zone below the notch
 set merge_width        40.0
 set merge_height       80.0
@@ -112,8 +133,11 @@ set merge_height       80.0
 set clock_buffer       BUFx12_ASAP7_75t_L
 set clock_wire_layer   M5
 set clock_max_skew     40
+set sram_clock_lead    30
+set clock_balance_band 8
+set clock_delay_buffer BUFx2_ASAP7_75t_L
 set hold_margin        5
-set eco_hold_margin    5
+set eco_hold_margin    6
 set delay_cells        HB*xp67_ASAP7_75t_*
 set scan_reorder       1
 

@@ -35,9 +35,14 @@ global_route -start_incremental
 # over (ahb_haddr[4] and [5] of release 1.1's first layout), so ports
 # without a buffer get one here.
 buffer_ports -inputs -outputs
+apply_loop_reserve 1
 repair_timing -setup -skip_pin_swap
+apply_loop_reserve 0
+# Only the ends under the margin are padded. Padding the ends that met it
+# narrowly too took 1,200 to 1,600 delay cells here for 3 to 9 ends that
+# missed (record of the clock tree recovery, section 2).
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
+repair_hold_misses $eco_hold_margin -skip_pin_swap
 set_dont_use $delay_cells
 detailed_placement
 check_placement
@@ -64,6 +69,7 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
+route_overflow "eco global route"
 global_connect
 
 # ==========================================================================

@@ -36,12 +36,14 @@ report_stage global_route_unrepaired
 
 global_route -start_incremental
 repair_design
+apply_loop_reserve 1
 repair_timing -setup
+apply_loop_reserve 0
 
 # The tree stage has padded the ends that met hold narrowly. Here only
 # the ends that miss the margin are mended, or most shift paths get a cell.
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_misses $hold_margin
 set_dont_use $delay_cells
 detailed_placement
 check_placement

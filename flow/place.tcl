@@ -17,7 +17,9 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
+apply_loop_reserve 1
 repair_timing -setup
+apply_loop_reserve 0
 detailed_placement
 check_placement
 global_connect

@@ -3,9 +3,13 @@
 # ==========================================================================
 
 # Every scan flop is traced to the port of its clock, through clock gates,
-# buffers and inverters. Each clock's flops are ordered along a serpentine
-# of horizontal bands and cut into chains of equal length. The hclk flops
-# take chain scan_hclk_chain and the clk flops all the others.
+# buffers and inverters. The clk flops are taken in groups by the clock gate
+# that drives them, the groups in the order of a serpentine over their
+# centres and each group's flops along a serpentine of their own, and the
+# whole order is cut into chains of equal length. A chain then crosses from
+# one gate's branch of the tree to another's about once for each gate: in
+# release 1.2, stitched by location alone, 1,324 scan inputs needed hold
+# cells for such a crossing. The hclk flops take chain scan_hclk_chain.
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -98,9 +102,10 @@ proc cut_output {name} {
 # Flops by clock
 # ==========================================================================
 
+# Spare flops (spare_*) stay off the chains, with their clock tied low.
 set domains [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock [clock_port [$inst findITerm CLK]]
@@ -156,8 +161,52 @@ proc settle_end {chain} {
     error "scan: a chain holds only synchronizer first stages"
 }
 
+# The clock gate that drives a flop, or none
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set groups [dict create]
+foreach inst $clk_flops {
+    dict lappend groups [clock_gate [$inst findITerm CLK]] $inst
+}
+set centres {}
+set group_band [microns 20.0]
+dict for {gate flops} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $flops]}]
+    set y [expr {$sum_y / [llength $flops]}]
+    set row [expr {$y / $group_band}]
+    lappend centres [list $row [expr {$row % 2 ? -$x : $x}] $gate]
+}
+set ordered {}
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 $centres]] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $item 2]] $band]
+}
+
 set chains {}
-set ordered [serpentine $clk_flops $band]
 set count [llength $ordered]
 set chain_index 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -190,4 +239,5 @@ foreach {chain clock flops} $chains {
         [expr {[llength $flops] ? [[lindex $flops end] getName] : "-"}]]
 }
 close $record
-puts "scan: [llength $clk_flops] clk flops in $clk_chains chains, [llength $hclk_flops] hclk flops in chain $scan_hclk_chain"
+puts "scan: [llength $clk_flops] clk flops of [dict size $groups] gate groups in $clk_chains chains,\
+    [llength $hclk_flops] hclk flops in chain $scan_hclk_chain"

@@ -48,9 +48,17 @@ proc microns {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Settings that only the layout tool has stand in the tools folder, and are
+# read by every stage that loads a saved design, where that file exists.
+# Without it the stages run on the tool's defaults.
+set tool_settings [file normalize [file join $flow_dir .. tools layout_settings.tcl]]
+
 proc load_design {stage} {
-    global build sdc_file platform
+    global build sdc_file platform tool_settings
     read_db $build/$stage.odb
+    if {[file exists $tool_settings]} {
+        uplevel #0 [list source $tool_settings]
+    }
     read_sdc $sdc_file
     source $platform/setRC.tcl
 }
@@ -70,6 +78,33 @@ proc save_design {stage} {
     write_db $build/$stage.odb
     write_def $build/$stage.def
     write_verilog $build/$stage.v
+}
+
+# The context loop has a target of its own, above the clock's setup bar.
+# While repair works on setup, the loop registers' clock pins take the
+# reserve as extra setup uncertainty, so that repair works on every loop
+# path that has less. Reports and sign-off never see the reserve.
+proc apply_loop_reserve {on} {
+    global loop_registers loop_reserve setup_uncertainty
+    set pins [get_pins -of_objects [get_cells $loop_registers] -filter "name == CLK"]
+    if {![llength $pins]} {
+        error "loop reserve: no clock pin of $loop_registers"
+    }
+    if {$on} {
+        set_clock_uncertainty -setup [expr {$setup_uncertainty + $loop_reserve}] $pins
+    } else {
+        unset_clock_uncertainty -setup $pins
+    }
+}
+
+# Hold repair of the ends that miss the margin alone, where the tool
+# settings offer it, and plain hold repair otherwise
+proc repair_hold_misses {margin args} {
+    if {[llength [info procs repair_missed_hold]]} {
+        repair_missed_hold $margin {*}$args
+    } else {
+        repair_timing -hold -hold_margin $margin {*}$args
+    }
 }
 
 # Repair uses the cells that synthesis may use, and never adds scan flops

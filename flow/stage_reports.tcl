@@ -84,3 +84,42 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators        >> $report
     report_design_area                                                          >> $report
 }
+
+# Gcells over capacity on the signal layers after a global route, and the
+# tracks by which they overflow. A detailed route starts only from none.
+proc route_overflow {stage} {
+    global signal_layers
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set tech [[ord::get_db] getTech]
+    lassign [split $signal_layers -] lowest highest
+    set lowest  [[$tech findLayer $lowest] getRoutingLevel]
+    set highest [[$tech findLayer $highest] getRoutingLevel]
+    set layers {}
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {[$layer getType] eq "ROUTING" && $level >= $lowest && $level <= $highest} {
+            lappend layers $layer
+        }
+    }
+    set columns [expr {[llength [$grid getGridX]] - 1}]
+    set rows [expr {[llength [$grid getGridY]] - 1}]
+    set cells 0
+    set tracks 0.0
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+            set overflow 0.0
+            foreach layer $layers {
+                set overflow [expr {$overflow + max(0.0, [$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j])}]
+            }
+            if {$overflow > 0} {
+                incr cells
+                set tracks [expr {$tracks + $overflow}]
+            }
+        }
+    }
+    puts [format "%s: final overflow %d gcells over capacity by %.0f tracks" $stage $cells $tracks]
+    if {$cells > 0} {
+        error "$stage: $cells gcells over capacity, detailed routing needs none"
+    }
+}
