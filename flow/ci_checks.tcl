@@ -41,8 +41,27 @@ result "constraints match objects" $unmatched
 with_output_to_variable setup_messages {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
-result "no unconstrained endpoint, unclocked register or loop" \
-    [lmap line [split [string trim $setup_messages] \n] {string trim $line}]
+# The spare flip-flops take no clock until an ECO uses one (specification,
+# section 16), so their clock pins are left out of the unclocked registers.
+# A section of the report that names only spare pins is left out whole.
+set sections {}
+foreach line [split [string trim $setup_messages] \n] {
+    set line [string trim $line]
+    if {[string match Warning:* $line] || ![llength $sections]} {
+        lappend sections [list $line]
+    } elseif {![string match spare_*/CLK $line]} {
+        lset sections end [concat [lindex $sections end] [list $line]]
+    }
+}
+set setup_failures {}
+foreach section $sections {
+    set header [lindex $section 0]
+    if {[regexp {unclocked register} $header] && [llength $section] == 1} {
+        continue
+    }
+    lappend setup_failures {*}$section
+}
+result "no unconstrained endpoint, unclocked register or loop" $setup_failures
 
 # ==========================================================================
 # Supply

@@ -184,6 +184,12 @@ source $flow_dir/pdn.tcl
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# ==========================================================================
+# Spare cells
+# ==========================================================================
+
+source $flow_dir/spare_cells.tcl
+
 save_design floorplan
 
 # Figures that the later stages and checks read back

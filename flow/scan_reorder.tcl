@@ -46,6 +46,9 @@ proc scan_loads {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
+            if {[string match spare_* [$inst getName]]} {
+                continue
+            }
             if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
                 if {$inverted} {
                     error "scan reorder: [$inst getName]/SI takes an inverted scan bit"

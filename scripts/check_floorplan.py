@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# check_floorplan.py: floorplan, pin, tap and scan checks on a DEF
+# check_floorplan.py: floorplan, pin, tap, scan and spare checks on a DEF
 # ==========================================================================
-"""Hold a placed design to the floorplan, pin and scan targets of the flow.
+"""Hold a placed design to the floorplan, pin, scan and spare targets of the flow.
 
 Each check prints PASS or FAIL with the first few misses, and the script
 exits 1 if any check fails.
@@ -17,6 +17,8 @@ import re
 import sys
 
 CLOCK_CELLS = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
+SPARE = "spare_"
+SPARE_NAME = re.compile(r"^spare_g(\d{3})_([a-z0-9]+)_(\d+)$")
 Macro = collections.namedtuple("Macro", "name master x0 y0 x1 y1 orient")
 
 
@@ -24,14 +26,44 @@ Macro = collections.namedtuple("Macro", "name master x0 y0 x1 y1 orient")
 # Readers
 # ==========================================================================
 
+def tcl_list(text):
+    """Words of a Tcl list, each braced word as a list of its own."""
+    items, word, depth = [], "", 0
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+            else:
+                items.append(tcl_list(word))
+                word = ""
+        elif char.isspace() and not depth:
+            if word:
+                items.append(word)
+            word = ""
+        else:
+            word += char
+    if word:
+        items.append(word)
+    return items
+
+
 def read_config(path):
-    """The plain 'set NAME VALUE' lines of the flow's Tcl settings."""
+    """The plain 'set NAME VALUE' lines of the flow's Tcl settings. A braced
+    value becomes a list."""
     values = {}
     with open(path, encoding="utf-8") as config:
         for line in config:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+            match = re.match(r"\s*set\s+(\w+)\s+(\{.*\}|\S+)", line)
             if match:
                 text = match.group(2)
+                if text.startswith("{"):
+                    values[match.group(1)] = tcl_list(text[1:-1])
+                    continue
                 try:
                     values[match.group(1)] = float(text)
                 except ValueError:
@@ -74,6 +106,12 @@ def read_lefs(folder):
     return masters
 
 
+def read_used(path):
+    """Instance names of a list of used spares, one a line."""
+    with open(path, encoding="utf-8") as listing:
+        return [line.strip() for line in listing if line.strip() and not line.lstrip().startswith("#")]
+
+
 def sections(text):
     """The DEF's sections by name, each as its list of '- ...' statements."""
     found = {}
@@ -90,11 +128,13 @@ class Design:
         self.scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         area = re.search(r"DIEAREA (.*?);", text).group(1)
         self.die = [(int(x) / self.scale, int(y) / self.scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area)]
+        rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)
         self.rows = [(int(y) / self.scale, int(x) / self.scale, int(count) * int(step) / self.scale)
-                     for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+                     for x, y, count, step in rows]
+        self.site_width = int(rows[0][3]) / self.scale if rows else 0.0
         parts = sections(text)
 
-        self.cells, self.macros = {}, []
+        self.cells, self.macros, self.status = {}, [], {}
         for item in parts.get("COMPONENTS", []):
             fields = item.split()
             name, master = fields[0], fields[1]
@@ -104,6 +144,7 @@ class Design:
                 continue
             x, y, orient = int(place.group(2)) / self.scale, int(place.group(3)) / self.scale, place.group(4)
             self.cells[name] = (master, x, y, orient)
+            self.status[name] = place.group(1)
             info = masters.get(master, {})
             if info.get("class", "").startswith("BLOCK"):
                 width, height = info["width"], info["height"]
@@ -408,7 +449,7 @@ def clock_root(design, drivers, inputs, net, memo):
     return root
 
 
-def check_chains(report, design, masters, config):
+def check_chains(report, design, masters, config, used):
     pins_of = collections.defaultdict(dict)
     drivers, inputs = {}, collections.defaultdict(dict)
     loads = collections.defaultdict(list)
@@ -446,7 +487,8 @@ def check_chains(report, design, masters, config):
                     todo.append(pins_of[inst]["Y"])
         return found
 
-    flops = {name for name, (master, *_) in design.cells.items() if master.startswith("SDFH")}
+    flops = {name for name, (master, *_) in design.cells.items()
+             if master.startswith("SDFH") and (not name.startswith(SPARE) or name in used)}
     count, limit = int(config["scan_chains"]), int(config["scan_chain_limit"])
     memo, chains, misses = {}, [], []
     for chain in range(count):
@@ -480,17 +522,176 @@ def check_chains(report, design, masters, config):
             if "stage_first" in members[-1]:
                 misses.append(f"chain {chain} ends on the synchronizer stage {members[-1]}")
         chains.append(members)
+    covered = {inst for members in chains for inst in members}
     if not any(chains):
         report.check("scan chains", [], "not stitched yet")
-        return
-    covered = {inst for members in chains for inst in members}
-    if len(covered) != len(flops):
-        misses.append(f"{len(flops) - len(covered)} of {len(flops)} scan flops are on no chain")
+        return covered
+    if len(covered & flops) != len(flops):
+        misses.append(f"{len(flops - covered)} of {len(flops)} scan flops are on no chain")
     if sum(1 for members in chains if members) != count:
         misses.append(f"{sum(1 for members in chains if members)} chains are stitched, not {count}")
     lengths = [len(members) for members in chains]
     report.check(f"{count} scan chains of at most {limit} flops, one clock each", misses,
                  f"{len(flops)} flops, {min(lengths)} to {max(lengths)} a chain")
+    return covered
+
+
+def spare_grid(figures, pitch):
+    """Centres of the grid boxes that overlap the L core, as the floorplan
+    lays its spare groups: each axis cut into the fewest equal steps no
+    longer than the pitch."""
+    x0, y0, x1, y1 = figures["core_x0"], figures["core_y0"], figures["core_x1"], figures["core_y1"]
+    columns = math.ceil((x1 - x0) / pitch - 1e-9)
+    lines = math.ceil((y1 - y0) / pitch - 1e-9)
+    step_x, step_y = (x1 - x0) / columns, (y1 - y0) / lines
+    points = []
+    for line in range(lines):
+        for column in range(columns):
+            left, bottom = x0 + column * step_x, y0 + line * step_y
+            if left < figures["inner_x"] - 1e-6 or bottom < figures["inner_y"] - 1e-6:
+                points.append((left + step_x / 2, bottom + step_y / 2))
+    return points
+
+
+def check_spares(report, design, masters, figures, config, chained, used):
+    """Spare groups as the configuration lays them, every cell within reach
+    of one, and every unused spare tied off, with open outputs and off the
+    chains."""
+    names = ("spare_pitch", "spare_reach", "spare_cells", "spare_flavour", "spare_tie_high")
+    missing = [name for name in names if name not in config]
+    if missing:
+        report.check("spare cells", [f"no {name} in the configuration" for name in missing])
+        return
+    mix = {row[0]: (row[1] + config["spare_flavour"], int(row[2]))
+           for row in zip(*[iter(config["spare_cells"])] * 3)}
+    high = set(config["spare_tie_high"])
+    reach = config["spare_reach"]
+
+    # Groups and their cells
+    misses = []
+    groups = collections.defaultdict(dict)
+    for name, (master, x, y, _) in sorted(design.cells.items()):
+        if not name.startswith(SPARE):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) not in mix:
+            misses.append(f"{name} is named as no spare type")
+            continue
+        group, kind, index = match.groups()
+        groups[group][(kind, int(index))] = name
+        if master != mix[kind][0]:
+            misses.append(f"{name} is a {master}, not a {mix[kind][0]}")
+        if x is None or design.status.get(name) not in ("FIXED", "FIRM", "COVER"):
+            misses.append(f"{name} is not fixed in place")
+    expected = len(spare_grid(figures, config["spare_pitch"]))
+    if len(groups) != expected:
+        misses.append(f"{len(groups)} spare groups, where the {config['spare_pitch']:g} um grid over the core "
+                      f"has {expected}")
+    for group, members in sorted(groups.items()):
+        for kind, (_, count) in mix.items():
+            have = sorted(index for member_kind, index in members if member_kind == kind)
+            if have != list(range(count)):
+                misses.append(f"group g{group} holds {len(have)} {kind}, not {count}")
+
+    keepouts = [box for _, box in design.blockages]
+    keepouts += [[float(value) for value in box] for box in config.get("spare_keepouts", [])]
+    rows = collections.defaultdict(list)
+    for y, x0, width in design.rows:
+        rows[round(y, 3)].append((x0, x0 + width))
+    site = design.site_width
+    for name, (master, x, y, _) in design.cells.items():
+        if name.startswith(SPARE) and x is not None and master in masters:
+            box = (x, y, x + masters[master]["width"], y + masters[master]["height"])
+            if any(overlaps(box, keepout) for keepout in keepouts):
+                misses.append(f"{name} stands in a blockage or keep-out")
+            if not any(x0 - 1e-6 <= x and box[2] <= x1 + 1e-6 and abs((x - x0) / site - round((x - x0) / site)) < 1e-3
+                       for x0, x1 in rows[round(y, 3)]):
+                misses.append(f"{name} at ({x:.3f}, {y:.3f}) is off the rows' sites")
+    cells = sum(len(members) for members in groups.values())
+    report.check("spare groups and cells as configured", misses,
+                 f"{len(groups)} groups, {cells} cells")
+
+    # Reach
+    centres = []
+    for members in groups.values():
+        boxes = [(design.cells[name][1], design.cells[name][2],
+                  design.cells[name][1] + masters[design.cells[name][0]]["width"],
+                  design.cells[name][2] + masters[design.cells[name][0]]["height"])
+                 for name in members.values()
+                 if design.cells[name][1] is not None and design.cells[name][0] in masters]
+        if boxes:
+            centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    buckets = collections.defaultdict(list)
+    for centre in centres:
+        buckets[(int(centre[0] // reach), int(centre[1] // reach))].append(centre)
+    misses, counted, farthest = [], 0, 0.0
+    for name, (master, x, y, _) in design.cells.items():
+        info = masters.get(master, {})
+        if x is None or name.startswith(SPARE) or info.get("class", "").startswith("BLOCK") \
+                or any(kind in info.get("class", "") for kind in ("WELLTAP", "ENDCAP", "SPACER")) \
+                or master.startswith(("FILLER", "TAPCELL", "DECAP")):
+            continue
+        counted += 1
+        cx, cy = x + info.get("width", 0.0) / 2, y + info.get("height", 0.0) / 2
+        column, line = int(cx // reach), int(cy // reach)
+        near = [abs(cx - gx) + abs(cy - gy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                for gx, gy in buckets[(column + dx, line + dy)]]
+        if near and min(near) <= reach:
+            farthest = max(farthest, min(near))
+            continue
+        nearest = min((abs(cx - gx) + abs(cy - gy) for gx, gy in centres), default=math.inf)
+        misses.append(f"{name} at ({cx:.2f}, {cy:.2f}) is {nearest:.1f} um from the nearest spare group")
+    report.check(f"every cell within {reach:g} um of a spare group's centre", misses,
+                 f"{counted} cells, farthest {farthest:.1f} um" if counted else "no placed cells yet")
+
+    # Ties, outputs and chains
+    misses = []
+    spares = {name for members in groups.values() for name in members.values()}
+    for name in sorted(set(used) - spares):
+        if name in design.cells:
+            misses.append(f"{name} is listed as used but is no spare")
+        else:
+            misses.append(f"{name} is listed as used but is not in the design")
+    pins_of = collections.defaultdict(dict)
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            pins_of[inst][pin] = net
+    for group, members in sorted(groups.items()):
+        ties = {"lo": f"spare_g{group}_tie_lo", "hi": f"spare_g{group}_tie_hi"}
+        for level, net in ties.items():
+            if members.get((f"tie{level}", 0)) in used:
+                continue
+            strangers = [inst for inst, _ in design.nets.get(net, [])
+                         if not inst.startswith(f"spare_g{group}_")]
+            if strangers:
+                misses.append(f"{net} reaches {strangers[0]}, outside its group")
+        for (kind, _), name in members.items():
+            if name in used:
+                if kind == "sdfh" and name not in chained:
+                    misses.append(f"{name} is used but on no scan chain")
+                continue
+            pins = masters.get(design.cells[name][0], {}).get("pins", {})
+            for pin, direction in pins.items():
+                net = pins_of[name].get(pin)
+                if pin in ("VDD", "VSS"):
+                    continue
+                if kind in ("tielo", "tiehi"):
+                    want = ties[kind[3:]]
+                    if net != want:
+                        misses.append(f"{name}/{pin} drives {net or 'nothing'}, not {want}")
+                elif direction == "OUTPUT":
+                    if net:
+                        misses.append(f"{name}/{pin} drives {net}")
+                else:
+                    want = ties["hi" if kind in high else "lo"]
+                    if net != want:
+                        misses.append(f"{name}/{pin} is on {net or 'no net'}, not {want}")
+        for name in members.values():
+            if name in chained and name not in used:
+                misses.append(f"{name} is on a scan chain")
+    report.check("spares tied off, with open outputs and on no chain, or listed as used", misses,
+                 f"{len(used)} listed as used")
 
 
 def main():
@@ -499,6 +700,7 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--config", required=True, help="the flow's config.tcl")
     parser.add_argument("--record", required=True, help="floorplan.txt of the floorplan stage")
+    parser.add_argument("--spare-used", help="list of the spare instances that a change has used")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -507,6 +709,12 @@ def main():
     design = Design(args.def_file, masters)
 
     report = Report()
+    used = set()
+    if args.spare_used:
+        try:
+            used = set(read_used(args.spare_used))
+        except OSError as error:
+            report.check("list of used spares", [str(error)])
     check_outline(report, design, figures, config)
     check_utilization(report, design, masters, figures, config)
     check_vt(report, design, masters, config)
@@ -515,7 +723,8 @@ def main():
     check_pins(report, design, config)
     check_layers(report, design, config)
     check_taps(report, design, masters, config)
-    check_chains(report, design, masters, config)
+    chained = check_chains(report, design, masters, config, used)
+    check_spares(report, design, masters, figures, config, chained, used)
     print(f"{report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 
