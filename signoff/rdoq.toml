@@ -94,16 +94,21 @@ from   = ["regs.config_crossing.request_clear"]
 to     = ["regs.config_crossing.counters_clear"]
 reason = "the clear bit is held with the SDH value from its request toggle until the acknowledge returns, and counters_clear loads it when the synchronized request changes"
 
-# Goals of release 1.1 beside the specification's: 15% less power than
-# release 1.0's 88.3 mW on the same workload, no more cells than its
-# 164,751, and its exact cycle count, so that clock gating changes no cycle
+# Goals of release 1.3 beside the specification's: release 1.2's timing
+# bars and its power on the same workload, and its exact cycle count, so
+# that the new clock tree and the spare cells change no cycle and cost no
+# power (specification, section 15)
 [[goal]]
-figure = "power_mw"
-max    = 75.0
+figure = "setup_slack_ns"
+min    = 0.030
 
 [[goal]]
-figure = "synth_cells"
-max    = 164751
+figure = "hold_slack_ns"
+min    = 0.005
+
+[[goal]]
+figure = "power_mw"
+max    = 63.6
 
 [[goal]]
 figure = "bench_cycles"
@@ -145,6 +150,13 @@ says    = "is not on the south"
 needs   = ["build/rdoq/final.def"]
 
 [[fault]]
+name    = "dropped_spare_group"
+build   = "python3 tests/faults/edit_def.py build/rdoq/final.def --drop-group 17"
+command = "make -o build/rdoq/final.def layout-checks"
+says    = "spare groups, where the"
+needs   = ["build/rdoq/final.def"]
+
+[[fault]]
 patch   = "tests/faults/unreset_level_head.patch"
 command = "make xcheck"
 says    = "XCHECK FAIL"
@@ -177,3 +189,24 @@ command = "make -o build/rdoq/final.def loop-slack THREADS=2"
 says    = "the context loop misses setup at SS"
 needs   = ["build/rdoq/final.odb"]
 release = true
+
+[[fault]]
+name    = "late_context_loop"
+build   = "python3 tests/faults/edit_figure.py build/rdoq/final_loop.txt '^context loop:' 30.0"
+command = "make loop-margin"
+says    = "FAIL rdoq-loop-margin"
+needs   = ["build/rdoq/final_loop.txt"]
+
+[[fault]]
+name    = "wide_clock_skew"
+build   = "python3 tests/faults/edit_figure.py build/rdoq/final_figures.txt '^clk +slow' 99.0"
+command = "make clock-skew"
+says    = "FAIL rdoq-clock-skew"
+needs   = ["build/rdoq/final_figures.txt"]
+
+[[fault]]
+name    = "many_hold_cells"
+build   = "python3 tests/faults/edit_figure.py build/rdoq/final_timing.txt '^hold buffers' 9999"
+command = "make hold-cells"
+says    = "FAIL rdoq-hold-cells"
+needs   = ["build/rdoq/final_timing.txt"]
