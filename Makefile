@@ -169,6 +169,10 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 # and the models time it against hclk alone, as the block does.
 #
 # The list of spare cells for later metal-only changes comes last.
+# The chip sees no change of the abstract from release to release: the LEF
+# of every release since 1.0 has this hash, and the views stop on another.
+ABSTRACT_SHA256 := adae0eacc30f1d2a8bb258519e3933c5ea60e62b72d8d2924f1af6ce1bf38c63
+
 VIEW_HOLD_MARGIN  := 5
 VIEW_SETUP_MARGIN := 3
 
@@ -186,6 +190,9 @@ $(BUILD)/views/rdoq_ff.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl con
 	python3 scripts/lib_drop_arcs.py --arc hrst_n:clk $(BUILD)/views/rdoq_ss.lib \
 	    $(BUILD)/views/rdoq_tt.lib $(BUILD)/views/rdoq_ff.lib
 	$(call layout,flow/spare_list.tcl) > $(BUILD)/spare_list.log 2>&1 || { tail -20 $(BUILD)/spare_list.log; exit 1; }
+	@echo "$(ABSTRACT_SHA256)  $(BUILD)/views/rdoq.lef" | sha256sum --check --quiet \
+	    || { echo "views: the abstract differs from releases 1.0 to 1.2's"; exit 1; }
+	@echo "views: the abstract equals releases 1.0 to 1.2's, sha256 $(shell echo $(ABSTRACT_SHA256) | cut -c1-16)"
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.def
