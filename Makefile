@@ -607,6 +607,7 @@ picture:
 # each spare group
 layout-pictures: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/final.def PNG=$(BUILD)/final.png \
+	    AREA="$$(python3 scripts/mark_cells.py --die-box $(BUILD)/final.def)" \
 	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
 	python3 scripts/mark_cells.py $(BUILD)/final.png --def $(BUILD)/final.def -o $(BUILD)/clock_tree.png \
 	    --mark name 'clkbuf_*' red 3 --mark master 'ICG*' blue 4 --mark name 'sram_clock*' green 9

@@ -6,7 +6,8 @@
 picture of the whole die, with ImageMagick.
 
 Each --mark takes a kind (master or name), a shell pattern, a colour and a
-dot radius in pixels. With --groups, instances named spare_gNNN_* are
+dot radius in pixels. With --die-box DEF alone, it prints the die's box
+for the picture's window. With --groups, instances named spare_gNNN_* are
 marked once a group, at the group's centre. A pattern that matches nothing
 stops the script, so a picture never shows fewer kinds than it claims.
 """
@@ -15,6 +16,7 @@ import argparse
 import fnmatch
 import re
 import subprocess
+import sys
 from collections import defaultdict
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -48,9 +50,25 @@ def read_def(path):
     return die, cells
 
 
+def die_box(path):
+    """The die's bounding box in um from the DEF's header."""
+    units = 1000.0
+    with open(path, encoding="utf-8") as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(value) / units for value in re.findall(r"-?\d+", line)]
+                return min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2])
+    raise SystemExit(f"mark_cells: no DIEAREA in {path}")
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--die-box":
+        print("%g %g %g %g" % die_box(sys.argv[2]))
+        return
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("picture", help="PNG of the whole die")
+    parser.add_argument("picture", help="PNG of the die's bounding box, with no margin")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--mark", nargs=4, action="append", required=True,
                         metavar=("KIND", "PATTERN", "COLOUR", "RADIUS"))
