@@ -385,3 +385,63 @@ planned clear logic beside it. The following table gives the findings.
      - The claim that release 1.2 equals 1.1 with ``CLEAR`` never written held only if the lockstep bench kept ``ahb_hwdata[1]`` at 0 in ``CTRL`` writes and allowed the revision of ``ID``. The timing models also change at ``ahb_hrdata[0]`` and ``ahb_hrdata[4]``.
      - Both stated in 14.4.
      - ``make lockstep`` against commit ffcf416; the views check on the ECO's layout
+
+8 Reading of the clock tree and the spare cells
+===============================================
+
+Release 1.3 rebuilds the layout with a new clock tree, hold repair and
+spare cells (specification, sections 15 and 16). One fresh reading took
+those sections with the rest of the specification and the flow scripts
+that implement them, timed the SRAM paths of attempt 6's routed layout one
+corner at a time, and worked one metal-only change with a spare group
+through the checks. The following table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R7-1
+     - serious
+     - Sign-off's goal asks for at least +30 ps of setup at SS, and no step aimed at it: only the loop registers carried a reserve. Attempt 6 ended at +23.6 ps on the flow's own report, with 7 of its 10 worst paths under +30 ps.
+     - The setup goal and the relation between the flow's report and sign-off's figure are stated in section 15.8, from a sign-off run of the slack check on the candidate layout.
+     - ``signoff run --only slack`` on the candidate; the record run
+   * - R7-2
+     - minor
+     - The evening of the gates only works one way: every gate starts as the smallest cell, so an early gate can never be slowed by sizing, and the level move was tested only on the gate that moved.
+     - Section 15.2 says so. A level move is kept only if the moved gate then lies inside the band, and none was kept in the candidate's run. The skew target is listed as missed where it is (section 15.8).
+     - ``make clock-skew``; the record of the clock tree recovery, section 2
+   * - R7-3
+     - minor
+     - The SRAM lead was set against the mean of the launch registers and before the gates were evened, so one routed write-data pin of lane 0's context SRAM saw its SRAM clock 4.8 ps after its own launch register. The specification gave 55 ps of SRAM hold, where the derate scales delays and the check is 50 ps, and "several hundred ps" of input setup margin, where it is about 150 ps.
+     - Figures corrected (section 15.3). Hanging the buffers after the evening, against the earliest launch register, was tried (attempt 11 of the record): the buffers went a level higher, loaded the upper nets, and skew rose to 42.2 ps with 11 ps less setup, so the order stands and hold repair mends the pins that the mean leaves short. Section 15.3 says so.
+     - hold at FF in sign-off's slack check; the clock diagnosis of the candidate
+   * - R7-4
+     - serious
+     - A metal-only change that uses a spare flip-flop as section 16.5 said failed ``layout-checks`` (a used spare is not free) and the scan simulation (the flop count left out every ``spare_`` name), and could only pass by editing frozen scripts. Leaving the flip-flop off the chains made an unscanned register that no check saw.
+     - A change lists its used spares in ``flow/spare_used.txt``. The layout checks exempt the listed spares from the free rules and require each listed flip-flop on a chain, and the scan simulation counts the listed flip-flops (section 16.5 and 16.7). The option of leaving a flip-flop off the chains is struck.
+     - ``make layout-checks`` with an empty list and with a listed spare (section 16.7)
+   * - R7-5
+     - minor
+     - Hanging a spare flip-flop's clock on a leaf up to 36 um away adds about 7 fF to that leaf and moves its registers by about 3.5 ps at SS, while section 16.5 asked to time only the new paths.
+     - Section 16.5 asks for the whole design to be timed at both corners in both modes, and for the skew check to be run, after any clock connection.
+     - the own checks and sign-off of the later change
+   * - R7-6
+     - minor
+     - The hold-cell target of 2,500 rests on the layout tool's option that pads only the ends under the margin. The fallback is plain hold repair, which took 3,318 to 4,464 cells.
+     - Section 15.5 says so, and ``tools/README.rst`` names the option.
+     - ``make hold-cells``
+   * - R7-7
+     - minor
+     - The power goal of at most 63.6 mW is below release 1.2's 63.62 mW, so a layout at release 1.2's power fails it.
+     - Kept as asked: release 1.3 must save at least 0.03 mW, which the removal of about 2,900 hold cells is expected to give. Section 15.8 gives the measured figure.
+     - sign-off's power check and goal
+   * - R7-8
+     - minor
+     - Sums in sections 15.1 and 15.6 did not add up: the loop's loss, the SRAM row and the hold cells of other register inputs.
+     - Corrected from the record, with the capture registers' setup times (8.1 ps) named as the rest of the loop's loss.
+     - the record of the clock tree recovery, section 1

@@ -377,3 +377,48 @@ to 9 ps and the outputs of scan chains 11 and 14 by up to 11 ps. A chip
 that timed release 1.1's models must read release 1.2's again. The port
 figures of both releases are compared in ``runs/eco-counter-clear.rst``,
 section 5, and ``make eco-check CHECK=check-views`` passes on release 1.2.
+
+13 Changes in release 1.3
+=========================
+
+Release 1.3 lays out release 1.2's function again with a new clock tree
+and hold repair, and adds 126 groups of spare cells (specification,
+sections 15 and 16). The RTL is release 1.2's, so software sees no change,
+and ``ID`` still reads 0x5244_0113.
+
+For the chip, the abstract is the same file as in releases 1.0 to 1.2
+(sha256 adae0eac...), which ``make views`` checks: outline, pins, pin order,
+layers and obstructions are unchanged. Every other view is new, because
+every cell was placed and routed again.
+
+The following table gives what changed between the views of release 1.2
+and release 1.3, from the flow's own path reports of each routed layout.
+
+=============================== ======================= =======================
+Item                            Release 1.2             Release 1.3
+=============================== ======================= =======================
+Abstract, pins and outline      as in sections 1 and 2  unchanged (same LEF)
+``clk`` insertion, SS and FF    356.5 and 207.6 ps      350.8 and 202.4 ps
+``clk`` flip-flop skew at SS    51.6 ps                 35.1 ps
+``hclk`` insertion, SS and FF   115.6 and 66.8 ps       131.9 and 78.6 ps
+SRAM clock pins at SS           359 to 364 ps           299 to 335 ps, clocked
+                                                        early on purpose
+Scan chains                     187 to 774 flip-flops   47 ``clk`` chains of
+                                                        772 or 773, chain 47 of
+                                                        191 ``hclk`` flip-flops
+Spare cells                     none                    1,764 in 126 groups,
+                                                        ``views/rdoq_spares.txt``
+=============================== ======================= =======================
+
+The timing models are written again for every corner, so a chip that
+timed release 1.2's models must read release 1.3's. The port budgets still
+count from the registers' mean arrival, so a port's figure moves with the
+new insertion delay. The order of the flip-flops in the scan chains
+changed, because the chains are now stitched by clock gate, and the test
+patterns of the chip must be generated again from the new chain record.
+
+The spare-cell list gives every spare's instance, cell, type, group, place
+and orientation, and whether it is free. A later metal-only change finds
+the nearest free spare of a type with ``make find-spare`` and follows
+section 16.5 of the specification. The spare cells leak about 1.6 uW at
+TT in all, and nothing drives them, so they add no switching power.

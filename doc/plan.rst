@@ -939,8 +939,461 @@ unchanged. The timing models differ only where the change reaches: the
 setup and hold of ``ahb_hwdata[1]``, which is now read, and the output
 arcs of ``ahb_hrdata[0]`` and ``ahb_hrdata[4]``, whose read logic changed.
 
+From release 1.3 on, the sources hold this change, and the layout is built
+from them (section 15).
+
 With ``CLEAR`` never written, every output of release 1.2 equals that of
 release 1.1 in every cycle, apart from the revision field of ``ID``. The
 lockstep bench of section 13 checks this against commit ffcf416, with bit 1
 held at 0 in every ``CTRL`` write and bits 7:4 of ``ID`` reads compared
 against the revision of each design.
+
+15 Clock tree and hold repair
+=============================
+
+Release 1.3 lays out the function of release 1.2 again with a clock tree
+and a hold repair designed from the measured tree of release 1.2. This
+section gives that measurement, the rules of the new tree and their
+derivations. The record of the clock tree recovery gives every layout
+attempt and its figures.
+
+15.1 Measured tree of release 1.2
+---------------------------------
+
+The following table gives the figures of release 1.2's routed layout, read
+on its extracted parasitics by the flow's clock diagnosis.
+
+=================================================== ===========================
+Figure                                              Release 1.2
+=================================================== ===========================
+Register arrival at SS (midway early and late)      327.0 to 378.6 ps, mean 356.5
+Spread of the gates' mean register arrival at SS    340.4 to 378.3 ps (37.9)
+Worst spread inside one gate's registers at SS      23.2 ps (a lane's main gate)
+Clock cells from the port to a register             7 to 9
+SRAM clock pin against its launch registers at FF   +6.2 to +13.6 ps (later)
+Hold cells                                          5,088
+Hold cells on SRAM write data                       599 on 456 pins
+Hold cells on scan inputs                           1,631 on 1,571 pins
+Hold cells on other register inputs                 2,647 on 2,416 pins
+Hold cells added on the routed wires                2,040
+Context loop at SS                                  +34.6 ps
+=================================================== ===========================
+
+The context loop lost 23.7 ps against release 1.0 (+58.3 ps). On its worst
+path the clock part (skew with the reconvergence credit) grew from 0.6 to
+5.2 ps and the data path is 27.2 ps slower. The two paths end at different
+registers, whose setup times differ by 8.1 ps, which makes up the rest. The
+loss therefore comes from placement and sizing, not from the tree. Both
+ends of the worst loop path sit behind the lane's main gate, at the same
+depth.
+
+15.2 Clock tree
+---------------
+
+``clk`` enters at the middle of the south edge. The tree is built of LVT
+``BUFx12`` cells, estimated as M5 wires (19 ohm/um), with a skew bound of
+40 ps for the builder. Every clock gate is a sink of the tree above it and
+the root of a subtree below it. A tighter bound of 20 ps was tried: the
+builder then added 38 ps of insertion delay, the spread after repair stayed
+at about 50 ps, and more insertion delay means more derated clock path that
+two registers do not share.
+
+Before the tree is built, each clock gate is moved to the centre of the
+registers that it clocks and the placement is legalized. The placer puts a
+gate between its registers and its enable logic, and a gate whose
+registers lie in two places then stands far from both: one context queue
+gate stood 81 um from its registers' centre, and its far registers were
+the latest of the tree.
+
+After the tree is built, the gates are evened towards the mean arrival at
+SS of all gated registers, measured on eight registers of each gate. A gate
+more than 5 ps later than that mean takes the next size of gate cell (all
+gates are ``ICGx1`` of RVT from synthesis) for as long as each step brings
+its registers nearer the mean. A gate still outside the band may move a
+level, up the tree when late and behind a ``BUFx2`` when early, but only
+if its registers then lie within the band, because a level is worth 15 to
+70 ps: moving gates a level without that bound made the gates' means
+spread from 42 to 55 ps.
+
+The skew is the spread of the flip-flops' arrival at SS, midway between
+early and late, over extracted parasitics. The SRAMs are left out of it,
+since they are clocked early on purpose (section 15.3). The target is at
+most 35 ps, against 51.6 ps in release 1.2.
+
+The inputs of a gate that one net drives are timed one by one in every
+layout stage, as sign-off times them. Timed as switching together, their
+early edges read faster, and the hold repair of release 1.1 padded ends
+that sign-off found met.
+
+15.3 SRAM clock pins
+--------------------
+
+An SRAM needs 50 ps of hold at its inputs (its typical view's figure, which
+the 10% derate of section 2 does not scale) plus the 10 ps hold
+uncertainty. The registers that launch its inputs give about 33 ps of clock
+to output at FF and a few ps of wire, so with equal clock arrival each
+input needs about 25 ps of delay cells. Each SRAM's clock pin is therefore
+driven by a clock buffer of its own beside the pin, and that buffer hangs
+on the lowest net of the tree above the leaf of the SRAM's nearest
+registers at which the SRAM is clocked at least 30 ps before the mean of
+its launch registers at FF. The lead costs the SRAM's input paths that much
+setup, from margins of about 150 ps at SS, and the read data gain it. The
+lead is set against the mean, so a pin whose own launch register is early
+can still need a delay cell, which hold repair adds. Set against the
+earliest launch register and after the gates were evened, the buffers
+hung a level higher, loaded the upper nets of the tree and widened the
+skew to 42 ps.
+
+The buffer of its own matters: the pin's load hung directly on an upper
+net slowed every leaf below that net by up to 50 ps.
+
+15.4 Scan chains
+----------------
+
+The chains are stitched after the first global placement. The clk
+flip-flops are taken in groups by the clock gate that drives them, the
+groups in the order of a serpentine over their centres (bands of 20 um)
+and each group's flip-flops along a serpentine of their own (bands of
+10 um), and that order is cut into 47 chains of equal length. Chain 47
+holds the hclk flip-flops. After the tree, each chain is reordered along
+the tree as before (section 12.1). A chain therefore crosses from one
+gate's branch to another's about once a gate, and such a hop shares only
+the top of the tree: in release 1.2, stitched by location alone, 1,324 of
+the 1,571 padded scan inputs were hops between gates.
+
+15.5 Hold repair
+----------------
+
+Sign-off asks for at least 5 ps of hold slack at FF. Hold is repaired
+three times, each with the delay cells ``HB1xp67`` to ``HB4xp67`` freed for
+that step alone:
+
+- after the tree, on estimated wires, to a margin of 5 ps;
+- after global routing, only at the ends that miss 5 ps;
+- on the routed layout with extracted parasitics, only at the ends that
+  miss 6 ps.
+
+Sign-off follows the third repair within about 0.5 ps, so its margin is
+6 ps. The last two repairs pad only the ends under the margin: release
+1.2's routed repair found 20 ends under its margin and added 2,040 cells,
+because its hold repair also kept slack in hand at ends that met the margin
+narrowly. The target is at most 2,500 hold cells. It rests on the layout
+tool's option that pads only the ends under the margin: without it the
+flow falls back on plain hold repair, which took 3,318 to 4,464 cells in
+the record's attempts 2 to 4.
+
+15.6 Context loop
+-----------------
+
+The loop's target is +45 ps at SS on extracted parasitics. While setup is
+repaired in every stage, the loop registers' clock pins carry the clock's
+setup uncertainty plus a reserve of 50 ps, so that repair works on every
+loop path with less than the reserve, and the routed repair on extracted
+parasitics works on those that routing has slowed. The reserve is removed
+before any report and never reaches sign-off's constraints. The loop is
+not given a placement region of its own, because its clock part grew by
+only 4.6 ps, and a region closes its area to the repair buffers that the
+loop's paths need. The spare cells need no keep-out for it.
+
+15.7 Global routing
+-------------------
+
+Every detailed route starts from a global route whose final overflow, as
+printed by the flow, is 0. The global-route stage and the incremental
+global route of the routed repair count the gcells over capacity on the
+signal layers and stop on any.
+
+15.8 Targets and figures
+------------------------
+
+The following table gives the targets of release 1.3 with the figures of
+the candidate layout from the flow's own reports on extracted parasitics.
+The setup and hold figures that count are sign-off's. On release 1.2's
+layout sign-off read setup 9.3 ps better than the flow's routed report
+(+30.1 against +20.8 ps), and hold within 0.5 ps of it. Power is sign-off's
+on the workload. Release 1.2's power was 63.62 mW, so the goal of at most
+63.6 mW asks release 1.3 to save at least 0.03 mW, which the 2,900 fewer
+hold cells are expected to give.
+
+=============================== ================= ================= ================
+Figure                          Target            Release 1.2       Candidate (flow)
+=============================== ================= ================= ================
+Setup slack at SS               at least +30 ps   +30.1 ps          +29.1 ps
+Hold slack at FF                at least +5 ps    +9.3 ps           +6.2 ps
+Power on the workload           at most 63.6 mW   63.6 mW           sign-off only
+Bench cycles of the workload    exactly 21,425    21,425            RTL unchanged
+Context loop at SS              at least +45 ps   +34.6 ps          +97.9 ps
+Flip-flop clock skew at SS      at most 35 ps     51.6 ps           35.1 ps
+Hold cells                      at most 2,500     5,088             2,199
+=============================== ================= ================= ================
+
+The skew misses its target by 0.1 ps and stands in the pending list with
+its cause and attempts.
+
+16 Spare cells
+==============
+
+The block carries groups of unused LVT cells, so that a later logic change
+can be made in the metal layers alone. The groups are placed at the
+floorplan, before any other standard cell, on a regular grid over the L
+core. Each group holds simple gates, complex gates, a buffer, one scan
+flip-flop and its own tie cells. Every logic input is tied to the group's
+TIELO or TIEHI and every output is left open. The cells are locked in place
+and marked do-not-touch, as are their tie nets, so neither placement nor
+repair moves, sizes or removes them. Every instance name begins with
+``spare_`` (``spare_gNNN_<type>_<k>``, for example ``spare_g017_nand2_0``),
+and the tie nets are ``spare_gNNN_tie_lo`` and ``spare_gNNN_tie_hi``.
+
+16.1 Grid
+---------
+
+The pitch in the settings is an upper bound. Each axis of the core box is
+cut into the fewest equal steps no longer than the pitch, and a grid point
+stands at the centre of every grid box that holds rows or a macro. Boxes
+wholly in the notch get no point. A point that falls on a macro, its 2 um
+halo, a pin channel, a placement region or a keep-out box of the settings
+(none at present) is moved to the nearest place where the group fits on
+free sites. Every other point takes the nearest free place too, which
+differs from the point by the site and row grid and by the taps.
+
+The following table gives the grid of the fixed outline.
+
+=============================== =============================================
+Item                            Value
+=============================== =============================================
+Pitch bound                     22.0 um
+Core box                        256.824 x 220.320 um
+Grid                            12 columns x 11 lines
+Steps                           21.402 x 20.029 um
+Boxes                           132, of which 6 lie wholly in the notch
+Groups                          126 (``spare_g000`` to ``spare_g125``)
+Points moved off keep-outs      16
+Group footprint                 3.078 x 0.540 um on two adjacent rows
+Cells in a group                14
+=============================== =============================================
+
+Of the 16 moved points, 12 fall on the coefficient SRAMs, 3 on the context
+SRAMs and 1 in the pin channel of lane 0's context SRAM. Groups are numbered
+by line from the south and by column from the west. The cells of a group
+are shared between its two rows, widest first, each onto the row with less
+width so far, and they abut. Each cell takes the orientation of its row.
+
+16.2 Pitch and reach
+--------------------
+
+The spare cells are to make up 1 to 1.5% of the placed standard cells of
+the routed layout, about 145,000 without fill and taps. With g cells in a
+group, C placed cells, a share s and the L core's area A, the grid needs
+about s C / g groups, one for every p squared of core, so
+
+    p = sqrt(A g / (s C)),    A = 53,968 um2,  g = 14,  C = 145,000.
+
+The following table gives the pitch for the ends and the middle of the
+range.
+
+=============================== ============== ===========================
+Share s                         Pitch p         Groups
+=============================== ============== ===========================
+1.0%                            22.8 um         104
+1.2%                            20.8 um         124
+1.5%                            18.6 um         155
+=============================== ============== ===========================
+
+A pitch of 22 um is chosen. The equal steps round the grid up to 12 x 11
+boxes, so the block holds 126 groups and 1,764 spare cells, 1.2% of
+145,000. The spare cells take 204 um2, 0.4% of the L core.
+
+The reach is the bound on the Manhattan distance from the centre of any
+standard cell to the centre of the nearest group's bounding box. Every
+point of the core lies within half a step of its box's grid point in x
+and in y, and the group of that point stands at most the largest shift d
+from it, so
+
+    R = (step_x + step_y) / 2 + d = 10.701 + 10.015 + 15.75 = 36.46 um.
+
+The largest shift belongs to the four groups whose points fall on lane 2's
+coefficient SRAM. That SRAM stands against the east edge, so they move west
+past its halo and pin channel. The settings state a reach of 36.5 um
+(``spare_reach``), and the floorplan stops if its grid guarantees less.
+
+16.3 Group contents
+-------------------
+
+Every group holds the same cells, all LVT. The following table gives them
+with the reason for each.
+
+====== ============= ===== ==============================================
+Type   Cell          Count Reason
+====== ============= ===== ==============================================
+nand2  NAND2x1       2     A missing or wrong AND or OR term, and with
+                           the second gate a two-level function
+nor2   NOR2x1        2     The same for terms of the other polarity, with
+                           no added inverter
+inv    INVx2         2     A polarity fix, and the select inverter of a
+                           multiplexer made from AO22
+buf    BUFx4         1     A strong driver to split a load, mend a slew
+                           or add delay on a hold path
+aoi22  AOI22x1       1     An AND-OR of two pairs with inverted output in
+                           one cell, such as a compare or a merge
+oai22  OAI22x1       1     The OR-AND of two pairs, from the OA library
+ao22   AO22x1        1     A 2:1 multiplexer with one inverter on the
+                           select, since the kit has no MUX2 cell
+xor2   XOR2x1        1     A parity, a compare bit or a conditional
+                           inversion, which takes three gates otherwise
+sdfh   SDFHx1        1     A missing pipeline stage or state bit, as a
+                           scan flip-flop like every other register
+tiehi  TIEHIx1       1     The group's logic 1, and a constant for the
+                           change
+tielo  TIELOx1       1     The group's logic 0, and a constant for the
+                           change
+====== ============= ===== ==============================================
+
+16.4 Tie rules
+--------------
+
+Every logic input of a group is tied to one of the group's own tie cells,
+never to the supply rails and never to another group's tie net. A cell
+whose inputs sit at a rail draws no current but its leakage, so the level
+is chosen by the leakage of the all-low and all-high input states. An input
+goes to TIEHI where the all-high state leaks at least a fifth less than the
+all-low state, and to TIELO otherwise.
+
+The following table gives the leakage of each cell in these two states,
+from the LVT library at TT.
+
+=============== ================== ================== =========
+Cell            All inputs low     All inputs high    Tie
+=============== ================== ================== =========
+NAND2x1         378 pW             975 pW             TIELO
+NOR2x1          1,042 pW           287 pW             TIEHI
+INVx2           1,041 pW           971 pW             TIELO
+BUFx4           2,290 pW           2,406 pW           TIELO
+AOI22x1         758 pW             581 pW             TIEHI
+OAI22x1         758 pW             581 pW             TIEHI
+AO22x1          738 pW             714 pW             TIELO
+XOR2x1          2,015 pW           1,970 pW           TIELO
+=============== ================== ================== =========
+
+Every input of the spare flip-flop (CLK, D, SE and SI) is tied low, and QN
+is left open. With CLK low and no clock, the master latch passes D and the
+slave holds its power-up value, which reaches nothing. SE is low because
+that is the state ``scan_en`` holds in mission mode, so a change that
+connects only CLK and D gets a working functional register. A group leaks
+about 12.5 nW at TT without its tie cells, 1.6 uW for the block.
+
+The spare flip-flops are on no scan chain. Chain stitching and the reorder
+along the clock tree leave out every ``spare_`` instance. The flip-flop
+count of the scan simulation and the chain check of the layout leave out
+every spare flip-flop that is not listed as used (section 16.5). With its
+clock pin tied low, each spare flip-flop counts for the timer as an
+unclocked register, and the flow's constraint check after global placement
+leaves the 126 spare clock pins out of its unclocked registers.
+
+16.5 Use of a spare flip-flop
+-----------------------------
+
+A change that uses a spare flip-flop must do the following in the routed
+database.
+
+- Clear do-not-touch on the flip-flop and on its group's tie nets, since
+  the database refuses to disconnect a pin of a do-not-touch net.
+- Connect CLK to a leaf net of the clock tree of the right clock, behind
+  the same clock gate as the registers that the new logic works with, and
+  near the spare.
+- Connect D to the new logic, through other spares of the group where
+  needed.
+- Take the flip-flop into a scan chain of its clock, because every
+  functional register must be scanned. SE is connected to ``scan_en``, SI
+  to the QN of the flip-flop before it in the chain, and QN to the SI of
+  the one after it.
+- Enter the new length of that chain in the chain record.
+- List every spare that the change uses, tie cells included, in
+  ``flow/spare_used.txt``, one instance name a line.
+- Time the whole design at SS and FF in both modes, and run the clock
+  skew and hold cell checks, since the new clock pin and its wire load the
+  leaf and move the registers already on it (about 3.5 ps at SS for a
+  36 um wire on a leaf of 19 registers). Mend a hold miss with spare
+  buffers or inverter pairs, since no new cell can be placed.
+- Set do-not-touch again on what stays unused, route only the changed
+  nets, extract and sign off the layout.
+
+The list holds only its header comment (``#``) until a change uses a
+spare. The layout checks and the scan simulation read it, or the file that
+the make variable ``SPARE_USED`` names, so a change only has to list its
+spares and needs no edit to the checks (section 16.7). A used spare keeps
+its name and its place.
+
+16.6 Spare list and finder
+--------------------------
+
+The hand-off views include the list of spare cells, written from the
+routed database after the timing models (``views/rdoq_spares.txt``). A
+spare is free while no output is connected and every input is still on its
+group's tie nets. A tie cell is free while its net reaches only its own
+group. The following table gives the list's columns, one line a cell after
+a header line.
+
+=========== ===============================================================
+Column      Content
+=========== ===============================================================
+instance    Instance name, such as ``spare_g017_nand2_0``
+master      Cell, such as ``NAND2x1_ASAP7_75t_L``
+type        Type of section 16.3
+group       Group number
+x_um        Lower-left x of the cell in um
+y_um        Lower-left y of the cell in um
+orient      Orientation in the database (R0 or MX)
+state       ``free`` or ``used``
+=========== ===============================================================
+
+``make find-spare SPARE_TYPE=nand2 SPARE_AT="120 80"`` prints the nearest
+free spare of a type to a place in um, with the centre of the cell, its
+orientation and its Manhattan distance. It reads the routed database unless
+``SPARE_ODB`` names another. An unknown type or a type with no free spare
+left stops it with a message.
+
+16.7 Checks and measured figures
+--------------------------------
+
+The floorplan stops if a configured cell is missing from the libraries, if
+a group finds no free place, or if the grid guarantees less than the stated
+reach. The layout checks, on the placed DEF in CI and on the routed DEF in
+sign-off, add three checks. The first counts the groups against the grid of
+the settings and each group's cells against the mix, and holds every spare
+to its cell, a fixed status, the row sites and clear of the keep-outs. The second holds every placed
+standard cell but taps, fill and spares within the reach of a group's
+centre. The third holds every spare input on its group's tie net of the
+right level, every output open and every spare off the chains. The planted
+fault ``dropped_spare_group`` deletes group 17 from the routed DEF, and the
+first check then fails with ``125 spare groups, where the 22 um grid over
+the core has 126``.
+
+The spares in the list of used spares are exempt from the third check, and
+still count in the first. A listed spare flip-flop must be on a scan
+chain, and the chain check counts it among the scan flip-flops. The net of
+a listed tie cell may reach cells outside its group. A listed name that is
+missing from the layout or is not a spare fails the third check, and a
+list that cannot be read fails the run. The scan simulation compares the
+chain record with the netlist's scan flip-flops less the unlisted spares,
+so a listed flip-flop that the chain record leaves out fails it.
+
+The following table gives the figures measured on a layout of commit
+53cfb58 with the spare cells added, run through the clock tree.
+
+=============================== ============ ============ ============
+Figure                          Global place Legal place  Clock tree
+=============================== ============ ============ ============
+Groups                          126          126          126
+Spare cells                     1,764        1,764        1,764
+Other placed standard cells     143,833      144,454      151,266
+Share of spare cells            1.21%        1.21%        1.15%
+Farthest cell from a group      34.1 um      23.2 um      23.2 um
+=============================== ============ ============ ============
+
+Global placement still leaves some cells in the notch and on halos, which
+is why its farthest cell lies further out than after legalization. At the
+floorplan the spares are 1.33% of the 132,824 synthesized cells. No spare
+moved between the floorplan and the clock tree, and the scan simulation
+passed on 48 chains of 36,506 flip-flops, after global placement and after
+the clock tree. The netlist after global placement was proved equivalent to
+the RTL. The routed figures remain to be measured.

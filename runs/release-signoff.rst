@@ -222,9 +222,10 @@ because the target gave ``--record`` together with ``--release``. Commit
 2f9bd92 changes only that line of the Makefile, so that a release run
 compares with ``runs/signoff.csv`` and leaves it as it is. The clone was
 brought to 2f9bd92 and the target started again on the same build, which
-reran the own checks and the whole sign-off. The lock check reads
-``../shared/lock`` beside the checkout and was not applicable in the clone,
-which has none. The committed limits equal the locked ones.
+reran the own checks and the whole sign-off. The lock check compares the
+checkout with the locked copy of the limits and testbench beside it, which
+the clone did not have, so the check was not applicable there. The
+committed limits equal the locked ones.
 
 The six own checks passed again before sign-off:
 

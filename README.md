@@ -13,33 +13,35 @@ return levels and per-unit costs in arrival order. Six SRAMs hold the
 coefficient rings and the per-CTU context-cost tables. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed layout of release 1.2](runs/pictures/release-1-2.png)
+![Routed layout of release 1.3](runs/pictures/release-1-3.png)
 
-Release 1.2 adds a software clear of the status counters (`CTRL.CLEAR`)
-and a revision field in `ID` (specification, section 14). It is a
-functional ECO on release 1.1's routed database, which `make` rebuilds
-byte for byte and then changes by script: 218 cells added in free sites,
-none of release 1.1's moved, removed or resized, the same abstract, and
-the same function as release 1.1 at every port in every cycle while
-`CLEAR` is never written. Release 1.2 is commit 8a7c03c. Its release run G gave
-SIGNOFF PASS at the release bars with its own configuration
-(`signoff/rdoq_clear.toml`): 31 checks passed and 3 not applicable, with
-all nine own checks passing (`runs/eco-counter-clear.rst`). Release 1.1
-(commit ffcf416, run E) stays buildable and is what `make signoff-base`
-signs off.
+Release 1.3 lays out release 1.2's function again with a clock tree and a
+hold repair designed from the measured tree of release 1.2, and with 126
+groups of spare cells for later metal-only changes (specification,
+sections 15 and 16). It is a drop-in for release 1.2: the same RTL, the same
+function at every port in every cycle, and an abstract equal to release
+1.2's byte for byte. Against release 1.2 it needs 2,199 hold cells instead
+of 5,088, and the context loop has +97.9 ps instead of +34.6 ps. Its
+flip-flops' clock skew at SS is 35.1 ps against a target of 35 ps, which
+stands in `signoff/pending` (`runs/clock-tree-recovery.rst`). Release 1.3
+is not signed off yet: its release run has not been made.
 
-Release 1.1 adds clock gates to every register group that holds its value
-(specification, section 12) and is a drop-in for release 1.0: the same
-function in every cycle at every port, the same abstract, and 63.6 mW on
-the workload against 88.3 mW. Release 1.1 is commit ffcf416, signed off
-in release run E: SIGNOFF PASS at the release bars, 30 checks passed and 4
-not applicable, with all eight own checks passing (`runs/release-1-1.rst`).
-Commits after ffcf416 change only documents and run records.
-Release 1.0 is commit 2f9bd92, signed off in run C
-(`runs/release-signoff.rst`). `doc/integration.rst` is the datasheet for
-the chip team, and `doc/release.rst` lists each release's contents and
-checks. The outline was fixed at RTL freeze and section 10 of the
-specification gives it.
+Release 1.2 (commit 8a7c03c) added a software clear of the status counters
+(`CTRL.CLEAR`) and a revision field in `ID` (specification, section 14) as
+a functional ECO on release 1.1's routed database. Its release run G gave
+SIGNOFF PASS at the release bars with its own configuration: 31 checks
+passed and 3 not applicable, with all nine own checks passing
+(`runs/eco-counter-clear.rst`). From release 1.3 on, its patches are part
+of the sources.
+
+Release 1.1 (commit ffcf416, release run E) added clock gates to every
+register group that holds its value (specification, section 12), at the
+same function and abstract as release 1.0 and 63.6 mW on the workload
+against 88.3 mW (`runs/release-1-1.rst`). Release 1.0 is commit 2f9bd92,
+signed off in run C (`runs/release-signoff.rst`). `doc/integration.rst` is
+the datasheet for the chip team, and `doc/release.rst` lists each
+release's contents and checks. The outline was fixed at RTL freeze and
+section 10 of the specification gives it.
 
 ## Targets and results
 
@@ -126,57 +128,60 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. It runs the reference model's self-test and its check
+which `.ci/run` calls with `-k -j 3`, printing the count of the steps that
+passed and failed. It runs the reference model's self-test and its check
 of the committed test cases, the sign-off command on the lock, the design
 description, the testbench, coverage and mutants, a four-state reset
 simulation, the held-data checks of the two clock-domain crossings on every
 bench run, the induction proofs that flagged array reads stay in range, the
 layout through global placement with its constraint, supply, macro,
-floorplan and scan checks, the equivalence proof of that netlist against
-the RTL, a scan shift simulation through every chain of it, and the early
-sign-off of the constraints on the placed layout. It then applies release
-1.2's patches to a copy and runs the sign-off command on its lock, design
-description and testbench with release 1.2's configuration. It takes about
-12 minutes.
+floorplan, spare-cell and scan checks, the equivalence proof of that
+netlist against the RTL, a scan shift simulation through every chain of
+it, and the early sign-off of the constraints on the placed layout. It
+takes about 10 minutes.
 
-`make THREADS=8` rebuilds release 1.1's layout from synthesis to the GDS
-into `build/rdoq/` (about six minutes) and then release 1.2's ECO on it
-into `build/rdoq_clear/` (about a minute and a half). The ECO copies the
-sources to `build/rdoq_clear/src/`, applies the patches of `eco/` there and
-runs its stages from that copy, so release 1.1's files stay as they are.
-`make views` writes release 1.1's hand-off views into `build/rdoq/views/`
-and `make eco-views` release 1.2's into `build/rdoq_clear/views/`: the
-abstract LEF, the routed netlist, the SPEF for both RC corners, the
-constraints as read and a timing model at SS, TT and FF. Each stage reruns
-only when the content of its inputs changes. The layout stages give the
-same result for the same thread count, and the recorded runs use 8.
-`make check-views` holds release 1.1's views to its routed layout, and
-`make eco-check CHECK=check-views` does the same for release 1.2 (about 15
-minutes each, outside CI).
+`make THREADS=8` builds release 1.3's layout from synthesis to the GDS into
+`build/rdoq/` (about seven minutes). `make views` writes the hand-off
+views into `build/rdoq/views/`: the abstract LEF (which must equal the
+abstract of releases 1.0 to 1.2, or the target stops), the routed netlist,
+the SPEF for both RC corners, the constraints as read, a timing model at
+SS, TT and FF, and the list of spare cells. Each stage reruns only when the
+content of its inputs changes. The layout stages give the same result for
+the same thread count, and the recorded runs use 8. `make check-views`
+holds the views to the routed layout (about 15 minutes, outside CI).
+`make clock-diagnosis` splits the routed clock tree by gate, SRAM pin and
+hold-cell group, `make layout-pictures` marks the clock tree and the spare
+groups on the layout, and `make find-spare SPARE_TYPE=nand2 SPARE_AT="120
+80"` finds the nearest free spare of a type.
 
     make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=4
 
-builds both layouts and release 1.2's views, runs the project's own checks
-on release 1.2's layout and patched sources, and then the sign-off command
-with release 1.2's configuration (`signoff/rdoq_clear.toml`), which holds
-the ECO to release 1.1's layout in its frozen table. `make signoff-base`
-runs release 1.1 alone with `signoff/rdoq.toml`. Either target rebuilds
-whatever is out of date and runs the project's own checks (the context
-loop's setup slack at SS on extracted parasitics, with the clock insertion
-and the worst paths split into clock, cell and wire delay; the layout checks
-of utilization, SLVT share, macros, keep-outs, pins, routing layers, taps
-and chains; the scan shift and the equivalence of the routed netlist; the
-four-state reset check; the held-data checks; the lockstep comparison of
-every output in every cycle with the previous release, which needs the
-repository's history; the mutants of the clock gates' enables; and for
-release 1.2 the context loop's margin of at least +30.0 ps), and then the
-whole sign-off run in both modes at every corner, which takes about two
-hours.
+rebuilds whatever is out of date, runs the project's own checks (the
+context loop's setup slack at SS on extracted parasitics, with the clock
+insertion and the worst paths split into clock, cell and wire delay; the
+layout checks of utilization, SLVT share, macros, keep-outs, pins, routing
+layers, taps, chains and spare cells; the scan shift and the equivalence of
+the routed netlist; the four-state reset check; the held-data checks; the
+lockstep comparison of every output in every cycle with release 1.1, with
+`CTRL.CLEAR` never written, which needs the repository's history; the
+mutants of the clock gates' enables; and the bounds of release 1.3 on the
+loop, the flip-flops' skew and the hold cells), and then the whole sign-off
+run in both modes at every corner, which takes about two hours.
 `make power-report` gives the workload's power by group, unit and register
-(about 30 minutes).
-`RELEASE=1` applies the release bars, under which nothing may be open and
-the slow planted faults of `tests/faults/` are run too. A miss of an own
-check must stand in `signoff/pending` under a key without a colon.
+(about 30 minutes). `RELEASE=1` applies the release bars, under which
+nothing may be open and the slow planted faults of `tests/faults/` are run
+too. A miss of an own check must stand in `signoff/pending` under a key
+without a colon. Without `RELEASE=1` the run renews `runs/signoff.csv`.
+
+Earlier releases build from their own commits, each with `make` and the
+same sign-off target, in a clone of that commit:
+
+| Release | Commit | Layout | Sign-off |
+|---|---|---|---|
+| 1.0 | 2f9bd92 | `make THREADS=8` | `make signoff RELEASE=1` |
+| 1.1 | ffcf416 | `make THREADS=8` | `make signoff RELEASE=1` |
+| 1.2 | 8a7c03c | `make THREADS=8` (release 1.1, then the ECO into `build/rdoq_clear/`) | `make signoff RELEASE=1` (with `signoff/rdoq_clear.toml`) |
+| 1.3 | this branch | `make THREADS=8` | `make signoff RELEASE=1` |
 
 The project needs the sign-off command `signoff` (every check of the sign-off
 and its verdict), Python 3 with the KLayout module, Verilator, Yosys,
@@ -194,14 +199,13 @@ holds their command lines.
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` |
 | `tests/xcheck/`, `tests/scan/` | four-state reset check and scan shift simulation |
-| `tests/lockstep/` | comparison with release 1.0 and the clock gates' enable mutants |
+| `tests/lockstep/` | comparison with release 1.1 and the clock gates' enable mutants |
 | `tests/faults/` | faults that sign-off plants to see each own check fail |
 | `formal/` | induction proofs of the array reads' index ranges |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill and view scripts, and the stages of release 1.2's ECO |
-| `scripts/` | layout checks, GDS merge, pictures and the verdict of the own checks |
-| `eco/` | release 1.2's RTL, test and constraint patches, and the faults planted in its patched copy |
-| `signoff/` | sign-off configurations of releases 1.1 and 1.2, the locked limits and the pending list |
+| `flow/` | floorplan, spare cells, pins, power grid, scan, placement, clock tree, routing, ECO, fill and view scripts |
+| `scripts/` | layout checks, clock diagnosis, GDS merge, pictures and the verdict of the own checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | table of runs, their records and `signoff.csv` |
 | `doc/` | specification, interface, plan review, integration notes and release notes |
 | `tools/` | tool commands, synthesis script and tool notes |
