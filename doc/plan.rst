@@ -1107,21 +1107,20 @@ signal layers and stop on any.
 ------------------------
 
 The following table gives the targets of release 1.3 with the figures of
-the candidate layout from the flow's own reports on extracted parasitics.
-The setup and hold figures that count are sign-off's. On release 1.2's
-layout sign-off read setup 9.3 ps better than the flow's routed report
-(+30.1 against +20.8 ps), and hold within 0.5 ps of it. Power is sign-off's
-on the workload. Release 1.2's power was 63.62 mW, so the goal of at most
-63.6 mW asks release 1.3 to save at least 0.03 mW, which the 2,900 fewer
-hold cells are expected to give.
+the candidate layout. Setup, hold and power are sign-off's, from the
+record run. The loop, skew and hold cells come from the flow's final
+reports on extracted parasitics. Sign-off read setup 7.2 ps better than the
+flow's routed report (+36.3 against +29.1 ps) and hold 0.6 ps worse (+5.6
+against +6.2 ps). Release 1.2's power was 63.62 mW, so the goal of at most
+63.6 mW asked release 1.3 to save at least 0.03 mW.
 
 =============================== ================= ================= ================
-Figure                          Target            Release 1.2       Candidate (flow)
+Figure                          Target            Release 1.2       Release 1.3
 =============================== ================= ================= ================
-Setup slack at SS               at least +30 ps   +30.1 ps          +29.1 ps
-Hold slack at FF                at least +5 ps    +9.3 ps           +6.2 ps
-Power on the workload           at most 63.6 mW   63.6 mW           sign-off only
-Bench cycles of the workload    exactly 21,425    21,425            RTL unchanged
+Setup slack at SS               at least +30 ps   +30.1 ps          +36.3 ps
+Hold slack at FF                at least +5 ps    +9.3 ps           +5.6 ps
+Power on the workload           at most 63.6 mW   63.62 mW          63.29 mW
+Bench cycles of the workload    exactly 21,425    21,425            21,425
 Context loop at SS              at least +45 ps   +34.6 ps          +97.9 ps
 Flip-flop clock skew at SS      at most 35 ps     51.6 ps           35.1 ps
 Hold cells                      at most 2,500     5,088             2,199

@@ -167,3 +167,42 @@ not applicable), and all nine own checks passed. Commits after 8a7c03c add
 the comparison of the models' port figures (``make eco-compare-models``)
 and change documents and run records. The record is
 ``runs/eco-counter-clear.rst``.
+
+7 Release 1.3
+=============
+
+Release 1.3 lays out release 1.2's function again with a clock tree and a
+hold repair designed from release 1.2's measured tree, and with 126 groups
+of spare cells for metal-only changes (specification, sections 15 and 16).
+Release 1.2's patches are now part of ``rtl/``, ``tb/``, ``constraints/``,
+``design.json`` and ``tests/lockstep/``, equal file for file to the copy
+that release 1.2's ``make`` patched, and its ECO targets left the head.
+Releases 1.0, 1.1 and 1.2 build from their commits (README).
+
+The following table gives what changed.
+
+=============================== ============================================================
+Item                            Change
+=============================== ============================================================
+RTL, testbench, constraints     release 1.2's, folded in; no other change
+Floorplan                       1,764 spare cells in 126 groups, locked before placement
+Scan                            chains stitched by clock gate, 47 ``clk`` chains of 772 or
+                                773 flip-flops and the ``hclk`` chain of 191
+Clock tree                      gates at the centre of their registers, SRAMs on buffers of
+                                their own that lead their launch registers, late gates sized
+                                up, every stage timing gate inputs alone
+Hold repair                     the routed repair pads only the ends under its 6 ps margin
+Context loop                    a setup reserve of 50 ps on its registers while repair runs
+Abstract                        unchanged, the same LEF file
+Timing models, netlist, SPEF    new, from the new layout
+Hand-off views                  the list of spare cells added
+Own checks                      the loop at least +45 ps, the flip-flop skew at most 35 ps,
+                                at most 2,500 hold cells; the lockstep comparison with
+                                release 1.1 and the layout checks of the spare cells
+=============================== ============================================================
+
+The candidate's record run (``runs/clock-tree-recovery.rst``, section 3)
+passed every goal and 28 checks; its faults check failed on a full disk
+and passed 9 of 9 when run again. All own checks passed but the skew,
+35.1 ps against 35 ps, which stands in ``signoff/pending``. Release 1.3
+has no release run yet, so it is not signed off.

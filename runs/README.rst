@@ -42,10 +42,24 @@ release E          ffcf416  sign-off       +30.1 *  0        +9.3 (FF) 0 gcells 
 joint-input trial  70e9e66+ global route   +16.8    0        +5.2 (FF) 1 gcell   not run unread  not read clock-gating
 ECO record F       1a5ddc1+ sign-off       +30.1 *  0        +9.3 (FF) see rec.  0 **    152,180 25,338 * eco-counter-clear
 release G          8a7c03c  sign-off       +30.1 *  0        +9.3 (FF) see rec.  0 **    152,180 25,338 * eco-counter-clear
+tree attempt 1     53cfb58+ global route   not read not read +5.4 (FF) 1 gcell   not run unread  not read clock-tree-recovery
+tree attempt 2     53cfb58+ routed, ECO    +24.4    0        +8.8 (FF) 0 gcells  420 *** unread  not read clock-tree-recovery
+tree attempt 3     53cfb58+ routed, ECO    +26.6    0        +9.1 (FF) 0 gcells  420 *** 157,982 not read clock-tree-recovery
+tree attempt 4     53cfb58+ routed, ECO    +26.3    0        +9.5 (FF) 0 gcells  420 *** 156,746 not read clock-tree-recovery
+tree attempt 5     53cfb58+ routed, ECO    +26.2    0        +6.1 (FF) 0 gcells  420 *** 155,561 not read clock-tree-recovery
+tree attempt 6     53cfb58+ routed, ECO    +23.6    0        +6.2 (FF) 0 gcells  420 *** 155,681 not read clock-tree-recovery
+tree attempt 7     3067052+ routed, ECO    +30.3    0        +6.1 (FF) 0 gcells  420 *** unread  not read clock-tree-recovery
+tree attempt 8     3067052+ routed, ECO    +29.1    0        +6.2 (FF) 0 gcells  420 *** 156,769 not read clock-tree-recovery
+tree attempt 10    3067052+ routed, ECO    +19.2    0        +6.1 (FF) 0 gcells  420 *** unread  not read clock-tree-recovery
+tree attempt 11    3067052+ routed, ECO    +17.7    0        +6.2 (FF) 0 gcells  420 *** unread  not read clock-tree-recovery
+record of 1.3 cand b25a4a3  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * clock-tree-recovery
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 The commit 1e7cebe+ means that working tree with later changes not yet
-committed. A figure marked * is the synthesis tool's own estimate with ideal clocks and
+committed. In the tree attempt rows, slacks are the flow's own reports
+after the routed repair, except attempt 1, which stopped at global routing
+and gives the tree stage's hold; cells there are the stage report's
+instances before fill, taps and spare cells included. A figure marked * is the synthesis tool's own estimate with ideal clocks and
 wires by fan-out, before any repair, or an area at synthesis. In the
 sign-off rows, * marks sign-off's own figure (setup at SS and hold at FF on
 its extracted parasitics, cell area without fill and taps), and ** the

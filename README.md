@@ -46,38 +46,36 @@ section 10 of the specification gives it.
 ## Targets and results
 
 The following table gives each target against its figure in release 1.0
-(run C) and release 1.1 (run E of commit ffcf416, whose figures equal
-those of the record run of its layout, `runs/release-1-1.rst`). Timing figures are sign-off's, on
-extracted parasitics with 5% derates and the setup uncertainty, at SS
-(0.63 V, 100 C) for setup and at FF for hold, except where an own report is
-named.
+(run C), release 1.2 (run G) and the release 1.3 candidate (its record
+run, `runs/clock-tree-recovery.rst`). Release 1.1's figures are in
+`runs/release-1-1.rst`. Timing figures are sign-off's, on extracted
+parasitics with 5% derates and the setup uncertainty, at SS (0.63 V,
+100 C) for setup and at FF for hold, except where an own report is named.
 
-| Target | Specification | Release 1.0, run C | Release 1.1, run E | Release 1.2, run G |
+| Target | Specification | Release 1.0, run C | Release 1.2, run G | Release 1.3, record run |
 |---|---|---|---|---|
-| Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +30.1 ps, TNS 0 | setup WNS +30.1 ps, TNS 0 |
-| Fabric clock `hclk` | 2.5 ns | setup WNS +342.9 ps, hold +11.7 ps (own report) | setup WNS +460.2 ps, hold +11.2 ps (own report) | setup WNS +449.8 ps, hold +11.2 ps (own report) |
-| Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +9.3 ps at FF, +17.0 at TT, +26.4 at SS | +9.3 ps at FF, +17.0 at TT, +26.4 at SS |
-| Scan shift | 100 MHz | setup WNS +4.09 ns | setup WNS +4.23 ns | setup WNS +4.23 ns |
-| Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script) | +34.8 ps (own script) | +34.6 ps (own script, at least +30.0 in 1.2) |
-| Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | 2.909, in 21,425 cycles as before | 2.909, in 21,425 cycles |
+| Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +30.1 ps, TNS 0 | setup WNS +36.3 ps, TNS 0 (goal of 1.3: at least +30) |
+| Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +9.3 ps at FF, +17.0 at TT, +26.4 at SS | +5.6 ps at FF, +12.0 at TT, +24.4 at SS (goal: at least +5) |
+| Scan shift | 100 MHz | setup WNS +4.09 ns | setup WNS +4.23 ns | setup WNS +3.96 ns |
+| Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script) | +34.6 ps (own script) | +97.9 ps (own script, at least +45.0 in 1.3) |
+| Clock skew | none in the specification | 32.8 ps at SS (own script) | 51.6 ps at SS (own script) | 35.1 ps over the flip-flops at SS (own script, at most 35 in 1.3: missed, pending) |
+| Hold cells | none in the specification | 1,792 | 5,088 | 2,199 (at most 2,500 in 1.3) |
+| Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | 2.909, in 21,425 cycles | 2.909, in 21,425 cycles |
 | First level latency | within N + 32 cycles | N + 25 | N + 25 | N + 25 |
-| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 164,751 synthesized cells | 132,903 synthesized cells | 132,824 synthesized cells; 218 cells added by the ECO |
-| SLVT share | at most 35% of cells | 6.3% of 182,741 cells | 8.2% of 151,962 cells | 8.2% of 152,180 cells |
-| Starting utilization | 54% on the L core | 54.0% at the floorplan | 48.5% (the outline is release 1.0's) | 48.5% (the outline is release 1.0's) |
-| Outline | fixed at RTL freeze, die area at most 58,664 um2 | 261.144 x 224.640 um, notch 65.016 x 40.230 um | the same, and the same abstract | the same, and the same abstract (LEF equal to 1.1's) |
-| Global route | no overflow before detailed routing | 0 gcells over capacity | 0 gcells over capacity | incremental, on the 417 changed nets |
+| Size | about 50,000 cells (estimate), 130,000 planned in the limits | 164,751 synthesized cells | 132,824 synthesized cells; 218 added by the ECO | 132,824 synthesized cells; 1,764 spare cells |
+| SLVT share | at most 35% of cells | 6.3% of 182,741 cells | 8.2% of 152,180 cells | 7.0% of 150,750 cells |
+| Outline | fixed at RTL freeze, die area at most 58,664 um2 | 261.144 x 224.640 um, notch 65.016 x 40.230 um | the same, and the same abstract | the same, and the same abstract (LEF equal to 1.2's) |
+| Global route | no overflow before detailed routing | 0 gcells over capacity | incremental, on the 417 changed nets | 0 gcells over capacity, and 0 in the routed repair's incremental route |
 | Static IR drop | within 3% per rail | 1.67% on VDD, 2.54% on VSS (estimate) | 1.64% on VDD, 2.50% on VSS (estimate) | 1.64% on VDD, 2.50% on VSS (estimate) |
-| Power (goal of 1.1: at most 75.0 mW) | none in the specification | 88.3 mW on the workload | 63.6 mW on the workload | 63.6 mW on the workload |
-| Clock gating | throughout | 4 gates, 68.7% of registers behind one | 399 gates, 96.1% of registers behind one | 399 gates, 96.1% of registers behind one |
+| Power (goal of 1.3: at most 63.6 mW) | none in the specification | 88.3 mW on the workload | 63.6 mW on the workload | 63.3 mW on the workload |
 | Routing layers | signals M1 to M7, supply M8 and M9 | met | met | met |
 | DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 (gate enables: 181 caught, 13 equivalent) | 26 of 30, 19 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | Coverage | 90% of lines and of branches | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | not yet run at the release bars; record run 28 passed, faults passed when run again |
 
 Power includes 4 mW for each coefficient SRAM and 2 mW for each context
-SRAM, as the specification states. The 1.1 clock, power and size figures
-come from run E (`runs/release-1-1.rst`).
+SRAM, as the specification states.
 
 ## Open items
 
@@ -99,9 +97,12 @@ come from run E (`runs/release-1-1.rst`).
   and the gate-enable mutants, not by a proof: the equivalence checker gave
   no answer on the gated netlist against release 1.0's RTL. Three of the 13
   equivalent gate mutants rest on counting arguments checked in simulation.
-- The gated clock tree took about 3,300 more hold cells than release 1.0,
-  and the context loop's margin fell from +58.3 to +34.8 ps on the release
-  layout (`runs/clock-gating.rst`, sections 4, 6 and 8).
+- Release 1.3: the flip-flops' clock skew at SS is 35.1 ps against its
+  target of 35 ps, after the attempts of `runs/clock-tree-recovery.rst`,
+  section 2 (`signoff/pending`). Hold at FF has 0.6 ps over its goal. The
+  release run has not been made, so release 1.3 is not signed off.
+- The hold-cell figure of release 1.3 rests on the layout tool's hold
+  repair of the ends under the margin alone (`tools/README.rst`).
 - The models carry a setup guard band of 3 ps for the clock port's wire,
   which the model's clock pin does not see. They are written with each gate
   input timed alone, as sign-off times them; with the layout tool's default
