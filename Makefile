@@ -50,7 +50,7 @@ GLOBAL_ROUTE_INPUTS := $(BUILD)/cts.def flow/setup.tcl flow/corners.tcl flow/con
 DETAIL_ROUTE_INPUTS := $(BUILD)/global_route.def flow/setup.tcl flow/corners.tcl flow/config.tcl \
                        flow/detail_route.tcl flow/stage_reports.tcl constraints/func.sdc $(LAYOUT_SETTINGS)
 ECO_INPUTS          := $(BUILD)/detail_route.def flow/setup.tcl flow/corners.tcl flow/config.tcl flow/eco.tcl \
-                       flow/stage_reports.tcl constraints/func.sdc $(LAYOUT_SETTINGS)
+                       flow/late_gates.tcl flow/clock_balance.tcl flow/stage_reports.tcl constraints/func.sdc $(LAYOUT_SETTINGS)
 FINAL_INPUTS        := $(BUILD)/eco.def flow/setup.tcl flow/config.tcl flow/final.tcl $(LAYOUT_SETTINGS)
 GDS_INPUTS          := $(BUILD)/final.def scripts/gds_merge.py
 

@@ -18,6 +18,20 @@ read_sdc $sdc_file
 report_stage eco_before
 
 # ==========================================================================
+# Late clock gates
+# ==========================================================================
+
+# The tree's evening (clock_balance.tcl) judged the gates on placement
+# estimates. On the routed wires a few gated branches still end later than
+# late_gate_window after the earliest flip-flop, whose free-tree registers
+# no step moves. Such a gate takes the same cell in the low threshold,
+# which clocks its registers 6 to 10 ps earlier. The cell's outline and
+# pins are those of the regular-threshold cell, so its wires stay as they
+# are, and the hold repair below sees the new arrivals.
+source $flow_dir/late_gates.tcl
+speed_late_gates $late_gate_window
+
+# ==========================================================================
 # Repair
 # ==========================================================================
 

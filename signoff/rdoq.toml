@@ -197,13 +197,12 @@ command = "make loop-margin"
 says    = "FAIL rdoq-loop-margin"
 needs   = ["build/rdoq/final_loop.txt"]
 
-# The skew check misses its bound of 35 ps by 0.1 ps (signoff/pending), so
-# its fault runs it against 40 ps, which the layout meets and the planted
-# 99 ps does not.
+# The skew check against its bound of 35 ps: the layout meets it and the
+# planted 99 ps does not.
 [[fault]]
 name    = "wide_clock_skew"
 build   = "python3 tests/faults/edit_figure.py build/rdoq/final_figures.txt '^clk +slow' 99.0"
-command = "make clock-skew CLOCK_SKEW_MAX=40.0"
+command = "make clock-skew"
 says    = "FAIL rdoq-clock-skew"
 needs   = ["build/rdoq/final_figures.txt"]
 
