@@ -10,7 +10,7 @@ rdoq,exceptions,21
 rdoq,hold_slack_ns,0.005561
 rdoq,max_delays_ns,13.75
 rdoq,period_ns,1.25
-rdoq,power_mw,63.29
+rdoq,power_mw,63.2916
 rdoq,setup_slack_ns,0.036279
 rdoq,synth_cells,132824
 rdoq,timed_endpoints,185115
