@@ -450,7 +450,8 @@ signoff: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $
 	@rm -f $(BUILD)/own_checks.txt
 	@for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	    echo "$$result $(TOP)-$$check $$(grep -v '^make' $(BUILD)/own_$$check.log | tail -1)" | tee -a $(BUILD)/own_checks.txt; \
+	    echo "$$result $(TOP)-$$check $$(grep -v '^make' $(BUILD)/own_$$check.log | tail -1 \
+	        | sed -E "s/^(PASS|FAIL) $(TOP)-$$check //")" | tee -a $(BUILD)/own_checks.txt; \
 	done
 	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 || status=$$?; \
 	tail -60 $(BUILD)/signoff.log; \

@@ -138,10 +138,10 @@ set clock_balance_band 8
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set hold_margin        5
 set eco_hold_margin    6
-# Latest clock arrival at SS that a gated branch may keep on the routed
-# layout, counted from the earliest flip-flop: the skew target of 35 ps
-# less 5 ps for the wires that the repair reroutes and for sign-off's own
-# extraction (specification, section 15).
+# A gated branch whose latest register arrives at SS more than this after
+# the earliest flip-flop on the routed layout takes the low-threshold gate
+# cell: the skew target of 35 ps less 5 ps for the wires that the repair
+# reroutes and for sign-off's own extraction (specification, section 15).
 set late_gate_window   30
 set delay_cells        HB*xp67_ASAP7_75t_*
 set scan_reorder       1

@@ -22,18 +22,23 @@ proc flip_flop_arrivals {} {
     return $times
 }
 
-proc latest_register {registers} {
+proc register_window {registers} {
+    set least 1e9
     set most 0.0
     foreach register $registers {
-        set most [expr {max($most, [slow_arrival [get_pins [$register getName]/CLK]])}]
+        set time [slow_arrival [get_pins [$register getName]/CLK]]
+        set least [expr {min($least, $time)}]
+        set most [expr {max($most, $time)}]
     }
-    return $most
+    return [list $least $most]
 }
 
 # Clock gates whose latest register arrives more than WINDOW ps after the
 # earliest flip-flop at SS take the same gate cell in the low threshold.
-# Only a swap that keeps outline and pins is made, so no wire moves; a
-# late gate without such a cell is printed and left.
+# Only a swap that keeps outline and pins is made, so no wire moves. A swap
+# that would clock any flip-flop ahead of the earliest one is undone, since
+# it would widen the skew at the other end; nested gates' registers move
+# with their parent, so every flip-flop is timed again.
 proc speed_late_gates {window} {
     set before [flip_flop_arrivals]
     set least [tcl::mathfunc::min {*}$before]
@@ -48,27 +53,44 @@ proc speed_late_gates {window} {
         if {![llength $registers]} {
             continue
         }
-        set most [latest_register $registers]
-        if {$most <= $limit} {
+        lassign [register_window $registers] first last
+        if {$last <= $limit} {
             continue
         }
-        set fast "NULL"
-        if {[regsub {_R$} [$master getName] _L name]} {
-            set fast [[ord::get_db] findMaster $name]
+        if {![string match *_R [$master getName]]} {
+            puts [format "late gates: %s (%s) ends at %.1f ps and is not of the regular threshold" \
+                [$inst getName] [$master getName] $last]
+            continue
         }
+        set fast [[ord::get_db] findMaster [regsub {_R$} [$master getName] _L]]
         if {$fast eq "NULL" || [$fast getWidth] != [$master getWidth] || [$fast getHeight] != [$master getHeight]} {
             puts [format "late gates: %s (%s) ends at %.1f ps and has no low-threshold twin" [$inst getName] \
-                [$master getName] $most]
+                [$master getName] $last]
             continue
         }
         $inst swapMaster $fast
-        puts [format "late gates: %s %s to %s, latest register %.1f to %.1f ps" [$inst getName] [$master getName] \
-            [$fast getName] $most [latest_register $registers]]
+        lassign [register_window $registers] moved_first moved_last
+        set earliest [tcl::mathfunc::min {*}[flip_flop_arrivals]]
+        if {$earliest < $least} {
+            $inst swapMaster $master
+            puts [format "late gates: %s left as %s, a flip-flop behind it would arrive at %.1f ps" \
+                [$inst getName] [$master getName] $earliest]
+            continue
+        }
+        puts [format "late gates: %s %s to %s, registers %.1f to %.1f ps, then %.1f to %.1f ps" [$inst getName] \
+            [$master getName] [$fast getName] $first $last $moved_first $moved_last]
         incr swapped
     }
+
+    # The free tree's registers stay where they are, so the window can be
+    # missed after the step. That is printed, and the skew check judges it.
     set after [flip_flop_arrivals]
+    set most [tcl::mathfunc::max {*}$after]
     puts [format "late gates: %d gates in the low threshold; flip-flops at SS %.1f to %.1f ps before (%.1f),\
-        %.1f to %.1f after (%.1f); window ends at %.1f ps" $swapped $least [tcl::mathfunc::max {*}$before] \
-        [expr {[tcl::mathfunc::max {*}$before] - $least}] [tcl::mathfunc::min {*}$after] \
-        [tcl::mathfunc::max {*}$after] [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}] $limit]
+        %.1f to %.1f after (%.1f); window ends at %.1f ps%s" $swapped $least [tcl::mathfunc::max {*}$before] \
+        [expr {[tcl::mathfunc::max {*}$before] - $least}] [tcl::mathfunc::min {*}$after] $most \
+        [expr {$most - [tcl::mathfunc::min {*}$after]}] $limit \
+        [expr {$most > $limit ? [format ", missed by %.1f ps" [expr {$most - $limit}]] : ""}]]
+    puts [format "late gates: worst hold at FF %.1f ps and setup at SS %.1f ps before the repair" \
+        [worst_slack -min -scene fast] [worst_slack -max -scene slow]]
 }
