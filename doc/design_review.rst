@@ -445,3 +445,43 @@ through the checks. The following table gives the findings.
      - Sums in sections 15.1 and 15.6 did not add up: the loop's loss, the SRAM row and the hold cells of other register inputs.
      - Corrected from the record, with the capture registers' setup times (8.1 ps) named as the rest of the loop's loss.
      - the record of the clock tree recovery, section 1
+
+9 Reading of the late-gate step
+===============================
+
+The routed repair of release 1.3 swaps clock gates whose registers end
+late to the LVT cell of the same outline (specification, section 15.2).
+One fresh reading took that paragraph with sections 15 and 16, the routed
+repair's scripts and the reports of the layout before the step, and read
+the gate cells' tables at each corner. Nothing was run on a layout for it.
+The following table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R7-9
+     - serious
+     - The step took the skew row out of the pending list on the flow's own figure alone. Section 15.8 and the record still gave the sign-off figures of the layout without the step, and the 1,557 registers that now launch earlier (2.5 to 6 ps at FF and TT by the tables) had not been timed by sign-off, with hold at FF 0.6 ps over its goal.
+     - A whole sign-off run with ``--record`` on the layout with the step renewed ``runs/signoff.csv``, section 15.8 and the record, and ``make check-views`` ran on it.
+     - the record run of the clock tree recovery, section 3
+   * - R7-10
+     - minor
+     - The 30 ps window cannot be met: the free tree's registers alone spread over 31.3 ps at SS, and after the step the latest flip-flop (364.4 ps) is one of them. The margin to the target is 3.6 ps, not 5, and the step printed nothing when the window was missed.
+     - Section 15.2 states the free tree's spread as the floor and the margin of 3.6 ps. The step prints by how much the window is missed, and the skew check judges the result.
+     - ``make clock-skew``; the routed repair's log
+   * - R7-11
+     - minor
+     - The step neither checked that a swap kept the earliest flip-flop in place nor undid one. A lane's main gate spreads 17 to 23 ps over its own registers and carries nested gates, so swapping it could clock registers ahead of the free tree and widen the skew at the low end. A gate already in LVT was reported as having no twin.
+     - A swap that would clock any flip-flop ahead of the earliest one is undone, with every flip-flop timed again so that nested gates' registers count. A gate that is not of RVT is reported as such. With a window of 20 ps on the routed layout, four swaps were undone, among them the main gates of lanes 0 and 1, which would have clocked flip-flops at 325.4 and 326.2 ps.
+     - the routed repair's log; the run with a 20 ps window in the record, section 2
+   * - R7-12
+     - minor
+     - The swap changes the threshold implant, a base layer. A later change that reused the routed repair would swap any gate that it made late, and a metal-only change cannot win skew back this way.
+     - Section 16.5 asks a metal-only change to leave the step out and keep within the 3.6 ps left to the target. Sign-off's frozen check against the released layout, as release 1.2's change used it, counts a cell whose master changed.
+     - sign-off's frozen check of a later change

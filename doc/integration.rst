@@ -398,8 +398,8 @@ and release 1.3, from the flow's own path reports of each routed layout.
 Item                            Release 1.2             Release 1.3
 =============================== ======================= =======================
 Abstract, pins and outline      as in sections 1 and 2  unchanged (same LEF)
-``clk`` insertion, SS and FF    356.5 and 207.6 ps      350.8 and 202.4 ps
-``clk`` flip-flop skew at SS    51.6 ps                 35.1 ps
+``clk`` insertion, SS and FF    356.5 and 207.6 ps      350.4 and 202.2 ps
+``clk`` flip-flop skew at SS    51.6 ps                 31.4 ps
 ``hclk`` insertion, SS and FF   115.6 and 66.8 ps       131.9 and 78.6 ps
 SRAM clock pins at SS           359 to 364 ps           299 to 335 ps, clocked
                                                         early on purpose
@@ -408,6 +408,8 @@ Scan chains                     187 to 774 flip-flops   47 ``clk`` chains of
                                                         191 ``hclk`` flip-flops
 Spare cells                     none                    1,764 in 126 groups,
                                                         ``views/rdoq_spares.txt``
+Clock gate cells                all RVT                 17 of 399 in LVT, of
+                                                        the same outline
 =============================== ======================= =======================
 
 The timing models are written again for every corner, so a chip that

@@ -1007,13 +1007,42 @@ the latest of the tree.
 
 After the tree is built, the gates are evened towards the mean arrival at
 SS of all gated registers, measured on eight registers of each gate. A gate
-more than 5 ps later than that mean takes the next size of gate cell (all
+more than 8 ps later than that mean takes the next size of gate cell (all
 gates are ``ICGx1`` of RVT from synthesis) for as long as each step brings
 its registers nearer the mean. A gate still outside the band may move a
 level, up the tree when late and behind a ``BUFx2`` when early, but only
 if its registers then lie within the band, because a level is worth 15 to
 70 ps: moving gates a level without that bound made the gates' means
 spread from 42 to 55 ps.
+
+The evening works on placement estimates, and on the routed wires a few
+gated branches end later than it measured. The routed repair therefore
+measures the flip-flops' arrival at SS on extracted parasitics once more.
+A clock gate whose latest register arrives more than 30 ps after the
+earliest flip-flop takes the same gate cell in LVT. Its outline and pins
+equal those of the RVT cell, so no wire moves, and its registers arrive 6
+to 10 ps earlier at SS and 3.5 to 6 ps earlier at FF. The earliest
+flip-flops are registers of the free tree, which no step of the evening
+moves, so the window counts from them. Its 30 ps are the target of 35 ps
+less 5 ps: the repair after the step routes some hundred nets again, and
+sign-off's own extraction read the skew 0.6 ps wider than the flow on the
+first candidate. A swap that would clock any flip-flop, nested gates'
+registers included, ahead of the earliest one is undone. The step comes
+before the routed hold repair, which then sees the new arrivals.
+
+The window selects gates and is not met by itself. The free tree's own
+registers spread over 31.4 ps at SS (333.0 to 364.4 ps on the release
+candidate),
+so that is the floor of the skew that gate steps can reach, and the step
+prints by how much the window is missed. The skew check at 35 ps judges
+the result. With the step the candidate's skew is 31.4 ps, which leaves
+3.6 ps to the target, about one spare flip-flop hung on a leaf
+(section 16.5).
+
+The swap changes the threshold implant, a base layer, so the step belongs
+to the layout of a release. A metal-only change must leave it out of its
+own stages, and sign-off's frozen check against the released layout then
+counts any cell whose master changed.
 
 The skew is the spread of the flip-flops' arrival at SS, midway between
 early and late, over extracted parasitics. The SRAMs are left out of it,
@@ -1107,12 +1136,13 @@ signal layers and stop on any.
 ------------------------
 
 The following table gives the targets of release 1.3 with the figures of
-the candidate layout. Setup, hold and power are sign-off's, from the
-record run. The loop, skew and hold cells come from the flow's final
+the release candidate's layout. Setup, hold and power are sign-off's, from
+the record run. The loop, skew and hold cells come from the flow's final
 reports on extracted parasitics. Sign-off read setup 7.2 ps better than the
 flow's routed report (+36.3 against +29.1 ps) and hold 0.6 ps worse (+5.6
-against +6.2 ps). Release 1.2's power was 63.62 mW, so the goal of at most
-63.6 mW asked release 1.3 to save at least 0.03 mW.
+against +6.2 ps), and its own clock skew figure is 30.6 ps. Release 1.2's
+power was 63.62 mW, so the goal of at most 63.6 mW asked release 1.3 to
+save at least 0.03 mW.
 
 =============================== ================= ================= ================
 Figure                          Target            Release 1.2       Release 1.3
@@ -1122,12 +1152,12 @@ Hold slack at FF                at least +5 ps    +9.3 ps           +5.6 ps
 Power on the workload           at most 63.6 mW   63.62 mW          63.29 mW
 Bench cycles of the workload    exactly 21,425    21,425            21,425
 Context loop at SS              at least +45 ps   +34.6 ps          +97.9 ps
-Flip-flop clock skew at SS      at most 35 ps     51.6 ps           35.1 ps
+Flip-flop clock skew at SS      at most 35 ps     51.6 ps           31.4 ps
 Hold cells                      at most 2,500     5,088             2,199
 =============================== ================= ================= ================
 
-The skew misses its target by 0.1 ps and stands in the pending list with
-its cause and attempts.
+Without the late-gate step of section 15.2 the skew was 35.1 ps, and every
+other figure of the table was the same.
 
 16 Spare cells
 ==============
@@ -1315,6 +1345,9 @@ database.
   buffers or inverter pairs, since no new cell can be placed.
 - Set do-not-touch again on what stays unused, route only the changed
   nets, extract and sign off the layout.
+- Leave out the routed repair's swap of late clock gates (section 15.2),
+  which changes a base layer, and keep the skew within the 3.6 ps that
+  release 1.3 leaves to its target.
 
 The list holds only its header comment (``#``) until a change uses a
 spare. The layout checks and the scan simulation read it, or the file that

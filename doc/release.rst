@@ -190,7 +190,8 @@ Scan                            chains stitched by clock gate, 47 ``clk`` chains
                                 773 flip-flops and the ``hclk`` chain of 191
 Clock tree                      gates at the centre of their registers, SRAMs on buffers of
                                 their own that lead their launch registers, late gates sized
-                                up, every stage timing gate inputs alone
+                                up, every stage timing gate inputs alone; on the routed
+                                layout, 17 late gates in the LVT cell of their outline
 Hold repair                     the routed repair pads only the ends under its 6 ps margin
 Context loop                    a setup reserve of 50 ps on its registers while repair runs
 Abstract                        unchanged, the same LEF file
@@ -201,8 +202,8 @@ Own checks                      the loop at least +45 ps, the flip-flop skew at 
                                 release 1.1 and the layout checks of the spare cells
 =============================== ============================================================
 
-The candidate's record run (``runs/clock-tree-recovery.rst``, section 3)
-passed every goal and 28 checks; its faults check failed on a full disk
-and passed 9 of 9 when run again. All own checks passed but the skew,
-35.1 ps against 35 ps, which stands in ``signoff/pending``. Release 1.3
-has no release run yet, so it is not signed off.
+The release candidate's record run (``runs/clock-tree-recovery.rst``,
+section 3.2) gave SIGNOFF PASS with 29 checks passed, every goal met and
+all eleven own checks passing, among them the flip-flop skew of 31.4 ps
+against at most 35 ps. Release 1.3 has no release run yet, so it is not
+signed off.

@@ -228,7 +228,10 @@ Attempt Change                                      Hold cells            Skew (
 10      as 9, band of the evening 5 ps, not 8       2,009 / 2,214 / 2,224 36.5      +19.2    +92.7
 11      as 9, SRAM buffers hung after the evening,  1,919 / 2,109 / 2,116 42.2      +17.7    +114.6
         against the earliest launch register
-12      as 9 (the candidate)                        see section 3
+12      as 9 (the first candidate)                  see section 3
+13      as 12, late gates on the routed layout take 1,986 / 2,193 / 2,199 31.4      +29.1    +97.9
+        the LVT cell of their outline (the release
+        candidate)
 ======= =========================================== ===================== ========= ======== ========
 
 The spare cells moved the placement, and the skew of attempt 7 rose to
@@ -250,10 +253,51 @@ went up to four levels above the leaf, onto nets that feed large parts of
 the tree, and the skew rose to 42.2 ps with setup at +17.7 ps. The
 candidate keeps the order of attempt 8.
 
-3 Candidate and record run
-==========================
+The first candidate's latest flip-flops sat behind a gate that the
+evening had judged on placement estimates, and on the routed wires 17
+gates still ended more than 30 ps after the earliest flip-flop. Attempt 13
+swaps those gates, in the routed repair and before its hold repair, to the
+LVT cell of the same outline and pins, so that no wire moves. The routed
+repair printed::
 
-The candidate is the flow of attempt 8 as committed (``flow/`` at commit
+    late gates: lane\[2\].core.u_core.u_fill.g_last_context_axis\[1\].g_last_context_gate\[2\].u_last_context_gate.icg
+        ICGx2_ASAP7_75t_R to ICGx2_ASAP7_75t_L, registers 367.1 to 368.1 ps, then 361.0 to 362.1 ps
+    late gates: 17 gates in the low threshold; flip-flops at SS 333.0 to 368.1 ps before (35.1),
+        333.0 to 364.4 after (31.4); window ends at 363.0 ps, missed by 1.4 ps
+    late gates: worst hold at FF 2.0 ps and setup at SS 29.1 ps before the repair
+
+The swapped gates clock 1,557 registers, which moved 6.0 to 9.6 ps at SS.
+The latest flip-flop is then a free-tree register (``dispatch.units_open``
+on leaf buffer ``clkbuf_leaf_83_clk``, 364.4 ps), and the free tree's own
+spread of 31.3 ps is the floor of what gate steps can reach. Hold at FF
+before the routed repair, the hold cells, setup and the loop came out as
+in attempt 12, and the flip-flop skew at FF moved from 28.3 to 28.4 ps.
+
+The step was then given a guard against swaps that clock any flip-flop
+ahead of the earliest one (finding R7-11). On the same routed layout with
+the window narrowed to 20 ps, it swapped 251 gates and undid four, among
+them the main gates of lanes 0 and 1::
+
+    late gates: ctx_load.store_gate.icg left as ICGx1_ASAP7_75t_R, a flip-flop behind it would arrive at 330.2 ps
+    late gates: dispatch.g_slot_gate\[2\].u_slot_gate.icg left as ICGx1_ASAP7_75t_R, a flip-flop behind it would arrive at 331.5 ps
+    late gates: lane\[0\].core.u_gate.icg left as ICGx1_ASAP7_75t_R, a flip-flop behind it would arrive at 325.4 ps
+    late gates: lane\[1\].core.u_gate.icg left as ICGx1_ASAP7_75t_R, a flip-flop behind it would arrive at 326.2 ps
+    late gates: 251 gates in the low threshold; flip-flops at SS 333.0 to 368.1 ps before (35.1),
+        333.1 to 365.1 after (32.0); window ends at 353.0 ps, missed by 12.1 ps
+
+The narrower window gave a wider skew than 30 ps did (32.0 against
+31.4 ps) for 234 more swaps, so the window stays at 30 ps.
+
+With the window of 30 ps the guarded step gives a routed repair DEF equal
+byte for byte to attempt 13's.
+
+3 Candidates and record runs
+============================
+
+3.1 First candidate
+-------------------
+
+The first candidate is the flow of attempt 8 as committed (``flow/`` at commit
 b25a4a3), rebuilt from synthesis in the project's build folder. Its own
 checks and a whole sign-off run with ``--record`` (``make signoff THREADS=8
 SIGNOFF_JOBS=4``) ran on it and renewed ``runs/signoff.csv``. The rows of
@@ -290,59 +334,122 @@ gatesim and mutants. The faults failed because the disk filled while eight
 copies of the project were made, each with the build folder. Old build
 folders were removed (89 GB free) and ``--only faults`` ran again: 8 of 9
 faults were caught, and ``wide_clock_skew`` was reported as failing without
-its fault, since the skew check itself misses by 0.1 ps. That fault now
-runs the check against a bound of 40 ps, which the layout meets and the
-planted 99 ps does not; its result is in section 6.
+its fault, since the skew check itself misses by 0.1 ps. That fault then
+ran the check against a bound of 40 ps, which the layout met and the
+planted 99 ps did not; its result is in section 3.3. With the release
+candidate's 31.4 ps the fault runs the check at its bound of 35 ps again.
 
 The spare cells needed no entry of sign-off: structure, equiv, rtl, lvs
 and placement pass with them. ``make check-views`` passes on the
 candidate at every corner (``build/rdoq/views_check``), and the abstract is the same file as release
 1.2's (sha256 adae0eac...).
 
+3.2 Release candidate
+---------------------
+
+The release candidate is attempt 13, the flow of commit c8ac79a, built in
+a copy of the first candidate's build folder. Every stage from the
+floorplan ran again, since the flow's settings file changed, and each
+stage up to detailed routing gave a DEF equal byte for byte to the first
+candidate's. A whole sign-off run with ``--record`` (``make
+signoff THREADS=8 SIGNOFF_JOBS=4``) ran on it and renewed
+``runs/signoff.csv``, in which only the power figure moved (63.29 to
+63.2916 mW). The own checks printed::
+
+    PASS rdoq-loop-slack context loop: 84 registers, worst setup slack 97.9 ps
+    PASS rdoq-layout-checks 14 passed, 0 failed
+    PASS rdoq-scan-shift-final scan_shift 104 s
+    PASS rdoq-xcheck XCHECK PASS
+    PASS rdoq-held-checks held-checks: 12 runs
+    PASS rdoq-equivalence-final equivalence_final 48 s
+    PASS rdoq-lockstep LOCKSTEP PASS
+    PASS rdoq-gate-mutants GATE MUTANTS PASS
+    PASS rdoq-loop-margin context loop 97.9 ps at SS, at least 45.0
+    PASS rdoq-clock-skew flip-flop clock skew 31.4 ps at SS, at most 35.0
+    PASS rdoq-hold-cells 2199 hold cells, at most 2500
+
+and sign-off ended with::
+
+    PASS  slack        36 of 36 items passed, 2801 s
+    PASS  drc          3 of 3 items passed, 4239 s
+    PASS  routing      6 of 6 items passed, 5835 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 148 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rdoq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    own checks: 11 passed, 0 failed and listed as pending
+
+Sign-off's own clock skew figure fell from 35.7 to 30.6 ps. Setup at SS
+(+36.3 ps), hold at FF (+5.6 ps) and TT (+12.0 ps), power, IR drop, DRC
+and the mutants are those of the first candidate. Hold at SS fell from
++24.4 to +19.3 ps, because the 1,557 registers behind the swapped gates
+now launch earlier. ``make check-views`` passes on the layout at every
+corner, and ``make views`` found the abstract equal to release 1.2's. The
+layout pictures drawn from it equal those of the first candidate pixel
+for pixel, since no cell or wire moved.
+
+Commit 9cd4e86 then gave the step its guard (section 2). With it the
+routed repair's DEF is the same file as the release candidate's.
+
+3.3 Faults of the first candidate
+---------------------------------
+
+The rerun of the first candidate's faults after the disk was freed gave::
+
+    PASS  faults       9 of 9 items passed, 158 s
+            note: 3 faults are planted only at a release
+
 4 Before and after
 ==================
 
-The following table compares release 1.2 (release run G) with the
-release 1.3 candidate (the record run). Timing, power, IR drop and DRC are
-sign-off's; the loop, skew, insertion and hold cells come from the flow's
-final reports and the clock diagnosis.
+The following table compares release 1.2 (release run G) with the first
+candidate (attempt 12) and the release candidate (attempt 13), each from
+its record run. Timing, power, IR drop and DRC are sign-off's. The loop,
+skew, insertion and hold cells come from the flow's final reports and the
+clock diagnosis.
 
-================================= ======================= =======================
-Figure                            Release 1.2             Release 1.3 candidate
-================================= ======================= =======================
-Setup WNS at SS, TNS              +30.1 ps, 0             +36.3 ps, 0
-Hold at FF, TT, SS                +9.3, +17.0, +26.4 ps   +5.6, +12.0, +24.4 ps
-Context loop at SS                +34.6 ps                +97.9 ps
-Flip-flop skew at SS (own)        51.6 ps                 35.1 ps
-Clock skew (sign-off's figure)    53.0 ps                 35.7 ps
-clk insertion at SS, mean         356.5 ps                350.8 ps
-Hold cells                        5,088                   2,199
-- on SRAM write data              599                     135
-- on SRAM address and control     13                      0
-- on scan inputs                  1,631                   182
-- on other register inputs        2,647                   1,697
-- inside paths                    198                     185
-Clock power                       7.27 mW                 7.16 mW
-Total power on the workload       63.62 mW                63.29 mW
-IR drop, VDD and VSS              1.64%, 2.50%            1.64%, 2.50%
-Placed cells                      152,180                 150,750
-Spare cells                       none                    1,764 in 126 groups
-DRC, sign-off                     0                       0
-Router markers at the notch pins  420                     420
-Mutants caught                    26 of 30, 19 of 20      26 of 30, 19 of 20
-================================= ======================= =======================
+================================= ===================== ===================== =====================
+Figure                            Release 1.2           First candidate       Release candidate
+================================= ===================== ===================== =====================
+Setup WNS at SS, TNS              +30.1 ps, 0           +36.3 ps, 0           +36.3 ps, 0
+Hold at FF, TT, SS                +9.3, +17.0, +26.4 ps +5.6, +12.0, +24.4 ps +5.6, +12.0, +19.3 ps
+Context loop at SS                +34.6 ps              +97.9 ps              +97.9 ps
+Flip-flop skew at SS (own)        51.6 ps               35.1 ps               31.4 ps
+Flip-flop skew at FF (own)        not read              28.3 ps               28.4 ps
+Clock skew (sign-off's figure)    53.0 ps               35.7 ps               30.6 ps
+clk insertion at SS, mean         356.5 ps              350.8 ps              350.4 ps
+Spread of the gates' means at SS  37.9 ps               31.1 ps               25.8 ps
+Hold cells                        5,088                 2,199                 2,199
+- on SRAM write data              599                   135                   135
+- on SRAM address and control     13                    0                     0
+- on scan inputs                  1,631                 182                   182
+- on other register inputs        2,647                 1,697                 1,697
+- inside paths                    198                   185                   185
+Clock power                       7.27 mW               7.16 mW               7.16 mW
+Total power on the workload       63.62 mW              63.29 mW              63.29 mW
+IR drop, VDD and VSS              1.64%, 2.50%          1.64%, 2.50%          1.64%, 2.50%
+Placed cells                      152,180               150,750               150,750
+Gate cells in LVT                 none                  none                  17 of 399
+Spare cells                       none                  1,764 in 126 groups   1,764 in 126 groups
+DRC, sign-off                     0                     0                     0
+Router markers at the notch pins  420                   420                   420
+Mutants caught                    26 of 30, 19 of 20    26 of 30, 19 of 20    26 of 30, 19 of 20
+================================= ===================== ===================== =====================
 
 Hold at FF is +5.6 ps against the flow's +6.2 ps, 0.6 ps less than the
 flow read and 0.6 ps above the goal. The setup WNS is 7.2 ps better than
 the flow's +29.1 ps, as release 1.2's was 9.3 ps better. The SRAM
 write-data pins that still take cells are those whose own launch register
-is early against the mean that the lead is set from (finding R7-3).
+is early against the mean that the lead is set from (finding R7-3). The
+release candidate's skew is set by the free tree, whose own registers
+spread over 31.4 ps (333.0 to 364.4 ps), so the gated branches now all end
+inside the free tree's window.
 
 5 Review
 ========
 
 A fresh reading of the specification's sections 15 and 16 found R7-1 to
-R7-8 (``doc/design_review.rst``, section 8). Two were serious: the setup
+R7-8 (the design review, section 8). Two were serious: the setup
 goal had no step that worked towards it, and a later change that used a
 spare flip-flop could not pass the layout checks and the scan simulation
 without editing them. The first is answered by the record run's +36.3 ps.
@@ -350,27 +457,24 @@ The second is fixed by the list ``flow/spare_used.txt``, which the checks
 read. Finding R7-3's proposal, the SRAM buffers hung after the evening and
 against the earliest launch register, was tried as attempt 11 and not kept.
 
+A second fresh reading took the late-gate step of attempt 13 and found
+R7-9 to R7-12 (the design review, section 9). The serious one,
+R7-9, was that the step had emptied the pending list on the flow's own
+figure alone: the record run of section 3.2 answers it. The step gained
+its guard from R7-11, and section 16.5 of the specification keeps the
+step out of a later metal-only change (R7-12).
+
 6 Open and not checked
 ======================
 
-- The flip-flop skew at SS is 35.1 ps against at most 35 ps. It stands in
-  ``signoff/pending`` with the attempts of section 2.
-- The evening of the gates works on late gates alone, because every gate
-  starts as the smallest cell (finding R7-2).
+- The evening of the gates and the late-gate step both work on late gates
+  alone, because every gate starts as the smallest RVT cell (finding
+  R7-2). The skew floor is the free tree's own spread of 31.4 ps, which no
+  step moves.
+- The skew has 3.6 ps left to its target, about what one spare flip-flop
+  hung on a leaf takes (finding R7-12).
 - The hold-cell figure rests on the layout tool's repair of the ends under
   the margin (finding R7-6).
 - Hold at FF has 0.6 ps over the goal.
-- The release run of release 1.3 has not been made. The rerun of the faults
-  after the disk was freed is given here:
-
-  ::
-
-      PASS  faults       9 of 9 items passed, 158 s
-              note: 3 faults are planted only at a release
-
-  So every check of sign-off has passed on the candidate in one of the two
-  runs, and with the skew in the pending list a whole run would end
-  SIGNOFF OPEN at best. The release run, from a clean checkout with
-  ``RELEASE=1``, is the next step.
 - The SRAMs have typical views only, so the SRAM paths, the power and the
   IR drop are estimates. DRC ran on 125 of 621 windows.

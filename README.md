@@ -21,10 +21,11 @@ groups of spare cells for later metal-only changes (specification,
 sections 15 and 16). It is a drop-in for release 1.2: the same RTL, the same
 function at every port in every cycle, and an abstract equal to release
 1.2's byte for byte. Against release 1.2 it needs 2,199 hold cells instead
-of 5,088, and the context loop has +97.9 ps instead of +34.6 ps. Its
-flip-flops' clock skew at SS is 35.1 ps against a target of 35 ps, which
-stands in `signoff/pending` (`runs/clock-tree-recovery.rst`). Release 1.3
-is not signed off yet: its release run has not been made.
+of 5,088, the context loop has +97.9 ps instead of +34.6 ps, and the
+flip-flops' clock skew at SS is 31.4 ps instead of 51.6 ps
+(`runs/clock-tree-recovery.rst`). Its record run gave SIGNOFF PASS with all
+eleven own checks passing. Release 1.3 is not signed off until its release
+run has been made.
 
 Release 1.2 (commit 8a7c03c) added a software clear of the status counters
 (`CTRL.CLEAR`) and a revision field in `ID` (specification, section 14) as
@@ -55,10 +56,10 @@ parasitics with 5% derates and the setup uncertainty, at SS (0.63 V,
 | Target | Specification | Release 1.0, run C | Release 1.2, run G | Release 1.3, record run |
 |---|---|---|---|---|
 | Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +30.1 ps, TNS 0 | setup WNS +36.3 ps, TNS 0 (goal of 1.3: at least +30) |
-| Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +9.3 ps at FF, +17.0 at TT, +26.4 at SS | +5.6 ps at FF, +12.0 at TT, +24.4 at SS (goal: at least +5) |
+| Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +9.3 ps at FF, +17.0 at TT, +26.4 at SS | +5.6 ps at FF, +12.0 at TT, +19.3 at SS (goal: at least +5) |
 | Scan shift | 100 MHz | setup WNS +4.09 ns | setup WNS +4.23 ns | setup WNS +3.96 ns |
 | Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script) | +34.6 ps (own script) | +97.9 ps (own script, at least +45.0 in 1.3) |
-| Clock skew | none in the specification | 32.8 ps at SS (own script) | 51.6 ps at SS (own script) | 35.1 ps over the flip-flops at SS (own script, at most 35 in 1.3: missed, pending) |
+| Clock skew | none in the specification | 32.8 ps at SS (own script) | 51.6 ps at SS (own script) | 31.4 ps over the flip-flops at SS (own script, at most 35 in 1.3); sign-off's figure 30.6 ps |
 | Hold cells | none in the specification | 1,792 | 5,088 | 2,199 (at most 2,500 in 1.3) |
 | Sustained throughput | at least 2.8 coefficients per cycle | 2.909 | 2.909, in 21,425 cycles | 2.909, in 21,425 cycles |
 | First level latency | within N + 32 cycles | N + 25 | N + 25 | N + 25 |
@@ -72,7 +73,7 @@ parasitics with 5% derates and the setup uncertainty, at SS (0.63 V,
 | DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | Coverage | 90% of lines and of branches | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | not yet run at the release bars; record run 28 passed, faults passed when run again |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | record run: SIGNOFF PASS, 29 passed; release run not yet made |
 
 Power includes 4 mW for each coefficient SRAM and 2 mW for each context
 SRAM, as the specification states.
@@ -97,10 +98,10 @@ SRAM, as the specification states.
   and the gate-enable mutants, not by a proof: the equivalence checker gave
   no answer on the gated netlist against release 1.0's RTL. Three of the 13
   equivalent gate mutants rest on counting arguments checked in simulation.
-- Release 1.3: the flip-flops' clock skew at SS is 35.1 ps against its
-  target of 35 ps, after the attempts of `runs/clock-tree-recovery.rst`,
-  section 2 (`signoff/pending`). Hold at FF has 0.6 ps over its goal. The
-  release run has not been made, so release 1.3 is not signed off.
+- Release 1.3: hold at FF has 0.6 ps over its goal, and the flip-flops'
+  clock skew 3.6 ps under its target. The skew's floor is the free tree's
+  own spread of 31.4 ps, which no step of the flow moves. The release run
+  has not been made, so release 1.3 is not signed off.
 - The hold-cell figure of release 1.3 rests on the layout tool's hold
   repair of the ends under the margin alone (`tools/README.rst`).
 - The models carry a setup guard band of 3 ps for the clock port's wire,
