@@ -202,8 +202,10 @@ Own checks                      the loop at least +45 ps, the flip-flop skew at 
                                 release 1.1 and the layout checks of the spare cells
 =============================== ============================================================
 
-The release candidate's record run (``runs/clock-tree-recovery.rst``,
-section 3.2) gave SIGNOFF PASS with 29 checks passed, every goal met and
-all eleven own checks passing, among them the flip-flop skew of 31.4 ps
-against at most 35 ps. Release 1.3 has no release run yet, so it is not
-signed off.
+Release 1.3 is commit 9cd4e86. Release run H, ``make signoff RELEASE=1``
+in a clean clone of that commit, gave SIGNOFF PASS at the release bars:
+30 checks passed, frozen, antenna, rebuilt and levels were not applicable,
+every goal was met and all eleven own checks passed, among them the
+flip-flop skew of 31.4 ps against at most 35 ps (the record of the clock
+tree recovery, section 6). Its figures equal those of the record run,
+which renewed ``runs/signoff.csv``.

@@ -55,6 +55,7 @@ tree attempt 11    3067052+ routed, ECO    +17.7    0        +6.2 (FF) 0 gcells 
 record of 1.3 cand b25a4a3  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * clock-tree-recovery
 tree attempt 13    c8ac79a  routed, ECO    +29.1    0        +6.2 (FF) 0 gcells  420 *** 156,769 not read clock-tree-recovery
 record of 1.3 rel  c8ac79a  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * clock-tree-recovery
+release H          9cd4e86  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * clock-tree-recovery
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 The commit 1e7cebe+ means that working tree with later changes not yet

@@ -464,7 +464,79 @@ figure alone: the record run of section 3.2 answers it. The step gained
 its guard from R7-11, and section 16.5 of the specification keeps the
 step out of a later metal-only change (R7-12).
 
-6 Open and not checked
+6 Release run H
+===============
+
+Release 1.3 is commit 9cd4e86. Release run H was ``make signoff RELEASE=1
+THREADS=8 SIGNOFF_JOBS=4`` in a fresh clone of that commit beside the
+lock, with an empty build folder, and took 2 hours 1 minute. The layout
+was rebuilt from the committed files: its final DEF has the SHA-256 of the
+record run's (bf69e629...), the routed repair swapped the same 17 gates,
+and ``make views`` found the abstract equal to release 1.2's (adae0eac...).
+All eleven own checks passed::
+
+    PASS rdoq-loop-slack context loop: 84 registers, worst setup slack 97.9 ps
+    PASS rdoq-layout-checks 14 passed, 0 failed
+    PASS rdoq-scan-shift-final scan_shift 105 s
+    PASS rdoq-xcheck XCHECK PASS
+    PASS rdoq-held-checks held-checks: 12 runs
+    PASS rdoq-equivalence-final equivalence_final 52 s
+    PASS rdoq-lockstep LOCKSTEP PASS
+    PASS rdoq-gate-mutants GATE MUTANTS PASS
+    PASS rdoq-loop-margin context loop 97.9 ps at SS, at least 45.0
+    PASS rdoq-clock-skew flip-flop clock skew 31.4 ps at SS, at most 35.0
+    PASS rdoq-hold-cells 2199 hold cells, at most 2500
+
+The sign-off command gave SIGNOFF PASS at the release bars, with its lock
+check run against the locked limits and testbench. Its verdict lines
+are::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  size         2 of 2 items passed, 49 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 105 s
+    PASS  design       14 of 14 items passed, 123 s
+    PASS  bench        16 of 16 items passed, 374 s
+    PASS  equiv        6 of 6 items passed, 374 s
+    PASS  grid         7 of 7 items passed, 540 s
+    PASS  lvs          7 of 7 items passed, 756 s
+    PASS  coverage     3 of 3 items passed, 1634 s
+    PASS  crossings    10 of 10 items passed, 1862 s
+    PASS  placement    4 of 4 items passed, 2372 s
+    PASS  rtl          7 of 7 items passed, 2514 s
+    PASS  macros       11 of 11 items passed, 2868 s
+    PASS  gatesim      24 of 24 items passed, 2929 s
+    PASS  power        4 of 4 items passed, 3034 s
+    PASS  ir           2 of 2 items passed, 3322 s
+    PASS  electrical   13 of 13 items passed, 3355 s
+    PASS  parasitics   3 of 3 items passed, 3358 s
+    PASS  slack        36 of 36 items passed, 3364 s
+    PASS  corners      11 of 11 items passed, 3364 s
+    PASS  drc          3 of 3 items passed, 4142 s
+    PASS  mutants      3 of 3 items passed, 4444 s
+    PASS  exceptions   3 of 3 items passed, 5512 s
+    PASS  constrained  19 of 19 items passed, 5513 s
+    PASS  clocks       16 of 16 items passed, 5513 s
+    PASS  sdc          21 of 21 items passed, 5514 s
+    PASS  routing      6 of 6 items passed, 6045 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 283 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rdoq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    own checks: 11 passed, 0 failed and listed as pending
+
+Every figure of the run's report equals the record run's of section 3.2,
+except the RTL simulation's wall time (4.3 to 6.6 s). The goals were met
+as follows: setup +36.3 ps at SS (at least +30), hold +5.6 ps at FF (at
+least +5), power 63.29 mW (at most 63.6) and 21,425 bench cycles
+(exactly). The faults check ran the three faults planted only at a
+release as well, and caught all twelve. The mutant survivors of the draw
+are 1, 5, 20, 27 and 97, as in the record run.
+
+7 Open and not checked
 ======================
 
 - The evening of the gates and the late-gate step both work on late gates

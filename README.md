@@ -23,9 +23,10 @@ function at every port in every cycle, and an abstract equal to release
 1.2's byte for byte. Against release 1.2 it needs 2,199 hold cells instead
 of 5,088, the context loop has +97.9 ps instead of +34.6 ps, and the
 flip-flops' clock skew at SS is 31.4 ps instead of 51.6 ps
-(`runs/clock-tree-recovery.rst`). Its record run gave SIGNOFF PASS with all
-eleven own checks passing. Release 1.3 is not signed off until its release
-run has been made.
+(`runs/clock-tree-recovery.rst`). Release 1.3 is commit 9cd4e86. Its
+release run H gave SIGNOFF PASS at the release bars: 30 checks passed and
+frozen, antenna, rebuilt and levels were not applicable, with all eleven
+own checks passing.
 
 Release 1.2 (commit 8a7c03c) added a software clear of the status counters
 (`CTRL.CLEAR`) and a revision field in `ID` (specification, section 14) as
@@ -47,13 +48,13 @@ section 10 of the specification gives it.
 ## Targets and results
 
 The following table gives each target against its figure in release 1.0
-(run C), release 1.2 (run G) and the release 1.3 candidate (its record
-run, `runs/clock-tree-recovery.rst`). Release 1.1's figures are in
+(run C), release 1.2 (run G) and release 1.3 (run H,
+`runs/clock-tree-recovery.rst`). Release 1.1's figures are in
 `runs/release-1-1.rst`. Timing figures are sign-off's, on extracted
 parasitics with 5% derates and the setup uncertainty, at SS (0.63 V,
 100 C) for setup and at FF for hold, except where an own report is named.
 
-| Target | Specification | Release 1.0, run C | Release 1.2, run G | Release 1.3, record run |
+| Target | Specification | Release 1.0, run C | Release 1.2, run G | Release 1.3, run H |
 |---|---|---|---|---|
 | Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +30.1 ps, TNS 0 | setup WNS +36.3 ps, TNS 0 (goal of 1.3: at least +30) |
 | Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +9.3 ps at FF, +17.0 at TT, +26.4 at SS | +5.6 ps at FF, +12.0 at TT, +19.3 at SS (goal: at least +5) |
@@ -73,7 +74,7 @@ parasitics with 5% derates and the setup uncertainty, at SS (0.63 V,
 | DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 | Coverage | 90% of lines and of branches | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | record run: SIGNOFF PASS, 29 passed; release run not yet made |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed |
 
 Power includes 4 mW for each coefficient SRAM and 2 mW for each context
 SRAM, as the specification states.
@@ -100,8 +101,9 @@ SRAM, as the specification states.
   equivalent gate mutants rest on counting arguments checked in simulation.
 - Release 1.3: hold at FF has 0.6 ps over its goal, and the flip-flops'
   clock skew 3.6 ps under its target. The skew's floor is the free tree's
-  own spread of 31.4 ps, which no step of the flow moves. The release run
-  has not been made, so release 1.3 is not signed off.
+  own spread of 31.4 ps, which no step of the flow moves. Seventeen clock
+  gates are LVT cells, swapped on the routed layout, and a later metal-only
+  change must leave that step out (specification, section 16.5).
 - The hold-cell figure of release 1.3 rests on the layout tool's hold
   repair of the ends under the margin alone (`tools/README.rst`).
 - The models carry a setup guard band of 3 ps for the clock port's wire,
@@ -183,7 +185,7 @@ same sign-off target, in a clone of that commit:
 | 1.0 | 2f9bd92 | `make THREADS=8` | `make signoff RELEASE=1` |
 | 1.1 | ffcf416 | `make THREADS=8` | `make signoff RELEASE=1` |
 | 1.2 | 8a7c03c | `make THREADS=8` (release 1.1, then the ECO into `build/rdoq_clear/`) | `make signoff RELEASE=1` (with `signoff/rdoq_clear.toml`) |
-| 1.3 | this branch | `make THREADS=8` | `make signoff RELEASE=1` |
+| 1.3 | 9cd4e86 | `make THREADS=8` | `make signoff RELEASE=1` |
 
 The project needs the sign-off command `signoff` (every check of the sign-off
 and its verdict), Python 3 with the KLayout module, Verilator, Yosys,
