@@ -120,10 +120,11 @@ The following table gives the register map. Offsets are byte addresses.
 ====== ================= ==== =========== ==========================================
 Offset Name              Type Reset       Description
 ====== ================= ==== =========== ==========================================
-0x000  ``ID``            RO   0x5244_0113 block identifier, revision (bits 7:4) and
+0x000  ``ID``            RO   0x5244_0123 block identifier, revision (bits 7:4) and
                                           lane count (bits 3:0)
 0x004  ``CTRL``          RW   0x0000_0001 bit 0 ``SDH``: sign-data hiding enable;
-                                          bit 1 ``CLEAR``: write 1 to clear the counters
+                                          bit 1 ``CLEAR``: write 1 to clear the counters;
+                                          bit 2 ``FREEZE``: hold the counter copies
 0x008  ``STATUS``        RO   see below   crossing and reset state
 0x010  ``UNITS_IN``      RO   0           units accepted
 0x014  ``UNITS_OUT``     RO   0           cost beats sent
@@ -133,9 +134,21 @@ Offset Name              Type Reset       Description
 ====== ================= ==== =========== ==========================================
 
 The revision field of ``ID`` is 0 in releases 1.0 and 1.1 (``ID`` =
-0x5244_0103) and 1 in release 1.2, which adds ``CLEAR``. ``CLEAR`` always reads
-0, and a write with bit 1 set clears the five counters in the same write that
-sets ``SDH``.
+0x5244_0103), 1 in releases 1.2 and 1.3, which add ``CLEAR``, and 2 in
+release 1.4, which adds ``FREEZE``. ``CLEAR`` always reads 0, and a write with
+bit 1 set clears the five counters in the same write that sets ``SDH`` and
+``FREEZE``. Bits 31:3 of ``CTRL`` read 0 and are ignored when written. A
+write updates ``CTRL`` only if it includes byte 0 (a word write, a halfword
+write at 0x004 or a byte write at 0x004), as for every register bit.
+
+While ``FREEZE`` is 1 the fabric domain's copies of the five counters hold,
+so a set of counter reads returns the counts of one copy. Counting goes on
+in the compute domain. Copies that arrive while ``FREEZE`` is 1 are dropped,
+and the first copy after ``FREEZE`` returns to 0 loads. A copy that arrives
+in the cycle that ends the write of ``FREEZE`` = 1 is loaded, and is the one
+held. A compute reset zeroes the copies even while ``FREEZE`` is 1, and they
+read 0 until the first copy after ``FREEZE`` returns to 0. ``hrst_n`` clears
+``FREEZE``.
 
 ``STATUS`` bit 0 (``CFG_BUSY``) is 1 while a configuration change is crossing
 to the compute domain, and bit 1 (``COMPUTE_RESET``) is 1 while the fabric
@@ -147,7 +160,9 @@ They are copied to the fabric domain by the handshake at least every 32
 After a ``CLEAR`` write, ``CFG_BUSY`` stays 1 until the configuration
 handshake has been acknowledged and two more counter copies have been
 loaded, because a copy in flight when the clear takes effect holds older
-counts. From the first read of ``CFG_BUSY`` = 0 on, every counter read
+counts. Copies dropped while ``FREEZE`` is 1 do not count, so after a
+``CLEAR`` with ``FREEZE`` at 1 ``CFG_BUSY`` stays 1 until ``FREEZE`` is 0
+again. From the first read of ``CFG_BUSY`` = 0 on, every counter read
 returns a count of events after the clear, or after the end of the compute
 reset that dropped it. With no reset, ``CFG_BUSY`` falls within
 2 x 8 + 2 x 32 = 80 ``hclk`` cycles of the last ``CTRL`` write: a crossing
@@ -160,8 +175,9 @@ cycle in which it is dropped.
 ========================
 
 The following table gives the outcome wherever two requests meet on one
-resource or address. The rows from ``CLEAR`` on apply to release 1.2, and
-each names its testbench case.
+resource or address. The rows from ``CLEAR`` on apply from release 1.2 on,
+the rows from ``FREEZE`` on to release 1.4, and each names its testbench
+case.
 
 ============================================== ===============================================
 Case                                           Outcome
@@ -228,4 +244,34 @@ Both resets asserted with a clear pending or   The counters are zeroed and the c
 in flight                                      dropped (``clear_reset_both``).
 ``CLEAR`` written in the first ``hclk`` cycle  It is taken and takes effect, and ``CFG_BUSY``
 after ``hrst_n`` rises                         covers it (``clear_after_fabric_reset``).
+Counter reads while ``FREEZE`` is 1, in        Every read returns the counts of one copy, and
+traffic                                        a read after ``FREEZE`` is written 0 and 32
+                                               ``hclk`` cycles have passed returns newer counts
+                                               (``freeze_hold``).
+``FREEZE`` = 1 written in the cycle in which   The copy loaded at the edge that ends the write
+a copy loads, and a read in the first cycle    is held, and the read returns it. A read of
+after the write                                ``CTRL`` there returns bit 2 set
+                                               (``freeze_at_copy``).
+``FREEZE`` and ``CLEAR`` in one write          The counts from before the clear are held and
+                                               ``CFG_BUSY`` stays 1. Once ``FREEZE`` is written
+                                               0, ``CFG_BUSY`` falls after two copies, and reads
+                                               return counts from after the clear
+                                               (``freeze_clear``).
+``CLEAR`` written while ``FREEZE`` is 1        As above: the held counts stay, ``CFG_BUSY`` stays
+                                               1 until ``FREEZE`` is 0 and two copies have
+                                               loaded (``freeze_clear``).
+``rst_n`` asserted while ``FREEZE`` is 1       The counters read 0 from the cycle after the
+                                               first that reads ``COMPUTE_RESET`` = 1, and stay
+                                               0 after the reset until ``FREEZE`` is 0. A read
+                                               in the first ``hclk`` cycle after ``rst_n`` rises
+                                               returns 0 (``freeze_reset_compute``).
+``hrst_n`` asserted while ``FREEZE`` is 1      ``FREEZE`` reads 0 after the reset, and the copies
+                                               load again once the compute domain is seen out of
+                                               reset. A write of ``FREEZE`` = 1 in the first
+                                               ``hclk`` cycle after ``hrst_n`` rises is taken
+                                               (``freeze_reset_fabric``).
+Byte and halfword writes of ``CTRL``           Writes that include byte 0 set ``SDH``,
+                                               ``CLEAR`` and ``FREEZE``; writes of bytes 1 to 3
+                                               alone change nothing and start no crossing
+                                               (``freeze_registers``).
 ============================================== ===============================================

@@ -1429,3 +1429,208 @@ moved between the floorplan and the clock tree, and the scan simulation
 passed on 48 chains of 36,506 flip-flops, after global placement and after
 the clock tree. The netlist after global placement was proved equivalent to
 the RTL. The routed figures remain to be measured.
+
+17 Release 1.4: counter freeze
+==============================
+
+Software reads the five counters one AHB read at a time, and the counter
+crossing can load a new copy between two reads, so a set of reads can mix
+two copies (``UNITS_OUT`` above ``UNITS_IN``, for example). Release 1.4
+adds ``CTRL.FREEZE``, which holds the fabric domain's copies while software
+reads them. Release 1.3 (commit 9cd4e86) is taken as taped out, so the
+change is made in the metal layers alone, with the spare cells of section 16,
+on the routed database that ``make`` rebuilds from that commit.
+
+17.1 Function
+-------------
+
+``CTRL`` bit 2 (``FREEZE``) is read and written like ``SDH`` and is 0 after
+``hrst_n``. While it is 1, the five copies hold and every read returns the
+counts of one copy. Counting in the compute domain goes on, and the counter
+handshake keeps running, so each copy that arrives while ``FREEZE`` is 1 is
+dropped. The first copy that arrives after ``FREEZE`` returns to 0 loads, and
+its counts are at most one handshake (32 ``hclk`` cycles) old. ``ID`` reads
+0x5244_0123: the revision field is 2, so software can tell whether
+``FREEZE`` exists.
+
+``FREEZE`` is a register of the fabric domain and acts on the load enable
+of the copies, which already exists. No clock, reset, port, crossing or
+crossing scheme is added, and the compute domain is unchanged.
+
+17.2 Rules at one hclk edge
+---------------------------
+
+The following list gives what the copies do at an ``hclk`` edge, highest
+priority first.
+
+- ``hrst_n`` low: the copies and ``FREEZE`` are 0.
+- The compute reset seen by the fabric domain: the copies are 0, whatever
+  ``FREEZE`` is, so the counters read 0 while the compute domain is in
+  reset. After the reset ends they stay 0 while ``FREEZE`` is 1.
+- A copy arrives and ``FREEZE`` is 0: the copies load it.
+- Otherwise the copies hold.
+
+``FREEZE`` takes the value written at the edge that ends the write's data
+phase. A copy that arrives at that same edge is judged by the old value, so
+a write of ``FREEZE`` = 1 in the cycle in which a copy loads holds that
+copy. Reads take their data from registers in the data phase, so a read in
+the first cycle after the write returns the held copy, and a read of
+``CTRL`` returns the new bit.
+
+The count of copies awaited after a ``CLEAR`` (section 14.2) counts only
+copies that load. While ``FREEZE`` is 1 no copy loads, so ``CFG_BUSY``
+stays 1 after a ``CLEAR`` until ``FREEZE`` has returned to 0 and two copies
+have loaded, and the rule that every read after ``CFG_BUSY`` falls returns
+counts from after the clear still holds. A write with both ``FREEZE`` and
+``CLEAR`` set holds the counts from before the clear, and the cleared counts
+are read only once ``FREEZE`` is written 0 and ``CFG_BUSY`` has fallen.
+
+17.3 Netlist change
+-------------------
+
+The change was planned on the routed database of release 1.3, whose DEF has
+the sha256 bf69e629 (first eight digits). The following table gives each
+function of the change, the nets of that netlist that it touches, and the
+logic that it adds. Nets are named by what they carry, since the synthesized
+names mean nothing to a reader. The ECO script finds each of them by query
+from the registers and ports named here and stops if a cell on the way is
+not of the type given.
+
+=========================== ======================================== ==========================================
+Function                    Nets of release 1.3 that change          New logic
+=========================== ======================================== ==========================================
+``FREEZE`` register         ``hclk`` leaf 1, the ``SE`` net of        spare flip-flop ``f`` with
+                            ``ctrl_sdh``, the ``CTRL`` write enable   D = (we AND hw2) OR (NOT we AND f), AND
+                            and its inverse, the inverted buffered    ``hrst_n``, built as a NOR2 of an AOI22
+                            ``hrst_n``, and ``ahb_hwdata[2]``, which  and the inverted reset; an inverter gives
+                            gets a spare buffer as its port buffer    ``f`` from the flip-flop's QN
+Copies' load enable         the load term (AND3 of the copies' data   g = NOR2(NOT differ, f) replaces differ at
+                            multiplexer) and the hold term (AND3      the load term, and NOT g (an inverter)
+                            taking NOT differ), where differ is the   replaces NOT differ at the hold term
+                            XOR of the synchronized request and the
+                            acknowledge
+Clear's count of copies     the AND4 that forms the copy-loaded       g replaces differ
+                            term of the awaited-copy count
+``CTRL`` read of bit 2      the input of ``ahb_hrdata[2]``'s output   OAI22(u, v, r2, r2), with
+                            buffer; the upper-word select of          u = NAND2(sel_hi, read) and
+                            ``CTRL``, the read qualifier, word bit 0  v = NAND2(word0, f), where r2 is the
+                            and the inverted read data r2 each gain   inverted read data that fed the old
+                            a load                                    inverter
+``ID`` bit 4                the input of ``ahb_hrdata[4]``'s output   NOR2(r4, id_sel): the ``ID`` term drops
+                            buffer; the ``ID`` select gains a load    out of bit 4
+``ID`` bit 5                the input of ``ahb_hrdata[5]``'s output   NAND2(r5, NAND2(id_sel, read)): the
+                            buffer; the ``ID`` select and the read    ``ID`` term joins bit 5
+                            qualifier gain a load
+Scan                        the QN of ``ctrl_sdh`` and the SI of      ``f`` joins chain 47 between ``ctrl_sdh``
+                            ``clear_pending``                         and ``clear_pending``
+=========================== ======================================== ==========================================
+
+The inverters that drove the three output buffers (r2, r4 and r5 inverted)
+lose their load, and their output pins are left open, as a spare's are.
+The inverter that forms NOT differ keeps its place and feeds the new NOR2.
+Every input of a used spare leaves its group's tie net, and no tie cell is
+used.
+
+17.4 Spares
+-----------
+
+Each new gate takes the nearest free spare of its type to the cells that it
+connects. The following table gives the choice, with the Manhattan distance
+from the spare to the farthest cell that it connects. Group 26 lies 4.4 um
+from the buffer of ``hclk`` leaf 1 and 6.9 um from ``ctrl_sdh``, and
+group 52 lies 6.7 um from the counter crossing's load and hold terms.
+
+======================= ======= ===== ============================= ===========
+Spare                   Type    Group Function                      Distance
+======================= ======= ===== ============================= ===========
+``spare_g002_buf_0``    buf     2     port buffer of hw2            41.0 um
+``spare_g026_sdfh_0``   sdfh    26    ``FREEZE`` register           85.5 um
+``spare_g026_inv_0``    inv     26    f from QN                     2.5 um
+``spare_g026_aoi22_0``  aoi22   26    D: next value, inverted       41.0 um
+``spare_g026_nor2_0``   nor2    26    D: with the reset             2.2 um
+``spare_g026_nand2_0``  nand2   26    u: ``CTRL`` read              20.4 um
+``spare_g026_nand2_1``  nand2   26    v: word bit 0 and f           20.9 um
+``spare_g014_oai22_0``  oai22   14    read data bit 2               67.2 um
+``spare_g014_nor2_0``   nor2    14    read data bit 4               66.2 um
+``spare_g014_nand2_0``  nand2   14    ``ID`` read                   27.8 um
+``spare_g014_nand2_1``  nand2   14    read data bit 5               65.9 um
+``spare_g052_inv_0``    inv     52    f at the crossing             85.5 um
+``spare_g052_nor2_0``   nor2    52    g                             11.2 um
+``spare_g052_inv_1``    inv     52    NOT g                         6.7 um
+======================= ======= ===== ============================= ===========
+
+The change uses 14 spares of groups 2, 14, 26 and 52, and leaves 1,750. The
+longest wires are the QN of the flip-flop to group 52 (85.5 um) and the read
+data from group 14 to the output buffers on the south edge (about 66 um),
+which replace wires of about 77 um from the old inverters. For a change
+delivered as an ECO, the list of used spares is the ECO's own
+(``eco/spare_used.txt``), and ``make`` puts it in place of
+``flow/spare_used.txt`` in the patched copy, so that the layout checks and
+the scan simulation read it there.
+
+17.5 Clock and scan
+-------------------
+
+The spare flip-flop takes its clock from ``hclk`` leaf 1
+(``clknet_leaf_1_hclk``), which clocks ``ctrl_sdh`` and 13 other registers
+of the AHB slave from a buffer 4.4 um away, and its ``SE`` from the scan
+enable net of ``ctrl_sdh``. Leaf 1 is not behind a clock gate, like every
+register of the slave. The flip-flop joins chain 47, the ``hclk`` chain,
+between ``ctrl_sdh`` and ``clear_pending``, which makes the chain 192 long.
+The chain record of the ECO gives the new length, and the scan simulation
+shifts through every chain with it.
+
+17.6 Timing estimate
+--------------------
+
+The added wire is estimated with the platform's signal wire values
+(32 ohm and 0.173 fF a micrometre), which give an Elmore delay of about
+0.0028 L^2 ps for a wire of L um, 20 ps for the longest wire, and a gate of
+the spare groups is taken at 35 ps at SS and 15 ps at FF. The following
+table gives the slack of release 1.3 on the extracted routed layout at each
+place that the change reaches, and the estimate of what is left.
+
+================================= =========== ========= =============== ==============
+Path                              1.3 setup   1.3 hold  Added at SS     Estimate
+                                  at SS       at FF
+================================= =========== ========= =============== ==============
+hw2 to ``FREEZE`` D (new; 1.3's   +899.3 ps   +27.8 ps  buffer, 60 um,  setup +790 ps,
+hw0 to ``SDH`` D as the model)                          two gates       hold +60 ps
+Write enable to ``FREEZE`` D      +1,922 ps   +88.8 ps  21 um, two      setup > +1.8 ns
+                                                        gates
+``FREEZE`` to the copies' terms   new                   85 um, three    setup > +1 ns
+and the awaited-copy count                              gates
+differ to the load and hold       +955.4 ps   +90.6 ps  two gates       setup +880 ps,
+terms                                                                   hold > +90 ps
+Read data bit 2                   +451.1 ps   +185.1 ps OAI22 for INV   setup +420 ps
+Read data bit 4                   +457.0 ps   +161.6 ps NOR2 for INV    setup +430 ps
+Read data bit 5                   +448.1 ps   +159.3 ps two NAND2 for   setup +400 ps
+                                                        INV
+``ctrl_sdh`` to ``FREEZE`` SI     new                   7 um, one leaf  hold +10 to
+(shift)                                                                 +20 ps at FF
+================================= =========== ========= =============== ==============
+
+Every path of the change keeps at least 0.4 ns of setup slack, because
+the AHB slave runs at half the compute clock. The scan input of the new
+flip-flop is the one place where hold can be short, since its source sits
+on the same leaf 7 um away. The new clock pin and its 4.4 um of wire add
+about 1 fF to leaf 1, which moves its registers by well under 1 ps, and no
+register of ``clk`` is touched, so the flip-flop skew of ``clk``
+(section 15.2) and the context loop keep their release 1.3 figures. A hold
+miss that the change causes is mended with a spare buffer or inverter pair,
+or with a longer route, never with a new cell.
+
+17.7 Layout rules
+-----------------
+
+The ECO stage follows section 16.5. No cell is added, removed, resized or
+moved, fill and taps included, and the routed repair's swap of late clock
+gates is left out. Only the nets that the change touches lose their wires,
+incremental global routing must end with an overflow of 0 before detailed
+routing, and a database is saved after each step. The outline, the pins
+and the abstract stay as they are, so the LEF of release 1.4 must equal
+that of release 1.3 byte for byte. The timing models change only at
+``ahb_hwdata[2]``, which gains setup and hold arcs, and at the read data
+bits and counter copies that the change reaches. Every layer that the
+change leaves alone, at least M8, M9 and the vias between M7 and M9, is
+held to the start by sign-off's frozen check.
