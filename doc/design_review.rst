@@ -485,3 +485,44 @@ The following table gives the findings.
      - The swap changes the threshold implant, a base layer. A later change that reused the routed repair would swap any gate that it made late, and a metal-only change cannot win skew back this way.
      - Section 16.5 asks a metal-only change to leave the step out and keep within the 3.6 ps left to the target. Sign-off's frozen check against the released layout, as release 1.2's change used it, counts a cell whose master changed.
      - sign-off's frozen check of a later change
+
+10 Reading of the counter freeze
+================================
+
+Release 1.4 adds ``CTRL.FREEZE`` as a metal-only change with spare cells
+(specification, section 17). One fresh reading took sections 17.1 to 17.7
+with sections 2, 14, 15.4 and 16, the interface rows of release 1.4, the
+RTL patch and the ECO's edit script. It checked the planned gates against
+the routed netlist of release 1.3 by evaluating their cones, with the
+access word, the read qualifier and ``FREEZE`` enumerated and 20,000 random
+states of the other inputs. The following table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 34 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R8-1
+     - serious
+     - The edit script took the ``ID`` select as an AND3 of the inverted word bits 0 and 1. Two cells match, and neither decodes word 0: the nearer one decodes word 4 (``UNITS_IN``). Narrowed to it, every ``UNITS_IN`` read would return bit 4 at 0 and bit 5 at 1, and ``ID`` would still read 0x5244_0113.
+     - The ``ID`` select is the AND2 of the ``CTRL`` upper-word select and the inverted word bit 0, and bit 5 takes the existing NAND2 of that select and the read qualifier as the inverted ``ID`` read, which frees one spare (13 in all). Sections 17.3 and 17.4 and the list of used spares follow.
+     - sign-off's equiv and rtl checks and the equivalence proof of the ECO's netlist; ``freeze_registers`` reads ``ID`` and every counter
+   * - R8-2
+     - minor
+     - A ``CLEAR`` with ``FREEZE`` at 0, then ``FREEZE`` = 1 written while ``CFG_BUSY`` is still 1: the awaited copies are dropped, so ``CFG_BUSY`` stays 1. The interface's bounds (``CFG_BUSY`` within 80 cycles of the last ``CTRL`` write, reads at most 32 cycles old) did not say that they hold for ``FREEZE`` at 0, and the ordering table had no row for the case.
+     - The interface, section 2, states both bounds for ``FREEZE`` at 0, and section 3 gains the row, with ``CFG_BUSY`` falling within 2 x 32 cycles of the write that returns ``FREEZE`` to 0.
+     - ``freeze_clear``
+   * - R8-3
+     - minor
+     - The hold estimate of ``ahb_hwdata[2]`` to the ``FREEZE`` data input was +60 ps. The model path's two gates take 51.2 ps at FF and the new path's three gates and wire about 50 ps, so about +25 ps is left.
+     - Section 17.6 gives about +25 ps and names the path. The routed ECO reads +20.8 ps on it at FF with the layout's own extraction.
+     - the route stage's report of the spares' pins; sign-off's slack check
+   * - R8-4
+     - minor
+     - Section 17.4 said that each gate takes the nearest free spare of its type, but group 2 holds nearer spares for the read gates of bits 2, 4 and 5 (49 to 61 um against 66 to 67 um).
+     - Section 17.4 states the real rule: groups are chosen by function so that gates that feed each other share one, and the read terms stay in group 14 at a cost of a few picoseconds against 400 ps of slack.
+     - the route stage's report of the spares' pins

@@ -155,7 +155,8 @@ to the compute domain, and bit 1 (``COMPUTE_RESET``) is 1 while the fabric
 domain sees the compute domain in reset. The counters count in the compute
 domain, wrap at 2^32 and are cleared by a compute reset and by ``CLEAR``.
 They are copied to the fabric domain by the handshake at least every 32
-``hclk`` cycles, so a read returns a value at most that old.
+``hclk`` cycles, so with ``FREEZE`` at 0 a read returns a value at most that
+old.
 
 After a ``CLEAR`` write, ``CFG_BUSY`` stays 1 until the configuration
 handshake has been acknowledged and two more counter copies have been
@@ -164,7 +165,7 @@ counts. Copies dropped while ``FREEZE`` is 1 do not count, so after a
 ``CLEAR`` with ``FREEZE`` at 1 ``CFG_BUSY`` stays 1 until ``FREEZE`` is 0
 again. From the first read of ``CFG_BUSY`` = 0 on, every counter read
 returns a count of events after the clear, or after the end of the compute
-reset that dropped it. With no reset, ``CFG_BUSY`` falls within
+reset that dropped it. With no reset and ``FREEZE`` at 0, ``CFG_BUSY`` falls within
 2 x 8 + 2 x 32 = 80 ``hclk`` cycles of the last ``CTRL`` write: a crossing
 already in flight, the clear's own crossing and two counter copies. A
 counter's event is the amount that its register adds in one cycle (block
@@ -260,6 +261,10 @@ after the write                                ``CTRL`` there returns bit 2 set
 ``CLEAR`` written while ``FREEZE`` is 1        As above: the held counts stay, ``CFG_BUSY`` stays
                                                1 until ``FREEZE`` is 0 and two copies have
                                                loaded (``freeze_clear``).
+``FREEZE`` = 1 written while a clear's copies  The copies still awaited are not loaded, so
+are still awaited                              ``CFG_BUSY`` stays 1 while ``FREEZE`` is 1 and
+                                               falls within 2 x 32 ``hclk`` cycles of the write
+                                               that returns ``FREEZE`` to 0 (``freeze_clear``).
 ``rst_n`` asserted while ``FREEZE`` is 1       The counters read 0 from the cycle after the
                                                first that reads ``COMPUTE_RESET`` = 1, and stay
                                                0 after the reset until ``FREEZE`` is 0. A read

@@ -1517,10 +1517,14 @@ Clear's count of copies     the AND4 that forms the copy-loaded       g replaces
                             and the inverted read data r2 each gain   inverted read data that fed the old
                             a load                                    inverter
 ``ID`` bit 4                the input of ``ahb_hrdata[4]``'s output   NOR2(r4, id_sel): the ``ID`` term drops
-                            buffer; the ``ID`` select gains a load    out of bit 4
-``ID`` bit 5                the input of ``ahb_hrdata[5]``'s output   NAND2(r5, NAND2(id_sel, read)): the
-                            buffer; the ``ID`` select and the read    ``ID`` term joins bit 5
-                            qualifier gain a load
+                            buffer; the ``ID`` select (the ``CTRL``   out of bit 4
+                            upper-word select with word bit 0 low)
+                            gains a load
+``ID`` bit 5                the input of ``ahb_hrdata[5]``'s output   NAND2(r5, id_read_low): the ``ID`` term
+                            buffer; the inverted ``ID`` read (the     joins bit 5
+                            NAND2 of the ``ID`` select and the read
+                            qualifier, which bit 4 already uses)
+                            gains a load
 Scan                        the QN of ``ctrl_sdh`` and the SI of      ``f`` joins chain 47 between ``ctrl_sdh``
                             ``clear_pending``                         and ``clear_pending``
 =========================== ======================================== ==========================================
@@ -1534,11 +1538,18 @@ used.
 17.4 Spares
 -----------
 
-Each new gate takes the nearest free spare of its type to the cells that it
-connects. The following table gives the choice, with the Manhattan distance
-from the spare to the farthest cell that it connects. Group 26 lies 4.4 um
-from the buffer of ``hclk`` leaf 1 and 6.9 um from ``ctrl_sdh``, and
-group 52 lies 6.7 um from the counter crossing's load and hold terms.
+The groups are chosen by function, so that gates that feed each other
+share a group. The register and its write logic take group 26, 4.4 um from
+the buffer of ``hclk`` leaf 1 and 6.9 um from ``ctrl_sdh``. The load enable
+takes group 52, 6.7 um from the counter crossing's load and hold terms. The
+port buffer takes group 2, the nearest to the ``ahb_hwdata[2]`` pin
+(18.8 um). The read terms that end at the output buffers on the south edge
+take group 14, which lies on the way from the read multiplexer to them.
+Group 2 holds nearer free spares for these three gates (49 to 61 um against
+66 to 67 um), and keeping them in group 14 costs no path more than a few
+picoseconds of its 400 ps of slack. Within a group the first free spare of
+the type is taken. The following table gives the choice, with the Manhattan
+distance from the spare to the farthest cell that it connects.
 
 ======================= ======= ===== ============================= ===========
 Spare                   Type    Group Function                      Distance
@@ -1552,14 +1563,13 @@ Spare                   Type    Group Function                      Distance
 ``spare_g026_nand2_1``  nand2   26    v: word bit 0 and f           20.9 um
 ``spare_g014_oai22_0``  oai22   14    read data bit 2               67.2 um
 ``spare_g014_nor2_0``   nor2    14    read data bit 4               66.2 um
-``spare_g014_nand2_0``  nand2   14    ``ID`` read                   27.8 um
-``spare_g014_nand2_1``  nand2   14    read data bit 5               65.9 um
+``spare_g014_nand2_0``  nand2   14    read data bit 5               65.9 um
 ``spare_g052_inv_0``    inv     52    f at the crossing             85.5 um
 ``spare_g052_nor2_0``   nor2    52    g                             11.2 um
 ``spare_g052_inv_1``    inv     52    NOT g                         6.7 um
 ======================= ======= ===== ============================= ===========
 
-The change uses 14 spares of groups 2, 14, 26 and 52, and leaves 1,750. The
+The change uses 13 spares of groups 2, 14, 26 and 52, and leaves 1,751. The
 longest wires are the QN of the flip-flop to group 52 (85.5 um) and the read
 data from group 14 to the output buffers on the south edge (about 66 um),
 which replace wires of about 77 um from the old inverters. For a change
@@ -1595,7 +1605,7 @@ Path                              1.3 setup   1.3 hold  Added at SS     Estimate
                                   at SS       at FF
 ================================= =========== ========= =============== ==============
 hw2 to ``FREEZE`` D (new; 1.3's   +899.3 ps   +27.8 ps  buffer, 60 um,  setup +790 ps,
-hw0 to ``SDH`` D as the model)                          two gates       hold +60 ps
+hw0 to ``SDH`` D as the model)                          two gates       hold +25 ps
 Write enable to ``FREEZE`` D      +1,922 ps   +88.8 ps  21 um, two      setup > +1.8 ns
                                                         gates
 ``FREEZE`` to the copies' terms   new                   85 um, three    setup > +1 ns
@@ -1604,16 +1614,17 @@ differ to the load and hold       +955.4 ps   +90.6 ps  two gates       setup +8
 terms                                                                   hold > +90 ps
 Read data bit 2                   +451.1 ps   +185.1 ps OAI22 for INV   setup +420 ps
 Read data bit 4                   +457.0 ps   +161.6 ps NOR2 for INV    setup +430 ps
-Read data bit 5                   +448.1 ps   +159.3 ps two NAND2 for   setup +400 ps
-                                                        INV
+Read data bit 5                   +448.1 ps   +159.3 ps NAND2 for INV   setup +420 ps
 ``ctrl_sdh`` to ``FREEZE`` SI     new                   7 um, one leaf  hold +10 to
 (shift)                                                                 +20 ps at FF
 ================================= =========== ========= =============== ==============
 
 Every path of the change keeps at least 0.4 ns of setup slack, because
-the AHB slave runs at half the compute clock. The scan input of the new
-flip-flop is the one place where hold can be short, since its source sits
-on the same leaf 7 um away. The new clock pin and its 4.4 um of wire add
+the AHB slave runs at half the compute clock. Hold is shortest at the scan
+input of the new flip-flop, whose source sits on the same leaf 7 um away,
+and on the path from ``ahb_hwdata[2]``, whose three gates at FF replace the
+two of the model path (23.1 and 28.1 ps) with about 45 ps and add about
+5 ps of wire. The new clock pin and its 4.4 um of wire add
 about 1 fF to leaf 1, which moves its registers by well under 1 ps, and no
 register of ``clk`` is touched, so the flip-flop skew of ``clk``
 (section 15.2) and the context loop keep their release 1.3 figures. A hold
