@@ -19,11 +19,22 @@ include tools/tools.mk
 # A comma for arguments of call
 , := ,
 
+# Release 1.4 is a metal-only ECO on release 1.3's routed database (its
+# section below). The sources here stay those of release 1.3, so that make
+# still rebuilds the ECO's start. The patches of eco/ are applied to a copy
+# of them, in which the ECO's own checks run.
+ECO         := build/$(TOP)_freeze
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SPARES  := eco/spare_used.txt
+ECO_COPY    := Makefile design.json rtl tb tests model formal constraints flow tools scripts
 
-.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan equivalence xcheck held-checks scan-shift clean FORCE
+
+.PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff signoff-base loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan ci-eco equivalence xcheck held-checks scan-shift clean FORCE
+.PHONY: eco-src eco-synth eco-edit eco-route eco-final eco-gds eco-views eco-check
 .DELETE_ON_ERROR:
 
-all: gds
+all: gds eco-gds eco-views
 
 # ==========================================================================
 # Stage inputs
@@ -148,10 +159,13 @@ $(BUILD)/final.def: $(BUILD)/final.hash
 
 # The GDS: the routed DEF streamed with the kit's cell layouts. The SRAMs
 # have no layout in the kit and keep their LEF view.
+# $(call gds_merge,FOLDER) streams FOLDER/final.def to FOLDER/final.gds
+gds_merge = $(PYTHON_EXE) scripts/gds_merge.py --def $(1)/final.def --platform $(PLATFORM_DIR) \
+            --top $(TOP) --out $(1)/final.gds --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+            --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --allow-empty 'fakeram*'
+
 $(BUILD)/final.gds: $(BUILD)/gds.hash
-	$(call run,gds,$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
-	    --top $(TOP) --out $@ --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-	    --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --allow-empty 'fakeram*')
+	$(call run,gds,$(call gds_merge,$(BUILD)))
 	@tail -1 $(BUILD)/gds.log
 
 # Hand-off views: abstract, netlist, parasitics of the minimum and maximum
@@ -225,7 +239,7 @@ ci-flow: $(BUILD)/global_place.def $(MODELS)/fakeram_256x128.v $(SPARE_USED)
 # The whole CI run: the model, the testbench and mutants, the four-state
 # check, and the layout through global placement with its checks, the
 # equivalence proof and the early sign-off of the constraints.
-ci: ci-function ci-flow ci-equivalence ci-early ci-scan
+ci: ci-function ci-flow ci-equivalence ci-early ci-scan ci-eco
 
 ci-function: $(MODELS)/fakeram_256x128.v
 	python3 model/rdoq_model.py --selftest
@@ -248,6 +262,12 @@ ci-scan: ci-equivalence
 ci-early: $(BUILD)/global_place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place.def --out build/signoff/early -j 4
 	@echo "ci step ci-early passed"
+
+# Release 1.4: the patched copy, with the lock, design and bench checks of
+# the ECO's configuration on it
+ci-eco: $(ECO)/design.json
+	signoff run signoff/$(TOP)_freeze.toml --only lock,design,bench --out build/signoff/ci_eco -j 4
+	@echo "ci step ci-eco passed"
 
 check-floorplan: $(BUILD)/place.def $(SPARE_USED)
 	python3 scripts/check_floorplan.py $< --lef-dir $(PLATFORM_DIR)/lef \
@@ -431,11 +451,13 @@ views_timing = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) VIEWS_CORNER=$(2)
 # Whole sign-off
 # ==========================================================================
 
-# Every stage to GDS and the views, the project's own checks, then the
-# sign-off command with every check in both modes at every corner. The own
-# checks run first and each writes one PASS or FAIL line, so that a miss of
-# one still leaves the sign-off run. scripts/own_verdict.py then holds their
-# misses to the rows of signoff/pending.
+# Release 1.3's sign-off: every stage to GDS and the views, the project's
+# own checks, then the sign-off command with every check in both modes at
+# every corner. The own checks run first and each writes one PASS or FAIL
+# line, so that a miss of one still leaves the sign-off run.
+# scripts/own_verdict.py then holds their misses to the rows of
+# signoff/pending. The release's own sign-off, on the ECO, is in the ECO's
+# section.
 SIGNOFF_JOBS ?= 2
 OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck held-checks equivalence-final lockstep \
                 gate-mutants loop-margin clock-skew hold-cells
@@ -446,7 +468,7 @@ OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck held-checks equ
 # record is renewed by a plain run.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 
-signoff: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
+signoff-base: $(BUILD)/final.gds $(BUILD)/views/rdoq_ff.lib $(MODELS)/asap7_cells.v $(MODELS)/fakeram_256x128.v
 	@rm -f $(BUILD)/own_checks.txt
 	@for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
@@ -466,9 +488,15 @@ loop-slack: $(BUILD)/final.def
 # Targets of release 1.3 on the final reports (specification, section 15):
 # the context loop's setup slack at SS, the flip-flops' clock skew at SS
 # and the count of hold cells. A missing or unreadable figure fails.
-LOOP_MIN        ?= 45.0
-CLOCK_SKEW_MAX  ?= 35.0
-HOLD_CELLS_MAX  ?= 2500
+LOOP_MIN         ?= 45.0
+CLOCK_SKEW_MAX   ?= 35.0
+HOLD_CELLS_MAX   ?= 2500
+
+# A metal-only change adds and removes no cell, so the ECO sets this to its
+# start's count of hold cells, and the check then asks for exactly that.
+HOLD_CELLS_EXACT ?=
+HOLD_CELLS_TEST   = $(if $(HOLD_CELLS_EXACT),figure == $(HOLD_CELLS_EXACT),figure <= $(HOLD_CELLS_MAX))
+HOLD_CELLS_BOUND  = $(if $(HOLD_CELLS_EXACT),exactly $(HOLD_CELLS_EXACT),at most $(HOLD_CELLS_MAX))
 
 # $(call bound,NAME,FIGURE,TEST,TEXT) prints one PASS or FAIL line
 define bound
@@ -492,8 +520,8 @@ clock-skew:
 	    skew $$figure ps at SS$(,) at most $(CLOCK_SKEW_MAX))
 
 hold-cells:
-	$(call bound,hold-cells,$$(awk '/^hold buffers/ { print $$3 }' $(BUILD)/final_timing.txt 2>/dev/null),figure \
-	    <= $(HOLD_CELLS_MAX),$$figure hold cells$(,) at most $(HOLD_CELLS_MAX))
+	$(call bound,hold-cells,$$(awk '/^hold buffers/ { print $$3 }' $(BUILD)/final_timing.txt 2>/dev/null),$(HOLD_CELLS_TEST),$$figure \
+	    hold cells$(,) $(HOLD_CELLS_BOUND))
 
 # Clock tree, skew and hold cells of the routed layout by gate, SRAM and
 # endpoint group (record of the clock tree recovery, section 1)
@@ -531,6 +559,159 @@ find-spare:
 	@SPARE_ODB=$(SPARE_ODB) SPARE_TYPE=$(SPARE_TYPE) SPARE_AT="$(SPARE_AT)" $(call layout,flow/find_spare.tcl) \
 	    > $(BUILD)/find_spare.log 2>&1 || { tail -5 $(BUILD)/find_spare.log; exit 1; }
 	@grep '^find spare' $(BUILD)/find_spare.log
+
+# ==========================================================================
+# Release 1.4: counter freeze, an ECO on release 1.3's routed database
+# ==========================================================================
+
+# $(call in_eco,ARGUMENTS) runs make in the patched copy on the ECO's build
+# folder, which is the copy's parent
+in_eco = GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=.. THREADS=$(THREADS) $(1)
+
+# $(call eco_run,STAGE,COMMAND) logs a stage of the ECO and adds its run time
+define eco_run
+	@echo "== eco $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(ECO)/$(1).log 2>&1; then \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/runtimes.txt; \
+	else \
+	    tail -40 $(ECO)/$(1).log; echo "eco $(1) failed, see $(ECO)/$(1).log"; exit 1; \
+	fi
+endef
+
+# The layout scripts of the ECO are new files of the project's flow, so
+# they run from here rather than from the copy.
+eco_layout = ECO_START=$(BUILD)/final.odb ECO_START_DEF=$(BUILD)/final.def \
+             ECO_START_CHAINS=$(BUILD)/scan_chains_cts.txt ECO_SPARES=$(ECO_SPARES) \
+             $(call layout_in,flow/$(1),$(ECO))
+
+# Stage inputs
+ECO_SOURCES       = $(sort $(shell find $(filter-out Makefile design.json,$(ECO_COPY)) -type f \
+                        -not -path '*/__pycache__/*')) Makefile design.json
+ECO_RTL           = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
+ECO_FLOW         := flow/setup.tcl flow/corners.tcl flow/config.tcl flow/stage_reports.tcl constraints/func.sdc \
+                    $(LAYOUT_SETTINGS)
+ECO_SYNTH_INPUTS  = $(ECO_RTL) constraints/func.sdc tools/synth.tcl flow/cell_counts.py
+ECO_EDIT_INPUTS  := $(BUILD)/final.def $(BUILD)/scan_chains_cts.txt $(BUILD)/floorplan.txt $(ECO_SPARES) \
+                    flow/eco_freeze_edit.tcl $(ECO_FLOW)
+ECO_ROUTE_INPUTS := $(ECO)/eco_edit.def $(ECO)/eco_nets.txt $(BUILD)/eco_violations.txt flow/eco_freeze_route.tcl \
+                    $(ECO_FLOW)
+ECO_FINAL_INPUTS := $(ECO)/eco_route.def flow/eco_freeze_final.tcl $(ECO_FLOW)
+ECO_GDS_INPUTS   := $(ECO)/final.def scripts/gds_merge.py
+
+$(ECO)/src.hash: FORCE
+	$(call hash,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO_SPARES))
+
+$(ECO)/synth.hash: $(ECO)/design.json FORCE
+	$(call hash,$(ECO_SYNTH_INPUTS))
+
+$(ECO)/eco_edit.hash: $(BUILD)/final.def FORCE
+	$(call hash,$(ECO_EDIT_INPUTS))
+
+$(ECO)/eco_route.hash: $(ECO)/eco_edit.def FORCE
+	$(call hash,$(ECO_ROUTE_INPUTS))
+
+$(ECO)/final.hash: $(ECO)/eco_route.def FORCE
+	$(call hash,$(ECO_FINAL_INPUTS))
+
+$(ECO)/gds.hash: $(ECO)/final.def FORCE
+	$(call hash,$(ECO_GDS_INPUTS))
+
+# Patched copy
+# The copy is patched beside the old one and then takes its place, so that
+# a failed patch leaves no half copy. Patches in folders below eco/ are not
+# applied. The ECO's list of used spares replaces the flow's, where
+# the layout checks and the scan shift read it. The design description of
+# the copy takes its paths from the project's root, for sign-off.
+$(ECO)/design.json: $(ECO)/src.hash scripts/eco_design.py
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	cp -r $(ECO_COPY) $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "patch $$patch"; \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; \
+	done
+	cp $(ECO_SPARES) $(ECO_SRC).new/flow/spare_used.txt
+	@rm -rf $(ECO_SRC)
+	@mv $(ECO_SRC).new $(ECO_SRC)
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json --prefix $(ECO_SRC) -o $@
+
+# Synthesis of the patched RTL, the reference of sign-off's equivalence
+$(ECO)/synth.v: $(ECO)/synth.hash
+	@rm -rf $(ECO)/stages
+	$(call eco_run,synth,$(call synthesize,$(TOP),constraints/func.sdc,$(ECO_RTL),$(ECO)))
+	python3 flow/cell_counts.py $@ --top $(TOP) --rtl $(ECO_RTL) -o $(ECO)/synth_cells.txt
+	@tail -3 $(ECO)/synth_cells.txt
+
+# Spares wired in on release 1.3's database, the chains and the list of used
+# spares with them. The ECO keeps release 1.3's floorplan, whose record the
+# layout checks read.
+$(ECO)/eco_edit.def: $(ECO)/eco_edit.hash
+	$(call eco_run,eco_edit,$(call eco_layout,eco_freeze_edit.tcl))
+	@for file in eco_edit.odb eco_edit.v eco_nets.txt scan_chains_cts.txt spare_used.txt; do \
+	    test -s $(ECO)/$$file || { echo "eco eco_edit: $(ECO)/$$file is missing"; exit 1; }; \
+	done
+	cp $(BUILD)/floorplan.txt $(ECO)/floorplan.txt
+
+# Routing of the changed nets
+$(ECO)/eco_route.def: $(ECO)/eco_route.hash
+	$(call eco_run,eco_route,$(call eco_layout,eco_freeze_route.tcl))
+
+$(ECO)/final.def: $(ECO)/final.hash
+	$(call eco_run,final,$(call eco_layout,eco_freeze_final.tcl))
+
+$(ECO)/final.gds: $(ECO)/gds.hash
+	$(call eco_run,gds,$(call gds_merge,$(ECO)))
+	@tail -1 $(ECO)/gds.log
+
+# Views of the ECO's layout, made by the copy's views rule. The old views go
+# first, because the copy takes its final.def as made and would otherwise
+# keep them. The outline and pins are those of release 1.3, so the abstract
+# must equal its LEF byte for byte.
+$(ECO)/views/rdoq_ff.lib: $(ECO)/final.def $(BUILD)/views/rdoq_ff.lib flow/views.tcl flow/setup.tcl constraints/func.sdc \
+                          tools/view_settings.tcl scripts/lef_outline.py scripts/lib_guard_band.py scripts/lib_drop_arcs.py \
+                          flow/spare_list.tcl | $(ECO)/design.json
+	@rm -rf $(ECO)/views
+	$(call in_eco,-o ../final.def views)
+	@cmp -s $(ECO)/views/rdoq.lef $(BUILD)/views/rdoq.lef \
+	    || { echo "eco views: the abstract differs from release 1.3's"; exit 1; }
+	@echo "eco views: the abstract equals release 1.3's, sha256 $$(sha256sum < $(ECO)/views/rdoq.lef | cut -c1-16)"
+
+eco-src:   $(ECO)/design.json
+eco-synth: $(ECO)/synth.v
+eco-edit:  $(ECO)/eco_edit.def
+eco-route: $(ECO)/eco_route.def
+eco-final: $(ECO)/final.def
+eco-gds:   $(ECO)/final.gds
+eco-views: $(ECO)/views/rdoq_ff.lib
+
+# A check of the patched copy on the ECO's layout (CHECK=TARGET), as the own
+# checks and the planted faults run them. The ECO's folder holds no stage
+# before its final one, and -o keeps the copy from building them. -o does
+# not reach a nested make, so scan-shift-final is called as the scan shift
+# that it runs.
+ECO_HOLD_CELLS := 2199
+ECO_CHECK       = $(if $(filter scan-shift-final,$(CHECK)),scan-shift SCAN_NETLIST=../final.v \
+                  SCAN_CHAINS=../scan_chains_cts.txt $(filter-out scan-shift-final,$(CHECK)),$(CHECK))
+
+eco-check: $(ECO)/design.json
+	$(call in_eco,-o ../final.def -o ../global_place.def HOLD_CELLS_EXACT=$(ECO_HOLD_CELLS) $(ECO_CHECK))
+
+# The release's sign-off: both layouts, release 1.3's own checks on the
+# ECO's layout in the patched copy, each writing one PASS or FAIL line,
+# then the sign-off command with the ECO's configuration
+signoff: $(BUILD)/final.gds $(ECO)/synth.v $(ECO)/final.gds $(ECO)/views/rdoq_ff.lib
+	@rm -f $(ECO)/own_checks.txt
+	@for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory eco-check CHECK=$$check > $(ECO)/own_$$check.log 2>&1; then result=PASS; \
+	    else result=FAIL; fi; \
+	    echo "$$result $(TOP)_freeze-$$check $$(grep -v '^make' $(ECO)/own_$$check.log | tail -1 \
+	        | sed -E "s/^(PASS|FAIL) $(TOP)-$$check //")" | tee -a $(ECO)/own_checks.txt; \
+	done
+	@status=0; signoff run signoff/$(TOP)_freeze.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(ECO)/signoff.log 2>&1 \
+	    || status=$$?; \
+	tail -60 $(ECO)/signoff.log; \
+	python3 scripts/own_verdict.py $(ECO)/own_checks.txt signoff/pending && exit $$status
 
 # ==========================================================================
 # Power
@@ -616,6 +797,6 @@ layout-pictures: $(BUILD)/final.def
 	    --groups --mark name 'spare_g*' magenta 6
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 
 FORCE:

@@ -50,7 +50,7 @@ detailed_route \
     -output_drc $build/eco_route_drc.rpt \
     -verbose 1
 
-# The router marks the notch-edge pins in every run (tools/README.rst), so
+# The router marks the notch-edge pins in every run (the tool notes), so
 # the start layout's own count is the bar.
 set file [open [file join [file dirname $::env(ECO_START)] eco_violations.txt]]
 set start_violations [lindex [read $file] 2]
