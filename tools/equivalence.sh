@@ -58,14 +58,31 @@ fi
 # Netlist
 # ==========================================================================
 
-# The same port comes off a copy of the netlist, as a plain wire
-python3 - "$root/$netlist" "$folder/in/net.v" <<'EOF'
+# The same port comes off a copy of the netlist, as a plain wire. A
+# metal-only change keeps the names of the spare cells that it uses, so a
+# spare flip-flop that now holds a register of the RTL takes that
+# register's name in the copy (EQUIVALENCE_NAMES: lines of 'SPARE NAME'),
+# and the search pairs it by name like every other register.
+python3 - "$root/$netlist" "$folder/in/net.v" "${EQUIVALENCE_NAMES:-}" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r"(module\s+\w+\s*\()(.*?)(\);)",
               lambda m: m.group(1) + re.sub(r",?\s*\bscan_out\b", "", m.group(2)) + m.group(3),
               text, count=1, flags=re.S)
 text = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text, count=1)
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2:
+            sys.exit(f"equivalence: '{line.strip()}' is not 'SPARE NAME'")
+        spare, name = fields
+        pattern = re.compile(r"(^\s*\w+\s+)" + re.escape(spare) + r"(\s*\()", re.M)
+        text, count = pattern.subn(lambda m: m.group(1) + "\\" + name + " " + m.group(2), text)
+        if count != 1:
+            sys.exit(f"equivalence: {count} instances named {spare} in the netlist, not one")
+        print(f"equivalence: {spare} compared as {name}")
 open(sys.argv[2], "w").write(text)
 EOF
 

@@ -32,7 +32,7 @@ layout = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) THREADS=$(THREADS) \
 # ==========================================================================
 
 # $(call equivalence,TOP,NETLIST,FILES,FOLDER)
-equivalence = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+equivalence = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) EQUIVALENCE_NAMES=$(EQUIVALENCE_NAMES) \
               tools/equivalence.sh $(1) $(2) $(4) $(3)
 
 # ==========================================================================
