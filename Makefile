@@ -690,12 +690,15 @@ eco-views: $(ECO)/views/rdoq_ff.lib
 # before its final one, and -o keeps the copy from building them. -o does
 # not reach a nested make, so scan-shift-final is called as the scan shift
 # that it runs.
+# The spare flip-flop that holds FREEZE keeps its name, and the equivalence
+# proof compares it as the RTL's register (eco/register_names.txt).
 ECO_HOLD_CELLS := 2199
 ECO_CHECK       = $(if $(filter scan-shift-final,$(CHECK)),scan-shift SCAN_NETLIST=../final.v \
                   SCAN_CHAINS=../scan_chains_cts.txt $(filter-out scan-shift-final,$(CHECK)),$(CHECK))
 
 eco-check: $(ECO)/design.json
-	$(call in_eco,-o ../final.def -o ../global_place.def HOLD_CELLS_EXACT=$(ECO_HOLD_CELLS) $(ECO_CHECK))
+	$(call in_eco,-o ../final.def -o ../global_place.def HOLD_CELLS_EXACT=$(ECO_HOLD_CELLS) \
+	    EQUIVALENCE_NAMES=$(CURDIR)/eco/register_names.txt $(ECO_CHECK))
 
 # The release's sign-off: both layouts, release 1.3's own checks on the
 # ECO's layout in the patched copy, each writing one PASS or FAIL line,
@@ -795,6 +798,29 @@ layout-pictures: $(BUILD)/final.def
 	    --mark name 'clkbuf_*' red 3 --mark master 'ICG*' blue 4 --mark name 'sram_clock*' green 9
 	python3 scripts/mark_cells.py $(BUILD)/final.png --def $(BUILD)/final.def -o $(BUILD)/spare_groups.png \
 	    --groups --mark name 'spare_g*' magenta 6
+
+# The ECO's layout with each used spare marked, and the flip-flop that
+# holds FREEZE in a colour of its own
+ECO_USED := $(shell grep -v '^\#' $(ECO_SPARES))
+
+.PHONY: eco-pictures eco-compare-models
+eco-pictures: $(ECO)/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO)/final.def PNG=$(ECO)/final.png \
+	    AREA="$$(python3 scripts/mark_cells.py --die-box $(ECO)/final.def)" \
+	    openroad -no_init -exit scripts/picture.tcl > $(ECO)/picture.log 2>&1
+	python3 scripts/mark_cells.py $(ECO)/final.png --def $(ECO)/final.def -o $(ECO)/spares_used.png \
+	    $(foreach spare,$(filter-out %sdfh_0,$(ECO_USED)),--mark name $(spare) magenta 7) \
+	    $(foreach spare,$(filter %sdfh_0,$(ECO_USED)),--mark name $(spare) cyan 9)
+
+# Port figures of the models of release 1.3 and the ECO, from each views
+# check. The change reaches the written bit 2, the read data, whose
+# multiplexer takes the rerouted selects, and the address-phase inputs,
+# whose registers sit on the rerouted hclk leaf 1 with the new flip-flop.
+ECO_REACHED := 'ahb_hwdata[[]2]' 'ahb_hrdata[[]*]' 'ahb_haddr[[]*]' 'ahb_hsize[[]*]' 'ahb_htrans[[]*]' \
+               ahb_hwrite ahb_hsel ahb_hready
+
+eco-compare-models:
+	python3 scripts/compare_models.py $(BUILD)/views_check $(ECO)/views_check --reached $(ECO_REACHED)
 
 clean:
 	rm -rf $(BUILD) $(ECO)

@@ -58,8 +58,10 @@ record of 1.3 rel  c8ac79a  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells 
 release H          9cd4e86  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * clock-tree-recovery
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
-The commit 1e7cebe+ means that working tree with later changes not yet
-committed. In the tree attempt rows, slacks are the flow's own reports
+A commit with a plus sign (1e7cebe+, 3067052+) names a working tree whose
+changes were never committed as they stood, so those rows cannot be rebuilt
+from the repository. They are kept as the record of what the run decided,
+and a later row of the same work gives a committed state that can. In the tree attempt rows, slacks are the flow's own reports
 after the routed repair, except attempt 1, which stopped at global routing
 and gives the tree stage's hold; cells there are the stage report's
 instances before fill, taps and spare cells included. A figure marked * is the synthesis tool's own estimate with ideal clocks and
