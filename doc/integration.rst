@@ -424,3 +424,52 @@ and orientation, and whether it is free. A later metal-only change finds
 the nearest free spare of a type with ``make find-spare`` and follows
 section 16.5 of the specification. The spare cells leak about 1.6 uW at
 TT in all, and nothing drives them, so they add no switching power.
+
+14 Changes in release 1.4
+=========================
+
+Release 1.4 adds ``CTRL.FREEZE``, which holds the counter copies of the
+fabric domain while software reads them, and ``ID`` revision 2
+(interface, sections 2 and 3). It is a metal-only ECO on release 1.3's
+routed database: 13 spare cells were connected, and no cell was added,
+removed, resized or moved, so the base layers are release 1.3's.
+
+For software, the following changes. ``ID`` reads 0x5244_0123, and a
+revision of 2 or more means that ``FREEZE`` exists. Software that wants a
+consistent set of counters writes ``CTRL`` with bit 2 set (keeping ``SDH``
+in bit 0), reads the five counters, and writes bit 2 back to 0. While
+``FREEZE`` is 1 the counters do not move, a compute reset still zeroes
+them, and ``CFG_BUSY`` does not fall after a ``CLEAR``. Software that never
+writes bit 2 sees release 1.3's behaviour in every cycle, apart from
+``ID``, which the lockstep bench checks against commit 9cd4e86.
+
+For the chip, the following table gives what changed between the views of
+release 1.3 and release 1.4 (views in ``build/rdoq_freeze/views``).
+
+=============================== ======================= =======================
+Item                            Release 1.3             Release 1.4
+=============================== ======================= =======================
+Abstract, pins and outline      as in sections 1 and 2  unchanged (same LEF)
+Base layers, M8, M9, V7, V8     release 1.3's masks     unchanged, held by
+                                                        sign-off's frozen check
+M1 to M7, V1 to V6              release 1.3's masks     40 nets routed again
+``ahb_hwdata[2]``               not read                read, with setup and
+                                                        hold arcs to ``hclk``
+``ahb_hrdata`` at SS, latest    829.1 ps after ``hclk`` 830.4 ps after ``hclk``
+``clk`` insertion and skew      unchanged               unchanged
+``hclk`` registers at SS        127.1 to 134.8 ps       127.1 to 135.3 ps
+Scan chain 47                   191 flip-flops          192, the FREEZE
+                                                        flip-flop after
+                                                        ``ctrl_sdh``
+Spare cells                     1,764 free              1,751 free, 13 used
+=============================== ======================= =======================
+
+The timing models are written again. Their figures moved at the ports
+that the change reaches: ``ahb_hwdata[2]``, every ``ahb_hrdata`` bit and
+the address-phase inputs, whose registers share the rerouted ``hclk`` leaf
+with the new flip-flop. The only other port that moved is ``scan_in[22]``,
+by at most 1.8 ps earlier (``runs/eco-counter-freeze.rst``, section 6). A
+chip that timed release 1.3's models must read release 1.4's. The test
+patterns of the chip must be generated again for chain 47, and the
+spare-cell list (``views/rdoq_spares.txt``) marks the 13 used spares, so a
+later change starts from the 1,751 that are free.

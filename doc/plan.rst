@@ -1645,3 +1645,30 @@ that of release 1.3 byte for byte. The timing models change only at
 bits and counter copies that the change reaches. Every layer that the
 change leaves alone, at least M8, M9 and the vias between M7 and M9, is
 held to the start by sign-off's frozen check.
+
+17.8 Measured figures
+---------------------
+
+The following table gives the plan's estimates of section 17.6 beside the
+figures of the routed ECO, from the route stage's own extraction and from
+the record run of commit e11eb08 (``runs/eco-counter-freeze.rst``).
+
+================================= ===================== =====================
+Figure                            Estimate              Routed ECO
+================================= ===================== =====================
+Spares used                       13                    13
+Nets routed again                 touched nets only     37 routed, 40 with new
+                                                        wires by sign-off's
+                                                        count
+Hold, ``ahb_hwdata[2]`` to D      +25 ps at FF          +20.8 ps at FF
+Hold, scan input of FREEZE        +10 to +20 ps at FF   +17.6 ps (estimate of
+                                                        the edit stage)
+Setup, read data bit 2            +420 ps at SS         +381.0 ps at SS
+Setup, read data bits 4 and 5     +430 and +420 ps      +406.2 and +407.0 ps
+Setup and hold of ``clk``         release 1.3's         +36.3 ps and +5.6 ps,
+                                                        release 1.3's
+Flip-flop skew of ``clk``         release 1.3's         31.4 ps, release 1.3's
+================================= ===================== =====================
+
+The read data kept 13 to 39 ps less setup slack than estimated, which was
+not traced path by path. Every figure keeps its bar.

@@ -19,8 +19,8 @@ documents and run records.
 ==========
 
 The release holds the sources and the scripts, not built files. Every
-deliverable is rebuilt from them by make into ``build/rdoq``, and those of
-release 1.2 into ``build/rdoq_clear``.
+deliverable is rebuilt from them by make: release 1.3's layout into
+``build/rdoq``, and release 1.4's ECO on it into ``build/rdoq_freeze``.
 
 The following table gives the deliverables and the targets that rebuild
 them.
@@ -36,13 +36,14 @@ Routed layout and GDS           ``make gds``            ``flow/``, ``scripts/gds
 LEF, netlist, SPEF, SDC,        ``make views``          ``flow/views.tcl``
 Liberty at SS, TT and FF
 Check of the views              ``make check-views``    ``scripts/``
-Own checks and sign-off         ``make signoff-base``   ``signoff/``, ``scripts/``, ``tests/``
-of release 1.1
-Release 1.2's layout and GDS    ``make eco-gds``        ``eco/``, ``flow/eco_clear_*.tcl``,
-                                                        ``scripts/eco_cones.py``
-Release 1.2's views             ``make eco-views``      the patched copy's ``flow/views.tcl``
-Own checks and sign-off         ``make signoff``        ``signoff/rdoq_clear.toml``, ``eco/``
-of release 1.2
+Own checks and sign-off         ``make signoff-base``   ``signoff/rdoq.toml``, ``scripts/``, ``tests/``
+of release 1.3
+Release 1.4's patched sources   ``make eco-src``        ``eco/rtl.patch``, ``eco/tests.patch``,
+                                                        ``eco/spare_used.txt``
+Release 1.4's layout and GDS    ``make eco-gds``        ``flow/eco_freeze_*.tcl``
+Release 1.4's views             ``make eco-views``      the patched copy's ``flow/views.tcl``
+Own checks and sign-off         ``make signoff``        ``signoff/rdoq_freeze.toml``, ``eco/``
+of release 1.4
 Integration notes               none                    ``doc/integration.rst``
 =============================== ======================= ===============================================
 
@@ -209,3 +210,76 @@ every goal was met and all eleven own checks passed, among them the
 flip-flop skew of 31.4 ps against at most 35 ps (the record of the clock
 tree recovery, section 6). Its figures equal those of the record run,
 which renewed ``runs/signoff.csv``.
+
+8 Release 1.4
+=============
+
+Release 1.4 adds ``CTRL.FREEZE``, which holds the counter copies while
+software reads them, and ``ID`` revision 2 (specification, section 17). It
+is a metal-only ECO on release 1.3's routed database: the files of release
+1.3 are unchanged, so ``make`` still rebuilds release 1.3's layout (its DEF
+equals release run H's byte for byte) and then wires 13 of its spare cells
+into it. Release 1.3 stays buildable from commit 9cd4e86, and with ``make
+signoff-base`` at the head.
+
+The following table gives what changed.
+
+=============================== ============================================================
+Item                            Change
+=============================== ============================================================
+RTL and tests                   patches in ``eco/``, applied by make to a copy in
+                                ``build/rdoq_freeze/src``: FREEZE in the fabric domain and
+                                ``ID`` revision 2; six FREEZE cases in three bench runs, the
+                                held-data checks of the freeze and the lockstep comparison
+                                against release 1.3
+Layout                          ``flow/eco_freeze_*.tcl`` on release 1.3's routed database:
+                                13 spares connected, no cell added, removed, resized or
+                                moved, 40 nets with new wires on M1 to M7
+Masks                           M1 to M7 and V1 to V6 change; the base layers, M8, M9, V7
+                                and V8 are held to release 1.3 by sign-off's frozen check
+Abstract                        unchanged, the same LEF file
+Timing models                   ``ahb_hwdata[2]`` gains setup and hold arcs; the read data
+                                and the address-phase inputs moved
+                                (``runs/eco-counter-freeze.rst``, section 6)
+Sign-off                        its own configuration, ``signoff/rdoq_freeze.toml``, with a
+                                ``[frozen]`` table against release 1.3's DEF and goals of
+                                no added, removed, resized or moved cell, release 1.3's
+                                timing and power bars and exactly 21,425 bench cycles
+Own checks                      release 1.3's on the ECO's layout and the patched sources,
+                                with the hold cells held to exactly 2,199 and the
+                                equivalence proof given the spare flip-flop's RTL name
+=============================== ============================================================
+
+Release 1.4 is commit 89c5eda. Its record run, ``make signoff`` on
+commit e11eb08, gave SIGNOFF PASS with ``signoff/rdoq_freeze.toml`` (30
+checks passed; antenna, rebuilt, levels and record not applicable), every
+goal met and all eleven own checks passing, and renewed
+``runs/signoff.csv``. Release run I, ``make signoff RELEASE=1
+THREADS=8 SIGNOFF_JOBS=4`` in a fresh clone of 89c5eda with an empty build
+folder, rebuilt release 1.3's DEF and the ECO's DEF byte for byte; its
+verdict is given in ``runs/eco-counter-freeze.rst``, section 8. The record
+of the work is ``runs/eco-counter-freeze.rst``.
+
+9 Items closed by later releases
+================================
+
+The following table gives what an earlier release left open and the
+release that closed it. What is still open stands in the README.
+
+=================================== =========== ================================================
+Item                                Left by     Closed by
+=================================== =========== ================================================
+Hold cells about 5,100 (1,792 in    1.1, 1.2    1.3: 2,199, from a tree and hold repair
+1.0)                                            designed from the measured tree
+Context loop margin +34.8 ps        1.1, 1.2    1.3: +97.9 ps
+Setup +30.1 ps at SS                1.1, 1.2    1.3: +36.3 ps
+Clock skew 51.6 ps at SS            1.2         1.3: 31.4 ps over the flip-flops
+Models moved beyond the reached     1.2         1.3 laid the block out again; in 1.4 only
+ports (up to 43 ps)                             ``scan_in[22]`` moves outside them, by 1.8 ps
+Mutant survivors of release 1.1's   1.1         each release's own draw replaces them; the
+draw (1, 19, 27, 97, 98)                        newest stands in the README
+A later change's cell masters are   1.3         1.4's frozen check holds placement and base
+compared by nothing                             layers against release 1.3 and passes
+A metal-only change must leave out  1.3         1.4's ECO has no such step, and its frozen
+the swap of late clock gates                    check finds no resized cell
+=================================== =========== ================================================

@@ -56,6 +56,8 @@ record of 1.3 cand b25a4a3  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells 
 tree attempt 13    c8ac79a  routed, ECO    +29.1    0        +6.2 (FF) 0 gcells  420 *** 156,769 not read clock-tree-recovery
 record of 1.3 rel  c8ac79a  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * clock-tree-recovery
 release H          9cd4e86  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * clock-tree-recovery
+record of 1.4      e11eb08  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * eco-counter-freeze
+release I          89c5eda  sign-off       not read 0        not read  0 gcells  0 **    150,750 25,323 * eco-counter-freeze
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 A commit with a plus sign (1e7cebe+, 3067052+) names a working tree whose
@@ -70,7 +72,8 @@ sign-off rows, * marks sign-off's own figure (setup at SS and hold at FF on
 its extracted parasitics, cell area without fill and taps), and ** the
 sign-off DRC and routing checks, which allow no marker; the router's 420
 markers between the notch and its pins are not faults of the layout
-(``first-signoff``, section 3).
+(``first-signoff``, section 3). In the rows of release 1.4 the overflow is
+that of the ECO's incremental global route of the 37 touched nets.
 
 In the gated rows, slacks up to global route are those of the clock-tree
 stage's report, and the g7 row gives the flow's own final report on
