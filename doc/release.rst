@@ -255,9 +255,13 @@ commit e11eb08, gave SIGNOFF PASS with ``signoff/rdoq_freeze.toml`` (30
 checks passed; antenna, rebuilt, levels and record not applicable), every
 goal met and all eleven own checks passing, and renewed
 ``runs/signoff.csv``. Release run I, ``make signoff RELEASE=1
-THREADS=8 SIGNOFF_JOBS=4`` in a fresh clone of 89c5eda with an empty build
-folder, rebuilt release 1.3's DEF and the ECO's DEF byte for byte; its
-verdict is given in ``runs/eco-counter-freeze.rst``, section 8. The record
+THREADS=8 SIGNOFF_JOBS=4`` in a fresh clone of 89c5eda beside the lock,
+with an empty build folder, rebuilt release 1.3's DEF and the ECO's DEF
+byte for byte and gave SIGNOFF PASS at the release bars: 31 checks passed,
+antenna, rebuilt and levels were not applicable, the lock check ran, every
+goal was met, 13 of 13 planted faults were caught and all eleven own
+checks passed. Commits after 89c5eda change only documents and run
+records. The record
 of the work is ``runs/eco-counter-freeze.rst``.
 
 9 Items closed by later releases

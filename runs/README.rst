@@ -57,7 +57,7 @@ tree attempt 13    c8ac79a  routed, ECO    +29.1    0        +6.2 (FF) 0 gcells 
 record of 1.3 rel  c8ac79a  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * clock-tree-recovery
 release H          9cd4e86  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * clock-tree-recovery
 record of 1.4      e11eb08  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * eco-counter-freeze
-release I          89c5eda  sign-off       not read 0        not read  0 gcells  0 **    150,750 25,323 * eco-counter-freeze
+release I          89c5eda  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * eco-counter-freeze
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 A commit with a plus sign (1e7cebe+, 3067052+) names a working tree whose

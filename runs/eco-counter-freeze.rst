@@ -276,8 +276,23 @@ Release run I is ``make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=4`` in a
 fresh clone of commit 89c5eda, placed beside the lock, with an empty build
 folder. It rebuilt release 1.3's layout, whose DEF equals run H's
 (bf69e629...), and the ECO's, whose DEF equals the record run's
-(083203f5...), and the own checks began to pass in the same way. Its
-sign-off verdict is not yet recorded here.
+(083203f5...). It took 2 h 1 min. All eleven own checks passed with the
+record run's figures, and sign-off's last lines read::
+
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 330 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rdoq_freeze: 31 passed; not applicable: antenna, rebuilt, levels
+    own checks: 11 passed, 0 failed and listed as pending
+
+The lock check ran (2 of 2), and the three faults planted only at a
+release (a broken scan chain, a swapped gate, a slow context loop) were
+caught on the ECO's layout. Every figure equals the record run's: setup
++36.3 ps at SS, hold +5.6, +12.0 and +19.3 ps at FF, TT and SS, 63.29 mW,
+21,425 cycles, drop 1.64% and 2.50%, no DRC marker, mutants 27 of 30 and
+19 of 20 with the same survivors, coverage 99.6% and 99.4%. The index
+proofs, which sign-off does not run, passed in the patched copy
+(``make eco-check CHECK=prove``).
 
 9 Not checked
 =============

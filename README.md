@@ -22,12 +22,10 @@ routed database: 13 spare cells were connected, no cell was added, removed,
 resized or moved, and sign-off's frozen check holds the base layers, M8,
 M9, V7 and V8 to release 1.3, so the change needs the masks of M1 to M7
 and V1 to V6 alone. The abstract equals release 1.3's byte for byte
-(`runs/eco-counter-freeze.rst`). Release 1.4 is commit 89c5eda. Its record run on commit
-e11eb08 gave SIGNOFF PASS with `signoff/rdoq_freeze.toml` (30 checks passed;
-antenna, rebuilt, levels and record not applicable) and all eleven own
-checks passing. Release run I, `make signoff RELEASE=1` in a clean clone of
-89c5eda, was started and rebuilt both layouts byte for byte; its verdict is
-not yet recorded here.
+(`runs/eco-counter-freeze.rst`). Release 1.4 is commit 89c5eda. Its release run I, `make
+signoff RELEASE=1` in a clean clone of that commit, gave SIGNOFF PASS at the
+release bars with `signoff/rdoq_freeze.toml`: 31 checks passed, antenna,
+rebuilt and levels were not applicable, and all eleven own checks passed.
 
 Release 1.3 (commit 9cd4e86, release run H, SIGNOFF PASS at the release
 bars) laid out release 1.2's function again with a clock tree and a hold
@@ -48,13 +46,13 @@ of the specification gives it.
 
 The following table gives each target against its figure in release 1.0
 (commit 2f9bd92, run C), release 1.2 (commit 8a7c03c, run G), release 1.3
-(commit 9cd4e86, run H) and release 1.4 (commit 89c5eda, the record run on e11eb08, whose layout release run I rebuilt byte for byte). Release 1.1's
+(commit 9cd4e86, run H) and release 1.4 (commit 89c5eda, run I). Release 1.1's
 figures are in `runs/release-1-1.rst`. Timing figures are sign-off's, on
 extracted parasitics with 5% derates and the setup uncertainty, at SS
 (0.63 V, 100 C) for setup and at FF for hold, except where an own report
 is named.
 
-| Target | Specification | Release 1.0, run C | Release 1.2, run G | Release 1.3, run H | Release 1.4, record run |
+| Target | Specification | Release 1.0, run C | Release 1.2, run G | Release 1.3, run H | Release 1.4, run I |
 |---|---|---|---|---|---|
 | Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +30.1 ps, TNS 0 | setup WNS +36.3 ps, TNS 0 (goal of 1.3: at least +30) | setup WNS +36.3 ps, TNS 0 (goal: at least +30) |
 | Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +9.3 ps at FF, +17.0 at TT, +26.4 at SS | +5.6 ps at FF, +12.0 at TT, +19.3 at SS (goal: at least +5) | +5.6 ps at FF, +12.0 at TT, +19.3 at SS (goal: at least +5) |
@@ -75,7 +73,7 @@ is named.
 | DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | Coverage | 90% of lines and of branches | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed (record run, without the release bars) |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
 
 Power includes 4 mW for each coefficient SRAM and 2 mW for each context
 SRAM, as the specification states.
@@ -97,14 +95,14 @@ earlier releases left and later ones closed.
   them (`tools/README.rst`).
 - The DRC deck runs on a sample of 125 of the die's 621 windows, as
   sign-off draws them.
-- Mutants 1, 19, 27 and 97 survive release 1.4's draw (record run of release 1.4). None
+- Mutants 1, 19, 27 and 97 survive release 1.4's draw (run I). None
   lies in the logic of the change: they are release 1.3's 1, 20, 27 and 97
   under the new draw's numbers, and each changes nothing that the
   specification defines at the ports (`tb/README.rst`, section 12). The
   draw's mutant of `ctrl_freeze` is caught. Release 1.3's survivor 5 (the
   copy-load term of the awaited-copy count) is not in this draw, so it is
   not known whether the freeze cases would catch it.
-- Hold at FF is +5.6 ps, 0.6 ps over its goal of +5 ps (record run of release 1.4, as in release run H).
+- Hold at FF is +5.6 ps, 0.6 ps over its goal of +5 ps (run I, as in release run H).
 - The flip-flops' clock skew at SS is 31.4 ps, 3.6 ps under its target of
   35 ps. Its floor is the free tree's own spread, which no step of the flow
   moves, and a metal-only change cannot win it back (specification,
