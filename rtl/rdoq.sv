@@ -128,18 +128,19 @@ module rdoq #(
   rdoq_skid #(
     .WIDTH (COEF_BITS)
   ) coef_skid (
-    .clk       (clk),
-    .rst_n     (reset_n[RESET_DISPATCH]),
-    .scan_en   (scan_en),
-    .in_valid  (coef_valid),
-    .in_ready  (coef_ready),
-    .in_data   ({coef_tag, coef_scan, coef_lambda, coef_qp, coef_comp, coef_size,
-                 coef_table, coef_ctu, coef_last, coef_first, coef_data}),
-    .out_valid (coef_buf_valid),
-    .out_ready (coef_buf_ready),
-    .out_data  ({coef_buf_tag, coef_buf_scan, coef_buf_lambda, coef_buf_qp, coef_buf_comp,
-                 coef_buf_size, coef_buf_table, coef_buf_ctu, coef_buf_last, coef_buf_first,
-                 coef_buf_data})
+    .clk        (clk),
+    .rst_n      (reset_n[RESET_DISPATCH]),
+    .port_rst_n (rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (coef_valid),
+    .in_ready   (coef_ready),
+    .in_data    ({coef_tag, coef_scan, coef_lambda, coef_qp, coef_comp, coef_size,
+                  coef_table, coef_ctu, coef_last, coef_first, coef_data}),
+    .out_valid  (coef_buf_valid),
+    .out_ready  (coef_buf_ready),
+    .out_data   ({coef_buf_tag, coef_buf_scan, coef_buf_lambda, coef_buf_qp, coef_buf_comp,
+                  coef_buf_size, coef_buf_table, coef_buf_ctu, coef_buf_last, coef_buf_first,
+                  coef_buf_data})
   );
 
   logic                 ctx_buf_valid;
@@ -152,15 +153,16 @@ module rdoq #(
   rdoq_skid #(
     .WIDTH (CTX_BITS)
   ) ctx_skid (
-    .clk       (clk),
-    .rst_n     (reset_n[RESET_CONTEXT]),
-    .scan_en   (scan_en),
-    .in_valid  (ctx_valid),
-    .in_ready  (ctx_ready),
-    .in_data   ({ctx_table, ctx_last, ctx_first, ctx_data}),
-    .out_valid (ctx_buf_valid),
-    .out_ready (ctx_buf_ready),
-    .out_data  ({ctx_buf_table, ctx_buf_last, ctx_buf_first, ctx_buf_data})
+    .clk        (clk),
+    .rst_n      (reset_n[RESET_CONTEXT]),
+    .port_rst_n (rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (ctx_valid),
+    .in_ready   (ctx_ready),
+    .in_data    ({ctx_table, ctx_last, ctx_first, ctx_data}),
+    .out_valid  (ctx_buf_valid),
+    .out_ready  (ctx_buf_ready),
+    .out_data   ({ctx_buf_table, ctx_buf_last, ctx_buf_first, ctx_buf_data})
   );
 
   logic                 lvl_buf_valid;
@@ -173,15 +175,16 @@ module rdoq #(
   rdoq_skid #(
     .WIDTH (LVL_BITS)
   ) lvl_skid (
-    .clk       (clk),
-    .rst_n     (reset_n[RESET_OUTPUT]),
-    .scan_en   (scan_en),
-    .in_valid  (lvl_buf_valid),
-    .in_ready  (lvl_buf_ready),
-    .in_data   ({lvl_buf_tag, lvl_buf_last, lvl_buf_first, lvl_buf_data}),
-    .out_valid (lvl_valid),
-    .out_ready (lvl_ready),
-    .out_data  ({lvl_tag, lvl_last, lvl_first, lvl_data})
+    .clk        (clk),
+    .rst_n      (reset_n[RESET_OUTPUT]),
+    .port_rst_n (rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (lvl_buf_valid),
+    .in_ready   (lvl_buf_ready),
+    .in_data    ({lvl_buf_tag, lvl_buf_last, lvl_buf_first, lvl_buf_data}),
+    .out_valid  (lvl_valid),
+    .out_ready  (lvl_ready),
+    .out_data   ({lvl_tag, lvl_last, lvl_first, lvl_data})
   );
 
   logic                 cost_buf_valid;
@@ -191,15 +194,16 @@ module rdoq #(
   rdoq_skid #(
     .WIDTH (64)
   ) cost_skid (
-    .clk       (clk),
-    .rst_n     (reset_n[RESET_OUTPUT]),
-    .scan_en   (scan_en),
-    .in_valid  (cost_buf_valid),
-    .in_ready  (cost_buf_ready),
-    .in_data   (cost_buf_data),
-    .out_valid (cost_valid),
-    .out_ready (cost_ready),
-    .out_data  (cost_data)
+    .clk        (clk),
+    .rst_n      (reset_n[RESET_OUTPUT]),
+    .port_rst_n (rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (cost_buf_valid),
+    .in_ready   (cost_buf_ready),
+    .in_data    (cost_buf_data),
+    .out_valid  (cost_valid),
+    .out_ready  (cost_ready),
+    .out_data   (cost_data)
   );
 
   // --------------------------------------------------------------------------
@@ -217,6 +221,7 @@ module rdoq #(
 
   logic [LANES-1:0][8:0]    ls_free_words;
   logic [LANES-1:0]         ls_free_entry;
+  logic [LANES-1:0][6:0]    ls_units;
   logic [LANES-1:0][11:0]   ls_queued;
 
   logic                     ctu_valid;
@@ -268,6 +273,7 @@ module rdoq #(
     .dw_abort       (dw_abort),
     .ls_free_words  (ls_free_words),
     .ls_free_entry  (ls_free_entry),
+    .ls_units       (ls_units),
     .ls_queued      (ls_queued),
     .ctu_valid      (ctu_valid),
     .ctu_number     (ctu_number),
@@ -360,6 +366,7 @@ module rdoq #(
       .dw_abort      (dw_abort[i]),
       .ls_free_words (ls_free_words[i]),
       .ls_free_entry (ls_free_entry[i]),
+      .ls_units      (ls_units[i]),
       .ls_queued     (ls_queued[i]),
       .release_valid (release_valid[i]),
       .release_bank  (release_bank[i]),

@@ -22,6 +22,7 @@ module rdoq_buffer_alloc
   // Status
   output logic [8:0]         ls_free_words,
   output logic               ls_free_entry,
+  output logic [6:0]         ls_units,
   output logic [11:0]        ls_queued,
 
   // Progress of the other walkers
@@ -143,8 +144,6 @@ module rdoq_buffer_alloc
       queued        <= '0;
       tail_entry    <= 1'b0;
       open_valid    <= 1'b0;
-      ls_free_words <= 9'd256;
-      ls_free_entry <= 1'b1;
     end else begin
       free_words <= free_words_next;
       units      <= units_next;
@@ -162,10 +161,18 @@ module rdoq_buffer_alloc
       end else if (abort || (word_take && dw_last)) begin
         open_valid <= 1'b0;
       end
+    end
+  end
 
-      // A full unit table shows as a full ring.
-      ls_free_words <= (units_next == SLOTS) ? 9'd0 : free_words_next;
-      ls_free_entry <= entries_next != 2'd2 && units_next != SLOTS;
+  assign ls_free_words = free_words;
+  assign ls_free_entry = entries != 2'd2;
+  assign ls_units      = units;
+
+  // The dispatcher counts units against the table, so a reservation never
+  // finds it full.
+  always_ff @(posedge clk) begin
+    if (rst_n && reserve) begin
+      assert (units < SLOTS);
     end
   end
 

@@ -40,6 +40,7 @@ module rdoq_dispatch #(
   // Lane status
   input  logic [LANES-1:0][8:0]      ls_free_words,
   input  logic [LANES-1:0]           ls_free_entry,
+  input  logic [LANES-1:0][6:0]      ls_units,
   input  logic [LANES-1:0][11:0]     ls_queued,
 
   // Context loader
@@ -164,6 +165,7 @@ module rdoq_dispatch #(
     .rst_n          (rst_n),
     .ls_free_words  (ls_free_words),
     .ls_free_entry  (ls_free_entry),
+    .ls_units       (ls_units),
     .ls_queued      (ls_queued),
     .lane_tables    (lane_tables),
     .ctu            (ctu_number),

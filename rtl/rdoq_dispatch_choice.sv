@@ -12,6 +12,7 @@ module rdoq_dispatch_choice #(
   // Lane status
   input  logic [LANES-1:0][8:0]      ls_free_words,
   input  logic [LANES-1:0]           ls_free_entry,
+  input  logic [LANES-1:0][6:0]      ls_units,
   input  logic [LANES-1:0][11:0]     ls_queued,
   input  logic [LANES-1:0][3:0]      lane_tables,
 
@@ -51,6 +52,9 @@ module rdoq_dispatch_choice #(
   // that long, and the finished units behind it fill the other rings.
   localparam logic [12:0] QUEUE_LIMIT = 13'd1024;
 
+  // Entries of a lane's unit table
+  localparam logic [7:0] UNIT_SLOTS = 8'd64;
+
   // --------------------------------------------------------------------------
   // Bookings
   // --------------------------------------------------------------------------
@@ -61,6 +65,7 @@ module rdoq_dispatch_choice #(
   logic [LANES-1:0][9:0]  booked_words;
   logic [LANES-1:0][11:0] booked_coefs;
   logic [LANES-1:0]       booked_large;
+  logic [LANES-1:0][6:0]  booked_units;
   logic [LANES-1:0]       book_hit;
   logic [LANES-1:0]       shown_hit;
 
@@ -76,6 +81,7 @@ module rdoq_dispatch_choice #(
       booked_words <= '0;
       booked_coefs <= '0;
       booked_large <= '0;
+      booked_units <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
         booked_words[i] <= booked_words[i]
@@ -84,6 +90,7 @@ module rdoq_dispatch_choice #(
         booked_coefs[i] <= booked_coefs[i]
                            + (book_hit[i] ? unit_coefs(book_size) : 12'd0)
                            - (shown_hit[i] ? unit_coefs(shown_size) : 12'd0);
+        booked_units[i] <= booked_units[i] + 7'(book_hit[i]) - 7'(shown_hit[i]);
 
         if (book_hit[i] && book_size == 2'd3) begin
           booked_large[i] <= 1'b1;
@@ -126,6 +133,9 @@ module rdoq_dispatch_choice #(
         end
         if (!ls_free_entry[i] || booked_large[i]) begin
           room[i][3] <= 1'b0;
+        end
+        if ({1'b0, ls_units[i]} + {1'b0, booked_units[i]} >= UNIT_SLOTS) begin
+          room[i] <= '0;
         end
 
         // Lane i goes before lane j on a smaller load, or on an equal load

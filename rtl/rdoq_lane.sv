@@ -21,6 +21,7 @@ module rdoq_lane
   input  logic          dw_abort,
   output logic [8:0]    ls_free_words,
   output logic          ls_free_entry,
+  output logic [6:0]    ls_units,
   output logic [11:0]   ls_queued,
 
   // Context loader
@@ -139,6 +140,7 @@ module rdoq_lane
     .dw_abort           (dw_abort),
     .ls_free_words      (ls_free_words),
     .ls_free_entry      (ls_free_entry),
+    .ls_units           (ls_units),
     .ls_queued          (ls_queued),
     .bank_ready         (bank_ready),
     .cw_valid           (cw_valid),

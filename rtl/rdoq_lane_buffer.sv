@@ -20,6 +20,7 @@ module rdoq_lane_buffer
   input  logic          dw_abort,
   output logic [8:0]    ls_free_words,
   output logic          ls_free_entry,
+  output logic [6:0]    ls_units,
   output logic [11:0]   ls_queued,
 
   // Context tables
@@ -133,6 +134,7 @@ module rdoq_lane_buffer
     .dw_abort        (dw_abort),
     .ls_free_words   (ls_free_words),
     .ls_free_entry   (ls_free_entry),
+    .ls_units        (ls_units),
     .ls_queued       (ls_queued),
     .coef_taken      (coef_taken),
     .free_valid      (free_valid),

@@ -7,6 +7,7 @@ module rdoq_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -39,9 +40,10 @@ module rdoq_skid #(
     end
   end
 
-  // Control
+  // Control. The port's own reset closes both handshakes at the first edge
+  // that samples it low, one edge ahead of the registered group reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       in_ready    <= 1'b0;
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;

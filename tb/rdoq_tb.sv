@@ -65,10 +65,13 @@ module rdoq_tb;
   // more beat in before its ready falls.
   localparam int PORT_SLACK = 1;
 
-  // The registered reset tree and the boundary flip-flops need a few edges
-  // before the handshake outputs fall, so the low check starts this many
-  // sampled-low edges after rst_n falls.
+  // Edges after rst_n rises, and after it falls, before the hold rule and
+  // the unknown-value checks apply.
   localparam int RESET_GRACE = 4;
+
+  // The tree holds every unit in reset from the first edge that samples
+  // rst_n low, so the handshake outputs are low from that edge on.
+  localparam int RESET_LOW_EDGES = 1;
 
   // STATUS.COMPUTE_RESET must follow rst_n 8 hclk cycles after it falls and
   // 12 after it rises
@@ -978,10 +981,12 @@ module rdoq_tb;
     bit lvl_take;
     bit cost_take;
     bit trigger;
+    bit starting;
 
     cycle = cycle + 1;
 
     // start-up
+    starting = !engine_started;
     if (!engine_started) begin
       engine_started = 1'b1;
       if (test == T_RESET_BOTH) begin
@@ -1003,6 +1008,9 @@ module rdoq_tb;
     if (rst_low_seen >= RESET_GRACE) begin
       if (!compute_armed && test == T_RESET_BOTH) $asserton;
       compute_armed = 1'b1;
+    end
+    // the start-up's own rst_n is sampled at the next edge
+    if (rst_low_seen >= RESET_LOW_EDGES && !starting) begin
       if (coef_ready !== 1'b0 || ctx_ready !== 1'b0 || lvl_valid !== 1'b0 || cost_valid !== 1'b0) begin
         fail($sformatf("handshake output high %0d cycles into compute reset: coef_ready %b ctx_ready %b lvl_valid %b cost_valid %b",
                        rst_low_seen, coef_ready, ctx_ready, lvl_valid, cost_valid));
