@@ -189,15 +189,16 @@ release each on an edge of its clock, inside the budget of section 6. Each
 reset must be held low for at least 16 ``hclk`` cycles (40 ns), whether
 alone or together. The two may be asserted and released in any order.
 
-While ``rst_n`` is low, and for the two ``clk`` cycles of the reset tree
-after it rises, ``coef_ready``, ``ctx_ready``, ``lvl_valid`` and
-``cost_valid`` are low. A compute reset drops every unit in flight and
-every loaded context table. The entropy coder must then send the table of
+``coef_ready``, ``ctx_ready``, ``lvl_valid`` and ``cost_valid`` are low
+from the first ``clk`` edge that samples ``rst_n`` low until two ``clk``
+cycles after it rises. A beat taken at that first edge is dropped with the
+work in flight. A compute reset drops every unit in flight and every loaded
+context table. The entropy coder must then send the table of
 the CTU that the next CTU marker starts.
 
 ``ahb_hreadyout`` is high while ``hrst_n`` is low, and a transfer in the
-first ``hclk`` cycle after ``hrst_n`` rises is accepted, with wait states
-until the registers behind the slave are out of reset.
+first ``hclk`` cycle after ``hrst_n`` rises is accepted and completes with
+zero wait states.
 
 8 Power and IR drop
 ===================

@@ -109,7 +109,8 @@ The AHB-Lite slave has the usual signals with the ``ahb_`` prefix:
 ``ahb_hwdata[31:0]``, ``ahb_hready`` as inputs and ``ahb_hreadyout``,
 ``ahb_hrdata[31:0]`` and ``ahb_hresp`` as outputs. ``ahb_hburst`` and
 ``ahb_hprot`` are ignored. Every transfer completes with zero wait states and
-an OKAY response. Byte and halfword writes update only the addressed bytes.
+an OKAY response. Byte lanes are little-endian, so ``CTRL`` byte 0 is on
+``ahb_hwdata[7:0]``. Byte and halfword writes update only the addressed bytes.
 Reads and writes of unmapped addresses read 0 and are ignored.
 
 2 Registers
@@ -152,7 +153,8 @@ read 0 until the first copy after ``FREEZE`` returns to 0. ``hrst_n`` clears
 
 ``STATUS`` bit 0 (``CFG_BUSY``) is 1 while a configuration change is crossing
 to the compute domain, and bit 1 (``COMPUTE_RESET``) is 1 while the fabric
-domain sees the compute domain in reset. The counters count in the compute
+domain sees the compute domain in reset. Bits 31:2 of ``STATUS`` read 0.
+The counters count in the compute
 domain, wrap at 2^32 and are cleared by a compute reset and by ``CLEAR``.
 They are copied to the fabric domain by the handshake at least every 32
 ``hclk`` cycles, so with ``FREEZE`` at 0 a read returns a value at most that
@@ -210,9 +212,10 @@ AHB write and read of ``CTRL`` back to back    The read returns the new value.
 ``rst_n`` alone during traffic                 The compute domain empties. ``CTRL`` keeps its
                                                value and is sent again after the reset.
                                                Counters restart from 0.
-``hrst_n`` alone during traffic                Units in flight finish normally. ``CTRL``
+``hrst_n`` alone during traffic                Units in flight are not dropped. ``CTRL``
                                                returns to its reset value, which reaches the
-                                               compute domain within 16 ``hclk`` cycles.
+                                               compute domain within 16 ``hclk`` cycles
+                                               (block specification, section 2.2).
 An AHB access in the first cycle after         It is taken and completes normally.
 ``hrst_n`` rises
 A clear and a counted event on the same        The counter reads 0 after that cycle, and the

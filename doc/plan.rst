@@ -63,19 +63,23 @@ chip's reset controller releases them on a clock edge. Every flip-flop has a
 synchronous reset or is a pure data register whose contents are qualified by a
 reset flip-flop.
 
-``rst_n`` is distributed through a two-stage registered tree. While the tree
-holds any lane or unit in reset, ``coef_ready``, ``ctx_ready``, ``lvl_valid``
-and ``cost_valid`` are low. A compute reset discards every unit in flight and
-every loaded context table, and clears the compute-domain counters. After it
-the dispatcher discards beats up to the next CTU marker (section 5.2), and the
-entropy coder must send the table of the CTU that the next marker starts (or
-of the CTU in progress, which is loaded and never used).
+``rst_n`` is distributed through a two-stage registered tree, which holds
+every lane and unit in reset from the first ``clk`` edge that samples
+``rst_n`` low. While the tree holds any lane or unit in reset,
+``coef_ready``, ``ctx_ready``, ``lvl_valid`` and ``cost_valid`` are low. A
+compute reset discards every unit in flight and every loaded context table,
+and clears the compute-domain counters. After it the dispatcher discards
+beats up to the next CTU marker (section 5.2), and the entropy coder must
+send the table of the CTU that the next marker starts (or of the CTU in
+progress, which is loaded and never used).
 
 ``hrst_n`` resets the AHB slave and the registers directly, so the address
 phase in the first ``hclk`` cycle after ``hrst_n`` rises is accepted.
 ``ahb_hreadyout`` is high while ``hrst_n`` is low. A fabric reset returns
 ``CTRL`` to its reset value, and the compute domain receives that value by the
-handshake within 16 ``hclk`` cycles. Units in flight are not disturbed.
+handshake within 16 ``hclk`` cycles. Units in flight are not dropped. A unit
+that is in the cost unit when the reset value of ``SDH`` arrives may apply
+sign hiding to some of its groups and not to others.
 
 Each handshake watches a synchronized copy of the other domain's reset, so a
 reset of one domain alone never leaves the other domain waiting. Each reset
@@ -118,11 +122,13 @@ x = r mod N and row y = r div N. A unit has N*N/8 beats. The first beat has
 ``coef_last`` set.
 
 A CTU marker is a single beat with ``coef_first``, ``coef_last`` and
-``coef_ctu`` set. A beat with ``coef_ctu`` set and either of the others clear
-is a framing error, and the beats after it are discarded up to the next
-well-formed marker, because the CTU that follows is not known. It carries the CTU's context-table number in ``coef_table``
+``coef_ctu`` set. It carries the CTU's context-table number in ``coef_table``
 and no coefficients. Every CTU is preceded by its marker, also a CTU that has
-no units.
+no units. A beat with ``coef_ctu`` set and either of the others clear is a
+framing error, and the beats after it are discarded up to the next
+well-formed marker, because the CTU that follows is not known. The malformed
+beat is counted in ``BEATS_DROPPED`` with the beats after it, and a unit in
+progress is discarded and its beats counted.
 
 The following table gives the sideband, which is read on the first beat only.
 
@@ -144,6 +150,8 @@ early, or that reaches its beat count without ``coef_last``, or that is cut by
 a new first beat, is discarded. Its beats and the following beats up to the
 next first beat are counted in ``BEATS_DROPPED``. A unit that arrives after a
 compute reset and before the first CTU marker is discarded in the same way.
+A beat outside a unit or marker is discarded and counted in
+``BEATS_DROPPED``.
 
 3.2 Level stream
 ----------------
@@ -182,6 +190,7 @@ context 2w + 1 in bits 63:32. A load carries the 64 words in order, one a beat,
 with ``ctx_first`` on word 0 (which also carries the table number in
 ``ctx_table``) and ``ctx_last`` on word 63. A load with any other framing is
 discarded up to the next ``ctx_first``, and its beats are counted in
+``LOADS_DROPPED``. Beats outside a load are discarded and counted in
 ``LOADS_DROPPED``. A discarded load leaves the banks that it was writing with
 no table, so the units of its CTU wait for the table to be sent again.
 
@@ -439,7 +448,9 @@ its unfinished units of that table.
 5.2 CTU markers
 ---------------
 
-The dispatcher keeps the number c of the current CTU, taken from the last
+Each marker carries the previous marker's table number plus 1 modulo 4.
+Only the first marker after a compute reset may carry any number. The
+dispatcher keeps the number c of the current CTU, taken from the last
 marker. After a compute reset the first marker is always accepted. A later
 marker is accepted only when a load has ended since the reset and
 ``(c - l) mod 4`` is 0 or 3, where l is the number of the last table
@@ -543,7 +554,11 @@ Each unit other than a 32x32 unit also takes one record word for its cost
 total, last position and tag, written when the unit finishes. A 32x32 unit
 keeps its record in one of two flip-flop entries of the lane. A unit is
 admitted when the ring has room for its words and its record (or a free
-entry), so that two 32x32 units fit in one ring.
+entry) and the lane holds fewer than 64 units, so that two 32x32 units fit
+in one ring. Each lane keeps the size of every unit in its ring in a table
+of 64 entries, so the dispatcher counts the units that it has admitted to a
+lane and that the lane has not yet reserved together with those that the
+lane holds, as it does for words, records and entries.
 
 The lane reads each group twice for the scan and the fixup writes the group's
 levels back into the same two words once the group's zeroing and sign hiding
