@@ -266,9 +266,9 @@ def light_ctu(case, rng):
 # Cases
 # --------------------------------------------------------------------------
 
-def case_workload():
-    rng = random.Random(1001)
-    case = Case('workload', 'sustained 64x64 4:2:0 CTU sequence')
+def case_workload(seed=1001, name='workload'):
+    rng = random.Random(seed)
+    case = Case(name, 'sustained 64x64 4:2:0 CTU sequence')
     plan = ['intra', 'intra', 'inter', 'intra', 'empty', 'heavy', 'light', 'intra',
             'inter', 'intra', 'heavy', 'light', 'empty', 'intra', 'intra', 'inter']
     for kind in plan:
