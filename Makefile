@@ -316,6 +316,22 @@ held-checks: $(MODELS)/fakeram_256x128.v
 	done < $(HELD)/runs.txt; \
 	echo "held-checks: $$(grep -c . $(HELD)/runs.txt) runs"; exit $$status
 
+# Sustained throughput over a fixed set of workload sequences, each run as
+# the workload test on a case of its own. The sign-off bench takes no more
+# runs, so this check runs outside sign-off.
+THROUGHPUT      := build/throughput
+THROUGHPUT_JOBS ?= 6
+
+.PHONY: throughput
+throughput: $(MODELS)/fakeram_256x128.v
+	@mkdir -p $(THROUGHPUT)
+	$(call verilate,--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    -j $(THREADS) --Mdir $(THROUGHPUT)/obj --top-module rdoq_tb -o bench $(RTL_FILES) tb/models/icg_asap7.sv \
+	    $(MODELS)/fakeram_256x128.v tb/models/fakeram7_128x64.sv tb/rdoq_tb.sv) \
+	    > $(THROUGHPUT)/build.log 2>&1 || { tail -20 $(THROUGHPUT)/build.log; exit 1; }
+	python3 tests/throughput/throughput_set.py --bench $(THROUGHPUT)/obj/bench --out $(THROUGHPUT) \
+	    --jobs $(THROUGHPUT_JOBS)
+
 # ==========================================================================
 # Lockstep
 # ==========================================================================
