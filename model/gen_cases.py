@@ -1039,6 +1039,89 @@ def case_marker_malformed():
     return case
 
 
+def late_last_unit(rng):
+    """32x32 unit for the horizontal scan whose last level lies in group 56."""
+    order = model.scan_order(5, model.SCAN_HOR)
+    coefficients = [0] * 1024
+    for p in range(16 * 57):
+        x, y = order[p]
+        coefficients[32 * y + x] = rng.randint(-900, 900)
+    x, y = order[16 * 56 + rng.randrange(16)]
+    coefficients[32 * y + x] = rng.choice((-1, 1)) * rng.randint(600, 900)
+    return coefficients
+
+
+def check_unit_table(case, ctu, lead):
+    """The leading units of CTU ctu + 2 can push one lane past 64 units."""
+    first = [u[1]['size'] for u in case.units if u[0] == ctu]
+    third = [u[1]['size'] for u in case.units if u[0] == ctu + 2]
+    held = third[:lead]
+
+    # The empty CTU between them gives the third CTU the bank of the first,
+    # so no lane takes its units before it has finished the first CTU.
+    assert not any(u[0] == ctu + 1 for u in case.units)
+    assert first[-1] == 3 and first.count(3) == 3
+    assert lead > 65 and len(held) == lead
+
+    # ring words and records
+    assert sum((2 << 2 * size) + 1 for size in held) <= 256
+
+    # A busy lane works one coefficient in each cycle that the stream needs
+    # for one beat, so its queue grows by the difference.
+    assert sum((16 << 2 * size) - (2 << 2 * size) for size in held) < 1024
+
+    # order queue
+    assert len(first) + len(third) <= 128
+
+
+def case_unit_table(repeats=8, lead=66):
+    rng = random.Random(1010)
+    case = Case('unit_table', 'small units behind 32x32 units that hold the output')
+    case.repeats = repeats
+    case.lead = lead
+    for _ in range(repeats):
+        # CTU A: three 32x32 luma units and their 16x16 chroma
+        case.ctu(random_table(rng))
+        ctu = case.ctus - 1
+        qp = rng.choice(range(22, 38))
+        lam = lambda_for_qp(rng, qp)
+        chroma_qp = qp - (1 if qp > 30 else 0)
+
+        def luma(scan):
+            case.unit(natural_coefficients(rng, 5, qp, rng.uniform(3.0, 14.0), 0.6), 3, LUMA,
+                      qp, lam, scan)
+
+        def chroma(comp, scan):
+            case.unit(natural_coefficients(rng, 4, chroma_qp, rng.uniform(1.0, 6.0), 0.8), 2,
+                      comp, chroma_qp, lam, scan)
+
+        luma(model.SCAN_DIAG)
+        chroma(CB, model.SCAN_DIAG)
+        chroma(CR, model.SCAN_DIAG)
+        result = case.unit(late_last_unit(rng), 3, LUMA, 18, 0, model.SCAN_HOR)
+        assert result.last >> 4 == 56, result.last
+        chroma(CB, model.SCAN_HOR)
+        chroma(CR, model.SCAN_DIAG)
+        luma(model.SCAN_HOR)
+
+        # CTU A + 1: marker only
+        case.ctu(random_table(rng))
+
+        # CTU A + 2: 4x4 units lead, and the larger units follow
+        case.ctu(random_table(rng))
+        sizes = [0] * (lead - 2) + [1] * 2
+        rng.shuffle(sizes)
+        rest = [0] * (74 - lead + 2) + [1] * 12 + [2] * 4
+        rng.shuffle(rest)
+        for size in sizes + rest:
+            qp = rng.choice(range(22, 38))
+            kind = rng.choice(('small', 'laplace', 'full'))
+            case.unit(random_coefficients(rng, size + 2, kind), size, rng.choice((LUMA, CB, CR)),
+                      qp, lambda_for_qp(rng, qp), rng.randrange(3))
+        check_unit_table(case, ctu, lead)
+    return case
+
+
 # --------------------------------------------------------------------------
 # README
 # --------------------------------------------------------------------------
@@ -1077,6 +1160,26 @@ def marker_note(cases):
                 '',
             ]
     return text
+
+
+def unit_table_note(cases):
+    for case in cases:
+        if case.name == 'unit_table':
+            return [
+                'The ``unit_table`` case holds {} repeats of three CTUs with new data. The'.format(
+                    case.repeats),
+                'first holds three 32x32 luma units and four 16x16 chroma units, and',
+                'its last 32x32 unit uses the horizontal scan with its last level in',
+                'group 56. The second is empty, so the third uses the table bank of the',
+                'first and its units can go only to a lane that has finished the first',
+                'CTU. The third holds 92 units (74 4x4, 14 8x8 and 4 16x16) and begins',
+                'with {} units of which two are 8x8. These fit the ring and queue limits'.format(
+                    case.lead),
+                'of one lane while a 32x32 unit holds the output, so only the limit of',
+                '64 units in a lane stops that lane from taking them all.',
+                '',
+            ]
+    return []
 
 
 def write_readme(root, cases):
@@ -1125,7 +1228,7 @@ def write_readme(root, cases):
         '``coef.hex``, ahead of its marker, so that the unit sent before any marker',
         'is part of the run.',
         '',
-    ] + framing_note(cases) + marker_note(cases)
+    ] + framing_note(cases) + marker_note(cases) + unit_table_note(cases)
     with open(os.path.join(root, 'README.rst'), 'w') as handle:
         handle.write('\n'.join(text))
 
@@ -1151,6 +1254,7 @@ def main():
         ('framing', case_framing),
         ('marker_reset', case_marker_reset),
         ('marker_malformed', case_marker_malformed),
+        ('unit_table', case_unit_table),
     ]
     cases = []
     for name, build in builders:
