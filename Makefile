@@ -316,6 +316,40 @@ held-checks: $(MODELS)/fakeram_256x128.v
 	done < $(HELD)/runs.txt; \
 	echo "held-checks: $$(grep -c . $(HELD)/runs.txt) runs"; exit $$status
 
+# Small units queued behind 32x32 units that hold the output, on the
+# unit_table case: one run at full rate with free outputs and one with
+# back-pressure on both outputs. The back-pressure run takes seed 2, with
+# which a lane reaches 64 units in six of the eight repeats, against one
+# with seed 1.
+UNIT_TABLE := build/unit_table
+
+.PHONY: unit-table
+unit-table: $(MODELS)/fakeram_256x128.v
+	@mkdir -p $(UNIT_TABLE)
+	@rm -f $(UNIT_TABLE)/*.log
+	$(call verilate,--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    -j $(THREADS) --Mdir $(UNIT_TABLE)/obj --top-module rdoq_tb -o bench $(RTL_FILES) tb/models/icg_asap7.sv \
+	    $(MODELS)/fakeram_256x128.v tb/models/fakeram7_128x64.sv tb/rdoq_tb.sv tb/rdoq_held_check.sv) \
+	    > $(UNIT_TABLE)/build.log 2>&1 \
+	    || { tail -20 $(UNIT_TABLE)/build.log; echo "FAIL rdoq-unit-table build, see $(UNIT_TABLE)/build.log"; exit 1; }
+	@printf '%s\n' '+test=workload +case=unit_table' '+test=workload +case=unit_table +bp +seed=2' \
+	    > $(UNIT_TABLE)/runs.txt
+	@failed=0; units=""; cycles=""; while read -r args; do \
+	    log=$(UNIT_TABLE)/$$(echo $$args | tr -d + | tr ' ' ,).log; \
+	    $(UNIT_TABLE)/obj/bench $$args +period_ns=1.25 > $$log 2>&1; status=$$?; \
+	    units=$$(sed -n 's/^rdoq_tb: .* \([0-9][0-9]*\) cost beats.*/\1/p' $$log 2>/dev/null); \
+	    count=$$(sed -n 's/^FIGURE cycles \([0-9][0-9]*\)$$/\1/p' $$log 2>/dev/null); \
+	    if [ ! -s $$log ] || [ $$status -ne 0 ] || grep -q -e '%Error' -e 'BENCH FAIL' $$log \
+	        || [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] || [ -z "$$units" ] || [ -z "$$count" ]; then \
+	        echo "FAIL $$args, exit $$status"; grep -m 3 -e '%Error' -e 'BENCH FAIL' $$log; failed=$$((failed + 1)); \
+	    else \
+	        cycles="$$cycles $$count"; echo "PASS $$args: $$units units in $$count cycles"; \
+	    fi; \
+	done < $(UNIT_TABLE)/runs.txt; \
+	runs=$$(grep -c . $(UNIT_TABLE)/runs.txt); \
+	if [ $$failed -ne 0 ]; then echo "FAIL rdoq-unit-table $$failed of $$runs runs failed"; exit 1; fi; \
+	echo "PASS rdoq-unit-table $$runs runs of $$units units, $$(echo $$cycles | sed 's/ / and /g') cycles"
+
 # ==========================================================================
 # Lockstep
 # ==========================================================================
