@@ -19,22 +19,21 @@ include tools/tools.mk
 # A comma for arguments of call
 , := ,
 
-# Release 1.4 is a metal-only ECO on release 1.3's routed database (its
-# section below). The sources here stay those of release 1.3, so that make
-# still rebuilds the ECO's start. The patches of eco/ are applied to a copy
-# of them, in which the ECO's own checks run.
+# The sources here are the base design, whose ID revision is 1 and which
+# the testbench in tb/ checks. The released design adds CTRL.FREEZE by the
+# patches of eco/, which are applied to a copy of the sources, and that copy
+# is laid out and signed off (section of the released design below).
 ECO         := build/$(TOP)_freeze
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SPARES  := eco/spare_used.txt
 ECO_COPY    := Makefile design.json rtl tb tests model formal constraints flow tools scripts
 
 
 .PHONY: all synth floorplan global-place place cts global-route detail-route eco final gds views signoff signoff-base loop-slack layout-checks scan-shift-final equivalence-final layout-script early check-floorplan check-views picture ci-flow ci ci-function ci-equivalence ci-early ci-scan ci-eco equivalence xcheck held-checks scan-shift clean FORCE
-.PHONY: eco-src eco-synth eco-edit eco-route eco-final eco-gds eco-views eco-check
+.PHONY: eco-src eco-check
 .DELETE_ON_ERROR:
 
-all: gds eco-gds eco-views
+all: eco-gds eco-views
 
 # ==========================================================================
 # Stage inputs
@@ -247,6 +246,8 @@ ci-function: $(MODELS)/fakeram_256x128.v
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
 	$(MAKE) xcheck
 	$(MAKE) held-checks
+	$(MAKE) unit-table
+	$(MAKE) throughput
 	$(MAKE) prove
 	@echo "ci step ci-function passed"
 
@@ -263,8 +264,8 @@ ci-early: $(BUILD)/global_place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place.def --out build/signoff/early -j 4
 	@echo "ci step ci-early passed"
 
-# Release 1.4: the patched copy, with the lock, design and bench checks of
-# the ECO's configuration on it
+# The released design: the patched copy, with the lock, design and bench
+# checks of its configuration
 ci-eco: $(ECO)/design.json
 	signoff run signoff/$(TOP)_freeze.toml --only lock,design,bench --out build/signoff/ci_eco -j 4
 	@echo "ci step ci-eco passed"
@@ -501,16 +502,16 @@ views_timing = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) VIEWS_CORNER=$(2)
 # Whole sign-off
 # ==========================================================================
 
-# Release 1.3's sign-off: every stage to GDS and the views, the project's
-# own checks, then the sign-off command with every check in both modes at
-# every corner. The own checks run first and each writes one PASS or FAIL
-# line, so that a miss of one still leaves the sign-off run.
+# The base design's sign-off: every stage to GDS and the views, the
+# project's own checks, then the sign-off command with every check in both
+# modes at every corner. The own checks run first and each writes one PASS
+# or FAIL line, so that a miss of one still leaves the sign-off run.
 # scripts/own_verdict.py then holds their misses to the rows of
-# signoff/pending. The release's own sign-off, on the ECO, is in the ECO's
-# section.
+# signoff/pending. The release's sign-off, of the design with FREEZE, is in
+# the released design's section.
 SIGNOFF_JOBS ?= 2
 OWN_CHECKS   := loop-slack layout-checks scan-shift-final xcheck held-checks equivalence-final lockstep \
-                gate-mutants loop-margin clock-skew hold-cells
+                gate-mutants loop-margin clock-skew hold-cells unit-table throughput
 
 # RELEASE=1 holds the run to the release bars, under which nothing may be
 # open and every planted fault marked for releases is run. A release run
@@ -542,7 +543,7 @@ LOOP_MIN         ?= 45.0
 CLOCK_SKEW_MAX   ?= 35.0
 HOLD_CELLS_MAX   ?= 2500
 
-# A metal-only change adds and removes no cell, so the ECO sets this to its
+# A metal-only change adds and removes no cell, so it sets this to its
 # start's count of hold cells, and the check then asks for exactly that.
 HOLD_CELLS_EXACT ?=
 HOLD_CELLS_TEST   = $(if $(HOLD_CELLS_EXACT),figure == $(HOLD_CELLS_EXACT),figure <= $(HOLD_CELLS_MAX))
@@ -611,68 +612,24 @@ find-spare:
 	@grep '^find spare' $(BUILD)/find_spare.log
 
 # ==========================================================================
-# Release 1.4: counter freeze, an ECO on release 1.3's routed database
+# Released design: the base design with CTRL.FREEZE
 # ==========================================================================
 
-# $(call in_eco,ARGUMENTS) runs make in the patched copy on the ECO's build
-# folder, which is the copy's parent
+# $(call in_eco,ARGUMENTS) runs make in the patched copy on the released
+# design's build folder, which is the copy's parent
 in_eco = GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=.. THREADS=$(THREADS) $(1)
 
-# $(call eco_run,STAGE,COMMAND) logs a stage of the ECO and adds its run time
-define eco_run
-	@echo "== eco $(1)"
-	@start=$$(date +%s); \
-	if $(2) > $(ECO)/$(1).log 2>&1; then \
-	    echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/runtimes.txt; \
-	else \
-	    tail -40 $(ECO)/$(1).log; echo "eco $(1) failed, see $(ECO)/$(1).log"; exit 1; \
-	fi
-endef
-
-# The layout scripts of the ECO are new files of the project's flow, so
-# they run from here rather than from the copy.
-eco_layout = ECO_START=$(BUILD)/final.odb ECO_START_DEF=$(BUILD)/final.def \
-             ECO_START_CHAINS=$(BUILD)/scan_chains_cts.txt ECO_SPARES=$(ECO_SPARES) \
-             $(call layout_in,flow/$(1),$(ECO))
-
-# Stage inputs
-ECO_SOURCES       = $(sort $(shell find $(filter-out Makefile design.json,$(ECO_COPY)) -type f \
-                        -not -path '*/__pycache__/*')) Makefile design.json
-ECO_RTL           = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
-ECO_FLOW         := flow/setup.tcl flow/corners.tcl flow/config.tcl flow/stage_reports.tcl constraints/func.sdc \
-                    $(LAYOUT_SETTINGS)
-ECO_SYNTH_INPUTS  = $(ECO_RTL) constraints/func.sdc tools/synth.tcl flow/cell_counts.py
-ECO_EDIT_INPUTS  := $(BUILD)/final.def $(BUILD)/scan_chains_cts.txt $(BUILD)/floorplan.txt $(ECO_SPARES) \
-                    flow/eco_freeze_edit.tcl $(ECO_FLOW)
-ECO_ROUTE_INPUTS := $(ECO)/eco_edit.def $(ECO)/eco_nets.txt $(BUILD)/eco_violations.txt flow/eco_freeze_route.tcl \
-                    $(ECO_FLOW)
-ECO_FINAL_INPUTS := $(ECO)/eco_route.def flow/eco_freeze_final.tcl $(ECO_FLOW)
-ECO_GDS_INPUTS   := $(ECO)/final.def scripts/gds_merge.py
+ECO_SOURCES = $(sort $(shell find $(filter-out Makefile design.json,$(ECO_COPY)) -type f \
+                  -not -path '*/__pycache__/*')) Makefile design.json
 
 $(ECO)/src.hash: FORCE
-	$(call hash,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO_SPARES))
-
-$(ECO)/synth.hash: $(ECO)/design.json FORCE
-	$(call hash,$(ECO_SYNTH_INPUTS))
-
-$(ECO)/eco_edit.hash: $(BUILD)/final.def FORCE
-	$(call hash,$(ECO_EDIT_INPUTS))
-
-$(ECO)/eco_route.hash: $(ECO)/eco_edit.def FORCE
-	$(call hash,$(ECO_ROUTE_INPUTS))
-
-$(ECO)/final.hash: $(ECO)/eco_route.def FORCE
-	$(call hash,$(ECO_FINAL_INPUTS))
-
-$(ECO)/gds.hash: $(ECO)/final.def FORCE
-	$(call hash,$(ECO_GDS_INPUTS))
+	$(call hash,$(ECO_SOURCES) $(ECO_PATCHES))
 
 # Patched copy
 # The copy is patched beside the old one and then takes its place, so that
 # a failed patch leaves no half copy. Patches in folders below eco/ are not
-# applied. The ECO's list of used spares replaces the flow's, where
-# the layout checks and the scan shift read it. The design description of
-# the copy takes its paths from the project's root, for sign-off.
+# applied. The design description of the copy takes its paths from the
+# project's root, for sign-off.
 $(ECO)/design.json: $(ECO)/src.hash scripts/eco_design.py
 	@rm -rf $(ECO_SRC).new
 	@mkdir -p $(ECO_SRC).new
@@ -681,79 +638,37 @@ $(ECO)/design.json: $(ECO)/src.hash scripts/eco_design.py
 	    echo "patch $$patch"; \
 	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; \
 	done
-	cp $(ECO_SPARES) $(ECO_SRC).new/flow/spare_used.txt
 	@rm -rf $(ECO_SRC)
 	@mv $(ECO_SRC).new $(ECO_SRC)
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json --prefix $(ECO_SRC) -o $@
 
-# Synthesis of the patched RTL, the reference of sign-off's equivalence
-$(ECO)/synth.v: $(ECO)/synth.hash
-	@rm -rf $(ECO)/stages
-	$(call eco_run,synth,$(call synthesize,$(TOP),constraints/func.sdc,$(ECO_RTL),$(ECO)))
-	python3 flow/cell_counts.py $@ --top $(TOP) --rtl $(ECO_RTL) -o $(ECO)/synth_cells.txt
-	@tail -3 $(ECO)/synth_cells.txt
-
-# Spares wired in on release 1.3's database, the chains and the list of used
-# spares with them. The ECO keeps release 1.3's floorplan, whose record the
-# layout checks read.
-$(ECO)/eco_edit.def: $(ECO)/eco_edit.hash
-	$(call eco_run,eco_edit,$(call eco_layout,eco_freeze_edit.tcl))
-	@for file in eco_edit.odb eco_edit.v eco_nets.txt scan_chains_cts.txt spare_used.txt; do \
-	    test -s $(ECO)/$$file || { echo "eco eco_edit: $(ECO)/$$file is missing"; exit 1; }; \
-	done
-	cp $(BUILD)/floorplan.txt $(ECO)/floorplan.txt
-
-# Routing of the changed nets
-$(ECO)/eco_route.def: $(ECO)/eco_route.hash
-	$(call eco_run,eco_route,$(call eco_layout,eco_freeze_route.tcl))
-
-$(ECO)/final.def: $(ECO)/final.hash
-	$(call eco_run,final,$(call eco_layout,eco_freeze_final.tcl))
-
-$(ECO)/final.gds: $(ECO)/gds.hash
-	$(call eco_run,gds,$(call gds_merge,$(ECO)))
-	@tail -1 $(ECO)/gds.log
-
-# Views of the ECO's layout, made by the copy's views rule. The old views go
-# first, because the copy takes its final.def as made and would otherwise
-# keep them. The outline and pins are those of release 1.3, so the abstract
-# must equal its LEF byte for byte.
-$(ECO)/views/rdoq_ff.lib: $(ECO)/final.def $(BUILD)/views/rdoq_ff.lib flow/views.tcl flow/setup.tcl constraints/func.sdc \
-                          tools/view_settings.tcl scripts/lef_outline.py scripts/lib_guard_band.py scripts/lib_drop_arcs.py \
-                          flow/spare_list.tcl | $(ECO)/design.json
-	@rm -rf $(ECO)/views
-	$(call in_eco,-o ../final.def views)
-	@cmp -s $(ECO)/views/rdoq.lef $(BUILD)/views/rdoq.lef \
-	    || { echo "eco views: the abstract differs from release 1.3's"; exit 1; }
-	@echo "eco views: the abstract equals release 1.3's, sha256 $$(sha256sum < $(ECO)/views/rdoq.lef | cut -c1-16)"
-
+# Every stage of the flow, from synthesis to the views, runs in the copy,
+# whose stage hashes then decide what is built again.
+.PHONY: eco-synth eco-final eco-gds eco-views
 eco-src:   $(ECO)/design.json
-eco-synth: $(ECO)/synth.v
-eco-edit:  $(ECO)/eco_edit.def
-eco-route: $(ECO)/eco_route.def
-eco-final: $(ECO)/final.def
-eco-gds:   $(ECO)/final.gds
-eco-views: $(ECO)/views/rdoq_ff.lib
+eco-synth: $(ECO)/design.json
+	$(call in_eco,synth)
+eco-final: $(ECO)/design.json
+	$(call in_eco,final)
+eco-gds: $(ECO)/design.json
+	$(call in_eco,gds)
+eco-views: eco-gds
+	$(call in_eco,views)
 
-# A check of the patched copy on the ECO's layout (CHECK=TARGET), as the own
-# checks and the planted faults run them. The ECO's folder holds no stage
-# before its final one, and -o keeps the copy from building them. -o does
-# not reach a nested make, so scan-shift-final is called as the scan shift
-# that it runs.
-# The spare flip-flop that holds FREEZE keeps its name, and the equivalence
-# proof compares it as the RTL's register (eco/register_names.txt).
-ECO_HOLD_CELLS := 2199
-ECO_CHECK       = $(if $(filter scan-shift-final,$(CHECK)),scan-shift SCAN_NETLIST=../final.v \
-                  SCAN_CHAINS=../scan_chains_cts.txt $(filter-out scan-shift-final,$(CHECK)),$(CHECK))
+# A check of the patched copy on the released layout (CHECK=TARGET), as the
+# own checks and the planted faults run them. -o keeps the copy from building
+# a stage again. -o does not reach a nested make, so scan-shift-final is
+# called as the scan shift that it runs.
+ECO_CHECK = $(if $(filter scan-shift-final,$(CHECK)),scan-shift SCAN_NETLIST=../final.v \
+            SCAN_CHAINS=../scan_chains_cts.txt $(filter-out scan-shift-final,$(CHECK)),$(CHECK))
 
 eco-check: $(ECO)/design.json
-	$(call in_eco,-o ../final.def -o ../global_place.def HOLD_CELLS_EXACT=$(ECO_HOLD_CELLS) \
-	    EQUIVALENCE_NAMES=$(CURDIR)/eco/register_names.txt $(ECO_CHECK))
+	$(call in_eco,-o ../final.def -o ../global_place.def $(ECO_CHECK))
 
-# The release's sign-off: both layouts, release 1.3's own checks on the
-# ECO's layout in the patched copy, each writing one PASS or FAIL line,
-# then the sign-off command with the ECO's configuration
-signoff: $(BUILD)/final.gds $(ECO)/synth.v $(ECO)/final.gds $(ECO)/views/rdoq_ff.lib
+# The release's sign-off: the released layout and its views, the own checks
+# in the patched copy, each writing one PASS or FAIL line, then the sign-off
+# command with the released design's configuration
+signoff: eco-views
 	@rm -f $(ECO)/own_checks.txt
 	@for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory eco-check CHECK=$$check > $(ECO)/own_$$check.log 2>&1; then result=PASS; \
@@ -848,29 +763,6 @@ layout-pictures: $(BUILD)/final.def
 	    --mark name 'clkbuf_*' red 3 --mark master 'ICG*' blue 4 --mark name 'sram_clock*' green 9
 	python3 scripts/mark_cells.py $(BUILD)/final.png --def $(BUILD)/final.def -o $(BUILD)/spare_groups.png \
 	    --groups --mark name 'spare_g*' magenta 6
-
-# The ECO's layout with each used spare marked, and the flip-flop that
-# holds FREEZE in a colour of its own
-ECO_USED := $(shell grep -v '^\#' $(ECO_SPARES))
-
-.PHONY: eco-pictures eco-compare-models
-eco-pictures: $(ECO)/final.def
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO)/final.def PNG=$(ECO)/final.png \
-	    AREA="$$(python3 scripts/mark_cells.py --die-box $(ECO)/final.def)" \
-	    openroad -no_init -exit scripts/picture.tcl > $(ECO)/picture.log 2>&1
-	python3 scripts/mark_cells.py $(ECO)/final.png --def $(ECO)/final.def -o $(ECO)/spares_used.png \
-	    $(foreach spare,$(filter-out %sdfh_0,$(ECO_USED)),--mark name $(spare) magenta 7) \
-	    $(foreach spare,$(filter %sdfh_0,$(ECO_USED)),--mark name $(spare) cyan 9)
-
-# Port figures of the models of release 1.3 and the ECO, from each views
-# check. The change reaches the written bit 2, the read data, whose
-# multiplexer takes the rerouted selects, and the address-phase inputs,
-# whose registers sit on the rerouted hclk leaf 1 with the new flip-flop.
-ECO_REACHED := 'ahb_hwdata[[]2]' 'ahb_hrdata[[]*]' 'ahb_haddr[[]*]' 'ahb_hsize[[]*]' 'ahb_htrans[[]*]' \
-               ahb_hwrite ahb_hsel ahb_hready
-
-eco-compare-models:
-	python3 scripts/compare_models.py $(BUILD)/views_check $(ECO)/views_check --reached $(ECO_REACHED)
 
 clean:
 	rm -rf $(BUILD) $(ECO)
