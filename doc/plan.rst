@@ -1045,14 +1045,13 @@ first candidate. A swap that would clock any flip-flop, nested gates'
 registers included, ahead of the earliest one is undone. The step comes
 before the routed hold repair, which then sees the new arrivals.
 
-The window selects gates and is not met by itself. The free tree's own
-registers spread over 31.4 ps at SS (333.0 to 364.4 ps on the release
-candidate),
-so that is the floor of the skew that gate steps can reach, and the step
-prints by how much the window is missed. The skew check at 35 ps judges
-the result. With the step the candidate's skew is 31.4 ps, which leaves
-3.6 ps to the target, about one spare flip-flop hung on a leaf
-(section 16.5).
+The free tree's own registers are the floor of what gate swaps can
+reach. A leaf buffer of the free ``clk`` tree whose latest flip-flop still
+ends after the window therefore takes the same buffer cell in SLVT, under
+the same rules: same outline and pins, and undone if any flip-flop would
+then arrive ahead of the earliest one. The swap brings its registers 4 to
+5 ps earlier at SS. The step prints by how much the window is missed, and
+the skew check at 35 ps judges the result.
 
 The swap changes the threshold implant, a base layer, so the step belongs
 to the layout of a release. A metal-only change must leave it out of its

@@ -82,15 +82,75 @@ proc speed_late_gates {window} {
         incr swapped
     }
 
-    # The free tree's registers stay where they are, so the window can be
-    # missed after the step. That is printed, and the skew check judges it.
+    set leaves [speed_late_leaves $least $limit]
+
+    # The window can still be missed after both steps. That is printed, and
+    # the skew check judges it.
     set after [flip_flop_arrivals]
     set most [tcl::mathfunc::max {*}$after]
-    puts [format "late gates: %d gates in the low threshold; flip-flops at SS %.1f to %.1f ps before (%.1f),\
-        %.1f to %.1f after (%.1f); window ends at %.1f ps%s" $swapped $least [tcl::mathfunc::max {*}$before] \
+    puts [format "late gates: %d gates in the low threshold, %d leaf buffers in the super-low threshold;\
+        flip-flops at SS %.1f to %.1f ps before (%.1f),\
+        %.1f to %.1f after (%.1f); window ends at %.1f ps%s" $swapped $leaves $least [tcl::mathfunc::max {*}$before] \
         [expr {[tcl::mathfunc::max {*}$before] - $least}] [tcl::mathfunc::min {*}$after] $most \
         [expr {$most - [tcl::mathfunc::min {*}$after]}] $limit \
         [expr {$most > $limit ? [format ", missed by %.1f ps" [expr {$most - $limit}]] : ""}]]
     puts [format "late gates: worst hold at FF %.1f ps and setup at SS %.1f ps before the repair" \
         [worst_slack -min -scene fast] [worst_slack -max -scene slow]]
+}
+
+# Flip-flops that a leaf buffer of the free tree clocks directly
+proc leaf_registers {buffer} {
+    set found {}
+    foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+
+# Leaf buffers of the free clk tree whose latest flip-flop still ends after the
+# window take the same buffer cell in the super-low threshold, under the
+# same rules as the gates: same outline and pins, and undone when any
+# flip-flop would then arrive ahead of the earliest one. Without it the free
+# tree's own spread is the floor of the skew.
+proc speed_late_leaves {least limit} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![string match clkbuf_*_clk [$inst getName]] || ![string match BUF*_L [$master getName]]} {
+            continue
+        }
+        set registers [leaf_registers $inst]
+        if {![llength $registers]} {
+            continue
+        }
+        lassign [register_window $registers] first last
+        if {$last <= $limit} {
+            continue
+        }
+        set fast [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
+        if {$fast eq "NULL" || [$fast getWidth] != [$master getWidth] || [$fast getHeight] != [$master getHeight]} {
+            puts [format "late leaves: %s (%s) ends at %.1f ps and has no super-low-threshold twin" \
+                [$inst getName] [$master getName] $last]
+            continue
+        }
+        $inst swapMaster $fast
+        lassign [register_window $registers] moved_first moved_last
+        set earliest [tcl::mathfunc::min {*}[flip_flop_arrivals]]
+        if {$earliest < $least} {
+            $inst swapMaster $master
+            puts [format "late leaves: %s left as %s, a flip-flop would arrive at %.1f ps" \
+                [$inst getName] [$master getName] $earliest]
+            continue
+        }
+        puts [format "late leaves: %s %s to %s, registers %.1f to %.1f ps, then %.1f to %.1f ps" [$inst getName] \
+            [$master getName] [$fast getName] $first $last $moved_first $moved_last]
+        incr swapped
+    }
+    return $swapped
 }
