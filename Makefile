@@ -330,10 +330,15 @@ LOCKSTEP_SEEDS   ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_CASES   ?= $(patsubst %/,%,$(dir $(wildcard tests/cases/*/coef.hex)))
 LOCKSTEP_TIMEOUT ?= 1800
 
+# Repairs of faults that every release since 1.0 carries, applied to the
+# release copy so that the bench compares the changes that keep every cycle
+LOCKSTEP_PATCHES ?= tests/lockstep/repairs_1_1.patch
+
 .PHONY: lockstep
 lockstep: $(MODELS)/fakeram_256x128.v
 	@mkdir -p $(LOCKSTEP)
 	python3 tests/lockstep/prefix_rtl.py --commit $(LOCKSTEP_RELEASE) --prefix ref_ --out $(LOCKSTEP)/release \
+	    $(addprefix --patch ,$(LOCKSTEP_PATCHES)) \
 	    || { echo "LOCKSTEP FAIL: release RTL"; exit 1; }
 	@test -n "$(LOCKSTEP_CASES)" || { echo "LOCKSTEP FAIL: no case in tests/cases"; exit 1; }
 	@start=$$(date +%s); \
@@ -368,11 +373,13 @@ lockstep: $(MODELS)/fakeram_256x128.v
 GATE_MUTANTS        ?= build/gate_mutants
 GATE_MUTANT_JOBS    ?= 6
 GATE_MUTANT_RELEASE ?= 2f9bd92
+GATE_MUTANT_PATCHES ?= tests/lockstep/repairs_1_0.patch
 
 .PHONY: gate-mutants
 gate-mutants: $(MODELS)/fakeram_256x128.v
 	python3 tests/lockstep/gate_mutants.py --out $(GATE_MUTANTS) --release $(GATE_MUTANT_RELEASE) \
 	    --jobs $(GATE_MUTANT_JOBS) --threads 2 --sram-model $(MODELS)/fakeram_256x128.v \
+	    --patches $(GATE_MUTANT_PATCHES) \
 	    --build-command '$(call verilate,)'
 
 # Scan shift through every chain of the stitched netlist, in both clock

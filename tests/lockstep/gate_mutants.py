@@ -567,12 +567,22 @@ def main():
     parser.add_argument("--timeout", type=int, default=600, help="limit of one simulation in seconds")
     parser.add_argument("--build-command", required=True, help="command that builds a two-state simulation")
     parser.add_argument("--sram-model", required=True, help="corrected model of the coefficient SRAM")
+    parser.add_argument("--patches", nargs="*", default=["tests/lockstep/repairs_1_0.patch"], metavar="FILE",
+                        help="repairs applied to the release copy of the lockstep")
     parser.add_argument("--make", default=os.environ.get("MAKE", "make"))
     parser.add_argument("--only", help="regular expression on the gate path, for a partial run")
     parser.add_argument("--equivalents", default="tests/lockstep/gate_equivalents.txt",
                         help="mutants shown to be equivalent, with the reason")
     parser.add_argument("--copies-only", action="store_true", help="write the copies and stop")
     options = parser.parse_args()
+
+    # The lockstep runs take the patches from the environment, which the ?= of
+    # LOCKSTEP_PATCHES accepts, so their make command stays as the ECO's test
+    # patch expects it.
+    for patch in options.patches:
+        if not os.path.isfile(patch):
+            raise Failure(f"no patch {patch}")
+    os.environ["LOCKSTEP_PATCHES"] = " ".join(options.patches)
 
     equivalents = read_equivalents(options.equivalents)
     design = json.load(open("design.json"))
