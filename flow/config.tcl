@@ -137,7 +137,11 @@ set sram_clock_lead    30
 set clock_balance_band 8
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set hold_margin        5
-set eco_hold_margin    6
+# The routed repair pads the ends under 8 ps at FF and mends setup paths
+# under 30 ps at SS. The hold goal is 5 ps, and sign-off's extraction read
+# hold at FF 1.5 ps below the flow's on the release's first layout.
+set eco_hold_margin    8
+set eco_setup_margin   30
 # A gated branch whose latest register arrives at SS more than this after
 # the earliest flip-flop on the routed layout takes the low-threshold gate
 # cell: the skew target of 35 ps less 5 ps for the wires that the repair

@@ -50,7 +50,7 @@ global_route -start_incremental
 # without a buffer get one here.
 buffer_ports -inputs -outputs
 apply_loop_reserve 1
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 apply_loop_reserve 0
 # Only the ends under the margin are padded. Padding the ends that met it
 # narrowly too took 1,200 to 1,600 delay cells here for 3 to 9 ends that
