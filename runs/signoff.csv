@@ -18,16 +18,16 @@ rdoq,wire_length_um,1.4134e+06
 rdoq_freeze,bench_coefficients_per_cycle,2.909
 rdoq_freeze,bench_cycles,21425
 rdoq_freeze,bench_level_latency_excess_cycles,25
-rdoq_freeze,cell_area_um2,25323.4
+rdoq_freeze,cell_area_um2,25363.2
 rdoq_freeze,core_area_um2,56583.5
 rdoq_freeze,die_area_um2,58663.4
 rdoq_freeze,excepted_endpoints,674
 rdoq_freeze,exceptions,21
-rdoq_freeze,hold_slack_ns,0.005561
+rdoq_freeze,hold_slack_ns,0.006819
 rdoq_freeze,max_delays_ns,13.75
 rdoq_freeze,period_ns,1.25
-rdoq_freeze,power_mw,63.2935
-rdoq_freeze,setup_slack_ns,0.036279
-rdoq_freeze,synth_cells,132828
-rdoq_freeze,timed_endpoints,185120
-rdoq_freeze,wire_length_um,1.41373e+06
+rdoq_freeze,power_mw,63.1711
+rdoq_freeze,setup_slack_ns,0.034255
+rdoq_freeze,synth_cells,132364
+rdoq_freeze,timed_endpoints,185075
+rdoq_freeze,wire_length_um,1.39914e+06
