@@ -474,3 +474,28 @@ chip that timed release 1.3's models must read release 1.4's. The test
 patterns of the chip must be generated again for chain 47, and the
 spare-cell list (``views/rdoq_spares.txt``) marks the 13 used spares, so a
 later change starts from the 1,751 that are free.
+
+15 Changes in release 1.5
+=========================
+
+Release 1.5 repairs two faults of every earlier release and is laid out
+again in full. ``ID`` still reads 0x5244_0123 and the register map is
+unchanged.
+
+For the entropy coder and the transform block, the following changes.
+``coef_ready``, ``ctx_ready``, ``lvl_valid`` and ``cost_valid`` now fall at
+the first ``clk`` edge that samples ``rst_n`` low (section 7). Earlier
+releases kept them high one edge longer, and a coefficient or context beat
+taken at that edge was lost without being counted. A lane no longer takes
+more than 64 units, so a long run of small units behind a 32x32 unit that
+holds the output waits at ``coef_ready`` instead of corrupting the output
+of a unit still in the ring. Earlier releases could send such a unit with
+the wrong beat count, tag, levels and cost.
+
+For the chip, every mask is new, because every cell was placed and routed
+again. The abstract equals release 1.4's byte for byte, so the pins,
+outline and obstructions are unchanged. The timing models, netlist,
+parasitics and scan chains are new, so a chip that timed release 1.4's
+models must read release 1.5's, and the test patterns must be generated
+again for every chain. The ``CTRL.FREEZE`` flip-flop is an ordinary
+register of the fabric domain, and all 1,764 spare cells are free.

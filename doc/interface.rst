@@ -203,6 +203,10 @@ A unit whose lane's bank is still being        The unit waits in its lane until 
 written
 Output back-pressure and units finished out    Finished units wait in their lane's ring, and
 of order                                       each stream leaves in arrival order.
+Small units while a 32x32 unit in another     A lane takes no unit once it holds or has
+lane holds the output                          been given 64 units (block specification,
+                                               section 8.1). The stream waits (``coef_ready``
+                                               low) until a lane has room (``unit_table``).
 The level and cost streams of one unit         Independent: the order between the two streams
                                                is free.
 AHB write to ``CTRL`` while a change is        The value is held and sent when the current

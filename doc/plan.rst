@@ -860,14 +860,25 @@ the design.
 ===============
 
 The testbench is self-checking against vectors that the reference model
-writes. Its runs are listed in ``tb/README.rst``. The sustained workload is a
-sequence of 64x64 CTUs in 4:2:0: dense intra CTUs with every transform size,
-sparse inter CTUs, CTUs with no units, and a heavy CTU that ends in a 32x32
-unit followed by a light one. A table is loaded for every CTU while the
-previous CTU is processed, and the outputs are never held back. The run prints
-``FIGURE coefficients_per_cycle``, counted from the first coefficient beat
-accepted to the last level beat sent, and a latency run prints
-``FIGURE level_latency_excess_cycles``.
+writes. Its runs are listed in ``tb/README.rst``. A workload sequence is 16
+CTUs of 64x64 in 4:2:0 in a fixed plan of kinds: dense intra CTUs with every
+transform size, sparse inter CTUs, CTUs with no units, and heavy CTUs that
+end in a 32x32 unit, each followed by a light one. A table is loaded for
+every CTU while the previous CTU is processed, and the outputs are never held
+back. The workload run prints ``FIGURE coefficients_per_cycle``, counted from
+the first coefficient beat accepted to the last level beat sent, and a
+latency run prints ``FIGURE level_latency_excess_cycles``.
+
+The sustained workload is a set of 50 sequences of that plan, fixed before
+any result was seen: those that the case generator writes for the first 50
+seeds from 6001 on that it accepts (it refuses a seed whose sequence falls
+outside 60,000 to 90,000 coefficients, which leaves out seed 6024). Its
+figure is all coefficients of the set over all cycles of the set, each
+sequence run alone, and must be at least 2.8. The lowest single sequence
+is reported beside it. ``make throughput`` runs the set. The committed
+``workload`` case (seed 1001) is one sequence of the same plan; the
+sign-off bench runs it for the cycle count, the power activity and the
+specification's goal, because that bench takes twelve runs of 40 s in all.
 
 A change that must keep the function in every cycle, such as the clock gates
 of section 12, is also run against release 1.0 (commit 2f9bd92) in the
@@ -1114,10 +1125,13 @@ that step alone:
 - after the tree, on estimated wires, to a margin of 5 ps;
 - after global routing, only at the ends that miss 5 ps;
 - on the routed layout with extracted parasitics, only at the ends that
-  miss 6 ps.
+  miss 8 ps.
 
-Sign-off follows the third repair within about 0.5 ps, so its margin is
-6 ps. The last two repairs pad only the ends under the margin: release
+Sign-off's own extraction read hold at FF up to 1.5 ps below the third
+repair (+4.8 against +6.3 ps on the first layout of release 1.5, with a
+margin of 6 ps), so the margin is 8 ps. The same routed repair mends setup
+paths under 30 ps at SS, the goal of section 15.8, since the flow's routed
+report then read +24.4 ps. The last two repairs pad only the ends under the margin: release
 1.2's routed repair found 20 ends under its margin and added 2,040 cells,
 because its hold repair also kept slack in hand at ends that met the margin
 narrowly. The target is at most 2,500 hold cells. It rests on the layout
@@ -1453,7 +1467,9 @@ two copies (``UNITS_OUT`` above ``UNITS_IN``, for example). Release 1.4
 adds ``CTRL.FREEZE``, which holds the fabric domain's copies while software
 reads them. Release 1.3 (commit 9cd4e86) is taken as taped out, so the
 change is made in the metal layers alone, with the spare cells of section 16,
-on the routed database that ``make`` rebuilds from that commit.
+on the routed database that ``make`` rebuilds from that commit. From
+release 1.5 on the design with ``FREEZE`` is laid out in full (section
+18), and sections 17.3 to 17.8 describe release 1.4's layout alone.
 
 17.1 Function
 -------------
@@ -1686,3 +1702,57 @@ Flip-flop skew of ``clk``         release 1.3's         31.4 ps, release 1.3's
 
 The read data kept 13 to 39 ps less setup slack than estimated, which was
 not traced path by path. Every figure keeps its bar.
+
+18 Release 1.5: repairs and a full layout
+=========================================
+
+Release 1.5 repairs two faults that every earlier release holds, and lays
+out the design with ``FREEZE`` in full. The sources in ``rtl/`` are the
+base design, release 1.3's function with the repairs and ``ID`` revision 1,
+which the testbench checks. ``eco/rtl.patch`` adds ``FREEZE`` (section
+17.1) in a copy of the sources, and that copy is synthesized, laid out and
+signed off. ``ID`` reads 0x5244_0123 as in release 1.4.
+
+18.1 Repairs
+------------
+
+The stream handshakes fall at the first ``clk`` edge that samples
+``rst_n`` low, because the handshake flip-flops of the four port skid
+buffers take ``rst_n`` as well as their group's reset (section 2.2). A lane
+takes no unit once its held and booked units reach the 64 entries of its
+unit table (section 8.1). Neither repair changes a cycle of the workload,
+which still takes 21,425 cycles.
+
+18.2 Layout
+-----------
+
+The floorplan, the pins, the power grid and the stages of sections 10, 15
+and 16 are those of release 1.3, so the abstract is unchanged. Two steps
+changed on the routed layout. The late-gate step also speeds leaf buffers
+of the free tree (section 15.2), because the first layout's free tree alone
+spread over 35.1 ps. The routed repair pads hold ends under 8 ps and mends
+setup paths under 30 ps (section 15.5), because sign-off read the first
+layout's hold at FF +4.8 ps, under the goal of +5 ps.
+
+18.3 Measured figures
+---------------------
+
+The following table gives the goals of release 1.5 with the figures of
+release 1.4 and of release 1.5's record run on commit ac4557d
+(``runs/release-1-5.rst``). Setup, hold and power are sign-off's. The
+loop, skew and hold cells come from the flow's final reports, and the
+throughput from ``make throughput``.
+
+=============================== ================= ================= ================
+Figure                          Goal              Release 1.4       Release 1.5
+=============================== ================= ================= ================
+Setup slack at SS               at least +30 ps   +36.3 ps          +34.3 ps
+Hold slack at FF                at least +5 ps    +5.6 ps           +6.8 ps
+Power on the workload           at most 63.6 mW   63.29 mW          63.17 mW
+Bench cycles of the workload    exactly 21,425    21,425            21,425
+Context loop at SS              at least +45 ps   +97.9 ps          +87.8 ps
+Flip-flop clock skew at SS      at most 35 ps     31.4 ps           30.8 ps
+Hold cells                      at most 2,500     2,199             2,019
+Throughput of the set           at least 2.8      not measured      2.809
+=============================== ================= ================= ================
+

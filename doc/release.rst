@@ -264,8 +264,49 @@ checks passed. Commits after 89c5eda change only documents and run
 records. The record
 of the work is ``runs/eco-counter-freeze.rst``.
 
-9 Items closed by later releases
-================================
+9 Release 1.5
+=============
+
+Release 1.5 repairs two faults that every earlier release holds, the unit
+table of a lane and the stream handshakes at a compute reset
+(specification, section 18), and lays the design with ``FREEZE`` out in
+full. The sources in ``rtl/`` are the base design with the repairs, and
+``eco/rtl.patch`` adds ``FREEZE`` in the copy that is laid out.
+
+The following table gives what changed.
+
+=============================== ============================================================
+Item                            Change
+=============================== ============================================================
+RTL                             the lane choice books admitted units and a lane takes
+                                none once 64 are held or booked; the port skid buffers'
+                                handshake flip-flops take ``rst_n`` directly
+Tests                           the testbench's compute-reset check from the first edge
+                                that samples ``rst_n`` low; the ``unit_table`` case
+                                (``make unit-table``); the throughput set of 50 sequences
+                                (``make throughput``); the lockstep release copies carry
+                                the repairs
+Layout                          every stage again from synthesis, on the patched copy;
+                                leaf buffers of the free tree in the late-gate step; the
+                                routed repair's margins of 8 ps hold and 30 ps setup
+Masks                           all new
+Abstract                        unchanged, the same LEF file
+Timing models, netlist, SPEF    new
+Sign-off                        ``signoff/rdoq_freeze.toml`` without the frozen table
+                                and the metal-only goals; release 1.3's timing and power
+                                bars and exactly 21,425 bench cycles
+Own checks                      release 1.4's, with at most 2,500 hold cells, the
+                                unit-table case and the throughput set
+=============================== ============================================================
+
+Release 1.5 is commit 75e07c4. Its record run, ``make signoff`` on commit
+ac4557d, gave SIGNOFF PASS with ``signoff/rdoq_freeze.toml`` (29 checks
+passed; frozen, antenna, rebuilt, levels and record not applicable), every
+goal met and all thirteen own checks passing, and renewed
+``runs/signoff.csv``. The record of the work is ``runs/release-1-5.rst``.
+
+10 Items closed by later releases
+=================================
 
 The following table gives what an earlier release left open and the
 release that closed it. What is still open stands in the README.
@@ -286,4 +327,8 @@ A later change's cell masters are   1.3         1.4's frozen check holds placeme
 compared by nothing                             layers against release 1.3 and passes
 A metal-only change must leave out  1.3         1.4's ECO has no such step, and its frozen
 the swap of late clock gates                    check finds no resized cell
+Masks M6 and M7 changed by the      1.4         1.5 is laid out in full, so every mask is
+metal-only change                               new
+``scan_in[22]``'s model moved 1.8   1.4         1.5's models are written from a new layout
+ps, untraced
 =================================== =========== ================================================

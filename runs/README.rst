@@ -58,6 +58,12 @@ record of 1.3 rel  c8ac79a  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells 
 release H          9cd4e86  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * clock-tree-recovery
 record of 1.4      e11eb08  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * eco-counter-freeze
 release I          89c5eda  sign-off       +36.3 *  0        +5.6 (FF) 0 gcells  0 **    150,750 25,323 * eco-counter-freeze
+base design        02ae7a3  routed, ECO    +15.9    0        +6.2 (FF) 0 gcells  420 *** unread  not read release-1-5
+1.5 layout A       1253193  routed, ECO    +24.4    0        +6.3 (FF) 0 gcells  420 *** unread  not read release-1-5
+slack check of A   1253193  sign-off, part +30.6 *  0        +4.8 (FF) not run   not run unread  not read release-1-5
+1.5 layout B       420dc60  routed, ECO    +24.4    0        +6.3 (FF) 0 gcells  420 *** unread  not read release-1-5
+1.5 layout C       ac4557d  routed, ECO    +30.6    0        +8.1 (FF) 0 gcells  420 *** unread  not read release-1-5
+record of 1.5      ac4557d  sign-off       +34.3 *  0        +6.8 (FF) 0 gcells  0 **    150,005 25,363 * release-1-5
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 A commit with a plus sign (1e7cebe+, 3067052+) names a working tree whose
@@ -73,7 +79,10 @@ its extracted parasitics, cell area without fill and taps), and ** the
 sign-off DRC and routing checks, which allow no marker; the router's 420
 markers between the notch and its pins are not faults of the layout
 (``first-signoff``, section 3). In the rows of release 1.4 the overflow is
-that of the ECO's incremental global route of the 37 touched nets.
+that of the ECO's incremental global route of the 37 touched nets. In the
+rows of release 1.5 the layouts A to C are the design with ``FREEZE``
+built in full, with the flow's final reports on extracted parasitics, and
+the base design row is ``rtl/`` alone, which no release uses.
 
 In the gated rows, slacks up to global route are those of the clock-tree
 stage's report, and the g7 row gives the flow's own final report on
