@@ -19,8 +19,9 @@ documents and run records.
 ==========
 
 The release holds the sources and the scripts, not built files. Every
-deliverable is rebuilt from them by make: release 1.3's layout into
-``build/rdoq``, and release 1.4's ECO on it into ``build/rdoq_freeze``.
+deliverable is rebuilt from them by make into ``build/rdoq_freeze``: the
+sources of ``rtl/`` with the patches of ``eco/`` in ``src/``, and the
+layout of that copy.
 
 The following table gives the deliverables and the targets that rebuild
 them.
@@ -28,22 +29,18 @@ them.
 =============================== ======================= ===============================================
 Deliverable                     Target                  Sources
 =============================== ======================= ===============================================
-RTL and testbench               none                    ``rtl/``, ``tb/``, ``design.json``
+RTL and testbench               ``make eco-src``        ``rtl/``, ``tb/``, ``design.json``,
+                                                        ``eco/rtl.patch``, ``eco/tests.patch``
 Reference model and test cases  none                    ``model/``, ``tests/cases/``
 Constraints by mode             none                    ``constraints/func.sdc``, ``constraints/shift.sdc``
-Synthesized netlist             ``make synth``          ``tools/synth.tcl``
-Routed layout and GDS           ``make gds``            ``flow/``, ``scripts/gds_merge.py``
-LEF, netlist, SPEF, SDC,        ``make views``          ``flow/views.tcl``
+Synthesized netlist             ``make eco-synth``      ``tools/synth.tcl``
+Routed layout and GDS           ``make eco-gds``        ``flow/``, ``scripts/gds_merge.py``
+LEF, netlist, SPEF, SDC,        ``make eco-views``      ``flow/views.tcl``
 Liberty at SS, TT and FF
-Check of the views              ``make check-views``    ``scripts/``
-Own checks and sign-off         ``make signoff-base``   ``signoff/rdoq.toml``, ``scripts/``, ``tests/``
-of release 1.3
-Release 1.4's patched sources   ``make eco-src``        ``eco/rtl.patch``, ``eco/tests.patch``,
-                                                        ``eco/spare_used.txt``
-Release 1.4's layout and GDS    ``make eco-gds``        ``flow/eco_freeze_*.tcl``
-Release 1.4's views             ``make eco-views``      the patched copy's ``flow/views.tcl``
-Own checks and sign-off         ``make signoff``        ``signoff/rdoq_freeze.toml``, ``eco/``
-of release 1.4
+Check of the views              ``make eco-check        ``scripts/``
+                                CHECK=check-views``
+Own checks and sign-off         ``make signoff``        ``signoff/rdoq_freeze.toml``, ``scripts/``,
+                                                        ``tests/``
 Integration notes               none                    ``doc/integration.rst``
 =============================== ======================= ===============================================
 
@@ -219,8 +216,7 @@ software reads them, and ``ID`` revision 2 (specification, section 17). It
 is a metal-only ECO on release 1.3's routed database: the files of release
 1.3 are unchanged, so ``make`` still rebuilds release 1.3's layout (its DEF
 equals release run H's byte for byte) and then wires 13 of its spare cells
-into it. Release 1.3 stays buildable from commit 9cd4e86, and with ``make
-signoff-base`` at the head.
+into it. Release 1.3 stays buildable from commit 9cd4e86.
 
 The following table gives what changed.
 
