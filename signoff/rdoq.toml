@@ -168,7 +168,7 @@ says    = "held value changed while the handshake was busy"
 
 [[fault]]
 name    = "broken_scan_chain"
-build   = "python3 tests/faults/edit_netlist.py build/rdoq/final.v 'coef_skid.in_ready$_DFF_P_' --tie SI"
+build   = "python3 tests/faults/edit_netlist.py build/rdoq/final.v 'coef_skid.in_ready$_SDFF_PP0_' --tie SI"
 command = "make -o build/rdoq/global_place.def scan-shift SCAN_NETLIST=build/rdoq/final.v SCAN_CHAINS=build/rdoq/scan_chains_cts.txt THREADS=2"
 says    = "SCAN FAIL"
 needs   = ["build/rdoq/final.v", "build/rdoq/models/asap7_cells.v"]

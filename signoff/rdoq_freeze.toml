@@ -170,7 +170,7 @@ says    = "held value changed while the handshake was busy"
 
 [[fault]]
 name    = "broken_scan_chain"
-build   = "python3 tests/faults/edit_netlist.py build/rdoq_freeze/final.v 'coef_skid.in_ready$_DFF_P_' --tie SI"
+build   = "python3 tests/faults/edit_netlist.py build/rdoq_freeze/final.v 'coef_skid.in_ready$_SDFF_PP0_' --tie SI"
 command = "make -o build/rdoq_freeze/design.json eco-check CHECK=scan-shift-final THREADS=2"
 says    = "SCAN FAIL"
 needs   = ["build/rdoq_freeze/final.v", "build/rdoq_freeze/models/asap7_cells.v"]
