@@ -299,7 +299,14 @@ Release 1.5 is commit 75e07c4. Its record run, ``make signoff`` on commit
 ac4557d, gave SIGNOFF PASS with ``signoff/rdoq_freeze.toml`` (29 checks
 passed; frozen, antenna, rebuilt, levels and record not applicable), every
 goal met and all thirteen own checks passing, and renewed
-``runs/signoff.csv``. The record of the work is ``runs/release-1-5.rst``.
+``runs/signoff.csv``. Release run J, ``make signoff RELEASE=1 THREADS=8
+SIGNOFF_JOBS=4`` in a fresh clone of 75e07c4 beside the lock, with an
+empty build folder, rebuilt the record run's DEF byte for byte and gave
+SIGNOFF FAIL at the release bars on the planted fault
+``broken_scan_chain`` alone, whose build named a flip-flop by its name
+before the port reset repair. Commit 050f0e3 corrects it, and a whole
+release run of that commit is still to be made. The record of the work is
+``runs/release-1-5.rst``.
 
 10 Items closed by later releases
 =================================

@@ -235,8 +235,29 @@ Coverage, lines and branches     99.6%, 99.4%          99.5%, 99.4%
 6 Release run
 =============
 
-Release run J is ``make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=4`` in a
-fresh clone of 75e07c4 beside the lock, with an empty build folder.
+Release run J was ``make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=4`` in a
+fresh clone of 75e07c4 beside the lock, with an empty build folder. It
+took 2 h 37 min. Its DEF has the record run's SHA-256 (96e04592e41c...),
+and all thirteen own checks passed with the record run's figures.
+Sign-off's verdict read::
+
+    ERROR faults       11 of 12 items passed, 336 s
+        error broken_scan_chain: the fault's build failed, which is no catch
+        ... edit_netlist: 0 instances named coef_skid.in_ready$_DFF_P_
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL rdoq_freeze (not signed off): 29 passed; failed: faults;
+        not applicable: frozen, antenna, rebuilt, levels
+
+The repair gave the coefficient skid's ``in_ready`` a synchronous reset of
+its own, so synthesis names it ``coef_skid.in_ready$_SDFF_PP0_``, and the
+release-only fault, which breaks the scan chain at that flip-flop, still
+named the old register. The record run does not plant release-only faults,
+so it did not see this. Commit 050f0e3 names the new register in both
+configurations. Sign-off refuses ``--only`` with ``--release``, so the
+fault was planted by hand in run J's build with the corrected name, as the
+configuration plants it. Its build applied, and the scan shift failed as it
+must (``SCAN FAIL: 47 of 48 chains pass``, exit 2). A whole release run of 050f0e3 was not made in
+this session.
 
 7 Not checked
 =============

@@ -23,10 +23,19 @@ of a unit still in its ring, and the stream handshakes stayed high one
 testbench checks, and the patches of `eco/` add release 1.4's
 `CTRL.FREEZE` in a copy, which is synthesized and laid out in full. The
 abstract equals release 1.4's byte for byte, and every mask is new
-(`runs/release-1-5.rst`). Release 1.5 is commit 75e07c4. Its record
+(`runs/release-1-5.rst`). The candidate is commit 75e07c4. Its record
 run, `make signoff` on the same layout, gave SIGNOFF PASS with
 `signoff/rdoq_freeze.toml`: 29 checks passed, frozen, antenna, rebuilt,
 levels and record were not applicable, and all thirteen own checks passed.
+Its release run J, `make signoff RELEASE=1` in a clean clone, gave SIGNOFF
+FAIL at the release bars on one item. The release-only planted fault
+`broken_scan_chain` named the coefficient skid's `in_ready` flip-flop by
+its name before the port reset repair, so its build found nothing to
+break. Every other check passed (29, record 18 of 18, goals 8 of 8, 11 of
+12 faults), and so did all thirteen own checks. Commit 050f0e3 corrects the
+name, and the fault planted by hand with it fails the scan shift as it
+must. A whole release run of that commit has not been made, so release
+1.5 is not yet signed off at the release bars.
 
 Release 1.4 (commit 89c5eda, release run I, SIGNOFF PASS at the release
 bars) added `CTRL.FREEZE` as a metal-only ECO on release 1.3's routed
@@ -76,7 +85,7 @@ parasitics with 5% derates and the setup uncertainty, at SS (0.63 V,
 | DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | Coverage | 90% of lines and of branches | 99.6%, 99.4% | 99.6%, 99.4% | 99.5%, 99.4% |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 29 passed (record run) |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 29 passed (record run); run J SIGNOFF FAIL on one planted fault's name, mended in 050f0e3 |
 
 The throughput set is fixed in section 13 of the specification. Sign-off's
 goal `bench_coefficients_per_cycle` reads the testbench's workload run,
@@ -90,7 +99,10 @@ SRAM, as the specification states.
 
 ## Open items
 
-These are open at release 1.5. `doc/release.rst`, section 10, lists what
+These are open at release 1.5.
+
+- No whole release run has passed at the release bars yet. Run J failed
+  only on the stale name in a planted fault, which commit 050f0e3 mends. `doc/release.rst`, section 10, lists what
 earlier releases left and later ones closed.
 
 - The block is 2.7 times the statement of work's estimate of 50,000 cells
@@ -208,7 +220,7 @@ sign-off target, in a clone of that commit:
 | 1.2 | 8a7c03c | `make THREADS=8` (release 1.1, then the ECO into `build/rdoq_clear/`) | `make signoff RELEASE=1` (with `signoff/rdoq_clear.toml`) |
 | 1.3 | 9cd4e86 | `make THREADS=8` | `make signoff RELEASE=1` |
 | 1.4 | 89c5eda | `make THREADS=8` (release 1.3, then the ECO into `build/rdoq_freeze/`) | `make signoff RELEASE=1` (with `signoff/rdoq_freeze.toml`) |
-| 1.5 | 75e07c4 | `make THREADS=8` (into `build/rdoq_freeze/`) | `make signoff RELEASE=1` (with `signoff/rdoq_freeze.toml`) |
+| 1.5 | 050f0e3 (run J on 75e07c4) | `make THREADS=8` (into `build/rdoq_freeze/`) | `make signoff RELEASE=1` (with `signoff/rdoq_freeze.toml`) |
 
 The project needs the sign-off command `signoff` (every check of the sign-off
 and its verdict), Python 3 with the KLayout module, Verilator, Yosys,
