@@ -295,17 +295,13 @@ Own checks                      release 1.4's, with at most 2,500 hold cells, th
                                 unit-table case and the throughput set
 =============================== ============================================================
 
-Release 1.5 is commit 75e07c4. Its record run, ``make signoff`` on commit
-ac4557d, gave SIGNOFF PASS with ``signoff/rdoq_freeze.toml`` (29 checks
-passed; frozen, antenna, rebuilt, levels and record not applicable), every
-goal met and all thirteen own checks passing, and renewed
-``runs/signoff.csv``. Release run J, ``make signoff RELEASE=1 THREADS=8
-SIGNOFF_JOBS=4`` in a fresh clone of 75e07c4 beside the lock, with an
-empty build folder, rebuilt the record run's DEF byte for byte and gave
-SIGNOFF FAIL at the release bars on the planted fault
-``broken_scan_chain`` alone, whose build named a flip-flop by its name
-before the port reset repair. Commit 050f0e3 corrects it, and a whole
-release run of that commit is still to be made. The record of the work is
+Release 1.5 is commit 473c835. Its release run K, ``make signoff
+RELEASE=1 THREADS=8 SIGNOFF_JOBS=4`` in a fresh clone with an empty
+build folder, gave SIGNOFF PASS at the release bars with
+``signoff/rdoq_freeze.toml`` (30 checks passed; frozen, antenna, rebuilt
+and levels not applicable; lock 2 of 2, faults 12 of 12, record 18 of 18,
+goals 8 of 8), and all thirteen own checks passed. Its figures are those of the record run in ``runs/signoff.csv``,
+and the DEF is the same byte for byte. The record of the work is
 ``runs/release-1-5.rst``.
 
 10 Items closed by later releases

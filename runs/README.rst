@@ -65,6 +65,7 @@ slack check of A   1253193  sign-off, part +30.6 *  0        +4.8 (FF) not run  
 1.5 layout C       ac4557d  routed, ECO    +30.6    0        +8.1 (FF) 0 gcells  420 *** unread  not read release-1-5
 record of 1.5      ac4557d  sign-off       +34.3 *  0        +6.8 (FF) 0 gcells  0 **    150,005 25,363 * release-1-5
 release J          75e07c4  sign-off       +34.3 *  0        +6.8 (FF) 0 gcells  0 **    150,005 25,363 * release-1-5
+release K          473c835  sign-off       +34.3 *  0        +6.8 (FF) 0 gcells  0 **    150,005 25,363 * release-1-5
 ================== ======== ============== ======== ======== ========= ========= ======= ======= ======== ==================
 
 A commit with a plus sign (1e7cebe+, 3067052+) names a working tree whose

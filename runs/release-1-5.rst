@@ -232,14 +232,13 @@ Mutants                          27 of 30, 19 of 20    27 of 30, 19 of 20
 Coverage, lines and branches     99.6%, 99.4%          99.5%, 99.4%
 ================================ ===================== =====================
 
-6 Release run
-=============
+6 Release runs
+==============
 
 Release run J was ``make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=4`` in a
-fresh clone of 75e07c4 beside the lock, with an empty build folder. It
-took 2 h 37 min. Its DEF has the record run's SHA-256 (96e04592e41c...),
-and all thirteen own checks passed with the record run's figures.
-Sign-off's verdict read::
+fresh clone of 75e07c4 with an empty build folder. It took 2 h 37 min. Its
+DEF has the record run's SHA-256 (96e04592e41c...), and all thirteen own
+checks passed with the record run's figures. Sign-off's verdict read::
 
     ERROR faults       11 of 12 items passed, 336 s
         error broken_scan_chain: the fault's build failed, which is no catch
@@ -254,10 +253,48 @@ release-only fault, which breaks the scan chain at that flip-flop, still
 named the old register. The record run does not plant release-only faults,
 so it did not see this. Commit 050f0e3 names the new register in both
 configurations. Sign-off refuses ``--only`` with ``--release``, so the
-fault was planted by hand in run J's build with the corrected name, as the
-configuration plants it. Its build applied, and the scan shift failed as it
-must (``SCAN FAIL: 47 of 48 chains pass``, exit 2). A whole release run of 050f0e3 was not made in
-this session.
+fault was first planted by hand in run J's build with the corrected name,
+as the configuration plants it. Its build applied, and the scan shift
+failed as it must (``SCAN FAIL: 47 of 48 chains pass``, exit 2).
+
+Release run K was the same command in a fresh clone of 473c835, which
+holds 050f0e3, with an empty build folder. It took 2 h 42 min. The DEF
+again has SHA-256 96e04592e41c..., and the layout picture drawn from it
+equals ``runs/pictures/release-1-5.png`` pixel for pixel. All thirteen own
+checks passed with the record run's figures, among them::
+
+    PASS rdoq_freeze-loop-margin context loop 87.8 ps at SS, at least 45.0
+    PASS rdoq_freeze-clock-skew flip-flop clock skew 30.8 ps at SS, at most 35.0
+    PASS rdoq_freeze-hold-cells 2019 hold cells, at most 2500
+    PASS rdoq_freeze-throughput 2.809 coefficients per cycle over 50 sequences
+         (lowest 2.697, seed 6002), at least 2.8
+
+and sign-off's verdict read::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 449 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rdoq_freeze: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    own checks: 13 passed, 0 failed and listed as pending
+
+The lock check passed 2 of 2 (no locked file missing or changed, no
+pending row). The fault ``broken_scan_chain`` was caught by ``SCAN FAIL``.
+Every figure equals the record run's, as the following table gives.
+
+================================ =====================
+Figure                           Release run K
+================================ =====================
+Setup at SS                      +34.3 ps
+Hold at FF, TT, SS               +6.8, +13.6, +24.7 ps
+Scan shift setup at SS           +4.27 ns
+Power on the workload            63.17 mW
+IR drop VDD, VSS                 1.63%, 2.49%
+Bench cycles                     21,425
+Mutants                          27 of 30, 19 of 20
+Coverage, lines and branches     99.5%, 99.4%
+================================ =====================
+
+The mutant survivors are the record run's (1, 19, 27 and 97).
 
 7 Not checked
 =============
@@ -277,5 +314,7 @@ this session.
   not signed off.
 - ``make power-report`` was not run on the new layout. Sign-off's power
   check gave 63.17 mW.
-- Sign-off's report of this run holds no skew figure of its own, so the
-  skew is the flow's figure.
+- Sign-off's own skew figure (``clock_skew_ns`` of its report) is 32.0 ps
+  in the record run and in run K, 1.2 ps above the own check's 30.8 ps
+  over the flip-flops. Sign-off's report does not name the pins that set
+  it, and the difference was not traced.

@@ -23,19 +23,12 @@ of a unit still in its ring, and the stream handshakes stayed high one
 testbench checks, and the patches of `eco/` add release 1.4's
 `CTRL.FREEZE` in a copy, which is synthesized and laid out in full. The
 abstract equals release 1.4's byte for byte, and every mask is new
-(`runs/release-1-5.rst`). The candidate is commit 75e07c4. Its record
-run, `make signoff` on the same layout, gave SIGNOFF PASS with
-`signoff/rdoq_freeze.toml`: 29 checks passed, frozen, antenna, rebuilt,
-levels and record were not applicable, and all thirteen own checks passed.
-Its release run J, `make signoff RELEASE=1` in a clean clone, gave SIGNOFF
-FAIL at the release bars on one item. The release-only planted fault
-`broken_scan_chain` named the coefficient skid's `in_ready` flip-flop by
-its name before the port reset repair, so its build found nothing to
-break. Every other check passed (29, record 18 of 18, goals 8 of 8, 11 of
-12 faults), and so did all thirteen own checks. Commit 050f0e3 corrects the
-name, and the fault planted by hand with it fails the scan shift as it
-must. A whole release run of that commit has not been made, so release
-1.5 is not yet signed off at the release bars.
+(`runs/release-1-5.rst`). Release 1.5 is commit 473c835. Its release
+run K, `make signoff RELEASE=1` in a clean clone, gave SIGNOFF PASS at the
+release bars with `signoff/rdoq_freeze.toml`. 30 checks passed, and
+frozen, antenna, rebuilt and levels were not applicable. The lock check,
+all twelve planted faults (the release-only ones included), the record
+and the goals passed, and so did all thirteen own checks.
 
 Release 1.4 (commit 89c5eda, release run I, SIGNOFF PASS at the release
 bars) added `CTRL.FREEZE` as a metal-only ECO on release 1.3's routed
@@ -60,18 +53,18 @@ of the specification gives it.
 
 The following table gives each target against its figure in release 1.0
 (commit 2f9bd92, run C), release 1.4 (commit 89c5eda, run I) and release
-1.5 (commit 75e07c4, its record run). Releases 1.1 to 1.3 are in `doc/release.rst`
+1.5 (commit 473c835, run K). Releases 1.1 to 1.3 are in `doc/release.rst`
 and their run records. Timing figures are sign-off's, on extracted
 parasitics with 5% derates and the setup uncertainty, at SS (0.63 V,
 100 C) for setup and at FF for hold, except where an own report is named.
 
-| Target | Specification | Release 1.0, run C | Release 1.4, run I | Release 1.5, record run |
+| Target | Specification | Release 1.0, run C | Release 1.4, run I | Release 1.5, run K |
 |---|---|---|---|---|
 | Compute clock `clk` | 1.25 ns at SS with OCV | setup WNS +31.0 ps, TNS 0 | setup WNS +36.3 ps, TNS 0 (goal: at least +30) | setup WNS +34.3 ps, TNS 0 (goal: at least +30) |
 | Hold | met at FF | +8.9 ps at FF, +17.8 at TT, +30.6 at SS | +5.6 ps at FF, +12.0 at TT, +19.3 at SS (goal: at least +5) | +6.8 ps at FF, +13.6 at TT, +24.7 at SS (goal: at least +5) |
 | Scan shift | 100 MHz | setup WNS +4.09 ns | setup WNS +3.95 ns | setup WNS +4.27 ns |
 | Context loop in one cycle | no exception, slack reported at SS | +58.3 ps (own script) | +97.9 ps (own script, at least +45.0) | +87.8 ps (own script, at least +45.0) |
-| Clock skew | none in the specification | 32.8 ps at SS (own script) | 31.4 ps over the flip-flops at SS (own script, at most 35); sign-off's figure 30.6 ps | 30.8 ps over the flip-flops at SS (own script, at most 35) |
+| Clock skew | none in the specification | 32.8 ps at SS (own script) | 31.4 ps over the flip-flops at SS (own script, at most 35); sign-off's figure 30.6 ps | 30.8 ps over the flip-flops at SS (own script, at most 35); sign-off's figure 32.0 ps |
 | Hold cells | none in the specification | 1,792 | 2,199 (exactly release 1.3's) | 2,019 (at most 2,500) |
 | Sustained throughput | at least 2.8 coefficients per cycle | 2.909 on one sequence | 2.909 on one sequence, in 21,425 cycles | 2.809 over the set of 50 sequences (own check), lowest sequence 2.697; sign-off's goal on the committed sequence 2.909, in 21,425 cycles (goal: exactly 21,425) |
 | First level latency | within N + 32 cycles | N + 25 | N + 25 | N + 25 |
@@ -85,7 +78,7 @@ parasitics with 5% derates and the setup uncertainty, at SS (0.63 V,
 | DRC and LVS | no marker beyond a stock block's | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) | pass (DRC on 125 of 621 windows) |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | Coverage | 90% of lines and of branches | 99.6%, 99.4% | 99.6%, 99.4% | 99.5%, 99.4% |
-| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 29 passed (record run); run J SIGNOFF FAIL on one planted fault's name, mended in 050f0e3 |
+| Sign-off | SIGNOFF PASS at the release bars | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed |
 
 The throughput set is fixed in section 13 of the specification. Sign-off's
 goal `bench_coefficients_per_cycle` reads the testbench's workload run,
@@ -99,10 +92,7 @@ SRAM, as the specification states.
 
 ## Open items
 
-These are open at release 1.5.
-
-- No whole release run has passed at the release bars yet. Run J failed
-  only on the stale name in a planted fault, which commit 050f0e3 mends. `doc/release.rst`, section 10, lists what
+These are open at release 1.5. `doc/release.rst`, section 10, lists what
 earlier releases left and later ones closed.
 
 - The block is 2.7 times the statement of work's estimate of 50,000 cells
@@ -220,7 +210,7 @@ sign-off target, in a clone of that commit:
 | 1.2 | 8a7c03c | `make THREADS=8` (release 1.1, then the ECO into `build/rdoq_clear/`) | `make signoff RELEASE=1` (with `signoff/rdoq_clear.toml`) |
 | 1.3 | 9cd4e86 | `make THREADS=8` | `make signoff RELEASE=1` |
 | 1.4 | 89c5eda | `make THREADS=8` (release 1.3, then the ECO into `build/rdoq_freeze/`) | `make signoff RELEASE=1` (with `signoff/rdoq_freeze.toml`) |
-| 1.5 | 050f0e3 (run J on 75e07c4) | `make THREADS=8` (into `build/rdoq_freeze/`) | `make signoff RELEASE=1` (with `signoff/rdoq_freeze.toml`) |
+| 1.5 | 473c835 | `make THREADS=8` (into `build/rdoq_freeze/`) | `make signoff RELEASE=1` (with `signoff/rdoq_freeze.toml`) |
 
 The project needs the sign-off command `signoff` (every check of the sign-off
 and its verdict), Python 3 with the KLayout module, Verilator, Yosys,
